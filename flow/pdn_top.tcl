@@ -9,16 +9,20 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5 and M6 straps for the top's own cells, M7 over everything,
-# M8 and M9 as the mesh under the bumps, with M9 as the supply pins
+# Rails and M5 and M6 straps for the top's own cells, M7 over the spine and
+# end zones, M8 and M9 as the mesh under the bumps, with M9 as the supply pins.
+# M8 and M9 repeat at an eighth of the bump pitch, so that every bump sits on
+# the same pattern and feeds four straps of its net each way under its pad.
+# Their spacing is 1.525 um, because pdngen wants a pitch of at least twice
+# the width plus the spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid core -layers { M1 M2 }
 add_pdn_connect -grid core -layers { M2 M5 }
 add_pdn_connect -grid core -layers { M5 M6 }
@@ -29,11 +33,16 @@ add_pdn_connect -grid core -layers { M6 M7 } -cut_pitch { 0.34 0.08 }
 add_pdn_connect -grid core -layers { M7 M8 }
 add_pdn_connect -grid core -layers { M8 M9 } -cut_pitch 0.114
 
-# Each lane's M6 supply pins meet the M7 straps over it. The halo keeps the
-# top's own M5 and M6 straps off the lanes' edges, where the lanes' views block those layers.
+# Each lane gets M7 straps of its own in place of the core's, at the lane's
+# M5 pitch and placed from the lane's edge. The vias on its M6 supply pins
+# are then 5.4 um apart and in the same places on every lane, wherever the
+# lane is placed. The halo keeps the top's own M5 and M6 straps off the
+# lanes' edges, where the lanes' views block those layers.
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells scx_lane -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid lanes -layers { M6 M7 } -cut_pitch { 0.34 0.08 }
+add_pdn_connect -grid lanes -layers { M7 M8 }
 
 pdngen
 

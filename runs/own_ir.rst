@@ -133,6 +133,150 @@ The maps show the worse net of each level, from blue (no drop) through
 green and yellow to red at the level's limit, and magenta above it. The
 SRAMs and lanes are filled with the colour of their worst supply pin.
 
+The top's grid
+--------------
+
+The grid of ``flow/pdn_top.tcl`` was changed after the placed top read
+2.914% on VSS. The figures below come from a copy of the placed top
+(``build/scx_top/3_place.odb``, die 625.97 x 222.48 um, lane columns at x =
+61.1, 232.2 and 403.4 um). Its grid was ripped up and rebuilt from each
+version of the script, with each lane at its clock-tree peak of 40.33 mW
+and 332.1 mW analysed in all. The first row is the earlier record above,
+on a placement whose lanes stood up to 3.5 um further west. That database
+no longer exists.
+
+.. list-table:: Worst drop in percent of 0.7 V, placed top
+   :header-rows: 1
+
+   * - Grid
+     - Feed points per net
+     - VDD
+     - VSS
+     - Worst pin (VDD, VSS)
+   * - Old grid, earlier placement
+     - 96
+     - 2.092
+     - 2.914
+     - lanes 3 and 4
+   * - Old grid
+     - 96
+     - 2.203
+     - 2.245
+     - lanes 2 and 5
+   * - Old grid, every M9 strap fed along its length
+     - all of M9
+     - 1.148
+     - 1.199
+     - lane 3
+   * - Lane M7 straps added
+     - 96
+     - 1.808
+     - 1.728
+     - ``u_ingress.u_map_gate.u_icg``, lane 5
+   * - M8 and M9 at 6.25 um
+     - 384
+     - 1.486
+     - 1.500
+     - lanes 3 and 0
+   * - Both, fed at the old 96 points
+     - 96
+     - 1.472
+     - 1.343
+     - ``u_ingress.u_map_gate.u_icg`` on both
+   * - Both (committed)
+     - 384
+     - 1.278
+     - 1.128
+     - ``u_ingress.u_map_gate.u_icg``, lane 0
+
+.. code-block:: text
+
+    PASS ir scx_top VDD: worst drop 8.95 mV, 1.278% of 0.7 V against 2.38%, at
+        u_ingress.u_map_gate.u_icg at 53.0280 99.6300 um (39545 pins, estimate)
+    PASS ir scx_top VSS: worst drop 7.90 mV, 1.128% of 0.7 V against 2.38%, at
+        gen_lane\[0\].u_lane at 141.6720 48.6270 um (39545 pins, estimate)
+
+Holding every M9 strap at the supply halves the drop at the lanes (15.7 to
+8.4 mV on VSS), so about half of it builds in the M8 and M9 mesh between
+the bumps. With 1.6 um straps every 12.5 um, each net's mesh is about 2.7
+ohm per square, and each bump fed four strap crossings.
+
+Most of the other half is in the lanes' own M6 pins, not in M7. A lane's
+view holds no grid, so the analyzer draws the lane's current at the centre
+and the two ends of each of its 18 pin shapes per net, and a 0.288 um M6
+pin is 1.3 ohm per um. The drop therefore depends on how far the top's
+nearest V6 vias are from those points, which under the core's 10.8 um M7
+pattern changed with each lane's position. From the strap positions, lanes
+1 and 4 of the earlier placement had no VSS via within 8.8 um of either end
+of their pins, which explains most of their 6 mV over the other lanes.
+The same lanes read 1.99% and 2.12% once placed 1.7 um further east. The
+reading above, that the miss followed the power estimate more than the
+grid, does not hold.
+
+The fix strengthens both parts:
+
+* M8 and M9 repeat every 6.25 um, an eighth of the bump pitch, at the same
+  1.6 um width (spacing 1.525 um, above the kit's 1.0 um for wide wires).
+  This doubles the mesh metal and puts 16 crossings under each bump pad
+  instead of 4. Over the lane straps alone, it gains 3.7 mV on VDD, of
+  which 2.3 mV come from the metal (seen with the old 96 feed points) and
+  1.4 mV from the added feed points.
+* Each lane gets its own M7 straps (the ``lanes`` grid) at 5.4 um, the
+  lane's M5 pitch, placed from the lane's edge. They replace the core's M7
+  over the lane and its halo, so every lane's pins have vias of each net
+  5.4 um apart in the same places. The lanes now read within 1.0 mV of
+  each other (6.9 to 7.9 mV on VSS, against 13.9 to 15.7 mV before).
+
+The worst VDD pin is now a clock gate of the top's own rows in the west
+zone, and the top keeps at least 1.1 points of margin on both nets. The
+feed points in ``signoff/scx_top.toml`` were written again from the new
+grid, 384 for each net.
+
+M8 and M9 carry power only, so only M7 costs the top's routing. Along the
+spine nothing changes. Over the lanes M7 is the top's only routing layer
+(the lanes block M1 to M6), and it serves only vertical crossings there.
+
+.. list-table:: M7 tracks blocked by supply straps (a 0.032 um wire within 0.072 um of a strap)
+   :header-rows: 1
+
+   * - Cut
+     - Old grid
+     - New grid
+   * - Across a lane
+     - 13.1% (10.1% of the width)
+     - 26.4% (20.3% of the width)
+   * - Along the spine
+     - 13.0% (10.1% of the width)
+     - 13.0% (10.1% of the width)
+
+You rebuild the grid on a copy of the placed top and check it like this::
+
+    mkdir -p build/topir/final
+    cp build/scx_top/3_place.odb build/topir/
+    sed -e 's#^open_stage 2_1_floorplan.odb#read_db build/topir/3_place.odb\npdngen -ripup#' \
+        -e 's#^save_stage 2_2_pdn#write_db $build/placed.odb#' \
+        -e 's#^source \[file dirname \[info script\]\]/setup.tcl#source flow/setup.tcl#' \
+        flow/pdn_top.tcl > build/topir/final/pdn.tcl
+    PLATFORM_DIR=$FLOW_HOME/platforms/asap7 BUILD_DIR=$PWD/build/topir/final DESIGN_NAME=scx_top \
+        MACRO_HALO=1.2 openroad -exit -no_init -no_splash -threads 1 build/topir/final/pdn.tcl
+    FLOORPLAN_SOURCES=build/topir/final/sources.toml openroad -exit -no_init -no_splash -threads 1 \
+        -db build/topir/final/placed.odb scripts/check_floorplan.tcl
+    IR_OUT=build/topir/final IR_LANE_POWER=build/own/ir/cts2/scx_lane_power.txt \
+        openroad -exit -no_init -no_splash -threads 1 -db build/topir/final/placed.odb scripts/ir_map.tcl
+
+The map of the top above (``scx_top_ir.png``) is from the last command, on
+VDD. The run with M9 fed along every strap set ``IR_VSRC_VDD`` and
+``IR_VSRC_VSS`` to files of 1.6 um squares every 1.6 um along each strap.
+The lane, rebuilt since, reads 40.29 mW at its clock tree, within 0.1% of
+the figure used here.
+
+Not checked for the new grid: DRC and LVS (the top is not routed), the
+top's routing with the lanes' denser M7, current density, and the signoff
+command's own IR check. Most wide M7 straps lie 8 nm off the M7 track grid,
+as they did before. The top's databases in ``build/scx_top`` still hold the
+old grid until its grid stage runs again, and until then they do not match
+the 384 feed points now listed.
+
 Bad inputs
 ----------
 

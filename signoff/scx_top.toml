@@ -94,199 +94,775 @@ reason = "configuration held in ring_clk, copied into clk only after the synchro
 # against.
 [power.sources]
 VDD = [
-    ["M9", 44.780, 44.780],
-    ["M9", 44.780, 32.280],
-    ["M9", 32.280, 44.780],
-    ["M9", 32.280, 32.280],
-    ["M9", 144.780, 44.780],
-    ["M9", 144.780, 32.280],
-    ["M9", 132.280, 44.780],
-    ["M9", 132.280, 32.280],
-    ["M9", 244.780, 44.780],
-    ["M9", 244.780, 32.280],
-    ["M9", 232.280, 44.780],
-    ["M9", 232.280, 32.280],
-    ["M9", 344.780, 44.780],
-    ["M9", 344.780, 32.280],
-    ["M9", 332.280, 44.780],
-    ["M9", 332.280, 32.280],
-    ["M9", 444.780, 44.780],
-    ["M9", 444.780, 32.280],
-    ["M9", 432.280, 44.780],
-    ["M9", 432.280, 32.280],
-    ["M9", 544.780, 44.780],
-    ["M9", 544.780, 32.280],
-    ["M9", 532.280, 44.780],
-    ["M9", 532.280, 32.280],
-    ["M9", 94.780, 94.780],
-    ["M9", 94.780, 82.280],
-    ["M9", 82.280, 94.780],
-    ["M9", 82.280, 82.280],
-    ["M9", 194.780, 94.780],
-    ["M9", 194.780, 82.280],
-    ["M9", 182.280, 94.780],
-    ["M9", 182.280, 82.280],
-    ["M9", 294.780, 94.780],
-    ["M9", 294.780, 82.280],
-    ["M9", 282.280, 94.780],
-    ["M9", 282.280, 82.280],
-    ["M9", 394.780, 94.780],
-    ["M9", 394.780, 82.280],
-    ["M9", 382.280, 94.780],
-    ["M9", 382.280, 82.280],
-    ["M9", 494.780, 94.780],
-    ["M9", 494.780, 82.280],
-    ["M9", 482.280, 94.780],
-    ["M9", 482.280, 82.280],
-    ["M9", 594.780, 94.780],
-    ["M9", 594.780, 82.280],
-    ["M9", 582.280, 94.780],
-    ["M9", 582.280, 82.280],
-    ["M9", 44.780, 144.780],
-    ["M9", 44.780, 132.280],
-    ["M9", 32.280, 144.780],
-    ["M9", 32.280, 132.280],
-    ["M9", 144.780, 144.780],
-    ["M9", 144.780, 132.280],
-    ["M9", 132.280, 144.780],
-    ["M9", 132.280, 132.280],
-    ["M9", 244.780, 144.780],
-    ["M9", 244.780, 132.280],
-    ["M9", 232.280, 144.780],
-    ["M9", 232.280, 132.280],
-    ["M9", 344.780, 144.780],
-    ["M9", 344.780, 132.280],
-    ["M9", 332.280, 144.780],
-    ["M9", 332.280, 132.280],
-    ["M9", 444.780, 144.780],
-    ["M9", 444.780, 132.280],
-    ["M9", 432.280, 144.780],
-    ["M9", 432.280, 132.280],
-    ["M9", 544.780, 144.780],
-    ["M9", 544.780, 132.280],
-    ["M9", 532.280, 144.780],
-    ["M9", 532.280, 132.280],
-    ["M9", 94.780, 194.780],
-    ["M9", 94.780, 182.280],
-    ["M9", 82.280, 194.780],
-    ["M9", 82.280, 182.280],
-    ["M9", 194.780, 194.780],
-    ["M9", 194.780, 182.280],
-    ["M9", 182.280, 194.780],
-    ["M9", 182.280, 182.280],
-    ["M9", 294.780, 194.780],
-    ["M9", 294.780, 182.280],
-    ["M9", 282.280, 194.780],
-    ["M9", 282.280, 182.280],
-    ["M9", 394.780, 194.780],
-    ["M9", 394.780, 182.280],
-    ["M9", 382.280, 194.780],
-    ["M9", 382.280, 182.280],
-    ["M9", 494.780, 194.780],
-    ["M9", 494.780, 182.280],
-    ["M9", 482.280, 194.780],
-    ["M9", 482.280, 182.280],
-    ["M9", 594.780, 194.780],
-    ["M9", 594.780, 182.280],
-    ["M9", 582.280, 194.780],
-    ["M9", 582.280, 182.280],
+    ["M9", 44.705, 44.705],
+    ["M9", 44.705, 38.455],
+    ["M9", 44.705, 32.205],
+    ["M9", 44.705, 25.955],
+    ["M9", 38.455, 44.705],
+    ["M9", 38.455, 38.455],
+    ["M9", 38.455, 32.205],
+    ["M9", 38.455, 25.955],
+    ["M9", 32.205, 44.705],
+    ["M9", 32.205, 38.455],
+    ["M9", 32.205, 32.205],
+    ["M9", 32.205, 25.955],
+    ["M9", 25.955, 44.705],
+    ["M9", 25.955, 38.455],
+    ["M9", 25.955, 32.205],
+    ["M9", 25.955, 25.955],
+    ["M9", 144.705, 44.705],
+    ["M9", 144.705, 38.455],
+    ["M9", 144.705, 32.205],
+    ["M9", 144.705, 25.955],
+    ["M9", 138.455, 44.705],
+    ["M9", 138.455, 38.455],
+    ["M9", 138.455, 32.205],
+    ["M9", 138.455, 25.955],
+    ["M9", 132.205, 44.705],
+    ["M9", 132.205, 38.455],
+    ["M9", 132.205, 32.205],
+    ["M9", 132.205, 25.955],
+    ["M9", 125.955, 44.705],
+    ["M9", 125.955, 38.455],
+    ["M9", 125.955, 32.205],
+    ["M9", 125.955, 25.955],
+    ["M9", 244.705, 44.705],
+    ["M9", 244.705, 38.455],
+    ["M9", 244.705, 32.205],
+    ["M9", 244.705, 25.955],
+    ["M9", 238.455, 44.705],
+    ["M9", 238.455, 38.455],
+    ["M9", 238.455, 32.205],
+    ["M9", 238.455, 25.955],
+    ["M9", 232.205, 44.705],
+    ["M9", 232.205, 38.455],
+    ["M9", 232.205, 32.205],
+    ["M9", 232.205, 25.955],
+    ["M9", 225.955, 44.705],
+    ["M9", 225.955, 38.455],
+    ["M9", 225.955, 32.205],
+    ["M9", 225.955, 25.955],
+    ["M9", 344.705, 44.705],
+    ["M9", 344.705, 38.455],
+    ["M9", 344.705, 32.205],
+    ["M9", 344.705, 25.955],
+    ["M9", 338.455, 44.705],
+    ["M9", 338.455, 38.455],
+    ["M9", 338.455, 32.205],
+    ["M9", 338.455, 25.955],
+    ["M9", 332.205, 44.705],
+    ["M9", 332.205, 38.455],
+    ["M9", 332.205, 32.205],
+    ["M9", 332.205, 25.955],
+    ["M9", 325.955, 44.705],
+    ["M9", 325.955, 38.455],
+    ["M9", 325.955, 32.205],
+    ["M9", 325.955, 25.955],
+    ["M9", 444.705, 44.705],
+    ["M9", 444.705, 38.455],
+    ["M9", 444.705, 32.205],
+    ["M9", 444.705, 25.955],
+    ["M9", 438.455, 44.705],
+    ["M9", 438.455, 38.455],
+    ["M9", 438.455, 32.205],
+    ["M9", 438.455, 25.955],
+    ["M9", 432.205, 44.705],
+    ["M9", 432.205, 38.455],
+    ["M9", 432.205, 32.205],
+    ["M9", 432.205, 25.955],
+    ["M9", 425.955, 44.705],
+    ["M9", 425.955, 38.455],
+    ["M9", 425.955, 32.205],
+    ["M9", 425.955, 25.955],
+    ["M9", 544.705, 44.705],
+    ["M9", 544.705, 38.455],
+    ["M9", 544.705, 32.205],
+    ["M9", 544.705, 25.955],
+    ["M9", 538.455, 44.705],
+    ["M9", 538.455, 38.455],
+    ["M9", 538.455, 32.205],
+    ["M9", 538.455, 25.955],
+    ["M9", 532.205, 44.705],
+    ["M9", 532.205, 38.455],
+    ["M9", 532.205, 32.205],
+    ["M9", 532.205, 25.955],
+    ["M9", 525.955, 44.705],
+    ["M9", 525.955, 38.455],
+    ["M9", 525.955, 32.205],
+    ["M9", 525.955, 25.955],
+    ["M9", 94.705, 94.705],
+    ["M9", 94.705, 88.455],
+    ["M9", 94.705, 82.205],
+    ["M9", 94.705, 75.955],
+    ["M9", 88.455, 94.705],
+    ["M9", 88.455, 88.455],
+    ["M9", 88.455, 82.205],
+    ["M9", 88.455, 75.955],
+    ["M9", 82.205, 94.705],
+    ["M9", 82.205, 88.455],
+    ["M9", 82.205, 82.205],
+    ["M9", 82.205, 75.955],
+    ["M9", 75.955, 94.705],
+    ["M9", 75.955, 88.455],
+    ["M9", 75.955, 82.205],
+    ["M9", 75.955, 75.955],
+    ["M9", 194.705, 94.705],
+    ["M9", 194.705, 88.455],
+    ["M9", 194.705, 82.205],
+    ["M9", 194.705, 75.955],
+    ["M9", 188.455, 94.705],
+    ["M9", 188.455, 88.455],
+    ["M9", 188.455, 82.205],
+    ["M9", 188.455, 75.955],
+    ["M9", 182.205, 94.705],
+    ["M9", 182.205, 88.455],
+    ["M9", 182.205, 82.205],
+    ["M9", 182.205, 75.955],
+    ["M9", 175.955, 94.705],
+    ["M9", 175.955, 88.455],
+    ["M9", 175.955, 82.205],
+    ["M9", 175.955, 75.955],
+    ["M9", 294.705, 94.705],
+    ["M9", 294.705, 88.455],
+    ["M9", 294.705, 82.205],
+    ["M9", 294.705, 75.955],
+    ["M9", 288.455, 94.705],
+    ["M9", 288.455, 88.455],
+    ["M9", 288.455, 82.205],
+    ["M9", 288.455, 75.955],
+    ["M9", 282.205, 94.705],
+    ["M9", 282.205, 88.455],
+    ["M9", 282.205, 82.205],
+    ["M9", 282.205, 75.955],
+    ["M9", 275.955, 94.705],
+    ["M9", 275.955, 88.455],
+    ["M9", 275.955, 82.205],
+    ["M9", 275.955, 75.955],
+    ["M9", 394.705, 94.705],
+    ["M9", 394.705, 88.455],
+    ["M9", 394.705, 82.205],
+    ["M9", 394.705, 75.955],
+    ["M9", 388.455, 94.705],
+    ["M9", 388.455, 88.455],
+    ["M9", 388.455, 82.205],
+    ["M9", 388.455, 75.955],
+    ["M9", 382.205, 94.705],
+    ["M9", 382.205, 88.455],
+    ["M9", 382.205, 82.205],
+    ["M9", 382.205, 75.955],
+    ["M9", 375.955, 94.705],
+    ["M9", 375.955, 88.455],
+    ["M9", 375.955, 82.205],
+    ["M9", 375.955, 75.955],
+    ["M9", 494.705, 94.705],
+    ["M9", 494.705, 88.455],
+    ["M9", 494.705, 82.205],
+    ["M9", 494.705, 75.955],
+    ["M9", 488.455, 94.705],
+    ["M9", 488.455, 88.455],
+    ["M9", 488.455, 82.205],
+    ["M9", 488.455, 75.955],
+    ["M9", 482.205, 94.705],
+    ["M9", 482.205, 88.455],
+    ["M9", 482.205, 82.205],
+    ["M9", 482.205, 75.955],
+    ["M9", 475.955, 94.705],
+    ["M9", 475.955, 88.455],
+    ["M9", 475.955, 82.205],
+    ["M9", 475.955, 75.955],
+    ["M9", 594.705, 94.705],
+    ["M9", 594.705, 88.455],
+    ["M9", 594.705, 82.205],
+    ["M9", 594.705, 75.955],
+    ["M9", 588.455, 94.705],
+    ["M9", 588.455, 88.455],
+    ["M9", 588.455, 82.205],
+    ["M9", 588.455, 75.955],
+    ["M9", 582.205, 94.705],
+    ["M9", 582.205, 88.455],
+    ["M9", 582.205, 82.205],
+    ["M9", 582.205, 75.955],
+    ["M9", 575.955, 94.705],
+    ["M9", 575.955, 88.455],
+    ["M9", 575.955, 82.205],
+    ["M9", 575.955, 75.955],
+    ["M9", 44.705, 144.705],
+    ["M9", 44.705, 138.455],
+    ["M9", 44.705, 132.205],
+    ["M9", 44.705, 125.955],
+    ["M9", 38.455, 144.705],
+    ["M9", 38.455, 138.455],
+    ["M9", 38.455, 132.205],
+    ["M9", 38.455, 125.955],
+    ["M9", 32.205, 144.705],
+    ["M9", 32.205, 138.455],
+    ["M9", 32.205, 132.205],
+    ["M9", 32.205, 125.955],
+    ["M9", 25.955, 144.705],
+    ["M9", 25.955, 138.455],
+    ["M9", 25.955, 132.205],
+    ["M9", 25.955, 125.955],
+    ["M9", 144.705, 144.705],
+    ["M9", 144.705, 138.455],
+    ["M9", 144.705, 132.205],
+    ["M9", 144.705, 125.955],
+    ["M9", 138.455, 144.705],
+    ["M9", 138.455, 138.455],
+    ["M9", 138.455, 132.205],
+    ["M9", 138.455, 125.955],
+    ["M9", 132.205, 144.705],
+    ["M9", 132.205, 138.455],
+    ["M9", 132.205, 132.205],
+    ["M9", 132.205, 125.955],
+    ["M9", 125.955, 144.705],
+    ["M9", 125.955, 138.455],
+    ["M9", 125.955, 132.205],
+    ["M9", 125.955, 125.955],
+    ["M9", 244.705, 144.705],
+    ["M9", 244.705, 138.455],
+    ["M9", 244.705, 132.205],
+    ["M9", 244.705, 125.955],
+    ["M9", 238.455, 144.705],
+    ["M9", 238.455, 138.455],
+    ["M9", 238.455, 132.205],
+    ["M9", 238.455, 125.955],
+    ["M9", 232.205, 144.705],
+    ["M9", 232.205, 138.455],
+    ["M9", 232.205, 132.205],
+    ["M9", 232.205, 125.955],
+    ["M9", 225.955, 144.705],
+    ["M9", 225.955, 138.455],
+    ["M9", 225.955, 132.205],
+    ["M9", 225.955, 125.955],
+    ["M9", 344.705, 144.705],
+    ["M9", 344.705, 138.455],
+    ["M9", 344.705, 132.205],
+    ["M9", 344.705, 125.955],
+    ["M9", 338.455, 144.705],
+    ["M9", 338.455, 138.455],
+    ["M9", 338.455, 132.205],
+    ["M9", 338.455, 125.955],
+    ["M9", 332.205, 144.705],
+    ["M9", 332.205, 138.455],
+    ["M9", 332.205, 132.205],
+    ["M9", 332.205, 125.955],
+    ["M9", 325.955, 144.705],
+    ["M9", 325.955, 138.455],
+    ["M9", 325.955, 132.205],
+    ["M9", 325.955, 125.955],
+    ["M9", 444.705, 144.705],
+    ["M9", 444.705, 138.455],
+    ["M9", 444.705, 132.205],
+    ["M9", 444.705, 125.955],
+    ["M9", 438.455, 144.705],
+    ["M9", 438.455, 138.455],
+    ["M9", 438.455, 132.205],
+    ["M9", 438.455, 125.955],
+    ["M9", 432.205, 144.705],
+    ["M9", 432.205, 138.455],
+    ["M9", 432.205, 132.205],
+    ["M9", 432.205, 125.955],
+    ["M9", 425.955, 144.705],
+    ["M9", 425.955, 138.455],
+    ["M9", 425.955, 132.205],
+    ["M9", 425.955, 125.955],
+    ["M9", 544.705, 144.705],
+    ["M9", 544.705, 138.455],
+    ["M9", 544.705, 132.205],
+    ["M9", 544.705, 125.955],
+    ["M9", 538.455, 144.705],
+    ["M9", 538.455, 138.455],
+    ["M9", 538.455, 132.205],
+    ["M9", 538.455, 125.955],
+    ["M9", 532.205, 144.705],
+    ["M9", 532.205, 138.455],
+    ["M9", 532.205, 132.205],
+    ["M9", 532.205, 125.955],
+    ["M9", 525.955, 144.705],
+    ["M9", 525.955, 138.455],
+    ["M9", 525.955, 132.205],
+    ["M9", 525.955, 125.955],
+    ["M9", 94.705, 194.705],
+    ["M9", 94.705, 188.455],
+    ["M9", 94.705, 182.205],
+    ["M9", 94.705, 175.955],
+    ["M9", 88.455, 194.705],
+    ["M9", 88.455, 188.455],
+    ["M9", 88.455, 182.205],
+    ["M9", 88.455, 175.955],
+    ["M9", 82.205, 194.705],
+    ["M9", 82.205, 188.455],
+    ["M9", 82.205, 182.205],
+    ["M9", 82.205, 175.955],
+    ["M9", 75.955, 194.705],
+    ["M9", 75.955, 188.455],
+    ["M9", 75.955, 182.205],
+    ["M9", 75.955, 175.955],
+    ["M9", 194.705, 194.705],
+    ["M9", 194.705, 188.455],
+    ["M9", 194.705, 182.205],
+    ["M9", 194.705, 175.955],
+    ["M9", 188.455, 194.705],
+    ["M9", 188.455, 188.455],
+    ["M9", 188.455, 182.205],
+    ["M9", 188.455, 175.955],
+    ["M9", 182.205, 194.705],
+    ["M9", 182.205, 188.455],
+    ["M9", 182.205, 182.205],
+    ["M9", 182.205, 175.955],
+    ["M9", 175.955, 194.705],
+    ["M9", 175.955, 188.455],
+    ["M9", 175.955, 182.205],
+    ["M9", 175.955, 175.955],
+    ["M9", 294.705, 194.705],
+    ["M9", 294.705, 188.455],
+    ["M9", 294.705, 182.205],
+    ["M9", 294.705, 175.955],
+    ["M9", 288.455, 194.705],
+    ["M9", 288.455, 188.455],
+    ["M9", 288.455, 182.205],
+    ["M9", 288.455, 175.955],
+    ["M9", 282.205, 194.705],
+    ["M9", 282.205, 188.455],
+    ["M9", 282.205, 182.205],
+    ["M9", 282.205, 175.955],
+    ["M9", 275.955, 194.705],
+    ["M9", 275.955, 188.455],
+    ["M9", 275.955, 182.205],
+    ["M9", 275.955, 175.955],
+    ["M9", 394.705, 194.705],
+    ["M9", 394.705, 188.455],
+    ["M9", 394.705, 182.205],
+    ["M9", 394.705, 175.955],
+    ["M9", 388.455, 194.705],
+    ["M9", 388.455, 188.455],
+    ["M9", 388.455, 182.205],
+    ["M9", 388.455, 175.955],
+    ["M9", 382.205, 194.705],
+    ["M9", 382.205, 188.455],
+    ["M9", 382.205, 182.205],
+    ["M9", 382.205, 175.955],
+    ["M9", 375.955, 194.705],
+    ["M9", 375.955, 188.455],
+    ["M9", 375.955, 182.205],
+    ["M9", 375.955, 175.955],
+    ["M9", 494.705, 194.705],
+    ["M9", 494.705, 188.455],
+    ["M9", 494.705, 182.205],
+    ["M9", 494.705, 175.955],
+    ["M9", 488.455, 194.705],
+    ["M9", 488.455, 188.455],
+    ["M9", 488.455, 182.205],
+    ["M9", 488.455, 175.955],
+    ["M9", 482.205, 194.705],
+    ["M9", 482.205, 188.455],
+    ["M9", 482.205, 182.205],
+    ["M9", 482.205, 175.955],
+    ["M9", 475.955, 194.705],
+    ["M9", 475.955, 188.455],
+    ["M9", 475.955, 182.205],
+    ["M9", 475.955, 175.955],
+    ["M9", 594.705, 194.705],
+    ["M9", 594.705, 188.455],
+    ["M9", 594.705, 182.205],
+    ["M9", 594.705, 175.955],
+    ["M9", 588.455, 194.705],
+    ["M9", 588.455, 188.455],
+    ["M9", 588.455, 182.205],
+    ["M9", 588.455, 175.955],
+    ["M9", 582.205, 194.705],
+    ["M9", 582.205, 188.455],
+    ["M9", 582.205, 182.205],
+    ["M9", 582.205, 175.955],
+    ["M9", 575.955, 194.705],
+    ["M9", 575.955, 188.455],
+    ["M9", 575.955, 182.205],
+    ["M9", 575.955, 175.955],
 ]
 VSS = [
+    ["M9", 97.830, 47.830],
+    ["M9", 97.830, 41.580],
+    ["M9", 97.830, 35.330],
+    ["M9", 97.830, 29.080],
+    ["M9", 91.580, 47.830],
     ["M9", 91.580, 41.580],
+    ["M9", 91.580, 35.330],
     ["M9", 91.580, 29.080],
+    ["M9", 85.330, 47.830],
+    ["M9", 85.330, 41.580],
+    ["M9", 85.330, 35.330],
+    ["M9", 85.330, 29.080],
+    ["M9", 79.080, 47.830],
     ["M9", 79.080, 41.580],
+    ["M9", 79.080, 35.330],
     ["M9", 79.080, 29.080],
+    ["M9", 197.830, 47.830],
+    ["M9", 197.830, 41.580],
+    ["M9", 197.830, 35.330],
+    ["M9", 197.830, 29.080],
+    ["M9", 191.580, 47.830],
     ["M9", 191.580, 41.580],
+    ["M9", 191.580, 35.330],
     ["M9", 191.580, 29.080],
+    ["M9", 185.330, 47.830],
+    ["M9", 185.330, 41.580],
+    ["M9", 185.330, 35.330],
+    ["M9", 185.330, 29.080],
+    ["M9", 179.080, 47.830],
     ["M9", 179.080, 41.580],
+    ["M9", 179.080, 35.330],
     ["M9", 179.080, 29.080],
+    ["M9", 297.830, 47.830],
+    ["M9", 297.830, 41.580],
+    ["M9", 297.830, 35.330],
+    ["M9", 297.830, 29.080],
+    ["M9", 291.580, 47.830],
     ["M9", 291.580, 41.580],
+    ["M9", 291.580, 35.330],
     ["M9", 291.580, 29.080],
+    ["M9", 285.330, 47.830],
+    ["M9", 285.330, 41.580],
+    ["M9", 285.330, 35.330],
+    ["M9", 285.330, 29.080],
+    ["M9", 279.080, 47.830],
     ["M9", 279.080, 41.580],
+    ["M9", 279.080, 35.330],
     ["M9", 279.080, 29.080],
+    ["M9", 397.830, 47.830],
+    ["M9", 397.830, 41.580],
+    ["M9", 397.830, 35.330],
+    ["M9", 397.830, 29.080],
+    ["M9", 391.580, 47.830],
     ["M9", 391.580, 41.580],
+    ["M9", 391.580, 35.330],
     ["M9", 391.580, 29.080],
+    ["M9", 385.330, 47.830],
+    ["M9", 385.330, 41.580],
+    ["M9", 385.330, 35.330],
+    ["M9", 385.330, 29.080],
+    ["M9", 379.080, 47.830],
     ["M9", 379.080, 41.580],
+    ["M9", 379.080, 35.330],
     ["M9", 379.080, 29.080],
+    ["M9", 497.830, 47.830],
+    ["M9", 497.830, 41.580],
+    ["M9", 497.830, 35.330],
+    ["M9", 497.830, 29.080],
+    ["M9", 491.580, 47.830],
     ["M9", 491.580, 41.580],
+    ["M9", 491.580, 35.330],
     ["M9", 491.580, 29.080],
+    ["M9", 485.330, 47.830],
+    ["M9", 485.330, 41.580],
+    ["M9", 485.330, 35.330],
+    ["M9", 485.330, 29.080],
+    ["M9", 479.080, 47.830],
     ["M9", 479.080, 41.580],
+    ["M9", 479.080, 35.330],
     ["M9", 479.080, 29.080],
+    ["M9", 597.830, 47.830],
+    ["M9", 597.830, 41.580],
+    ["M9", 597.830, 35.330],
+    ["M9", 597.830, 29.080],
+    ["M9", 591.580, 47.830],
     ["M9", 591.580, 41.580],
+    ["M9", 591.580, 35.330],
     ["M9", 591.580, 29.080],
+    ["M9", 585.330, 47.830],
+    ["M9", 585.330, 41.580],
+    ["M9", 585.330, 35.330],
+    ["M9", 585.330, 29.080],
+    ["M9", 579.080, 47.830],
     ["M9", 579.080, 41.580],
+    ["M9", 579.080, 35.330],
     ["M9", 579.080, 29.080],
+    ["M9", 47.830, 97.830],
+    ["M9", 47.830, 91.580],
+    ["M9", 47.830, 85.330],
+    ["M9", 47.830, 79.080],
+    ["M9", 41.580, 97.830],
     ["M9", 41.580, 91.580],
+    ["M9", 41.580, 85.330],
     ["M9", 41.580, 79.080],
+    ["M9", 35.330, 97.830],
+    ["M9", 35.330, 91.580],
+    ["M9", 35.330, 85.330],
+    ["M9", 35.330, 79.080],
+    ["M9", 29.080, 97.830],
     ["M9", 29.080, 91.580],
+    ["M9", 29.080, 85.330],
     ["M9", 29.080, 79.080],
+    ["M9", 147.830, 97.830],
+    ["M9", 147.830, 91.580],
+    ["M9", 147.830, 85.330],
+    ["M9", 147.830, 79.080],
+    ["M9", 141.580, 97.830],
     ["M9", 141.580, 91.580],
+    ["M9", 141.580, 85.330],
     ["M9", 141.580, 79.080],
+    ["M9", 135.330, 97.830],
+    ["M9", 135.330, 91.580],
+    ["M9", 135.330, 85.330],
+    ["M9", 135.330, 79.080],
+    ["M9", 129.080, 97.830],
     ["M9", 129.080, 91.580],
+    ["M9", 129.080, 85.330],
     ["M9", 129.080, 79.080],
+    ["M9", 247.830, 97.830],
+    ["M9", 247.830, 91.580],
+    ["M9", 247.830, 85.330],
+    ["M9", 247.830, 79.080],
+    ["M9", 241.580, 97.830],
     ["M9", 241.580, 91.580],
+    ["M9", 241.580, 85.330],
     ["M9", 241.580, 79.080],
+    ["M9", 235.330, 97.830],
+    ["M9", 235.330, 91.580],
+    ["M9", 235.330, 85.330],
+    ["M9", 235.330, 79.080],
+    ["M9", 229.080, 97.830],
     ["M9", 229.080, 91.580],
+    ["M9", 229.080, 85.330],
     ["M9", 229.080, 79.080],
+    ["M9", 347.830, 97.830],
+    ["M9", 347.830, 91.580],
+    ["M9", 347.830, 85.330],
+    ["M9", 347.830, 79.080],
+    ["M9", 341.580, 97.830],
     ["M9", 341.580, 91.580],
+    ["M9", 341.580, 85.330],
     ["M9", 341.580, 79.080],
+    ["M9", 335.330, 97.830],
+    ["M9", 335.330, 91.580],
+    ["M9", 335.330, 85.330],
+    ["M9", 335.330, 79.080],
+    ["M9", 329.080, 97.830],
     ["M9", 329.080, 91.580],
+    ["M9", 329.080, 85.330],
     ["M9", 329.080, 79.080],
+    ["M9", 447.830, 97.830],
+    ["M9", 447.830, 91.580],
+    ["M9", 447.830, 85.330],
+    ["M9", 447.830, 79.080],
+    ["M9", 441.580, 97.830],
     ["M9", 441.580, 91.580],
+    ["M9", 441.580, 85.330],
     ["M9", 441.580, 79.080],
+    ["M9", 435.330, 97.830],
+    ["M9", 435.330, 91.580],
+    ["M9", 435.330, 85.330],
+    ["M9", 435.330, 79.080],
+    ["M9", 429.080, 97.830],
     ["M9", 429.080, 91.580],
+    ["M9", 429.080, 85.330],
     ["M9", 429.080, 79.080],
+    ["M9", 547.830, 97.830],
+    ["M9", 547.830, 91.580],
+    ["M9", 547.830, 85.330],
+    ["M9", 547.830, 79.080],
+    ["M9", 541.580, 97.830],
     ["M9", 541.580, 91.580],
+    ["M9", 541.580, 85.330],
     ["M9", 541.580, 79.080],
+    ["M9", 535.330, 97.830],
+    ["M9", 535.330, 91.580],
+    ["M9", 535.330, 85.330],
+    ["M9", 535.330, 79.080],
+    ["M9", 529.080, 97.830],
     ["M9", 529.080, 91.580],
+    ["M9", 529.080, 85.330],
     ["M9", 529.080, 79.080],
+    ["M9", 97.830, 147.830],
+    ["M9", 97.830, 141.580],
+    ["M9", 97.830, 135.330],
+    ["M9", 97.830, 129.080],
+    ["M9", 91.580, 147.830],
     ["M9", 91.580, 141.580],
+    ["M9", 91.580, 135.330],
     ["M9", 91.580, 129.080],
+    ["M9", 85.330, 147.830],
+    ["M9", 85.330, 141.580],
+    ["M9", 85.330, 135.330],
+    ["M9", 85.330, 129.080],
+    ["M9", 79.080, 147.830],
     ["M9", 79.080, 141.580],
+    ["M9", 79.080, 135.330],
     ["M9", 79.080, 129.080],
+    ["M9", 197.830, 147.830],
+    ["M9", 197.830, 141.580],
+    ["M9", 197.830, 135.330],
+    ["M9", 197.830, 129.080],
+    ["M9", 191.580, 147.830],
     ["M9", 191.580, 141.580],
+    ["M9", 191.580, 135.330],
     ["M9", 191.580, 129.080],
+    ["M9", 185.330, 147.830],
+    ["M9", 185.330, 141.580],
+    ["M9", 185.330, 135.330],
+    ["M9", 185.330, 129.080],
+    ["M9", 179.080, 147.830],
     ["M9", 179.080, 141.580],
+    ["M9", 179.080, 135.330],
     ["M9", 179.080, 129.080],
+    ["M9", 297.830, 147.830],
+    ["M9", 297.830, 141.580],
+    ["M9", 297.830, 135.330],
+    ["M9", 297.830, 129.080],
+    ["M9", 291.580, 147.830],
     ["M9", 291.580, 141.580],
+    ["M9", 291.580, 135.330],
     ["M9", 291.580, 129.080],
+    ["M9", 285.330, 147.830],
+    ["M9", 285.330, 141.580],
+    ["M9", 285.330, 135.330],
+    ["M9", 285.330, 129.080],
+    ["M9", 279.080, 147.830],
     ["M9", 279.080, 141.580],
+    ["M9", 279.080, 135.330],
     ["M9", 279.080, 129.080],
+    ["M9", 397.830, 147.830],
+    ["M9", 397.830, 141.580],
+    ["M9", 397.830, 135.330],
+    ["M9", 397.830, 129.080],
+    ["M9", 391.580, 147.830],
     ["M9", 391.580, 141.580],
+    ["M9", 391.580, 135.330],
     ["M9", 391.580, 129.080],
+    ["M9", 385.330, 147.830],
+    ["M9", 385.330, 141.580],
+    ["M9", 385.330, 135.330],
+    ["M9", 385.330, 129.080],
+    ["M9", 379.080, 147.830],
     ["M9", 379.080, 141.580],
+    ["M9", 379.080, 135.330],
     ["M9", 379.080, 129.080],
+    ["M9", 497.830, 147.830],
+    ["M9", 497.830, 141.580],
+    ["M9", 497.830, 135.330],
+    ["M9", 497.830, 129.080],
+    ["M9", 491.580, 147.830],
     ["M9", 491.580, 141.580],
+    ["M9", 491.580, 135.330],
     ["M9", 491.580, 129.080],
+    ["M9", 485.330, 147.830],
+    ["M9", 485.330, 141.580],
+    ["M9", 485.330, 135.330],
+    ["M9", 485.330, 129.080],
+    ["M9", 479.080, 147.830],
     ["M9", 479.080, 141.580],
+    ["M9", 479.080, 135.330],
     ["M9", 479.080, 129.080],
+    ["M9", 597.830, 147.830],
+    ["M9", 597.830, 141.580],
+    ["M9", 597.830, 135.330],
+    ["M9", 597.830, 129.080],
+    ["M9", 591.580, 147.830],
     ["M9", 591.580, 141.580],
+    ["M9", 591.580, 135.330],
     ["M9", 591.580, 129.080],
+    ["M9", 585.330, 147.830],
+    ["M9", 585.330, 141.580],
+    ["M9", 585.330, 135.330],
+    ["M9", 585.330, 129.080],
+    ["M9", 579.080, 147.830],
     ["M9", 579.080, 141.580],
+    ["M9", 579.080, 135.330],
     ["M9", 579.080, 129.080],
+    ["M9", 47.830, 197.830],
+    ["M9", 47.830, 191.580],
+    ["M9", 47.830, 185.330],
+    ["M9", 47.830, 179.080],
+    ["M9", 41.580, 197.830],
     ["M9", 41.580, 191.580],
+    ["M9", 41.580, 185.330],
     ["M9", 41.580, 179.080],
+    ["M9", 35.330, 197.830],
+    ["M9", 35.330, 191.580],
+    ["M9", 35.330, 185.330],
+    ["M9", 35.330, 179.080],
+    ["M9", 29.080, 197.830],
     ["M9", 29.080, 191.580],
+    ["M9", 29.080, 185.330],
     ["M9", 29.080, 179.080],
+    ["M9", 147.830, 197.830],
+    ["M9", 147.830, 191.580],
+    ["M9", 147.830, 185.330],
+    ["M9", 147.830, 179.080],
+    ["M9", 141.580, 197.830],
     ["M9", 141.580, 191.580],
+    ["M9", 141.580, 185.330],
     ["M9", 141.580, 179.080],
+    ["M9", 135.330, 197.830],
+    ["M9", 135.330, 191.580],
+    ["M9", 135.330, 185.330],
+    ["M9", 135.330, 179.080],
+    ["M9", 129.080, 197.830],
     ["M9", 129.080, 191.580],
+    ["M9", 129.080, 185.330],
     ["M9", 129.080, 179.080],
+    ["M9", 247.830, 197.830],
+    ["M9", 247.830, 191.580],
+    ["M9", 247.830, 185.330],
+    ["M9", 247.830, 179.080],
+    ["M9", 241.580, 197.830],
     ["M9", 241.580, 191.580],
+    ["M9", 241.580, 185.330],
     ["M9", 241.580, 179.080],
+    ["M9", 235.330, 197.830],
+    ["M9", 235.330, 191.580],
+    ["M9", 235.330, 185.330],
+    ["M9", 235.330, 179.080],
+    ["M9", 229.080, 197.830],
     ["M9", 229.080, 191.580],
+    ["M9", 229.080, 185.330],
     ["M9", 229.080, 179.080],
+    ["M9", 347.830, 197.830],
+    ["M9", 347.830, 191.580],
+    ["M9", 347.830, 185.330],
+    ["M9", 347.830, 179.080],
+    ["M9", 341.580, 197.830],
     ["M9", 341.580, 191.580],
+    ["M9", 341.580, 185.330],
     ["M9", 341.580, 179.080],
+    ["M9", 335.330, 197.830],
+    ["M9", 335.330, 191.580],
+    ["M9", 335.330, 185.330],
+    ["M9", 335.330, 179.080],
+    ["M9", 329.080, 197.830],
     ["M9", 329.080, 191.580],
+    ["M9", 329.080, 185.330],
     ["M9", 329.080, 179.080],
+    ["M9", 447.830, 197.830],
+    ["M9", 447.830, 191.580],
+    ["M9", 447.830, 185.330],
+    ["M9", 447.830, 179.080],
+    ["M9", 441.580, 197.830],
     ["M9", 441.580, 191.580],
+    ["M9", 441.580, 185.330],
     ["M9", 441.580, 179.080],
+    ["M9", 435.330, 197.830],
+    ["M9", 435.330, 191.580],
+    ["M9", 435.330, 185.330],
+    ["M9", 435.330, 179.080],
+    ["M9", 429.080, 197.830],
     ["M9", 429.080, 191.580],
+    ["M9", 429.080, 185.330],
     ["M9", 429.080, 179.080],
+    ["M9", 547.830, 197.830],
+    ["M9", 547.830, 191.580],
+    ["M9", 547.830, 185.330],
+    ["M9", 547.830, 179.080],
+    ["M9", 541.580, 197.830],
     ["M9", 541.580, 191.580],
+    ["M9", 541.580, 185.330],
     ["M9", 541.580, 179.080],
+    ["M9", 535.330, 197.830],
+    ["M9", 535.330, 191.580],
+    ["M9", 535.330, 185.330],
+    ["M9", 535.330, 179.080],
+    ["M9", 529.080, 197.830],
     ["M9", 529.080, 191.580],
+    ["M9", 529.080, 185.330],
     ["M9", 529.080, 179.080],
 ]
 
