@@ -61,10 +61,7 @@ ci-place:
 signoff:
 	$(MAKE) --no-print-directory gds-lane views-lane
 	$(MAKE) --no-print-directory gds-top views-top
-	signoff run signoff/scx_lane.toml --out build/signoff/scx_lane
-	signoff run signoff/scx_top.toml --out build/signoff/scx_top
-	scripts/fourstate.sh
-	if [ -e scripts/scan_shift.sh ]; then scripts/scan_shift.sh; else echo "FAIL scan shift: scripts/scan_shift.sh is missing"; exit 1; fi
+	bash scripts/signoff_all.sh --jobs $(THREADS)
 
 clean:
 	rm -rf build/scx_lane build/scx_top
@@ -94,7 +91,7 @@ global-place_inputs := $(OUT)/2_3_scan.odb $(SDC) $(COMMON_TCL) flow/place_globa
 stitch_inputs := $(OUT)/3_1_place_gp.odb $(COMMON_TCL) flow/scan_stitch.tcl
 place_inputs := $(OUT)/3_2_scan_stitch.odb $(SDC) $(COMMON_TCL) flow/place.tcl flow/image.tcl
 abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(COMMON_TCL) flow/abstract.tcl
-cts_inputs := $(OUT)/3_place.odb $(SDC) $(COMMON_TCL) flow/cts.tcl
+cts_inputs := $(OUT)/3_place.odb $(SDC) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl
 global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl
 route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
 final_inputs := $(OUT)/5_route.odb $(SDC) $(COMMON_TCL) flow/final.tcl

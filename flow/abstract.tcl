@@ -24,4 +24,29 @@ file mkdir $build/abstract
 if { $corner == "ss" } {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
 }
-write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
+set view $build/abstract/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# Give every data input a slew limit. The model's input arcs are scalar,
+# taken at the BUFx4 drive that the level was closed with, and without a
+# limit the level above leaves long nets into these pins unbuffered. 150 ps
+# is what a BUFx4 reaches through about 75 um of M4, the segment length
+# of the spine budget.
+set channel [open $view]
+set lines [split [read $channel] "\n"]
+close $channel
+set channel [open $view w]
+set limited 0
+for { set index 0 } { $index < [llength $lines] } { incr index } {
+  set line [lindex $lines $index]
+  puts $channel $line
+  if { [string trim $line] == "direction : input;" && [string trim [lindex $lines $index+1]] != "clock : true;" } {
+    puts $channel "      max_transition : 150;"
+    incr limited
+  }
+}
+close $channel
+if { $limited == 0 } {
+  utl::error FLW 20 "no input pin found in $view"
+}
+puts "input slew limit on $limited pins and buses of $view"

@@ -9,6 +9,20 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # platform's mixed figure, which is about three times M5's resistance
 set_wire_rc -clock -layer M5
 
+# Take the lanes' clk pins off the clock net. With them on it, the tree
+# builder put the lanes and every clock gate on one macro tree, and the
+# gated registers were clocked up to 150 ps away from the others. The
+# lanes get a trunk of their own once the tree is built.
+set lane_pins {}
+foreach inst [[block] getInsts] {
+  if { [[$inst getMaster] getName] == "scx_lane" } {
+    set iterm [$inst findITerm clk]
+    set lane_root [$iterm getNet]
+    lappend lane_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # Take the SRAM clock pins off the clock nets. The tree builder would give
 # them a macro tree of their own, clocked well before the registers, so
 # they are hung on the register tree once it is built.
@@ -129,6 +143,14 @@ global_connect
 
 # Legalize the clock buffers
 detailed_placement
+
+# Balance the top's leaves, feed the lanes, and balance them against the
+# top's registers. Measured before legalization, the registers' arrival
+# read about 100 ps below the legalized figure.
+if { [llength $lane_pins] > 0 } {
+  source [file dirname [info script]]/cts_top.tcl
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Read the constraints again with the tree built, so that the port budgets
@@ -142,9 +164,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup at SS, then hold at FF with a margin for the gap between
-# estimated and extracted parasitics
+# estimated and extracted parasitics. The top's gated branches stay about
+# 50 ps apart at FF, so its hold repair may take more buffers than the
+# default fifth of the cell count.
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
 
 # Legalize the repairs
 detailed_placement

@@ -1,0 +1,104 @@
+#!/bin/bash
+# Whole sign-off of both levels and the project's own checks
+
+set -u
+
+usage="usage: scripts/signoff_all.sh [--jobs N] [--record] [--skip-signoff]
+  --jobs          threads for signoff and the own checks (8)
+  --record        renews runs/signoff.csv from each level's whole run
+  --skip-signoff  runs the own checks only"
+jobs=8
+record=()
+skip_signoff=0
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --jobs) jobs=$2; shift 2 ;;
+        --record) record=(--record); shift ;;
+        --skip-signoff) skip_signoff=1; shift ;;
+        -h|--help) echo "$usage"; exit 0 ;;
+        *) echo "$usage" >&2; exit 2 ;;
+    esac
+done
+
+cd "$(dirname "$0")/.." || exit 1
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+out=build/signoff
+mkdir -p "$out"
+results=()
+failed=0
+
+# Run one step, keep its log, and take its last line as the verdict
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name: $*"
+    "$@" < /dev/null > "$out/$name.log" 2>&1
+    local status=$?
+    local verdict
+    verdict=$(tail -1 "$out/$name.log")
+    if [ $status -ne 0 ]; then
+        failed=$((failed + 1))
+        results+=("FAIL  $name: exit $status, $verdict")
+    else
+        results+=("PASS  $name: $verdict")
+    fi
+    echo "--- $name in $((SECONDS - started)) s: exit $status, $verdict"
+}
+
+# Require each final database before anything runs
+for file in build/scx_lane/6_final.odb build/scx_lane/6_final.spef build/scx_lane/6_final.gds \
+    build/scx_top/6_final.odb build/scx_top/6_final.spef build/scx_top/6_final.gds; do
+    if [ ! -f "$file" ]; then
+        echo "signoff_all: missing $file; run make gds-lane views-lane gds-top views-top first"
+        echo "SIGNOFF ALL FAIL"
+        exit 1
+    fi
+done
+
+# Sign-off, lane first, since the top's levels check reads the lane's run
+if [ $skip_signoff -eq 0 ]; then
+    step signoff_lane signoff run -j "$jobs" signoff/scx_lane.toml "${record[@]}" --out "$out/scx_lane"
+    step signoff_top signoff run -j "$jobs" signoff/scx_top.toml "${record[@]}" --out "$out/scx_top"
+fi
+
+# Four-state run and scan shift through every chain of the final netlists
+step fourstate bash scripts/fourstate.sh
+step scan_lane bash scripts/scan_shift.sh --level lane --db build/scx_lane/6_final.odb --out build/own/scan_lane
+step scan_top bash scripts/scan_shift.sh --level top --db build/scx_top/6_final.odb \
+    --lane-db build/scx_lane/6_final.odb --out build/own/scan_top
+
+# Flat timing with each level's extracted parasitics
+step flat_timing bash scripts/flat_timing.sh --stage 6_final --jobs 3 --out build/own/flat
+
+# Static IR drop at 1.25 times peak power, lane first
+step ir_lane env IR_SPEF=build/scx_lane/6_final.spef IR_OUT=build/own/ir_lane \
+    openroad -exit -no_init -no_splash -threads 1 -db build/scx_lane/6_final.odb scripts/ir_map.tcl
+step ir_top env IR_SPEF=build/scx_top/6_final.spef IR_OUT=build/own/ir_top \
+    openroad -exit -no_init -no_splash -threads 1 -db build/scx_top/6_final.odb scripts/ir_map.tcl
+
+# Floorplan targets and the Vt mix of the final databases
+for level in scx_lane scx_top; do
+    step floorplan_${level#scx_} openroad -exit -no_init -no_splash -threads 1 \
+        -db build/$level/6_final.odb scripts/check_floorplan.tcl
+    step vt_${level#scx_} openroad -exit -no_init -no_splash -threads 1 \
+        -db build/$level/6_final.odb scripts/check_vt.tcl
+done
+
+# Clock skew and insertion delay of both trees, from the flow's final report
+clock_report() {
+    grep -q '^clock latency in ps' "$1" || { echo "no clock latency table in $1"; return 1; }
+    sed -n '/^clock latency in ps/,$p' "$1"
+    echo "clock report of $1"
+}
+for level in scx_lane scx_top; do
+    step clock_${level#scx_} clock_report build/$level/reports/final_clock.txt
+done
+
+echo
+printf '%s\n' "${results[@]}"
+if [ $failed -ne 0 ]; then
+    echo "SIGNOFF ALL FAIL: $failed of ${#results[@]} steps failed"
+    exit 1
+fi
+echo "SIGNOFF ALL PASS: ${#results[@]} steps"
