@@ -264,3 +264,24 @@ Specification
      - The IR map reads no SRAM power from Liberty and adds the estimates
        per instance. The specification is corrected.
      - ``scripts/ir_map.tcl`` (see runs, own IR record)
+   * - P12
+     - The plan leaves the top's clock tree to the tree builder. With the
+       lanes on the clock net it puts the six lanes and the 61 clock gates
+       on one macro tree, and the gated registers are clocked up to 150 ps
+       away from the others at FF, more than hold repair can mend within
+       its buffer limit.
+     - high
+     - The lanes' ``clk`` pins are held off the tree and fed by a trunk of
+       their own, balanced against the top's registers with the lane's
+       insertion delay from its view, and the top's leaves are balanced
+       after the tree is built (specification, Clock distribution).
+     - top clock tree record in runs, and the clock report of each top run
+   * - P13
+     - The plan's top grid (M8 and M9 at a 12.5 um pitch, M7 at 10.8 um over
+       everything) misses the top's 2.38% IR share at the estimated peak:
+       2.2% on VDD and VSS with 2.9% at one placement, worst at the lanes'
+       M6 pins, whose nearest vias depended on where a lane landed.
+     - medium
+     - M8 and M9 at 6.25 um, and M7 straps at 5.4 um placed from each
+       lane's edge (specification, Routing and power).
+     - ``scripts/ir_map.tcl`` on the top (see runs, own IR record)

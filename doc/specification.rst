@@ -648,6 +648,28 @@ registered before other logic.
 Scan shift and capture run ``clk`` and ``ring_clk`` at 100 MHz. The cell mix
 is LVT first, with SLVT at most 25% of cells.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each level has its own ``clk`` tree, built from LVT buffers after
+placement. In the lane, the SRAM clock pins are taken off the net while the
+tree is built, and each SRAM then gets a buffer of its own beside the
+macro, fed from the net that feeds the leaf buffer nearest its clock pins. The lane's flops are about 300 ps behind its
+``clk`` pin at SS, and its timing view states that delay as the pin's
+``max_clock_tree_path``.
+
+At the top, the lanes' ``clk`` pins are held off the tree in the same way.
+Once the tree is built, every leaf whose registers are early at both SS and
+FF is delayed to the latest leaf, except the leaves of the registers on the
+row and token ports, which keep their arrival. Each lane column then gets a
+buffer in the spine between its two ``clk`` pins, fed by one trunk buffer
+beside the tree's root. Delay buffers bring the columns within 12 ps of
+each other, and the lanes' flops (pin arrival plus the view's insertion
+delay) within 15 ps of the mean of the top's registers at SS. The port
+budgets of both levels count from the mean clock arrival of each level's
+registers, so the lane and the top meet on the spine links as their SDC
+files assume.
+
 Floorplan
 ---------
 
@@ -707,6 +729,34 @@ pins on M6. The top adds M7 straps over the lanes, M8 and M9 over the whole
 block, and bumps on M9 at a 50 um pitch with VDD and VSS alternating like a
 checkerboard, so bumps of one rail are 71 um apart. Each bump feeds the M9
 straps under its whole pad (25 um across).
+
+.. list-table:: Top supply straps
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - the top's own rows
+   * - M7
+     - 0.544
+     - 10.8
+     - spine and end zones
+   * - M7
+     - 0.544
+     - 5.4, from each lane's edge
+     - over each lane and its halo, so every lane's M6 pins get vias in
+       the same places
+   * - M8, M9
+     - 1.6
+     - 6.25 (an eighth of the bump pitch)
+     - whole block, so each bump feeds 16 strap crossings of its net
+
+The M7 straps take about 26% of the M7 tracks over the lanes and 13%
+elsewhere.
 
 The IR limit is 3% at 1.25 times peak power, which is 2.4% at the peak that
 the sign-off simulates, since static drop scales with current. The levels'

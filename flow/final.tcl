@@ -5,6 +5,18 @@ open_stage 5_route.odb 1
 set_layers
 set_upper_layer_rc
 
+# Take the tree's double-spacing rule off the clock port nets. The lane's
+# clk and ring_clk pins stand on neighbouring M5 tracks at the minimum pitch,
+# so the rule cannot hold where the two wires land on them. The router left
+# its one marker there, and the wires keep the technology's own spacing.
+foreach port { clk ring_clk } {
+  set net [[[block] findBTerm $port] getNet]
+  if { [$net getNonDefaultRule] != "NULL" } {
+    puts "clock port net [$net getName]: rule [[$net getNonDefaultRule] getName] removed"
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Fill every row, so the wells and rails run unbroken. The placer wants
 # fillers of each Vt to match the implant of the cells beside a gap. Decap
 # cells are left out, since their M1 can break spacing to routed wires.

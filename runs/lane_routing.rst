@@ -133,3 +133,50 @@ sign-off has not been run on the routed lane.
      - SRAMs placed on the tracks
      - +15.1 / +4.5
      - first pass complete (9,909 violations), not ended
+   * - 7
+     - the same database, routed again to the end (this session)
+     - +15.5 / +3.8
+     - 1 violation after 64 passes, 1 h 21 min at 8 threads
+
+Seventh run
+-----------
+
+The lane was built again from its floorplan, because the stage reports had
+moved into ``flow/setup.tcl``, and routed to the end. The repair passes took
+the first pass's 10,296 violations to 1,372, 865, 50, 10 and 2, and then the
+router spent its remaining passes between one and two::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 08:53:45, elapsed time = 01:21:07, memory = 13480.46 (MB), peak = 15990.49 (MB)
+
+    violation type: Metal Spacing
+        srcs: net:clk net:ring_clk
+        bbox = (80.6640, 0.0000) - (80.6880, 0.0840) on Layer M5
+
+The ``clk`` and ``ring_clk`` pins stand on neighbouring M5 tracks (80.640
+and 80.688 um) at the spine edge, and both port nets carry the tree
+builder's double-spacing rule, which cannot hold where the two wires land
+on their pins. The final database made from this route had +56.4 ps of
+setup and -2.5 ps of hold at FF with extracted parasitics, on two history
+macros' write data (``u_compressor.g_chunk[6].chunk[53]`` into banks 2 and
+3), where the clock tree's 10 ps hold margin on estimated wires fell short.
+
+A scripted stage on the routed database was tried for both. It extracted
+the route in a session of its own, took the double-spacing rule off the two
+clock port nets, repaired hold on the extracted wires with a 3 ps margin
+(7 endpoints, 3 buffers), and routed the changed nets again. In both tries
+the router's first pass over the kept wires reported about 600 violations
+(245 at 30% of the first pass, 611 at its end, 603 at 80% of the second),
+the second time with every other cell locked and only the 8 changed nets'
+wires destroyed, so the markers did not come from moved cells. Both tries
+were stopped after 20 and 8 minutes, and the stage was left out of the
+flow.
+
+The marker is against the tree builder's rule, not the technology's: the
+two pins and the wires on them are minimum-width shapes at the minimum M5
+pitch. ``flow/final.tcl`` therefore takes the rule off the two clock port
+nets and changes no wire. The final database is otherwise ``5_route.odb``
+as routed, so the lane goes to sign-off with -2.5 ps of hold at FF on the
+two SRAM data pins. Moving the two pins apart in the floorplan would remove
+the conflict at its source, at the cost of another 80-minute route.
