@@ -142,14 +142,14 @@ dict for { name pins } $sram_pins {
 global_connect
 
 # Legalize the clock buffers
-detailed_placement
+detailed_placement -max_displacement { 500 400 }
 
 # Balance the top's leaves, feed the lanes, and balance them against the
 # top's registers. Measured before legalization, the registers' arrival
 # read about 100 ps below the legalized figure.
 if { [llength $lane_pins] > 0 } {
   source [file dirname [info script]]/cts_top.tcl
-  detailed_placement
+  detailed_placement -max_displacement { 500 400 }
 }
 estimate_parasitics -placement
 
@@ -171,7 +171,7 @@ repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
 
 # Legalize the repairs
-detailed_placement
+detailed_placement -max_displacement { 500 400 }
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

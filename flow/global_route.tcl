@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
-detailed_placement
+detailed_placement -max_displacement { 500 400 }
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 

@@ -13,8 +13,10 @@ unset_case_analysis [get_ports { scan_en test_mode }]
 repair_design -verbose
 set_case_analysis 0 [get_ports { scan_en test_mode }]
 
-# Legalize
-detailed_placement
+# Legalize. The window reaches 400 rows up and down, more than a lane's
+# height, since repair buffers on the top's nets into the lane pins can
+# land over a lane, 176 rows from its nearest free row.
+detailed_placement -max_displacement { 500 400 }
 optimize_mirroring
 estimate_parasitics -placement
 
@@ -25,7 +27,7 @@ repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports { scan_en test_mode }]
 repair_design -verbose
 set_case_analysis 0 [get_ports { scan_en test_mode }]
-detailed_placement
+detailed_placement -max_displacement { 500 400 }
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

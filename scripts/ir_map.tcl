@@ -95,16 +95,29 @@ puts [format "ir_map: %d macros and lanes, %.2f mW at peak" [expr {[llength $fix
 #
 # Every net but the clocks toggles in 20% of cycles, as a stated default for
 # random-byte rows on every cycle. This is an estimate, not the bench's activity.
+#
+# With IR_CELLS_MW set, the cells' peak is that figure instead: the cell
+# power of the sustained workload as the sign-off's power check measured it
+# on the final netlist, SRAMs left out.
 set activity 0.2
 proc cell_mw {activity} {
     set_power_activity -global -activity $activity -duty 0.5
     set power [sta::design_power [sta::cmd_scene]]
     return [expr {1000.0 * ([lindex $power 3] - [lindex $power 19] - [lindex $power 23])}]
 }
-set peak_cells_mw [cell_mw $activity]
+set default_cells_mw [cell_mw $activity]
+set peak_cells_mw $default_cells_mw
+set peak_source "activity $activity"
+if {[info exists ::env(IR_CELLS_MW)] && $::env(IR_CELLS_MW) ne ""} {
+    if {![string is double -strict $::env(IR_CELLS_MW)] || $::env(IR_CELLS_MW) <= 0} {
+        fail "IR_CELLS_MW is not a power in mW: $::env(IR_CELLS_MW)"
+    }
+    set peak_cells_mw $::env(IR_CELLS_MW)
+    set peak_source "the workload's measured cell power"
+}
 set peak_mw [expr {$peak_cells_mw + $fixed_mw}]
-puts [format "ir_map: peak estimate %.2f mW: cells %.2f mW at activity %.2f, macros and lanes %.2f mW" \
-    $peak_mw $peak_cells_mw $activity $fixed_mw]
+puts [format "ir_map: peak %.2f mW: cells %.2f mW from %s, macros and lanes %.2f mW" \
+    $peak_mw $peak_cells_mw $peak_source $fixed_mw]
 
 # Scale the activity so that the cells draw 1.25 times their peak
 #
@@ -112,11 +125,14 @@ puts [format "ir_map: peak estimate %.2f mW: cells %.2f mW at activity %.2f, mac
 # two points give the activity for the target.
 set target_cells_mw [expr {$scale * $peak_cells_mw}]
 set doubled_mw [cell_mw [expr {2 * $activity}]]
-set slope [expr {($doubled_mw - $peak_cells_mw) / $activity}]
+set slope [expr {($doubled_mw - $default_cells_mw) / $activity}]
 if {$slope <= 0} {
-    fail "cell power does not rise with activity ($peak_cells_mw and $doubled_mw mW)"
+    fail "cell power does not rise with activity ($default_cells_mw and $doubled_mw mW)"
 }
-set scaled_activity [expr {$activity + ($target_cells_mw - $peak_cells_mw) / $slope}]
+set scaled_activity [expr {$activity + ($target_cells_mw - $default_cells_mw) / $slope}]
+if {$scaled_activity <= 0} {
+    fail [format "the target %.2f mW lies below the clock power alone" $target_cells_mw]
+}
 set scaled_cells_mw [cell_mw $scaled_activity]
 if {abs($scaled_cells_mw / $target_cells_mw - 1.0) > 0.01} {
     fail [format "scaled cell power %.2f mW misses the target %.2f mW" $scaled_cells_mw $target_cells_mw]
@@ -130,8 +146,8 @@ puts [format "ir_map: analysed at %.2f mW (%.2f times peak): cells %.2f mW at ac
 
 # Record the peak, which the top draws through each lane instance
 set channel [open $out/${design}_power.txt w]
-puts $channel [format "%s peak_mw %.3f cells_mw %.3f macros_mw %.3f activity %.2f estimate" \
-    $design $peak_mw $peak_cells_mw $fixed_mw $activity]
+puts $channel [format "%s peak_mw %.3f cells_mw %.3f macros_mw %.3f from %s" \
+    $design $peak_mw $peak_cells_mw $fixed_mw $peak_source]
 close $channel
 
 # Place the supply feeds

@@ -80,9 +80,11 @@ netlist() {
 }
 
 # Map the netlist's LVT and SLVT cells onto the RVT models, which are the
-# only ones the kit ships, and drop the tap cells, which have no model.
+# only ones the kit ships, and drop the tap and filler cells, which have no
+# model.
 simulation_copy() {
-    sed -e 's/_ASAP7_75t_S\?L /_ASAP7_75t_R /' -e '/^ *TAPCELL_ASAP7_75t_[A-Z]* [^ ]* ();$/d' \
+    sed -e 's/_ASAP7_75t_S\?L /_ASAP7_75t_R /' \
+        -e '/^ *\(TAPCELL\|FILLER\|FILLERxp5\)_ASAP7_75t_[A-Z]* [^ ]* ();$/d' \
         "$out/$1.v" > "$out/$1_sim.v"
 }
 

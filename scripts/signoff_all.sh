@@ -71,11 +71,21 @@ step scan_top bash scripts/scan_shift.sh --level top --db build/scx_top/6_final.
 # Flat timing with each level's extracted parasitics
 step flat_timing bash scripts/flat_timing.sh --stage 6_final --jobs 3 --out build/own/flat
 
-# Static IR drop at 1.25 times peak power, lane first
-step ir_lane env IR_SPEF=build/scx_lane/6_final.spef IR_OUT=build/own/ir_lane \
-    openroad -exit -no_init -no_splash -threads 1 -db build/scx_lane/6_final.odb scripts/ir_map.tcl
-step ir_top env IR_SPEF=build/scx_top/6_final.spef IR_OUT=build/own/ir_top \
-    openroad -exit -no_init -no_splash -threads 1 -db build/scx_top/6_final.odb scripts/ir_map.tcl
+# Static IR drop at 1.25 times peak power, lane first. The cells' peak is
+# their power on the sustained workload, from each level's sign-off run.
+workload_cells_mw() {
+    python3 -c "import json, sys
+figures = json.load(open(sys.argv[1]))['figures']
+print('%.3f' % (figures['power_mw'] - figures.get('macro_power_mw', 0.0)))" "build/signoff/$1/report.json"
+}
+ir_map() {
+    local level=$1 cells_mw
+    cells_mw=$(workload_cells_mw "$level") || { echo "no workload power in build/signoff/$level/report.json"; return 1; }
+    IR_CELLS_MW=$cells_mw IR_SPEF=build/$level/6_final.spef IR_OUT=build/own/ir IR_LANE_POWER=build/own/ir/scx_lane_power.txt \
+        openroad -exit -no_init -no_splash -threads 1 -db "build/$level/6_final.odb" scripts/ir_map.tcl
+}
+step ir_lane ir_map scx_lane
+step ir_top ir_map scx_top
 
 # Floorplan targets and the Vt mix of the final databases
 for level in scx_lane scx_top; do
