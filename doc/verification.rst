@@ -102,7 +102,7 @@ All figures are from ``signoff run`` on the RTL with ``NUM_LANES`` of 6.
      - 27 of 30
    * - mutants, control
      - 19 of 20
-     - 18 of 20
+     - 18 of 20 (17 of 20 in the whole run at ``9e13afc``, see below)
 
 Survivors and uncovered code
 ----------------------------
@@ -130,10 +130,18 @@ the reason no test reaches them.
        the entries changes.
    * - lane 20: bit 6 of the staged-word count less one stuck at 0
      - At most 64 words are ever staged, so the bit is always 0.
-   * - lane 93: ``active`` dropped from the sender's busy term
+   * - lane 93 (92 in the run at ``9e13afc``): ``active`` dropped from the
+       sender's busy term
      - While a group is active its words still count as committed, so idle
        is already low.
-   * - lane 101: a history read enable stuck at 1
+   * - lane 98 in the run at ``9e13afc``: the encoder's reset of
+       ``match_distance`` removed (``scx_encoder.v`` line 147)
+     - The first chunk after any reset is the first chunk of a block, and
+       it writes ``match_distance`` of its destination before any command
+       word can read it, so the value held over a reset never reaches an
+       output. This mutant was drawn for the first time in that run.
+   * - lane 101 (99 in the run at ``9e13afc``): a history read enable stuck
+       at 1
      - The extra read is never captured by the output register.
 
 Lines not covered: the encoder's release of a flush item's reservation,
@@ -151,5 +159,8 @@ values, through rows, ring frames and each reset alone, and fails if any
 control output is X or Z at a clock edge after reset has acted. It passed
 over 13,015 ``clk`` edges, and it fails with ``--skip-reset``.
 
-Gate-level runs of the bench on the synthesized and final netlists, and the
-scan shift simulation, belong to the sign-off run and are not yet run.
+Gate-level runs of the bench on the lane's synthesized and final netlists
+(twelve runs each, from three random starts and from all ones) passed in the
+lane's whole sign-off run at ``9e13afc``, the ``bist`` and ``bist_fault`` runs
+among them. The scan shift simulation passed on the lane's final netlist
+(see the lane sign-off record in ``runs/``).

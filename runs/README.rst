@@ -364,3 +364,43 @@ is no DRC count, extracted slack, GDS or routed lane view, and sign-off has
 not been run on the lane. The top was not taken past placement with the
 routed lane's views, so it has no clock tree, routing or GDS yet. Power and
 IR drop were not analysed in these runs.
+   * - 22
+     - top
+     - clock tree trials on run 21's placement (six trials)
+     - -26.8 to not reached
+     - see record
+     - +8.2 or failing
+     - not run
+     - not routed
+     - not kept
+     - :doc:`top_clock_tree`
+   * - 23
+     - lane
+     - detailed route, 64 passes (commit ``9e13afc``)
+     - +15.5 at global route
+     - 0
+     - +3.8 at global route
+     - 0
+     - 1 router marker (clock port nets' spacing rule)
+     - not kept
+     - :doc:`lane_routing`
+   * - 24
+     - lane
+     - repair stage on the routed database, two tries
+     - +56.4
+     - 0
+     - -2.5
+     - 0
+     - about 600 router markers, stopped
+     - not kept
+     - :doc:`lane_routing`
+   * - 25
+     - lane
+     - GDS, whole sign-off (commit ``9e13afc``)
+     - +56.4
+     - 0
+     - -2.5 (removal -50.8 in the test modes)
+     - 0
+     - 0
+     - 8,705.5 (cells 5,896.6, macros 2,809.0)
+     - :doc:`lane_signoff`

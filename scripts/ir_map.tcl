@@ -96,53 +96,81 @@ puts [format "ir_map: %d macros and lanes, %.2f mW at peak" [expr {[llength $fix
 # Every net but the clocks toggles in 20% of cycles, as a stated default for
 # random-byte rows on every cycle. This is an estimate, not the bench's activity.
 #
-# With IR_CELLS_MW set, the cells' peak is that figure instead: the cell
-# power of the sustained workload as the sign-off's power check measured it
-# on the final netlist, SRAMs left out.
+# With IR_INSTANCE_POWER set to the instances.tsv of a sign-off power run,
+# each cell instead draws 1.25 times its own power on the sustained
+# workload, as measured on the final netlist. Macros and lanes keep the
+# figures above.
 set activity 0.2
 proc cell_mw {activity} {
     set_power_activity -global -activity $activity -duty 0.5
     set power [sta::design_power [sta::cmd_scene]]
     return [expr {1000.0 * ([lindex $power 3] - [lindex $power 19] - [lindex $power 23])}]
 }
-set default_cells_mw [cell_mw $activity]
-set peak_cells_mw $default_cells_mw
-set peak_source "activity $activity"
-if {[info exists ::env(IR_CELLS_MW)] && $::env(IR_CELLS_MW) ne ""} {
-    if {![string is double -strict $::env(IR_CELLS_MW)] || $::env(IR_CELLS_MW) <= 0} {
-        fail "IR_CELLS_MW is not a power in mW: $::env(IR_CELLS_MW)"
-    }
-    set peak_cells_mw $::env(IR_CELLS_MW)
-    set peak_source "the workload's measured cell power"
-}
-set peak_mw [expr {$peak_cells_mw + $fixed_mw}]
-puts [format "ir_map: peak %.2f mW: cells %.2f mW from %s, macros and lanes %.2f mW" \
-    $peak_mw $peak_cells_mw $peak_source $fixed_mw]
-
-# Scale the activity so that the cells draw 1.25 times their peak
-#
-# Cell power is linear in the global activity, with the clock nets fixed, so
-# two points give the activity for the target.
-set target_cells_mw [expr {$scale * $peak_cells_mw}]
-set doubled_mw [cell_mw [expr {2 * $activity}]]
-set slope [expr {($doubled_mw - $default_cells_mw) / $activity}]
-if {$slope <= 0} {
-    fail "cell power does not rise with activity ($default_cells_mw and $doubled_mw mW)"
-}
-set scaled_activity [expr {$activity + ($target_cells_mw - $default_cells_mw) / $slope}]
-if {$scaled_activity <= 0} {
-    fail [format "the target %.2f mW lies below the clock power alone" $target_cells_mw]
-}
-set scaled_cells_mw [cell_mw $scaled_activity]
-if {abs($scaled_cells_mw / $target_cells_mw - 1.0) > 0.01} {
-    fail [format "scaled cell power %.2f mW misses the target %.2f mW" $scaled_cells_mw $target_cells_mw]
-}
 foreach {name mw} $fixed {
     set_pdnsim_inst_power -inst $name -power [expr {$scale * $mw * 1e-3}]
 }
+if {[info exists ::env(IR_INSTANCE_POWER)] && $::env(IR_INSTANCE_POWER) ne ""} {
+    need $::env(IR_INSTANCE_POWER)
+    set names {}
+    foreach inst [$block getInsts] {
+        dict set names [string map {\\ {}} [$inst getName]] $inst
+    }
+    set channel [open $::env(IR_INSTANCE_POWER)]
+    set header [gets $channel]
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        fail "unexpected header in $::env(IR_INSTANCE_POWER): $header"
+    }
+    set peak_cells_mw 0.0
+    set count 0
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] name cell internal switching leakage total
+        if {![dict exists $names $name]} {
+            fail "instance $name of $::env(IR_INSTANCE_POWER) is not in the database"
+        }
+        set inst [dict get $names $name]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![string is double -strict $total]} {
+            fail "no power for $name in $::env(IR_INSTANCE_POWER)"
+        }
+        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $total}]
+        set peak_cells_mw [expr {$peak_cells_mw + 1000.0 * $total}]
+        incr count
+    }
+    close $channel
+    if {$count == 0} {
+        fail "no cell power in $::env(IR_INSTANCE_POWER)"
+    }
+    set peak_source "the workload, $count instances"
+    set scaled_cells_mw [expr {$scale * $peak_cells_mw}]
+    set scaled_text "each cell at 1.25 times its own"
+} else {
+    set peak_cells_mw [cell_mw $activity]
+    set peak_source "activity $activity"
+
+    # Scale the activity so that the cells draw 1.25 times their peak.
+    # Cell power is linear in the global activity, with the clock nets
+    # fixed, so two points give the activity for the target.
+    set target_cells_mw [expr {$scale * $peak_cells_mw}]
+    set doubled_mw [cell_mw [expr {2 * $activity}]]
+    set slope [expr {($doubled_mw - $peak_cells_mw) / $activity}]
+    if {$slope <= 0} {
+        fail "cell power does not rise with activity ($peak_cells_mw and $doubled_mw mW)"
+    }
+    set scaled_activity [expr {$activity + ($target_cells_mw - $peak_cells_mw) / $slope}]
+    set scaled_cells_mw [cell_mw $scaled_activity]
+    if {abs($scaled_cells_mw / $target_cells_mw - 1.0) > 0.01} {
+        fail [format "scaled cell power %.2f mW misses the target %.2f mW" $scaled_cells_mw $target_cells_mw]
+    }
+    set scaled_text [format "activity %.3f" $scaled_activity]
+}
+set peak_mw [expr {$peak_cells_mw + $fixed_mw}]
 set total_mw [expr {$scaled_cells_mw + $scale * $fixed_mw}]
-puts [format "ir_map: analysed at %.2f mW (%.2f times peak): cells %.2f mW at activity %.3f, macros and lanes %.2f mW" \
-    $total_mw [expr {$total_mw / $peak_mw}] $scaled_cells_mw $scaled_activity [expr {$scale * $fixed_mw}]]
+puts [format "ir_map: peak %.2f mW: cells %.2f mW from %s, macros and lanes %.2f mW" \
+    $peak_mw $peak_cells_mw $peak_source $fixed_mw]
+puts [format "ir_map: analysed at %.2f mW (%.2f times peak): cells %.2f mW at %s, macros and lanes %.2f mW" \
+    $total_mw [expr {$total_mw / $peak_mw}] $scaled_cells_mw $scaled_text [expr {$scale * $fixed_mw}]]
 
 # Record the peak, which the top draws through each lane instance
 set channel [open $out/${design}_power.txt w]

@@ -65,32 +65,30 @@ fi
 # Four-state run and scan shift through every chain of the final netlists
 step fourstate bash scripts/fourstate.sh
 step scan_lane bash scripts/scan_shift.sh --level lane --db build/scx_lane/6_final.odb --out build/own/scan_lane
+# The top's lanes run as shift registers of the lengths walked in the final
+# lane, whose own netlist was shifted above; with six lane netlists the top
+# took over an hour.
 step scan_top bash scripts/scan_shift.sh --level top --db build/scx_top/6_final.odb \
-    --lane-db build/scx_lane/6_final.odb --out build/own/scan_top
+    --lane-db build/scx_lane/6_final.odb --lane-model chains --out build/own/scan_top
 
 # Flat timing with each level's extracted parasitics
 step flat_timing bash scripts/flat_timing.sh --stage 6_final --jobs 3 --out build/own/flat
 
-# Static IR drop at 1.25 times peak power, lane first. The cells' peak is
-# their power on the sustained workload, from each level's sign-off run.
-workload_cells_mw() {
-    python3 -c "import json, sys
-figures = json.load(open(sys.argv[1]))['figures']
-print('%.3f' % (figures['power_mw'] - figures.get('macro_power_mw', 0.0)))" "build/signoff/$1/report.json"
-}
+# Static IR drop at 1.25 times peak power, lane first. Each cell draws its
+# power on the sustained workload, from each level's sign-off power run.
 ir_map() {
-    local level=$1 cells_mw
-    cells_mw=$(workload_cells_mw "$level") || { echo "no workload power in build/signoff/$level/report.json"; return 1; }
-    IR_CELLS_MW=$cells_mw IR_SPEF=build/$level/6_final.spef IR_OUT=build/own/ir IR_LANE_POWER=build/own/ir/scx_lane_power.txt \
+    local level=$1
+    IR_INSTANCE_POWER=build/signoff/$level/power/instances.tsv IR_SPEF=build/$level/6_final.spef \
+        IR_OUT=build/own/ir IR_LANE_POWER=build/own/ir/scx_lane_power.txt \
         openroad -exit -no_init -no_splash -threads 1 -db "build/$level/6_final.odb" scripts/ir_map.tcl
 }
 step ir_lane ir_map scx_lane
 step ir_top ir_map scx_top
 
-# Floorplan targets and the Vt mix of the final databases
+# Floorplan targets at the start of placement, and the final Vt mix
 for level in scx_lane scx_top; do
     step floorplan_${level#scx_} openroad -exit -no_init -no_splash -threads 1 \
-        -db build/$level/6_final.odb scripts/check_floorplan.tcl
+        -db build/$level/3_1_place_gp.odb scripts/check_floorplan.tcl
     step vt_${level#scx_} openroad -exit -no_init -no_splash -threads 1 \
         -db build/$level/6_final.odb scripts/check_vt.tcl
 done
