@@ -277,6 +277,54 @@ as they did before. The top's databases in ``build/scx_top`` still hold the
 old grid until its grid stage runs again, and until then they do not match
 the 384 feed points now listed.
 
+The routed lane on its workload
+------------------------------
+
+Once the lane was routed and signed off, its sign-off power run gave each
+instance's power on the sustained workload (the bench's ``workload`` run on
+the final netlist, at TT): 51.4 mW in all, of which 40.4 mW is the SRAM
+views' internal power, which the IR map leaves out for the specification's
+10 mW, and 11.0 mW the cells. ``scripts/ir_map.tcl`` now takes each cell's
+power from that run's ``instances.tsv`` (``IR_INSTANCE_POWER``) and draws
+1.25 times it, so the map is at 1.25 times the measured peak rather than
+at an assumed activity::
+
+    IR_INSTANCE_POWER=build/signoff/scx_lane/power/instances.tsv IR_SPEF=build/scx_lane/6_final.spef \
+        openroad -exit -no_init -no_splash -threads 1 -db build/scx_lane/6_final.odb scripts/ir_map.tcl
+
+.. code-block:: text
+
+    ir_map: peak 21.01 mW: cells 11.01 mW from the workload, 234783 instances, macros and lanes 10.00 mW
+    ir_map: analysed at 26.26 mW (1.25 times peak): cells 13.76 mW at each cell at 1.25 times its own, macros and lanes 12.50 mW
+    FAIL ir scx_lane VDD: worst drop 6.23 mV, 0.890% of 0.7 V against 0.63%, at clkbuf_4_5_0_clk_regs at 29.9700 44.0100 um
+    FAIL ir scx_lane VSS: worst drop 8.13 mV, 1.162% of 0.7 V against 0.63%, at FILLER_148_645 at 35.9370 41.0400 um
+
+.. list-table:: Routed lane (commit ``9e13afc``), worst drop in percent of 0.7 V
+   :header-rows: 1
+
+   * - Power
+     - Analysed (mW)
+     - VDD
+     - VSS
+   * - 20% default activity, scaled to 1.25 times
+     - 52.73
+     - 0.558
+     - 0.579
+   * - Workload, each cell at 1.25 times its own
+     - 26.26
+     - 0.890
+     - 1.162
+
+Half the power gives twice the drop, so the workload's power is not spread
+like the default activity's. Its worst pins lie east of the staging macro
+(x 30 to 36 um, y 41 to 44 um). Which cells gather the workload's power
+there was not analysed. The lane therefore misses its
+0.63% share on its own workload, and the miss stands in
+``signoff/pending``. The lane and the top together still come under the 3%
+limit (see the top below), but each level's share is the target. The
+sign-off's own IR check, at the full 51.4 mW with the SRAM views' power
+inside the macros, read 0.49% against its 5% bar.
+
 Bad inputs
 ----------
 
