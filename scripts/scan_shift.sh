@@ -65,6 +65,18 @@ if [ $level = top ]; then
 fi
 mkdir -p "$out" || fail "cannot make $out"
 
+# Give the flops' outputs 10 ps of delay in a run-time copy of the kit's
+# sequential models. With none, a flop on a clock branch with more buffers
+# than its neighbour's took the neighbour's new bit in the same time step,
+# and the top's balanced tree lost a bit of chain 18.
+sequential=$(printf '%s\n' "${cells[@]}" | grep '_SEQ_') || fail "no sequential cell model among ${cells[*]}"
+sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.01 (Q, int_fwire_IQ);/' \
+    -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #0.01 (QN, int_fwire_IQN);/' \
+    "$sequential" > "$out/$(basename "$sequential")" || fail "cannot copy $sequential"
+[ "$(grep -c 'buf #0.01 (QN\?, int_fwire_IQN\?);' "$out/$(basename "$sequential")")" -eq 23 ] \
+    || fail "expected 23 flop outputs to delay in $sequential"
+cells=("${cells[@]/$sequential/$out/$(basename "$sequential")}")
+
 # Write a netlist and walk its chains
 netlist() {
     local database=$1 name=$2
