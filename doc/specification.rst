@@ -836,7 +836,31 @@ then 161.1 x 95.04 um, 1.70:1, at 53.5% utilization.
 
 The top has the lanes in two rows of three. With 10 um channels, a 30.24 um
 spine and west and east zones of 60 um, it is about
-2 x 60 + 3 x 161 + 2 x 10 = 620.8 um wide and 2 x 95 + 30 = 222.5 um high,
-2.79:1. Taller lanes and a 3:1 top cannot both hold with six lanes: the zones
+2 x 60 + 3 x 161 + 2 x 10 = 623 um wide and 2 x 95 + 30 = 220 um high in
+its core. With the core snapped to the rows and the sites and a 1.08 um
+margin, the die is 625.97 x 222.48 um, 2.81:1. Taller lanes and a 3:1 top cannot both hold with six lanes: the zones
 would have to grow to about 80 um with no logic to fill them, so the top is
 kept at 2.8:1.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen as of commit ``c5064fc`` (the last change
+to it: run distances compared with the next chunk's in C9). The first full
+pass from placement to GDS at both levels (clock trees, routing, extraction
+and the whole sign-off run) called for no RTL change: the lane's sign-off
+found its netlists equivalent to the RTL, with no structural fault and
+every clock-domain crossing of a listed scheme, and the misses of that pass
+lie in the layout and the clock trees (see ``signoff/pending``). Every
+later change to ``rtl/`` must name the report line, review finding or
+failing test that calls for it, in its commit and in the table below.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Called for by
+   * - none
+     -
+     -
