@@ -848,10 +848,15 @@ RTL freeze
 The RTL under ``rtl/`` is frozen as of commit ``c5064fc`` (the last change
 to it: run distances compared with the next chunk's in C9). The first full
 pass from placement to GDS at both levels (clock trees, routing, extraction
-and the whole sign-off run) called for no RTL change: the lane's sign-off
-found its netlists equivalent to the RTL, with no structural fault and
-every clock-domain crossing of a listed scheme, and the misses of that pass
-lie in the layout and the clock trees (see ``signoff/pending``). Every
+and the sign-off runs) called for no RTL change to the function: the lane's
+whole sign-off found its netlists equivalent to the RTL, with no structural
+fault and every clock-domain crossing of a listed scheme, and the top's
+gate-level bench, structure and crossings checks passed. The misses of that
+pass lie in the layout and the clock trees (see ``signoff/pending``). One of
+them touches the RTL's scan wiring: the top's equivalence check finds lane
+0's ``scan_in[3]`` tied low in the RTL and joined to the top's ring chain by
+the stitch. Settling it in the RTL would be the first change after the
+freeze, with that report line as its reason. Every
 later change to ``rtl/`` must name the report line, review finding or
 failing test that calls for it, in its commit and in the table below.
 

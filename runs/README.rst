@@ -404,3 +404,23 @@ IR drop were not analysed in these runs.
      - 0
      - 8,705.5 (cells 5,896.6, macros 2,809.0)
      - :doc:`lane_signoff`
+   * - 26
+     - top
+     - placement, stopped (DPL-0036 on one repair buffer over a lane)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not routed
+     - not kept
+     - :doc:`top_route`
+   * - 27
+     - top
+     - GDS (commit ``9601748``), clock tree with lane trunk
+     - -56.3 (clock tree -47.3, global route -55.8)
+     - -218.7
+     - -14.9
+     - 0
+     - 0 router violations
+     - 49,008 cells and six lanes
+     - :doc:`top_route`

@@ -184,6 +184,27 @@ at SS, where the top's skew is largest. Across the lane edge, the lanes'
 lane input pins over their slew limit fell from 74 to 2 with the lane
 views' input slew limit.
 
+With both final databases and each level's extracted SPEF
+(``scripts/flat_timing.sh --stage 6_final``, 6 sessions in about 8
+minutes):
+
+.. code-block:: text
+
+    mode     corner   setup_ps    hold_ps    cross_setup     cross_hold    slews
+    func     ss       -61.8      -11.0          -61.8           35.0        9
+    func     ff       110.9      -14.9          190.9           -4.7        4
+    shift    ss       755.3        3.9         1137.3           36.7        9
+    shift    ff       880.0      -14.8         1632.6          -14.8        4
+    capture  ss       755.3      -11.0         1137.3           35.0        9
+    capture  ff       880.0      -14.9         1632.6          -14.8        4
+
+The worst setup is again a lane chain's end (lane 2) to ``scan_out[7]`` in
+functional mode. The worst hold is inside the top between the lane ports'
+gated branches, as in the top's own report, and across the lane edge the
+worst is -4.7 ps, a row-bus station into lane 0's input registers at FF,
+and -14.8 ps from ``ring_rst_n`` into lane 0's ring reset synchronizer in
+the test modes.
+
 Not run on the top
 ------------------
 

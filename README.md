@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Placed top: six lanes in two mirrored rows about the spine](runs/scx_top_place.png)
+![Routed top: six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -17,40 +17,50 @@ Integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full
-size with six lanes, and the scan chains are stitched. The lane has its clock
-tree and a clean global route; its detailed routing, GDS, the top's clock
-tree and routing, and the whole sign-off run are the next work.
-Open items stand in [signoff/pending](signoff/pending).
+The design is not signed off. Both levels are built from RTL to GDS at full
+size with six lanes, scan stitched and clock trees built. The lane has had a
+whole sign-off run: every check passes except `slack`, with a 2.5 ps hold
+miss on two SRAM data pins and a 50.8 ps removal miss on the reset input in
+the test modes. The top is routed clean (0 router violations) with its GDS
+and views; its timing misses (-56.3 ps setup, -14.9 ps hold on its own,
+-61.8 ps setup flat) follow a clock tree with 195 ps of skew at SS, which is
+the top's main open item. TOP_SIGNOFF_STATUS Open items stand in
+[signoff/pending](signoff/pending).
+
+The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
+from a report, a review or a failing test (see the specification's RTL
+freeze section).
 
 Figures below name the commit that produced them and the run or record
-under `runs/` that holds the report lines. Timing before routing is with
-estimated wires, and the SRAMs have a typical view only, so every timing
-and power figure here is an estimate.
+under `runs/` that holds the report lines. The SRAMs have a typical timing
+view only, so every figure that touches them is an estimate, and figures
+before routing use estimated wires.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst |
+| Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in the lane's sign-off at 9e13afc |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst |
-| Cells, six lanes and the top | about 192,000 | 221,000 at synthesis (lane 31,734, top 30,630) | d2a2c2a, runs/README.rst |
-| Lane setup at SS, placed | within 5% of 1.0 ns | +72.8 ps | 38ce113, runs/README.rst run 17 |
-| Top setup at SS, placed, chains stitched | within 5% of 1.0 ns | +18.2 ps | cfcf8f2, run 21, runs/top_scan_out.rst |
-| Lane setup and hold after its clock tree | 0 ps | +26.2 ps setup, +7.7 ps hold | 38ce113, run 18 |
-| Lane setup and hold at global route | 0 ps | +15.1 ps setup, +4.5 ps hold, overflow 0 | a5867ce, run 19, runs/lane_routing.rst |
-| Lane clock tree at SS | port registers near their mean arrival (sign-off `clocks`) | 301.0 ps mean insertion; 24.1 ps spread at input-port and 43.0 ps at output-port registers; not yet judged by sign-off | 38ce113, run 18 |
-| Lane utilization at start | 54% | 53.5% | 38ce113, floorplan check |
+| Cells, six lanes and the top | about 192,000 | 221,000 at synthesis (lane 32,026, top 30,630); placed lane 38,872 | 9e13afc, runs/lane_signoff.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | +56.4 ps setup; hold -2.5 ps (2 endpoints), removal -50.8 ps in the test modes: open | 9e13afc, run 25, runs/lane_signoff.rst |
+| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | 266.2 ps latency, 59.4 ps skew, 22.4 ps port skew, 37.3 ps slew: pass | 9e13afc, run 25 |
+| Lane DRC, LVS, routing | clean | pass (0 router violations) | 9e13afc, run 25 |
+| Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, runs/top_route.rst |
+| Top after its clock tree and at global route | 0 ps | clock tree: -47.3 ps setup, +6.1 ps hold; global route: -55.8 ps setup (`s_axis_tvalid` into the input clock gate), -10.9 ps hold, overflow 0: open | 9601748, runs/top_route.rst |
+| Top clock tree | port registers near their mean arrival | 730.9 ps mean, 212.4 ps skew at SS, 97.7 ps at FF; lanes' flops within 3.1 ps of the register mean: open | 9601748, runs/top_route.rst, runs/top_clock_tree.rst |
+| Lane utilization at start | 54% | 53.5% (59.4% once routed) | 9e13afc, floorplan check and run 25 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
-| Top outline | about 3:1 | 2.79:1 (620.8 x 222.5 um), derived in the specification | 38ce113, floorplan check |
-| Top channels | at most 12 um | 10.03 um | 38ce113, floorplan check |
-| SLVT share | at most 25% | lane 6.3%, top 13.3% | 236af20, runs/own_vt.rst |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.52% VDD, 0.48% VSS after the clock tree | 108503f, runs/own_ir.rst |
-| Static IR drop at 1.25 x peak, top | 2.38% | 2.09% VDD, 2.91% VSS (placed, at an estimated 265 mW peak): open | 108503f, runs/own_ir.rst |
-| Flat timing, top with six lanes | no negative slack | setup -543.7 ps on an unbuffered `scan_in` net into lane 5: open | 8eff06f, runs/own_flat_timing.rst |
-| Scan chains | every chain shifts | lane 4 chains, top 21 chains pass | 4ad3056, runs/scan_stitch.rst |
-| Coverage | 90% of lines and branches | top 98.9% and 98.7%, lane 98.5% and 98.2% | 46f3598, doc/verification.rst |
-| Mutants | 85% of 30, 70% of 20 control | top 30 of 30, 19 of 20; lane 27 of 30, 18 of 20 | 46f3598, doc/verification.rst |
+| Top outline | about 3:1 | 2.81:1, derived in the specification | 9601748, floorplan check (13 of 13 pass) |
+| Top channels | at most 12 um | 10.03 um | 9601748, floorplan check |
+| SLVT share | at most 25% | lane 3.4% routed, top 8.5% at global route | 9e13afc and 9601748, `scripts/check_vt.tcl` |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.890% VDD, 1.162% VSS at 1.25 times each cell's workload power (26.3 mW): open; 0.58% at the old 20% default activity | 28ac4b4 on the 9e13afc lane, runs/own_ir.rst |
+| Static IR drop at 1.25 x peak, top | 2.38% | 1.448% VDD, 1.370% VSS at global route, lanes at 1.25 times their workload peak, top cells at the default activity (estimate) | 1ed7cbc on the 9601748 top, runs/own_ir.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | setup -61.8 ps (SS, a lane chain end to `scan_out[7]`), hold -14.9 ps (FF, inside the top), -4.7 ps across a lane edge, 9 pins over slew: open | 0b70c21 on the final databases, runs/top_route.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its global-route netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | 1ed7cbc, runs/lane_signoff.rst, runs/top_route.rst |
+| Memory BIST on the final netlist | passes | lane sign-off `gatesim`: `bist` and `bist_fault` pass | 9e13afc, run 25 |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 46f3598, 9e13afc |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20 in the last run; top 30 of 30, 19 of 20 | 9e13afc, 46f3598, doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,015 clk edges | 05415a4, `scripts/fourstate.sh` |
-| Sign-off | SIGNOFF PASS at every level | not run: no routed database yet | |
+| Sign-off | SIGNOFF PASS at every level | lane: FAIL on `slack` alone (26 checks pass); top: TOP_SIGNOFF | 9e13afc |
 
 ## Tests
 
@@ -88,7 +98,7 @@ The project needs the installed tools below and no others:
 | OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis with Yosys |
 | OpenROAD | floorplan, power grid, scan swap, placement and the later stages |
 | Yosys, Verilator, Icarus Verilog | synthesis, the testbench, the four-state run |
-| KLayout | layout pictures and, later, GDS |
+| KLayout | layout pictures and GDS |
 | Python 3 (standard library) | the reference model and case generator |
 
 ## Use
@@ -96,12 +106,19 @@ The project needs the installed tools below and no others:
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: bench and mutants at both levels, the lane through global placement, early sign-off of both levels, the floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS and their views, then `scripts/signoff_all.sh`: the whole sign-off of both levels and the project's own checks on the final databases (hours) |
+| `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top needs the lane's views |
 | `make place` | both levels from synthesis to placement, in `build/` |
 | `make place-lane`, `make place-top` | one level |
 | `python3 model/gen_cases.py` | writes the bench's cases in `tests/cases/` |
 | `bash scripts/scan_shift.sh` | scan shift simulation through every chain of a stitched database |
 | `bash scripts/flat_timing.sh` | flat timing of the top with its six lanes, every mode, SS and FF |
-| `openroad -db DB scripts/ir_map.tcl` | static IR drop and map at 1.25 times peak power |
+| `openroad -db DB scripts/ir_map.tcl` | static IR drop and map at 1.25 times peak power; `IR_INSTANCE_POWER` takes each cell's power from a sign-off power run |
+
+The hand-off views of a level are in `build/LEVEL/` once `make gds-LEVEL
+views-LEVEL` has run: `6_final.gds`, `abstract/LEVEL.lef`,
+`abstract/LEVEL_{ss,tt,ff}.lib`, the netlist `6_final.v` (and `6_final_pg.v`
+with supplies), `6_final.spef` and `6_final.sdc`.
 
 A stage is rebuilt when the content of its inputs changes. Each stage writes
 a database under `build/LEVEL/`, and the next stage starts from it.
