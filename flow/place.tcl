@@ -13,9 +13,9 @@ unset_case_analysis [get_ports { scan_en test_mode }]
 repair_design -verbose
 set_case_analysis 0 [get_ports { scan_en test_mode }]
 
-# Legalize. The window reaches 400 rows up and down, more than a lane's
-# height, since repair buffers on the top's nets into the lane pins can
-# land over a lane, 176 rows from its nearest free row.
+# Legalize. The window reaches 500 um across and 400 um up and down (the
+# default is 500 sites and 100 rows), since repair buffers on the top's nets
+# into the lane pins can land over a lane, 176 rows from its nearest free row.
 detailed_placement -max_displacement { 500 400 }
 optimize_mirroring
 estimate_parasitics -placement
