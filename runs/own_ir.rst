@@ -325,6 +325,59 @@ limit (see the top below), but each level's share is the target. The
 sign-off's own IR check, at the full 51.4 mW with the SRAM views' power
 inside the macros, read 0.49% against its 5% bar.
 
+The top at global route
+-----------------------
+
+The top, rebuilt with the new grid and taken to global route (commit
+``9601748``), was mapped with each lane drawing 1.25 times the routed lane's
+workload peak (21.01 mW: 11.01 mW of cells and the specification's 10 mW
+of SRAMs) and the top's own cells at the 20% default activity, scaled to
+1.25 times, since the top has no sign-off power run yet::
+
+    IR_LANE_POWER=build/own/ir/scx_lane_power.txt \
+        openroad -exit -no_init -no_splash -threads 1 -db build/scx_top/5_1_grt.odb scripts/ir_map.tcl
+
+.. code-block:: text
+
+    ir_map: peak 172.08 mW: cells 46.02 mW from activity 0.2, macros and lanes 126.06 mW
+    ir_map: analysed at 215.11 mW (1.25 times peak): cells 57.53 mW at activity 0.372, macros and lanes 157.58 mW
+    PASS ir scx_top VDD: worst drop 10.14 mV, 1.448% of 0.7 V against 2.38%, at clkbuf_delay_1637 at 494.2620 122.8500 um
+    PASS ir scx_top VSS: worst drop 9.59 mV, 1.370% of 0.7 V against 2.38%, at hold23784 at 490.0770 124.7400 um
+
+The worst pins are clock delay and hold buffers in the spine of the east
+column. The wires are estimated from the global route, the top's own cells
+use the default activity, and the lane figure is the lane's own workload,
+so this is an estimate. Added to the lane's 1.16% on its workload, the
+block reads about 2.6% against the 3% limit.
+
+The routed top on its workload
+-----------------------------
+
+The top's sign-off power run gave each of its own instances' power on the
+sustained workload (25.1 mW of cells in all; its sign-off counts each lane
+at the lane's own 51.4 mW). With those, each lane at 1.25 times 21.01 mW,
+and the top's extracted wires::
+
+    IR_INSTANCE_POWER=build/signoff/scx_top/power/instances.tsv IR_SPEF=build/scx_top/6_final.spef \
+        IR_LANE_POWER=build/own/ir/scx_lane_power.txt \
+        openroad -exit -no_init -no_splash -threads 1 -db build/scx_top/6_final.odb scripts/ir_map.tcl
+
+.. code-block:: text
+
+    ir_map: peak 151.19 mW: cells 25.13 mW from the workload, 1278708 instances, macros and lanes 126.06 mW
+    ir_map: analysed at 188.99 mW (1.25 times peak): cells 31.41 mW at each cell at 1.25 times its own, macros and lanes 157.58 mW
+    PASS ir scx_top VDD: worst drop 16.20 mV, 2.314% of 0.7 V against 2.38%, at clkbuf_3_4_1_clk_regs at 470.8260 106.1100 um
+    PASS ir scx_top VSS: worst drop 12.77 mV, 1.825% of 0.7 V against 2.38%, at clkbuf_delay_1139 at 452.1690 110.1600 um
+
+The block's measured peak is 151 mW, near the 150 mW from which the
+specification split the limit. The top passes its share with 0.07 points to
+spare on VDD. Its worst pins are clock buffers of the register tree and the
+leaf balance in the spine of the east column, where the workload's power
+gathers more than the default activity's did at global route (1.448%). Adding the lane's
+own worst (1.162%) to the top's worst gives up to 3.5%, over the 3% limit.
+The two worst pins lie in different places, so that sum bounds the block's
+drop from above, and the block's own figure was not computed.
+
 Bad inputs
 ----------
 

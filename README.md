@@ -53,7 +53,7 @@ before routing use estimated wires.
 | Top channels | at most 12 um | 10.03 um | 9601748, floorplan check |
 | SLVT share | at most 25% | lane 3.4% routed, top 8.5% at global route | 9e13afc and 9601748, `scripts/check_vt.tcl` |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.890% VDD, 1.162% VSS at 1.25 times each cell's workload power (26.3 mW): open; 0.58% at the old 20% default activity | 28ac4b4 on the 9e13afc lane, runs/own_ir.rst |
-| Static IR drop at 1.25 x peak, top | 2.38% | 1.448% VDD, 1.370% VSS at global route, lanes at 1.25 times their workload peak, top cells at the default activity (estimate) | 1ed7cbc on the 9601748 top, runs/own_ir.rst |
+| Static IR drop at 1.25 x peak, top | 2.38% | 2.314% VDD, 1.825% VSS at 1.25 times the workload's power (block peak 151 mW), extracted | 352a57b on the 9601748 top, runs/own_ir.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | setup -61.8 ps (SS, a lane chain end to `scan_out[7]`), hold -14.9 ps (FF, inside the top), -4.7 ps across a lane edge, 9 pins over slew: open | 0b70c21 on the final databases, runs/top_route.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its global-route netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | 1ed7cbc, runs/lane_signoff.rst, runs/top_route.rst |
 | Memory BIST on the final netlist | passes | lane sign-off `gatesim`: `bist` and `bist_fault` pass | 9e13afc, run 25 |
