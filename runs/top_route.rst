@@ -205,7 +205,39 @@ worst is -4.7 ps, a row-bus station into lane 0's input registers at FF,
 and -14.8 ps from ``ring_rst_n`` into lane 0's ring reset synchronizer in
 the test modes.
 
-Not run on the top
-------------------
+Sign-off
+--------
 
-TOP_NOT_RUN
+The top's whole sign-off run was started at 02:24 on the final database
+(``signoff run -j 8 signoff/scx_top.toml --record --out build/signoff/scx_top``).
+When these results were recorded, 39 minutes in, DRC had finished 126 of its
+290 windows, and ``routing``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``ir``, ``levels`` and ``record`` had not reported. The
+checks that had ended:
+
+.. code-block:: text
+
+    PASS  structure    6 of 6 items passed, 75 s
+    PASS  bench        16 of 16 items passed, 184 s
+    PASS  crossings    9 of 9 items passed, 230 s
+    FAIL  equiv        5 of 6 items passed, 282 s
+    PASS  gatesim      24 of 24 items passed, 584 s
+    PASS  grid         7 of 7 items passed, 909 s
+    FAIL  rtl          4 of 6 items passed, 964 s
+    PASS  lvs          7 of 7 items passed, 1050 s
+    PASS  power        4 of 4 items passed, 1502 s
+    PASS  placement    4 of 4 items passed, 1710 s
+    PASS  macros       7 of 7 items passed, 1772 s
+    FAIL  electrical   9 of 19 items passed, 1833 s
+    PASS  parasitics   3 of 3 items passed, 1833 s
+    PASS  corners      14 of 14 items passed, 1836 s
+    FAIL  slack        45 of 60 items passed, 1836 s
+
+(``lock``, ``size``, ``design``, ``coverage`` and ``mutants`` passed too.)
+Every failure is listed in ``signoff/pending`` with its figures: lane 0's
+``scan_in[3]``, which the RTL ties low and the stitch joins to the top's
+ring chain (``equiv``, ``rtl``), the slews of the lane trunk's first net and
+of two lane scan inputs and one unbuffered scan input (``electrical``), and
+the timing that follows the tree's skew (``slack``). The power check
+measured 25.1 mW for the top's own cells on the workload, with each lane at
+its own 51.4 mW.

@@ -21,10 +21,13 @@ The design is not signed off. Both levels are built from RTL to GDS at full
 size with six lanes, scan stitched and clock trees built. The lane has had a
 whole sign-off run: every check passes except `slack`, with a 2.5 ps hold
 miss on two SRAM data pins and a 50.8 ps removal miss on the reset input in
-the test modes. The top is routed clean (0 router violations) with its GDS
+the test modes, so it reads SIGNOFF OPEN with those misses listed. The top is routed clean (0 router violations) with its GDS
 and views; its timing misses (-56.3 ps setup, -14.9 ps hold on its own,
 -61.8 ps setup flat) follow a clock tree with 195 ps of skew at SS, which is
-the top's main open item. TOP_SIGNOFF_STATUS Open items stand in
+the top's main open item. The top's whole sign-off run was started on its
+final database and had not finished when these results were recorded: DRC
+was at 126 of its 290 windows, and of the checks that had ended, `equiv`,
+`rtl`, `electrical` and `slack` failed (see the top route record). Open items stand in
 [signoff/pending](signoff/pending).
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
@@ -40,12 +43,14 @@ before routing use estimated wires.
 | --- | --- | --- | --- |
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in the lane's sign-off at 9e13afc |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst |
-| Cells, six lanes and the top | about 192,000 | 221,000 at synthesis (lane 32,026, top 30,630); placed lane 38,872 | 9e13afc, runs/lane_signoff.rst |
+| Cells, six lanes and the top | about 192,000 | 221,000 at synthesis (lane 32,026, top 30,630); placed and routed 282,000 with buffers (lane 38,872, top 49,008 with 12,521 hold buffers) | 9e13afc and 9601748, runs/lane_signoff.rst, runs/top_route.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | +56.4 ps setup; hold -2.5 ps (2 endpoints), removal -50.8 ps in the test modes: open | 9e13afc, run 25, runs/lane_signoff.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | 266.2 ps latency, 59.4 ps skew, 22.4 ps port skew, 37.3 ps slew: pass | 9e13afc, run 25 |
 | Lane DRC, LVS, routing | clean | pass (0 router violations) | 9e13afc, run 25 |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | clock tree: -47.3 ps setup, +6.1 ps hold; global route: -55.8 ps setup (`s_axis_tvalid` into the input clock gate), -10.9 ps hold, overflow 0: open | 9601748, runs/top_route.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -63.2 ps (8 endpoints), hold -14.9 ps (53), removal -4.5 ps in the test modes: open | 9601748, runs/top_route.rst |
+| Top DRC, LVS, routing | clean | 0 router violations; LVS (metal traced to pins) pass; DRC not finished | 9601748, runs/top_route.rst |
 | Top clock tree | port registers near their mean arrival | 730.9 ps mean, 212.4 ps skew at SS, 97.7 ps at FF; lanes' flops within 3.1 ps of the register mean: open | 9601748, runs/top_route.rst, runs/top_clock_tree.rst |
 | Lane utilization at start | 54% | 53.5% (59.4% once routed) | 9e13afc, floorplan check and run 25 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
@@ -53,14 +58,14 @@ before routing use estimated wires.
 | Top channels | at most 12 um | 10.03 um | 9601748, floorplan check |
 | SLVT share | at most 25% | lane 3.4% routed, top 8.5% at global route | 9e13afc and 9601748, `scripts/check_vt.tcl` |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.890% VDD, 1.162% VSS at 1.25 times each cell's workload power (26.3 mW): open; 0.58% at the old 20% default activity | 28ac4b4 on the 9e13afc lane, runs/own_ir.rst |
-| Static IR drop at 1.25 x peak, top | 2.38% | 2.314% VDD, 1.825% VSS at 1.25 times the workload's power (block peak 151 mW), extracted | 352a57b on the 9601748 top, runs/own_ir.rst |
+| Static IR drop at 1.25 x peak, top | 2.38% | 2.314% VDD, 1.825% VSS at 1.25 times the workload's power (block peak 151 mW), extracted | 87f0155 on the 9601748 top, runs/own_ir.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | setup -61.8 ps (SS, a lane chain end to `scan_out[7]`), hold -14.9 ps (FF, inside the top), -4.7 ps across a lane edge, 9 pins over slew: open | 0b70c21 on the final databases, runs/top_route.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its global-route netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | 1ed7cbc, runs/lane_signoff.rst, runs/top_route.rst |
 | Memory BIST on the final netlist | passes | lane sign-off `gatesim`: `bist` and `bist_fault` pass | 9e13afc, run 25 |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 46f3598, 9e13afc |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20 in the last run; top 30 of 30, 19 of 20 | 9e13afc, 46f3598, doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,015 clk edges | 05415a4, `scripts/fourstate.sh` |
-| Sign-off | SIGNOFF PASS at every level | lane: FAIL on `slack` alone (26 checks pass); top: TOP_SIGNOFF | 9e13afc |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (26 checks pass, `slack` open); top: run not finished, `equiv`, `rtl`, `electrical` and `slack` failed, 16 checks passed by then | 9e13afc, 9601748 |
 
 ## Tests
 
