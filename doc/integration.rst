@@ -76,5 +76,30 @@ then check bit 2 (fail) and bits 6:4 (the first failing macro).
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty (slow, typical and fast), the
-netlist, SPEF and SDC of each level under ``build/views/``.
+``make gds-lane views-lane`` and ``make gds-top views-top`` build each
+level to GDS and write its views in ``build/LEVEL/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS (the top's with the lane cells merged)
+     - ``6_final.gds``
+   * - LEF abstract
+     - ``abstract/LEVEL.lef``
+   * - Liberty timing model at SS, TT and FF, each written in a session of
+       its own from an SDC without ``set_driving_cell``
+     - ``abstract/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - Netlist, with and without supply pins
+     - ``6_final.v``, ``6_final_pg.v``
+   * - Extracted parasitics
+     - ``6_final.spef``
+   * - Constraints of the final database
+     - ``6_final.sdc``
+
+The lane's timing model states its clock insertion delay as the ``clk``
+pin's ``max_clock_tree_path`` (304 ps at SS for the routed lane), and every
+data input carries a 150 ps ``max_transition``. Feed each lane's ``clk`` so
+that the pin arrives that much before the registers it talks to, as the
+top's trunk does, and buffer long nets into its pins.
