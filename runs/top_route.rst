@@ -210,9 +210,9 @@ Sign-off
 
 The top's whole sign-off run was started at 02:24 on the final database
 (``signoff run -j 8 signoff/scx_top.toml --record --out build/signoff/scx_top``).
-When these results were recorded, 39 minutes in, DRC had finished 126 of its
-290 windows, and ``routing``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``ir``, ``levels`` and ``record`` had not reported. The
+When these results were recorded, 42 minutes in, DRC had finished about
+130 of its 290 windows, and ``routing``, ``ir``, ``levels`` and ``record``
+had not reported. The
 checks that had ended:
 
 .. code-block:: text
@@ -234,6 +234,11 @@ checks that had ended:
     FAIL  slack        45 of 60 items passed, 1836 s
 
 (``lock``, ``size``, ``design``, ``coverage`` and ``mutants`` passed too.)
+Later in the run, ``sdc``, ``exceptions`` and ``constrained`` passed, and
+``clocks`` failed (18 of 24 items): the port registers stand 101 ps ahead of
+the register mean at SS, against the 50 ps allowed, because the leaf
+balance kept their leaves at the tree's arrival while it delayed the rest,
+and 4 lane-port flops see 88 ps of clock slew at TT against 60 ps.
 Every failure is listed in ``signoff/pending`` with its figures: lane 0's
 ``scan_in[3]``, which the RTL ties low and the stitch joins to the top's
 ring chain (``equiv``, ``rtl``), the slews of the lane trunk's first net and
