@@ -65,7 +65,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 46f3598, 9e13afc |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20 in the last run; top 30 of 30, 19 of 20 | 9e13afc, 46f3598, doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,015 clk edges | 05415a4, `scripts/fourstate.sh` |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (26 checks pass, `slack` open); top: run not finished, `equiv`, `rtl`, `electrical`, `clocks` and `slack` failed, 19 checks passed by then | 9e13afc, 9601748 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (26 checks pass, `slack` open); top: run not finished, `equiv`, `rtl`, `electrical`, `clocks` and `slack` failed, 20 checks passed by then | 9e13afc, 9601748 |
 
 ## Tests
 
