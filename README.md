@@ -18,17 +18,23 @@ Integration notes are in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is not signed off. Both levels are built from RTL to GDS at full
-size with six lanes, scan stitched and clock trees built. The lane has had a
-whole sign-off run: every check passes except `slack`, with a 2.5 ps hold
-miss on two SRAM data pins and a 50.8 ps removal miss on the reset input in
-the test modes, so it reads SIGNOFF OPEN with those misses listed. The top is routed clean (0 router violations) with its GDS
-and views; its timing misses (-56.3 ps setup, -14.9 ps hold on its own,
--61.8 ps setup flat) follow a clock tree with 195 ps of skew at SS, which is
-the top's main open item. The top's whole sign-off run was started on its
-final database and had not finished when these results were recorded: DRC
-was at 126 of its 290 windows, and of the checks that had ended, `equiv`,
-`rtl`, `electrical`, `clocks` and `slack` failed (see the top route record). Open items stand in
-[signoff/pending](signoff/pending).
+size with six lanes, scan stitched and clock trees built.
+
+The lane has had a whole sign-off run. Every check passes except `slack`,
+with a 2.5 ps hold miss on two SRAM data pins and a 50.8 ps removal miss on
+the reset input in the test modes, so it reads SIGNOFF OPEN with those
+misses listed. On its own workload it also misses its IR share (1.16%
+against 0.63%).
+
+The top is routed clean (0 router violations) with its GDS and views. Its
+timing misses (-56.3 ps setup and -14.9 ps hold on its own, -61.8 ps setup
+flat) follow a clock tree with 195 ps of skew at SS, which is the top's main
+open item. Its whole sign-off run was started on the final database and had
+not finished when these results were recorded. DRC was at 126 of its 290
+windows, and of the checks that had ended, `equiv`, `rtl`, `electrical`,
+`clocks` and `slack` failed (see the top route record).
+
+Open items stand in [signoff/pending](signoff/pending).
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
