@@ -208,14 +208,10 @@ the test modes.
 Sign-off
 --------
 
-The top's whole sign-off run was started at 02:24 on the final database
-(``signoff run -j 8 signoff/scx_top.toml --record --out build/signoff/scx_top``).
-When these results were recorded, 42 minutes in, DRC had finished about
-130 of its 290 windows, and ``routing``, ``ir``, ``levels`` and ``record``
-had not reported. The
-checks that had ended:
-
-.. code-block:: text
+The top's whole sign-off run ran on the final database from 02:24 for 62
+minutes at 8 threads, DRC taking the last 25 minutes of it
+(``signoff run -j 8 signoff/scx_top.toml --record --out build/signoff/scx_top``,
+which also wrote the top's rows of ``runs/signoff.csv``)::
 
     PASS  structure    6 of 6 items passed, 75 s
     PASS  bench        16 of 16 items passed, 184 s
@@ -232,9 +228,19 @@ checks that had ended:
     PASS  parasitics   3 of 3 items passed, 1833 s
     PASS  corners      14 of 14 items passed, 1836 s
     FAIL  slack        45 of 60 items passed, 1836 s
+    PASS  ir           2 of 2 items passed, 2412 s
+    FAIL  clocks       18 of 24 items passed, 2447 s
+    PASS  sdc          30 of 30 items passed, 2448 s
+    PASS  routing      6 of 6 items passed, 3022 s
+    PASS  drc          3 of 3 items passed, 3706 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL scx_top (not signed off): 23 passed; failed: equiv, rtl, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` is open because the lane's own run reads OPEN. The failed checks
+were added to ``signoff/pending`` while the run was going, after it had read
+the list, so a run now reads them as open.
 
 (``lock``, ``size``, ``design``, ``coverage`` and ``mutants`` passed too.)
-Later in the run, ``sdc``, ``exceptions`` and ``constrained`` passed, and
 ``clocks`` failed (18 of 24 items): the port registers stand 101 ps ahead of
 the register mean at SS, against the 50 ps allowed, because the leaf
 balance kept their leaves at the tree's arrival while it delayed the rest,

@@ -29,10 +29,9 @@ against 0.63%).
 The top is routed clean (0 router violations) with its GDS and views. Its
 timing misses (-56.3 ps setup and -14.9 ps hold on its own, -61.8 ps setup
 flat) follow a clock tree with 195 ps of skew at SS, which is the top's main
-open item. Its whole sign-off run was started on the final database and had
-not finished when these results were recorded. DRC was at 126 of its 290
-windows, and of the checks that had ended, `equiv`, `rtl`, `electrical`,
-`clocks` and `slack` failed (see the top route record).
+open item. Its whole sign-off run passed 23 checks, DRC, LVS, routing and
+IR among them, and failed `equiv`, `rtl`, `electrical`, `clocks` and
+`slack`, each now listed (see the top route record).
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -56,7 +55,7 @@ before routing use estimated wires.
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | clock tree: -47.3 ps setup, +6.1 ps hold; global route: -55.8 ps setup (`s_axis_tvalid` into the input clock gate), -10.9 ps hold, overflow 0: open | 9601748, runs/top_route.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -63.2 ps (8 endpoints), hold -14.9 ps (53), removal -4.5 ps in the test modes: open | 9601748, runs/top_route.rst |
-| Top DRC, LVS, routing | clean | 0 router violations; LVS (metal traced to pins) pass; DRC not finished | 9601748, runs/top_route.rst |
+| Top DRC, LVS, routing | clean | pass (0 router violations, DRC clean, metal traced to every pin) | 9601748, runs/top_route.rst |
 | Top clock tree | port registers near their mean arrival | final: 710.5 ps mean, 194.8 ps skew at SS; sign-off `clocks`: port skew 101 ps against 50 ps, fail; lanes' flops within 3.1 ps of the register mean at the tree stage | 9601748, runs/top_route.rst, runs/top_clock_tree.rst |
 | Lane utilization at start | 54% | 53.5% (59.4% once routed) | 9e13afc, floorplan check and run 25 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
@@ -71,7 +70,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 46f3598, 9e13afc |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20 in the last run; top 30 of 30, 19 of 20 | 9e13afc, 46f3598, doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,015 clk edges | 05415a4, `scripts/fourstate.sh` |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (26 checks pass, `slack` open); top: run not finished, `equiv`, `rtl`, `electrical`, `clocks` and `slack` failed, 20 checks passed by then | 9e13afc, 9601748 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (26 checks pass, `slack` open); top: SIGNOFF FAIL, 23 checks pass, `equiv`, `rtl`, `electrical`, `clocks` and `slack` fail (now listed), `levels` open | 9e13afc, 9601748 |
 
 ## Tests
 
