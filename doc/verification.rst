@@ -101,7 +101,7 @@ All figures are from ``signoff run`` on the RTL with ``NUM_LANES`` of 6.
      - 30 of 30
      - 27 of 30
    * - mutants, control
-     - 19 of 20
+     - 19 of 20 (18 of 20 in the whole run on the ``9601748`` top, see below)
      - 18 of 20 (17 of 20 in the whole run at ``9e13afc``, see below)
 
 Survivors and uncovered code
@@ -115,7 +115,17 @@ the reason no test reaches them.
 
    * - Mutant
      - Why it survives
-   * - top 103: the lane's status report reloaded every cycle
+   * - top 108 in the run on the ``9601748`` top: ``!completes`` dropped
+       from the enable of assembly word 2's clock gate
+       (``scx_lane_port.v`` line 148)
+     - The gate then also opens when a trailer completes a beat at fill 2,
+       and writes the trailer into assembly word 2. The beat takes that
+       trailer from ``placed_word``, and every later beat that reads word 2
+       writes it first at fill 2, so the stray word is overwritten before
+       any read. This mutant was drawn for the first time in that run. The
+       argument is reasoned from the RTL, not proved.
+   * - top 103 (100 in the run on the ``9601748`` top): the lane's status
+       report reloaded every cycle
      - The toggle handshake still takes one consistent snapshot, so a status
        change only reaches the ring sooner. The specification gives no
        minimum report latency that a test could hold it to. The real hazard,

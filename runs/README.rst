@@ -424,3 +424,13 @@ IR drop were not analysed in these runs.
      - 0 router violations
      - 49,008 cells and six lanes
      - :doc:`top_route`
+   * - 28
+     - top
+     - whole sign-off of run 27 (62 minutes)
+     - -63.2
+     - see record
+     - -14.9
+     - 0
+     - 0 (DRC clean)
+     - 49,008 cells and six lanes
+     - :doc:`top_route`

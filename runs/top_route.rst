@@ -252,3 +252,22 @@ of two lane scan inputs and one unbuffered scan input (``electrical``), and
 the timing that follows the tree's skew (``slack``). The power check
 measured 25.1 mW for the top's own cells on the workload, with each lane at
 its own 51.4 mW.
+
+Own checks
+----------
+
+.. code-block:: text
+
+    $ openroad -exit -no_init -no_splash -threads 1 -db build/scx_top/3_1_place_gp.odb scripts/check_floorplan.tcl
+    PASS aspect: die 2.81:1 against about 3.0:1 (within 10%)
+    PASS channels: widest 10.03 um between 6 lanes, at most 12 um
+    PASS bump_straps: 48 bumps, 384 VDD and 384 VSS feed points
+    PASS power_sources: feed points in signoff/scx_top.toml match the grid
+    13 passed, 0 failed
+    $ openroad -exit -no_init -no_splash -threads 1 -db build/scx_top/5_1_grt.odb scripts/check_vt.tcl
+    PASS vt: SLVT is 8.5% of 49008 cells, at most 25%
+
+The top's sign-off run measured 98.9% of lines and 98.7% of branches
+covered, and caught 30 of 30 mutants and 18 of 20 in control logic; its
+survivors are in the verification document. It counted 204,135 logic cells
+over both levels (``all_levels_cells``).
