@@ -382,8 +382,17 @@ Bad inputs
 ----------
 
 ``tests/cases/ir_map_bad/run.sh`` removes the 50 VDD straps on M5 from the
-placed lane, and in a second case feeds the lane from one point at its west
-edge. Both fail:
+placed lane, in a second case feeds the lane from one point at its west
+edge, and in a third gives the map a workload power file that names an
+instance the lane does not have. All three fail (the third added and run at
+the end of this pass):
+
+.. code-block:: text
+
+    FAIL ir scx_lane: instance no_such_instance of build/own/ir_map_bad/bad_power.tsv is not in the database
+    ir_map_bad: PASS, the map failed on both bad grids and on the bad power file
+
+The two grid cases, from their first run:
 
 .. code-block:: text
 

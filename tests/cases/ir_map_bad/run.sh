@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad grid cases for scripts/ir_map.tcl
+# Bad inputs for scripts/ir_map.tcl
 set -euo pipefail
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -19,6 +19,10 @@ grep '^ir_map_bad:' "$work/make_database.log"
 # Feed the whole lane from one point at its west edge
 printf '0.5, 47.0, 1.0, 0.70\n' > "$work/west_vdd.vsrc"
 printf '0.5, 47.0, 1.0, 0.00\n' > "$work/west_vss.vsrc"
+
+# Name an instance that the lane does not have in a workload power file
+printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > "$work/bad_power.tsv"
+printf 'no_such_instance\tBUFx2_ASAP7_75t_R\t0.0\t0.0\t0.0\t1e-6\n' >> "$work/bad_power.tsv"
 
 # Run the map on each, which must fail with its own reason
 run_case() {
@@ -41,7 +45,8 @@ run_case() {
 result=0
 run_case no_m5 "$work/scx_lane_no_m5.odb" 'analyze_power_grid on VDD' || result=1
 run_case west_feed "$lane_db" 'VDD: worst drop' IR_VSRC_VDD="$work/west_vdd.vsrc" IR_VSRC_VSS="$work/west_vss.vsrc" || result=1
+run_case bad_power "$lane_db" 'is not in the database' IR_INSTANCE_POWER="$work/bad_power.tsv" || result=1
 if [ "$result" -eq 0 ]; then
-    echo "ir_map_bad: PASS, the map failed on both bad grids"
+    echo "ir_map_bad: PASS, the map failed on both bad grids and on the bad power file"
 fi
 exit "$result"
