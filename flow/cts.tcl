@@ -1,6 +1,15 @@
 # Clock tree
 
 source [file dirname [info script]]/setup.tcl
+
+# The legalizer's window (DPL_MAX_DISPLACEMENT, in um across and up and
+# down; the tool's default when unset). The top widens it, since repair
+# buffers on its nets into the lane pins can land over a lane, 176 rows
+# from the nearest free row (DPL-0036).
+set dpl_args {}
+if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
+  set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
 open_stage 3_place.odb
 set_layers
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -142,14 +151,14 @@ dict for { name pins } $sram_pins {
 global_connect
 
 # Legalize the clock buffers
-detailed_placement -max_displacement { 500 400 }
+detailed_placement {*}$dpl_args
 
 # Balance the top's leaves, feed the lanes, and balance them against the
 # top's registers. Measured before legalization, the registers' arrival
 # read about 100 ps below the legalized figure.
 if { [llength $lane_pins] > 0 } {
   source [file dirname [info script]]/cts_top.tcl
-  detailed_placement -max_displacement { 500 400 }
+  detailed_placement {*}$dpl_args
 }
 estimate_parasitics -placement
 
@@ -164,14 +173,34 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup at SS, then hold at FF with a margin for the gap between
-# estimated and extracted parasitics. The top's gated branches stay about
-# 50 ps apart at FF, so its hold repair may take more buffers than the
-# default fifth of the cell count.
+# estimated and extracted parasitics (CTS_HOLD_MARGIN, ps; 10 by default).
+# A level whose gated branches stay far apart at FF may allow more hold
+# buffers than the default fifth of the cells (HOLD_MAX_BUFFER_PERCENT).
+set hold_args {}
+if { [info exists ::env(HOLD_MAX_BUFFER_PERCENT)] } {
+  set hold_args [list -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)]
+}
+set hold_margin 10
+if { [info exists ::env(CTS_HOLD_MARGIN)] } {
+  set hold_margin $::env(CTS_HOLD_MARGIN)
+}
+# A level may repeat hold repair (HOLD_REPAIR_ROUNDS, 1 by default): on the
+# top, one call stopped with 973 endpoints open (RSZ-0064), and a second
+# call from a fresh list of violations closed them.
+set hold_rounds 1
+if { [info exists ::env(HOLD_REPAIR_ROUNDS)] } {
+  set hold_rounds $::env(HOLD_REPAIR_ROUNDS)
+}
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
+for { set round 0 } { $round < $hold_rounds } { incr round } {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_args -verbose
+  if { [sta::worst_slack -min] >= 0.0 } {
+    break
+  }
+}
 
 # Legalize the repairs
-detailed_placement -max_displacement { 500 400 }
+detailed_placement {*}$dpl_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -96,9 +96,34 @@ foreach iterm $lane_pins {
   lappend lane_names [[$iterm getInst] getName]
 }
 
-# Registers on the row and token ports. Their leaves keep the tree's own
-# arrival: delayed to the latest leaf, the row input registers were late
-# enough at FF that hold repair took the 650 ps input budget's last 90 ps.
+# Balance the leaf groups, the port registers' leaves too, since sign-off
+# holds the registers on port paths within 50 ps of the registers' mean.
+# The tree builder balances the clock gates' inputs, not the subtrees below
+# them, so gated registers came out up to 130 ps apart at SS. Each leaf
+# whose registers are early at both SS and FF is due delay buffers, up to
+# the latest leaf of the first round less 10 ps at SS and 6 ps at FF. A
+# leaf early at one corner only is left alone, since wire and cell delays
+# scale differently between them.
+#
+# The delay is hoisted: where every leaf below a tree cell is due at least
+# n buffers, the n stand once, ahead of that cell's clock input, and the
+# leaves get only the rest. Below a clock gate that moves the gate's own
+# clock later too, which its enable's setup check needs: with the delay at
+# the leaves, an input port's path into a gate's enable missed by 63 ps.
+#
+# A buffer adds about 24 ps at SS and 13 ps at FF here. The first round
+# counts with those figures and undershoots; later rounds only top up, so
+# that no leaf is pushed past the target.
+set step_ps 24.0
+set step_fast_ps 13.0
+
+# Registers on the row and token ports stop 30 ps short of the others at SS
+# (16 ps at FF). Sign-off counts the port budgets from the registers' mean
+# arrival and its 5% derates open a gap of about 60 ps at FF between an
+# input's early reference and its register's late clock: with the port
+# registers at the mean, hold repair left 37 ps open on 266 inputs.
+set port_early_ps 30.0
+set port_early_fast_ps 16.0
 set port_nets {}
 foreach { direction ports side } { -from {s_axis_t* m_axis_tready} endpoint -to {m_axis_t* s_axis_tready} startpoint } {
   foreach path [find_timing_paths $direction [get_ports $ports] -group_path_count 10000 -endpoint_path_count 1] {
@@ -112,18 +137,77 @@ foreach { direction ports side } { -from {s_axis_t* m_axis_tready} endpoint -to 
     }
   }
 }
-puts "leaves of port registers kept: [dict size $port_nets]"
+puts "leaves of port registers: [dict size $port_nets]"
 
-# Balance the leaf groups. The tree builder balances the clock gates'
-# inputs, not the subtrees below them, so gated registers came out up to
-# 75 ps apart at SS. Each leaf whose registers are early at both SS and FF
-# gets delay buffers, up to the latest leaf of the first round less 10 ps
-# at SS and 6 ps at FF. A leaf early at one corner only is left alone,
-# since wire and cell delays scale differently between them. Later rounds
-# only top up, so a chain that overshoots raises no target.
-set step_ps 15.0
-set step_fast_ps 9.0
-for { set round 0 } { $round < 3 } { incr round } {
+proc is_tree_cell { inst } {
+  return [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]
+}
+
+proc tree_output { inst } {
+  foreach name { Y GCLK } {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Buffers due to each net of the tree below net: the least that every leaf
+# below it is due. A load that is neither a tree cell nor a balanced leaf's
+# register is due none, so nothing is hoisted above it.
+proc tree_counts { net depth } {
+  global leaf_counts counts children
+  set due {}
+  set kids {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_tree_cell $inst] && [tree_output $inst] != "NULL" && [[$iterm getMTerm] getName] in { A CLK } } {
+      set output [[tree_output $inst] getNet]
+      if { $output == "NULL" || $depth > 60 } {
+        lappend due 0
+        continue
+      }
+      lappend kids $output
+      lappend due [tree_counts $output [expr { $depth + 1 }]]
+    } elseif { [dict exists $leaf_counts $net] } {
+      lappend due [dict get $leaf_counts $net]
+    } else {
+      lappend due 0
+    }
+  }
+  set count [expr { [llength $due] > 0 ? [tcl::mathfunc::min {*}$due] : 0 }]
+  dict set counts $net $count
+  dict set children $net $kids
+  return $count
+}
+
+# Place each net's buffers beyond its parent's: ahead of the net's driver,
+# and behind a chain of their own for a leaf's registers that share the
+# net with tree cells
+proc hoist { net above } {
+  global counts children leaf_counts leaf_pins
+  set count [dict get $counts $net]
+  set added 0
+  if { $count > $above } {
+    delay_ahead [clock_input [[$net getFirstOutput] getInst]] [expr { $count - $above }]
+    incr added [expr { $count - $above }]
+  }
+  foreach kid [dict get $children $net] {
+    incr added [hoist $kid $count]
+  }
+  if { [dict exists $leaf_counts $net] && [dict get $leaf_counts $net] > $count } {
+    set extra [expr { [dict get $leaf_counts $net] - $count }]
+    delay_group $net [dict get $leaf_pins $net] $extra
+    incr added $extra
+  }
+  return $added
+}
+
+for { set round 0 } { $round < 5 } { incr round } {
   estimate_parasitics -placement
   set groups [leaf_arrivals]
   set means {}
@@ -138,24 +222,35 @@ for { set round 0 } { $round < 3 } { incr round } {
     set target [expr { $latest - 10.0 }]
     set fast_target [expr { [tcl::mathfunc::max {*}[dict values $fast_means]] - 6.0 }]
   }
-  set added 0
+  set leaf_counts {}
   dict for { net value } $means {
+    set early 0.0
+    set early_fast 0.0
     if { [dict exists $port_nets $net] } {
-      continue
+      set early $port_early_ps
+      set early_fast $port_early_fast_ps
     }
-    set count [expr { int(floor(min(($target - $value) / $step_ps, \
-      ($fast_target - [dict get $fast_means $net]) / $step_fast_ps))) }]
-    if { $count <= 0 } {
-      continue
+    set count [expr { int(floor(min(($target - $early - $value) / $step_ps, \
+      ($fast_target - $early_fast - [dict get $fast_means $net]) / $step_fast_ps))) }]
+    if { $count > 0 && [$net getFirstOutput] != "NULL" } {
+      dict set leaf_counts $net $count
     }
-    if { [$net getFirstOutput] == "NULL" } {
-      continue
-    }
-    delay_group $net [dict get $leaf_pins $net] $count
-    incr added $count
   }
-  puts [format "leaf balance round %d: %d leaf nets, means %.1f to %.1f ps, %d delay buffers added" \
-    $round [dict size $means] $earliest $latest $added]
+  set counts {}
+  set children {}
+  set added 0
+  foreach iterm [$lane_root getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [is_tree_cell $inst] && [tree_output $inst] != "NULL" } {
+      set net [[tree_output $inst] getNet]
+      if { $net != "NULL" } {
+        tree_counts $net 0
+        incr added [hoist $net 0]
+      }
+    }
+  }
+  puts [format "leaf balance round %d: %d leaf nets, means %.1f to %.1f ps, %d leaves due delay, %d delay buffers added" \
+    $round [dict size $means] $earliest $latest [dict size $leaf_counts] $added]
   if { $added == 0 } {
     break
   }
@@ -200,12 +295,35 @@ foreach iterm $lane_pins {
   lassign [$iterm getAvgXY] ok x y
   dict lappend columns [expr { int(round($x / (100.0 * $dbu))) }] [list $iterm $x $y]
 }
+# Repeaters every 150 um on the way, up the trunk's channel to the spine,
+# then along it. Unrepeated, the farthest column's buffer saw 509 ps of
+# slew at SS on 314 um of wire, against a limit of 320 ps.
+set repeater_um 150.0
+lassign [$trunk getLocation] trunk_x trunk_y
+set repeat_count 0
 set column_buffers {}
 dict for { column pins } $columns {
   set x [mean [lmap pin $pins { lindex $pin 1 }]]
   set y [mean [lmap pin $pins { lindex $pin 2 }]]
+  set rise [expr { abs($y - $trunk_y) }]
+  set run [expr { abs($x - $trunk_x) }]
+  set length [expr { ($rise + $run) / $dbu }]
+  set feed [[$trunk findITerm Y] getNet]
+  for { set index 1 } { $index * $repeater_um < $length - 20.0 } { incr index } {
+    set along [expr { $index * $repeater_um * $dbu }]
+    if { $along <= $rise } {
+      set point_x $trunk_x
+      set point_y [expr { $trunk_y + ($y > $trunk_y ? $along : -$along) }]
+    } else {
+      set point_x [expr { $trunk_x + ($x > $trunk_x ? 1 : -1) * ($along - $rise) }]
+      set point_y $y
+    }
+    set repeater [clock_buffer $trunk_master clkbuf_lane_repeat_$repeat_count $feed $point_x $point_y]
+    set feed [[$repeater findITerm Y] getNet]
+    incr repeat_count
+  }
   set buffer [clock_buffer $trunk_master clkbuf_lane_column_[llength $column_buffers] \
-    [[$trunk findITerm Y] getNet] $x $y]
+    $feed $x $y]
   foreach pin $pins {
     [lindex $pin 0] connect [[$buffer findITerm Y] getNet]
   }

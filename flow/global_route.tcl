@@ -1,6 +1,15 @@
 # Global route
 
 source [file dirname [info script]]/setup.tcl
+
+# The legalizer's window (DPL_MAX_DISPLACEMENT, in um across and up and
+# down; the tool's default when unset). The top widens it, since repair
+# buffers on its nets into the lane pins can land over a lane, 176 rows
+# from the nearest free row (DPL-0036).
+set dpl_args {}
+if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
+  set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
 open_stage 4_cts.odb 1
 set_layers
 set_wire_rc -clock -layer M5
@@ -19,11 +28,30 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# A level may ask for slew and hold margins (GRT_SLEW_MARGIN, percent of
+# each limit, none by default; GRT_HOLD_MARGIN, ps, 5 by default)
+set design_args {}
+if { [info exists ::env(GRT_SLEW_MARGIN)] } {
+  set design_args [list -slew_margin $::env(GRT_SLEW_MARGIN)]
+}
+set hold_margin 5
+if { [info exists ::env(GRT_HOLD_MARGIN)] } {
+  set hold_margin $::env(GRT_HOLD_MARGIN)
+}
 global_route -start_incremental
-repair_design
+repair_design {*}$design_args
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement -max_displacement { 500 400 }
+set hold_rounds 1
+if { [info exists ::env(HOLD_REPAIR_ROUNDS)] } {
+  set hold_rounds $::env(HOLD_REPAIR_ROUNDS)
+}
+for { set round 0 } { $round < $hold_rounds } { incr round } {
+  repair_timing -hold -hold_margin $hold_margin
+  if { [sta::worst_slack -min] >= 0.0 } {
+    break
+  }
+}
+detailed_placement {*}$dpl_args
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 

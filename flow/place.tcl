@@ -1,6 +1,15 @@
 # Placement repair and legalization
 
 source [file dirname [info script]]/setup.tcl
+
+# The legalizer's window (DPL_MAX_DISPLACEMENT, in um across and up and
+# down; the tool's default when unset). The top widens it, since repair
+# buffers on its nets into the lane pins can land over a lane, 176 rows
+# from the nearest free row (DPL-0036).
+set dpl_args {}
+if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
+  set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
 source [file dirname [info script]]/image.tcl
 open_stage 3_2_scan_stitch.odb
 set_layers
@@ -13,10 +22,8 @@ unset_case_analysis [get_ports { scan_en test_mode }]
 repair_design -verbose
 set_case_analysis 0 [get_ports { scan_en test_mode }]
 
-# Legalize. The window reaches 500 um across and 400 um up and down (the
-# default is 500 sites and 100 rows), since repair buffers on the top's nets
-# into the lane pins can land over a lane, 176 rows from its nearest free row.
-detailed_placement -max_displacement { 500 400 }
+# Legalize
+detailed_placement {*}$dpl_args
 optimize_mirroring
 estimate_parasitics -placement
 
@@ -27,7 +34,7 @@ repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports { scan_en test_mode }]
 repair_design -verbose
 set_case_analysis 0 [get_ports { scan_en test_mode }]
-detailed_placement -max_displacement { 500 400 }
+detailed_placement {*}$dpl_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -198,6 +198,31 @@ puts $report "# chain clock length output first last wire_um"
 foreach index [lsort -integer [dict keys $order]] {
   lassign [dict get $order $index] clock chain
   set head [chain_head [$block findBTerm "scan_in\[$index\]"]]
+
+  # A scan input that the RTL leaves unread got no port buffer at placement.
+  # Where the level asks for it (SCAN_IN_BUFFERS = 1), give it one at the
+  # port, so that the chain's first flop is not driven from the pin. The
+  # lane's scan inputs get hold buffers in shift mode instead.
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if { [info exists ::env(SCAN_IN_BUFFERS)] && $::env(SCAN_IN_BUFFERS) == 1 && $head == [$port getNet] } {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "scan_in_buffer_$index"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+    foreach iterm [$head getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $head
+    [$buffer findITerm Y] connect $net
+    set core [$block getCoreArea]
+    lassign [term_center $port] port_x port_y
+    $buffer setLocation [expr { min(max($port_x, [$core xMin]), [$core xMax] - 2000) }] \
+      [expr { min(max($port_y, [$core yMin]), [$core yMax] - 2000) }]
+    $buffer setPlacementStatus PLACED
+    set head $net
+    puts "scan_in\[$index\]: port buffer added"
+  }
   set moved {}
   foreach iterm [$head getITerms] {
     if { [$iterm isInputSignal] } {

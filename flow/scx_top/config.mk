@@ -38,9 +38,28 @@ export MACRO_HALO = 1.2
 
 # Placement
 export PLACE_DENSITY = 0.70
+# Repair buffers on the nets into the lane pins can land over a lane, 176
+# rows from the nearest free row: the legalizer looks 500 um across and
+# 400 um up and down
+export DPL_MAX_DISPLACEMENT = 500 400
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Margins for the gap between estimated and extracted parasitics. With the
+# defaults (10 ps of hold at the tree, 5 at global route, no slew margin)
+# the routed top missed hold by 14.9 ps at FF, and 12 pins, lane inputs
+# among them, were over their slew limits at SS. Hold repair runs up to
+# three times, since one call can stop with endpoints open (RSZ-0064).
+export CTS_HOLD_MARGIN = 10
+export HOLD_REPAIR_ROUNDS = 3
+# The top's gated branches stay about 50 ps apart at FF: hold repair may
+# take up to half the cell count in buffers
+export HOLD_MAX_BUFFER_PERCENT = 50
+export GRT_HOLD_MARGIN = 15
+export GRT_SLEW_MARGIN = 20
 
+# Scan inputs that the RTL leaves unread get a port buffer at the stitch
+# (scan_in[18] met its chain's first flop from the pin)
+export SCAN_IN_BUFFERS = 1
