@@ -274,7 +274,12 @@ Specification
      - The lanes' ``clk`` pins are held off the tree and fed by a trunk of
        their own, balanced against the top's registers with the lane's
        insertion delay from its view, and the top's leaves are balanced
-       after the tree is built (specification, Clock distribution).
+       after the tree is built (specification, Clock distribution). A
+       first balance that delayed each leaf on its own and kept the port
+       registers' leaves at the tree's arrival left the port registers
+       101 ps ahead of the mean and the clock gates' clocks 300 ps early;
+       the balance now hoists the shared delay above the tree cells and
+       includes the port registers.
      - top clock tree record in runs, and the clock report of each top run
    * - P13
      - The plan's top grid (M8 and M9 at a 12.5 um pitch, M7 at 10.8 um over

@@ -660,15 +660,20 @@ macro, fed from the net that feeds the leaf buffer nearest its clock pins. The l
 
 At the top, the lanes' ``clk`` pins are held off the tree in the same way.
 Once the tree is built, every leaf whose registers are early at both SS and
-FF is delayed to the latest leaf, except the leaves of the registers on the
-row and token ports, which keep their arrival. Each lane column then gets a
-buffer in the spine between its two ``clk`` pins, fed by one trunk buffer
-beside the tree's root. Delay buffers bring the columns within 12 ps of
-each other, and the lanes' flops (pin arrival plus the view's insertion
-delay) within 15 ps of the mean of the top's registers at SS. The port
-budgets of both levels count from the mean clock arrival of each level's
-registers, so the lane and the top meet on the spine links as their SDC
-files assume.
+FF is due delay buffers up to the latest leaf, less 10 ps at SS and 6 ps at
+FF. The leaves of the registers on the row and token ports stop 30 ps
+(16 ps at FF) short of that, within the 50 ps that the port budgets allow
+about the registers' mean. The delay is hoisted: where every leaf below a
+tree cell is due at least n buffers, the n stand once ahead of that cell's
+clock input, a clock gate's included, so that a gate is clocked as late as
+its registers allow. Each lane column then gets a buffer in the spine
+between its two ``clk`` pins, fed by one trunk buffer beside the tree's
+root, with a repeater every 150 um on the way. Delay buffers bring the
+columns within 12 ps of each other, and the lanes' flops (pin arrival plus
+the view's insertion delay) within 15 ps of the mean of the top's
+registers at SS. The port budgets of both levels count from the mean clock
+arrival of each level's registers, so the lane and the top meet on the
+spine links as their SDC files assume.
 
 Floorplan
 ---------

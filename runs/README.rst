@@ -434,3 +434,23 @@ IR drop were not analysed in these runs.
      - 0 (DRC clean)
      - 49,008 cells and six lanes
      - :doc:`top_route`
+   * - 29
+     - top
+     - clock tree trials on run 27's placement (two, 8 threads)
+     - -61.3 and -61.2
+     - -85.6 (second)
+     - -56.0 and -56.1, one hold repair call stopped (RSZ-0064); +5.4 after a second call
+     - not run
+     - not routed
+     - not kept
+     - :doc:`top_clock_tree`
+   * - 30
+     - lane
+     - clock tree reruns, reproducibility (8 threads)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not routed
+     - not kept
+     - :doc:`reproducibility`

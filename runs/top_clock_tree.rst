@@ -126,3 +126,67 @@ so their flops are at about 649 ps, against a register mean of 631.5 ps.
 The input port registers are 40 ps ahead of the mean at SS, and the row
 input still misses by 26.8 ps after the hold buffers. That miss, and the
 10,431 hold buffers, are open.
+
+Hoisted balance and port leaves (commit 80f57f6)
+------------------------------------------------
+
+The routed top of commit 9601748 failed sign-off's ``clocks`` check: its
+port registers were 101 ps ahead of the registers' mean at SS (limit
+50 ps), since their leaves were kept at the tree's own arrival. Its worst
+setup path, ``s_axis_tvalid`` into the enable of ``u_ingress.u_in_gate``
+(-63.2 ps), had the gate's clock at 417 ps against a register mean of
+711 ps: the balance had put 95 ps of delay below the gate, at its leaves.
+And a leaf was pushed to 826 ps against a 737 ps target, since a buffer
+counted as 15 ps adds 20 to 25 ps.
+
+``flow/cts_top.tcl`` now walks the tree from the root. A net whose every
+leaf is due at least n delay buffers gets the n once, ahead of its driver
+(a clock gate's ``CLK`` pin included), and the leaves below get only the
+rest. The port registers' leaves are balanced too, 30 ps short of the
+target at SS and 16 ps at FF. A buffer counts as 24 ps at SS and 13 ps at
+FF, so the first round undershoots and later rounds top up. The lane
+trunk gets a repeater every 150 um on its way to a column (the farthest
+column's buffer had seen 509 ps of slew on 314 um of wire).
+
+Trials, on the placed top of commit 9601748 with the routed lane's views,
+clock wires estimated on M5, 8 threads (build folders under /var/cache,
+not kept):
+
+.. list-table:: Placed top after the tree and hold repair
+   :header-rows: 1
+
+   * - Trial
+     - Delay buffers
+     - Register skew SS / FF (ps)
+     - Port registers, mean vs all (ps)
+     - Hold buffers, worst hold after (ps)
+     - Worst setup (ps)
+   * - 9601748 (leaf delay at the leaves, port leaves kept)
+     - 2,609
+     - 212.4 / 97.7
+     - 641.6 and 617.1 vs 730.9
+     - 11,972, +10.0
+     - -47.3
+   * - hoisted, port leaves at the mean, hold margin 20 ps
+     - 1,814
+     - 101.5 / 35.2
+     - 712.3 and 713.8 vs 712.2
+     - 12,007, -56.0 (RSZ-0064)
+     - -61.3
+   * - hoisted, port leaves 30 ps short
+     - 1,804
+     - 101.5 / 35.2
+     - 709.5 and 709.8 vs 712.0
+     - 12,040, -56.1 (RSZ-0064)
+     - -61.2
+
+In both hoisted trials one hold repair call stopped with 973 endpoints
+open, stuck on ``u_ring_node.u_config.key_offset[0]/SI`` at -58 ps. A
+second call on the saved database, from a fresh list of violations, closed
+them: +5.4 ps after 3,303 more buffers with a 10 ps margin (6,193 with
+20 ps). The flow now repeats hold repair up to three times
+(``HOLD_REPAIR_ROUNDS``), with the top's tree margin back at 10 ps. The
+worst setup paths left at the tree are ``scan_in[15]`` into lane 5
+(-61.2 ps, two wire buffers with 417 ps of estimated wire delay) and the
+inputs into clock-gate enables (``s_axis_tvalid`` -36.4 ps,
+``m_axis_tready`` -32.1 ps; -63.2 ps before).
