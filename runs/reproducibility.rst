@@ -45,6 +45,14 @@ runs the same commands. That argument was tested:
      - ``e7d9a17a0bc656ab``
    * - commit 80f57f6 as committed, with the hold-rounds loop
      - ``e7d9a17a0bc656ab``
+   * - commit 767b8bd (the script whose hash the hand-written stamp held)
+     - ``e7d9a17a0bc656ab``
+
+The two databases differ in the orientation of two cells and nothing else
+(the DEF files of ``2c56691659141d53`` and ``e7d9a17a0bc656ab`` differ in
+two lines: ``_40132_`` placed S or FS, and ``u_input.edge_data[206]``
+placed FS or S), that is in the order in which ``optimize_mirroring``
+visited them.
 
 Each change alone left the database as it was; the two together, with no
 command of the lane's run changed, gave another database. The tool's
@@ -57,9 +65,9 @@ Consequences
 ------------
 
 * The main build's lane (routed, its views and sign-off at 9e13afc) comes
-  from the stage scripts as they were at its run; at 80f57f6 and later the
-  lane's clock-tree stage builds a different database, which has not been
-  routed. The top of 80f57f6 was built on the main build's lane views.
+  from the clock-tree script of 907b023; the scripts of 767b8bd and
+  80f57f6 build the lane's clock tree with two cells mirrored the other
+  way. The top of 80f57f6 was built on the main build's lane views.
 * The lane's placement stage did reproduce: the ``flow/place.tcl`` of
   80f57f6 gave the routed lane's ``3_place.odb`` (``4bed53c444c98eb4``)
   again.
