@@ -45,7 +45,8 @@ runs the same commands. That argument was tested:
      - ``e7d9a17a0bc656ab``
    * - commit 80f57f6 as committed, with the hold-rounds loop
      - ``e7d9a17a0bc656ab``
-   * - commit 767b8bd (the script whose hash the hand-written stamp held)
+   * - commit 767b8bd (the script whose hash the hand-written stamp held),
+       run as ``/var/cache/brucite-exp/f767/flow/cts.tcl``
      - ``e7d9a17a0bc656ab``
 
 The two databases differ in the orientation of two cells and nothing else
@@ -61,13 +62,24 @@ most likely through the order of memory addresses. A stage edit is
 therefore only neutral for a level once that level's stage has been rerun,
 and a stamp may not be rewritten by hand on a reading of the script.
 
+The same script of 767b8bd, run from a clean checkout in another folder
+by ``make signoff`` (run 31), built the lane's clock tree with the cells of
+``2c56691659141d53`` (its DEF equal line for line; its ``.odb`` bytes
+differ, since the database holds the checkout's paths). So even the
+script's path counts. From there the clean checkout routed the lane with
+the same number of violations after each of the router's passes as the
+main build, and its final DEF, final summary (setup +56.4 ps, hold
+-2.5 ps, 38,872 cells), clock report and the four view files (LEF and the
+SS, TT and FF Liberty) are equal to the main build's.
+
 Consequences
 ------------
 
-* The main build's lane (routed, its views and sign-off at 9e13afc) comes
-  from the clock-tree script of 907b023; the scripts of 767b8bd and
-  80f57f6 build the lane's clock tree with two cells mirrored the other
-  way. The top of 80f57f6 was built on the main build's lane views.
+* The main build's lane (routed, its views and sign-off at 9e13afc) was
+  rebuilt exactly by a clean checkout of 767b8bd. The script of 80f57f6,
+  run in the main build's folder, builds the lane's clock tree with two
+  cells mirrored the other way; that lane has not been routed. The top of
+  80f57f6 was built on the lane views that both builds share.
 * The lane's placement stage did reproduce: the ``flow/place.tcl`` of
   80f57f6 gave the routed lane's ``3_place.odb`` (``4bed53c444c98eb4``)
   again.
