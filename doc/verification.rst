@@ -115,7 +115,7 @@ the reason no test reaches them.
 
    * - Mutant
      - Why it survives
-   * - top 108 in the run on the ``9601748`` top: ``!completes`` dropped
+   * - top 108 in the runs on the ``9601748`` and ``80f57f6`` tops: ``!completes`` dropped
        from the enable of assembly word 2's clock gate
        (``scx_lane_port.v`` line 148)
      - The gate then also opens when a trailer completes a beat at fill 2,
@@ -124,7 +124,7 @@ the reason no test reaches them.
        writes it first at fill 2, so the stray word is overwritten before
        any read. This mutant was drawn for the first time in that run. The
        argument is reasoned from the RTL, not proved.
-   * - top 103 (100 in the run on the ``9601748`` top): the lane's status
+   * - top 103 (100 in the runs on the ``9601748`` and ``80f57f6`` tops): the lane's status
        report reloaded every cycle
      - The toggle handshake still takes one consistent snapshot, so a status
        change only reaches the ring sooner. The specification gives no

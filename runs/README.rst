@@ -454,3 +454,33 @@ IR drop were not analysed in these runs.
      - not routed
      - not kept
      - :doc:`reproducibility`
+   * - 31
+     - lane and top
+     - ``make signoff`` from a clean checkout of ``767b8bd`` (own build folder, 8 threads)
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - see record
+     - :doc:`clean_signoff`
+   * - 32
+     - top
+     - GDS (commit ``80f57f6``), hoisted clock balance
+     - -37.2 (clock tree -61.0, global route -36.2)
+     - -57.5
+     - -18.3
+     - 0
+     - 0 router violations
+     - 49,773 cells and six lanes
+     - :doc:`top_second_pass`
+   * - 33
+     - top
+     - whole sign-off of run 32 (66 minutes)
+     - -41.7
+     - -1,154
+     - -8.4 (removal -14.5 in the test modes)
+     - 0
+     - 0 (DRC clean)
+     - 49,773 cells and six lanes
+     - :doc:`top_second_pass`

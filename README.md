@@ -26,12 +26,20 @@ the reset input in the test modes, so it reads SIGNOFF OPEN with those
 misses listed. On its own workload it also misses its IR share (1.16%
 against 0.63%).
 
-The top is routed clean (0 router violations) with its GDS and views. Its
-timing misses (-56.3 ps setup and -14.9 ps hold on its own, -61.8 ps setup
-flat) follow a clock tree with 195 ps of skew at SS, which is the top's main
-open item. Its whole sign-off run passed 23 checks, DRC, LVS, routing and
-IR among them, and failed `equiv`, `rtl`, `electrical`, `clocks` and
-`slack`, each now listed (see the top route record).
+The top was rebuilt at commit `80f57f6` with a new clock balance, on the
+same lane views, and routed clean (0 router violations) with its GDS and
+views. Its whole sign-off run (run 33) reads SIGNOFF OPEN: 23 checks pass,
+DRC, LVS, routing and IR among them, and `equiv`, `rtl`, `slack`, `clocks`
+and `electrical` are open with their misses listed. Its port registers now
+sit within 35.5 ps of the registers' mean (101 ps before), and its worst
+misses are -41.7 ps of setup on inputs and -8.4 ps of hold. The tree's
+642 ps of latency is what limits the ports now (see the top's second-pass
+record).
+
+`make signoff` was run from a clean checkout of `767b8bd` in a build folder
+of its own (run 31, see the clean-checkout record). It rebuilt the lane
+exactly: the same router passes, final DEF, summary and views as the main
+build.
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -48,29 +56,29 @@ before routing use estimated wires.
 | --- | --- | --- | --- |
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in the lane's sign-off at 9e13afc |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst |
-| Cells, six lanes and the top | about 192,000 | 204,135 logic cells over both levels (sign-off); 221,000 at synthesis with buffers (lane 32,026, top 30,630); placed and routed 282,000 with buffers (lane 38,872, top 49,008 with 12,521 hold buffers) | 9e13afc and 9601748, runs 25 and 28, runs/lane_signoff.rst, runs/top_route.rst |
+| Cells, six lanes and the top | about 192,000 | 204,135 logic cells over both levels (sign-off); 221,000 at synthesis with buffers (lane 32,026, top 30,630); placed and routed 283,000 with buffers (lane 38,872, top 49,773 with 14,060 hold buffers) | 9e13afc and 80f57f6, runs 25 and 33, runs/lane_signoff.rst, runs/top_second_pass.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | +56.4 ps setup; hold -2.5 ps (2 endpoints), removal -50.8 ps in the test modes: open | 9e13afc, run 25, runs/lane_signoff.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | 266.2 ps latency, 59.4 ps skew, 22.4 ps port skew, 37.3 ps slew: pass | 9e13afc, run 25, runs/lane_signoff.rst |
 | Lane DRC, LVS, routing | clean | pass (0 router violations) | 9e13afc, run 25, runs/lane_signoff.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | clock tree: -47.3 ps setup, +6.1 ps hold; global route: -55.8 ps setup (`s_axis_tvalid` into the input clock gate), -10.9 ps hold, overflow 0: open | 9601748, run 27, runs/top_route.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -63.2 ps (8 endpoints), hold -14.9 ps (53), removal -4.5 ps in the test modes: open | 9601748, run 28, runs/top_route.rst |
-| Top DRC, LVS, routing | clean | pass (0 router violations, DRC clean, metal traced to every pin) | 9601748, run 28, runs/top_route.rst |
-| Top clock tree | port registers near their mean arrival | final: 710.5 ps mean, 194.8 ps skew at SS; sign-off `clocks`: port skew 101 ps against 50 ps, fail; lanes' flops within 3.1 ps of the register mean at the tree stage | 9601748, runs 22, 27 and 28, runs/top_route.rst, runs/top_clock_tree.rst |
+| Top after its clock tree and at global route | 0 ps | clock tree: -61.0 ps setup, +8.2 ps hold; global route: -36.2 ps setup (`s_axis_tvalid` into the input clock gate), -11.7 ps hold, overflow 0: open | 80f57f6, run 32, runs/top_second_pass.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -41.7 ps (165 endpoints, most of them row inputs), hold -8.4 ps at FF (15), removal -14.5 ps in the test modes: open | 80f57f6, run 33, runs/top_second_pass.rst |
+| Top DRC, LVS, routing | clean | pass (0 router violations, DRC clean, metal traced to every pin) | 80f57f6, run 33, runs/top_second_pass.rst |
+| Top clock tree | port registers near their mean arrival | sign-off `clocks`: port skew 35.5 ps against 50 ps, pass (101 ps at 9601748); 642 ps mean arrival, 127.5 ps skew at SS; clock slew 90 ps against 60 ps at 5 lane-port flops at TT: open | 80f57f6, runs 32 and 33, runs/top_second_pass.rst, runs/top_clock_tree.rst |
 | Lane utilization at start | 54% | 52.9% at global placement (59.4% once routed) | 9e13afc, floorplan check and run 25, runs/lane_signoff.rst |
 | Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
-| Top outline | about 3:1 | 2.81:1, derived in the specification | 9601748, floorplan check (13 of 13 pass), runs/top_route.rst |
-| Top channels | at most 12 um | 10.03 um | 9601748, floorplan check, runs/top_route.rst |
-| SLVT share | at most 25% | lane 3.4% routed, top 8.5% at global route | 9e13afc and 9601748, `scripts/check_vt.tcl`, runs/lane_signoff.rst and runs/top_route.rst |
+| Top outline | about 3:1 | 2.81:1, derived in the specification | 80f57f6, floorplan check (13 of 13 pass), runs/top_second_pass.rst |
+| Top channels | at most 12 um | 10.03 um | 80f57f6, floorplan check, runs/top_second_pass.rst |
+| SLVT share | at most 25% | lane 3.4% routed, top 8.5% routed | 9e13afc and 80f57f6, `scripts/check_vt.tcl`, runs/lane_signoff.rst and runs/top_second_pass.rst |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.890% VDD, 1.162% VSS at 1.25 times each cell's workload power (26.3 mW): open; 0.58% at the old 20% default activity | 28ac4b4 on the 9e13afc lane, runs/own_ir.rst |
-| Static IR drop at 1.25 x peak, top | 2.38% | 2.314% VDD, 1.825% VSS at 1.25 times the workload's power (block peak 151 mW), extracted | 87f0155 on the 9601748 top, runs/own_ir.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | setup -61.8 ps (SS, a lane chain end to `scan_out[7]`), hold -14.9 ps (FF, inside the top), -4.7 ps across a lane edge, 9 pins over slew: open | 0b70c21 on the final databases, runs/top_route.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its global-route netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | 1ed7cbc, runs/lane_signoff.rst, runs/top_route.rst |
+| Static IR drop at 1.25 x peak, top | 2.38% | 2.277% VDD, 1.750% VSS at 1.25 times each cell's workload power, extracted | 80f57f6, own checks of run 33, runs/top_second_pass.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | setup -37.2 ps (SS, a lane port's beat-gate enable), -2.7 ps across a lane edge; hold -16.8 ps (FF, a row input), -9.0 ps across a lane edge; -27.7 ps of reset removal in the test modes; 3 pins over slew: open | 80f57f6 on the final databases, runs/top_second_pass.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its final netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | lane 1ed7cbc, top 80f57f6, runs/lane_signoff.rst, runs/top_second_pass.rst |
 | Memory BIST on the final netlist | passes | lane sign-off `gatesim`: `bist` and `bist_fault` pass | 9e13afc, run 25, runs/lane_signoff.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 9e13afc and 9601748, runs 25 and 28, runs/lane_signoff.rst, runs/top_route.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 18 of 20 (survivors listed with reasons) | 9e13afc and 9601748, runs 25 and 28, doc/verification.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 9e13afc and 80f57f6, runs 25, 31 and 33, runs/lane_signoff.rst, runs/top_second_pass.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 18 of 20 (survivors listed with reasons) | 9e13afc and 80f57f6, runs 25, 31 and 33, doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,015 clk edges; passes in CI at 8cc0043 | 05415a4, `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (26 checks pass, `slack` open); top: SIGNOFF FAIL, 23 checks pass, `equiv`, `rtl`, `electrical`, `clocks` and `slack` fail (now listed), `levels` open | 9e13afc and 9601748, runs 25 and 28, runs/lane_signoff.rst, runs/top_route.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (27 checks pass, `slack` open), again from a clean checkout; top: SIGNOFF OPEN, 23 checks pass, `equiv`, `rtl`, `slack`, `clocks`, `electrical` and `levels` open with their misses listed | lane 9e13afc and 767b8bd (clean), top 80f57f6, runs 25, 31 and 33, runs/lane_signoff.rst, runs/clean_signoff.rst, runs/top_second_pass.rst |
 
 ## Tests
 
