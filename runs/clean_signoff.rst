@@ -27,3 +27,53 @@ latency 266.2 ps, skew 59.4 ps, port skew 22.4 ps; 0 router and DRC
 violations; 51.4 mW; coverage 98.49% of lines and 98.21% of branches;
 mutants 90% (control 85%). ``record`` passes, since each figure equals
 ``runs/signoff.csv``.
+
+Top
+---
+
+Synthesis started at 05:36 on the clean lane's views (equal to the main
+build's); the detailed route ran 05:59 to 07:55 (1 h 50 min, beside the
+main build's top route), 23 passes, ending at 0 violations. The top did not
+come out as run 27: the first pass ended at 13,839 violations against run
+27's 14,222, and the final database has 48,692 cells against 49,008. The
+top's stage scripts of 767b8bd differ in text from those that built run 27
+(the legalizer comments of e0d28b7), and the checkout's path differs,
+which :doc:`reproducibility` shows is enough to change a database.
+
+Its whole sign-off (3,614 s) ended::
+
+    SIGNOFF OPEN scx_top (not signed off): 24 passed; open: equiv, rtl, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every miss falls under a row of the checkout's ``signoff/pending`` (those of
+767b8bd), with figures of the same kind as run 28's and somewhat worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 28 (main build, 9601748)
+     - Run 31 (clean checkout, 767b8bd)
+   * - ``slack``, setup
+     - -63.2 ps
+     - -78.7 ps (``u_merge.beat_taken[2]`` to ``u_egress.out_beat[215]``), 11 endpoints; output setup -1.6 ps (lane 5's ``scan_out[2]`` to ``scan_out[17]``)
+   * - ``slack``, hold
+     - -14.9 ps at FF
+     - -23.1 ps at SS (lane 1's ``tok_data[41]`` into lane port 1's FIFO, 82 endpoints), -17.0 ps at FF
+   * - ``slack``, removal in the test modes
+     - -4.5 ps
+     - -12.1 ps (``ring_rst_n`` into ``u_ring_reset_sync``)
+   * - ``clocks``
+     - port skew 101 ps; clock slew 88 ps at TT
+     - port skew 105.5 ps at SS (523 of 533 over); clock slew 95.9 ps at TT
+   * - ``electrical``
+     - 12 pins over slew (trunk column 0 at 509 ps), ``scan_in[18]`` unbuffered
+     - 17 pins over slew (trunk column 0 at 505 ps), ``scan_in[18]`` unbuffered
+   * - ``equiv``, ``rtl``
+     - lane 0's ``scan_in[3]``; 6 undecided registers
+     - the same
+
+``record`` passes: every figure of ``runs/signoff.csv`` (as of 767b8bd) is
+within its bound, setup and hold slack within the 20 ps that the check
+allows. DRC (0 violations), LVS, routing, IR (1.257% in sign-off's own
+map), power (333.5 mW) and the bench, coverage, mutants and gate-level runs
+pass.
