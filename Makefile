@@ -26,7 +26,7 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 STAGES := synth floorplan pdn scan global-place stitch place abstract
-HANDOFF := cts global-route route final gds views
+HANDOFF := cts global-route route eco final gds views
 
 .PHONY: all place ci-place signoff clean FORCE
 FORCE:
@@ -94,7 +94,10 @@ abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(COMMON_TCL
 cts_inputs := $(OUT)/3_place.odb $(SDC) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl
 global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl
 route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
-final_inputs := $(OUT)/5_route.odb $(SDC) $(COMMON_TCL) flow/final.tcl
+# The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl)
+ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
+eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl
+final_inputs := $(OUT)/5_2_eco.odb $(SDC) $(COMMON_TCL) flow/final.tcl
 ci-checks_inputs := $(OUT)/3_1_place_gp.odb $(SDC) $(COMMON_TCL) flow/ci_checks.tcl
 
 # Inputs with rules of their own are made first
@@ -198,6 +201,12 @@ $(OUT)/5_1_grt.odb: $(OUT)/stamps/global-route
 route: $(OUT)/5_route.odb
 $(OUT)/5_route.odb: $(OUT)/stamps/route
 	$(call openroad_stage,route,5_route)
+
+# Hold and removal mended on the extracted route, then routed again
+eco: $(OUT)/5_2_eco.odb
+$(OUT)/5_2_eco.odb: $(OUT)/stamps/eco
+	$(call openroad_stage,eco,5_2_eco_guard,ECO_STEP=guard)
+	$(call openroad_stage,eco,5_2_eco,SDC_FILE=$(abspath $(ECO_SDC)))
 
 final: $(OUT)/6_final.odb
 $(OUT)/6_final.odb: $(OUT)/stamps/final

@@ -1,7 +1,7 @@
 # Final database
 
 source [file dirname [info script]]/setup.tcl
-open_stage 5_route.odb 1
+open_stage 5_2_eco.odb 1
 set_layers
 set_upper_layer_rc
 

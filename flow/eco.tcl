@@ -1,0 +1,322 @@
+# Timing ECO on the routed database
+#
+# Extraction after detailed routing can leave a few hold and removal checks
+# short of what the clock tree's and global route's repairs aimed at on
+# estimated wires. This stage mends them on the routed database:
+#
+# - A first step in the functional mode extracts the route and lists the
+#   endpoints with little setup slack (see below), which get no buffer.
+# - It times the extracted route in the mode of ECO_SDC (the scan capture
+#   mode by default). There the reset synchronizers are bypassed, so the
+#   resets' removal checks are timed, and every functional register-to-
+#   register hold check is timed as well.
+# - repair_design mends slew, capacitance and fanout on the extracted wires
+#   (ECO_REPAIR_DESIGN = 0 leaves it out).
+# - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
+#   10 by default) at a loaded corner gets a buffer in front of it. The
+#   failing pins of one net share the buffer, which stands at their
+#   centroid. It repeats until every such endpoint has its margin, or until
+#   ECO_MAX_ROUNDS (6 by default) buffers stand in front of a pin.
+# - Only new and resized cells are legalized: every other cell is locked
+#   while the legalizer runs. The wires of the nets whose pins changed are
+#   destroyed, and the global and detailed routers route those nets again
+#   around the wires that stay.
+#
+# A database without such endpoints is saved unchanged, so that the stage
+# costs a level with nothing to mend one extraction.
+
+source [file dirname [info script]]/setup.tcl
+
+set dpl_args {}
+if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
+  set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
+}
+set margin 10
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set margin $::env(ECO_HOLD_MARGIN)
+}
+set max_rounds 6
+if { [info exists ::env(ECO_MAX_ROUNDS)] } {
+  set max_rounds $::env(ECO_MAX_ROUNDS)
+}
+# The delay element: the slowest Vt of the level's plain two-drive buffer
+set buffer_cell BUFx2_ASAP7_75t_R
+if { [info exists ::env(ECO_BUFFER_CELL)] } {
+  set buffer_cell $::env(ECO_BUFFER_CELL)
+}
+
+open_stage 5_route.odb 1
+set_layers
+set_upper_layer_rc
+puts "eco mode constraints: $::env(SDC_FILE)"
+puts "eco margin: $margin ps, at most $max_rounds buffers a pin, buffer $buffer_cell"
+
+# The global router's capacities as the global route stage set them
+set top $::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top 0.15
+
+# Take the tree's double-spacing rule off the clock port nets, as the final
+# stage does, so that the router does not repair against it (see final.tcl)
+foreach port { clk ring_clk } {
+  set bterm [[block] findBTerm $port]
+  if { $bterm == "NULL" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { [$net getNonDefaultRule] != "NULL" } {
+    puts "clock port net [$net getName]: rule [[$net getNonDefaultRule] getName] removed"
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The first step (ECO_STEP = guard, in the functional mode) extracts the
+# routed wires and lists the endpoints whose setup slack at any loaded
+# corner is below ECO_SETUP_GUARD (ps, 30 by default: about two buffers at
+# SS). The second step (in the mode of ECO_SDC) reads those wires back and
+# puts no buffer in front of a listed pin, since the buffer would take the
+# path's setup margin; such a pin stays short and is reported.
+set guard_file $build/reports/eco_setup_guard.txt
+set setup_guard 30
+if { [info exists ::env(ECO_SETUP_GUARD)] } {
+  set setup_guard $::env(ECO_SETUP_GUARD)
+}
+if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) == "guard" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_route.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+  }
+  set guarded [dict create]
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay max -scenes $corner \
+                        -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max $setup_guard] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      if { ![dict exists $guarded $name] || $slack < [dict get $guarded $name] } {
+        dict set guarded $name $slack
+      }
+    }
+  }
+  file mkdir [file dirname $guard_file]
+  set channel [open $guard_file w]
+  puts $channel "# endpoint setup_slack_ps (functional mode, below $setup_guard ps)"
+  dict for { name slack } $guarded {
+    puts $channel [format "%s %.1f" $name $slack]
+  }
+  close $channel
+  puts "eco setup guard: [dict size $guarded] endpoints below $setup_guard ps of setup slack"
+  exit 0
+}
+
+# Read back the wires that the first step extracted, into each corner
+foreach corner $corners {
+  read_spef -corner $corner $build/5_route.spef
+}
+set guarded [dict create]
+set channel [open $guard_file]
+foreach line [split [read $channel] "\n"] {
+  if { $line == "" || [string index $line 0] == "#" } {
+    continue
+  }
+  dict set guarded [lindex $line 0] [lindex $line 1]
+}
+close $channel
+puts "eco setup guard: [dict size $guarded] endpoints read from $guard_file"
+
+# Endpoints below the margin at any loaded corner: a dict from the net that
+# drives each such pin to its pins, and each pin's worst slack
+proc short_endpoints { margin } {
+  global corners guarded
+  set short [dict create]
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner \
+                        -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max $margin] {
+      set pin [get_property $path_end endpoint]
+      set slack [get_property $path_end slack]
+      set name [get_full_name $pin]
+      if { [dict exists $guarded $name] } {
+        continue
+      }
+      if { ![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1] } {
+        dict set short $name [list $pin $slack $corner]
+      }
+    }
+  }
+  return $short
+}
+
+proc report_short { short } {
+  dict for { name entry } $short {
+    lassign $entry pin slack corner
+    puts [format "  %-60s %8.1f ps at %s" $name $slack $corner]
+  }
+}
+
+# What each net connects and each cell is, before any change, so that the
+# nets to route again and the cells to legalize can be found afterwards
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [[block] getNets] {
+  dict set before_nets [$net getName] [net_pins $net]
+}
+set before_insts [dict create]
+foreach inst [[block] getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Electrical limits on the extracted wires: slew, capacitance and fanout
+# (ECO_REPAIR_DESIGN, 1 by default)
+if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  repair_design
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+set short [short_endpoints $margin]
+puts "endpoints below the margin before the ECO: [dict size $short]"
+report_short $short
+
+set added 0
+set round 0
+while { [dict size $short] > 0 && $round < $max_rounds } {
+  incr round
+  # Group the pins by the net that drives them
+  set groups [dict create]
+  dict for { name entry } $short {
+    set pin [lindex $entry 0]
+    set net [get_nets -of_objects $pin]
+    dict lappend groups [get_full_name $net] $pin
+  }
+  dict for { net_name pins } $groups {
+    set x 0
+    set y 0
+    set loads {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] ok px py
+      set x [expr { $x + $px }]
+      set y [expr { $y + $py }]
+      lappend loads [get_full_name $pin]
+    }
+    set units [[block] getDbUnitsPerMicron]
+    set x [expr { double($x) / [llength $pins] / $units }]
+    set y [expr { double($y) / [llength $pins] / $units }]
+    set name eco_hold_$added
+    set net_args {}
+    if { [llength $loads] > 1 } {
+      set net_args [list -net [get_nets $net_name]]
+    }
+    insert_buffer -buffer_cell $buffer_cell {*}$net_args \
+      -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr added
+    puts [format "round %d: %s in front of %d pins of %s at (%.2f, %.2f)" \
+      $round $name [llength $pins] $net_name $x $y]
+  }
+  set short [short_endpoints $margin]
+  puts "endpoints below the margin after round $round: [dict size $short]"
+  report_short $short
+}
+puts "eco hold buffers added: $added"
+
+# Hold and removal endpoints left short because a buffer would take their
+# setup margin
+set left 0
+foreach corner $corners {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if { [dict exists $guarded $name] } {
+      puts [format "eco left short (setup guard %.1f ps): %s %.1f ps at %s" \
+        [dict get $guarded $name] $name [get_property $path_end slack] $corner]
+      incr left
+    }
+  }
+}
+puts "eco endpoints left short by the setup guard: $left"
+
+# Cells that are new or changed their master move; every other cell is
+# locked while the legalizer runs
+set changed_insts {}
+set changed_names [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before_insts $name]
+       || [lindex [dict get $before_insts $name] 0] != [[$inst getMaster] getName] } {
+    lappend changed_insts $inst
+    dict set changed_names $name 1
+  }
+}
+puts "eco cells new or resized: [llength $changed_insts]"
+
+if { [llength $changed_insts] > 0 } {
+  foreach inst [[block] getInsts] {
+    if { ![dict exists $changed_names [$inst getName]] && [$inst isPlaced] && ![$inst isFixed] } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement {*}$dpl_args
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before_insts $name] } {
+      $inst setPlacementStatus [lindex [dict get $before_insts $name] 1]
+    }
+  }
+  check_placement -verbose
+
+  # Route again each net that is new, whose pins changed, or that reaches a
+  # cell that is new or was resized or moved
+  set reroute [dict create]
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if { ![dict exists $before_nets $name] || [dict get $before_nets $name] != [net_pins $net] } {
+      dict set reroute $name 1
+    }
+  }
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  dict for { name flag } $reroute {
+    set net [[block] findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco nets to route again: [dict size $reroute] ($destroyed had wires)"
+  global_route -end_incremental
+  set reports $build/reports
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $reports/eco_antenna.txt
+  global_connect
+} else {
+  global_route -end_incremental
+}
+
+save_stage 5_2_eco
