@@ -94,10 +94,16 @@ abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(COMMON_TCL
 cts_inputs := $(OUT)/3_place.odb $(SDC) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl
 global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl
 route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
-# The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl)
+# The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl). It is
+# not yet part of the chain: its route has not ended clean (see
+# runs/lane_eco.rst), so the final stage starts from the detailed route
+# unless ECO = 1.
 ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
 eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl
-final_inputs := $(OUT)/5_2_eco.odb $(SDC) $(COMMON_TCL) flow/final.tcl
+ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ECO)),5_2_eco,5_route)
+export FINAL_INPUT
+final_inputs := $(OUT)/$(FINAL_INPUT).odb $(SDC) $(COMMON_TCL) flow/final.tcl
 ci-checks_inputs := $(OUT)/3_1_place_gp.odb $(SDC) $(COMMON_TCL) flow/ci_checks.tcl
 
 # Inputs with rules of their own are made first

@@ -1,7 +1,9 @@
 # Final database
 
 source [file dirname [info script]]/setup.tcl
-open_stage 5_2_eco.odb 1
+# The detailed route, or the timing ECO's database when the Makefile's
+# ECO = 1 names it
+open_stage $::env(FINAL_INPUT).odb 1
 set_layers
 set_upper_layer_rc
 

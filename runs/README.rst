@@ -484,3 +484,23 @@ IR drop were not analysed in these runs.
      - 0 (DRC clean)
      - 49,773 cells and six lanes
      - :doc:`top_second_pass`
+   * - 34
+     - lane
+     - ``make signoff`` from a clean checkout of ``264498c`` on a new machine, stopped after the lane; lane GDS, views and whole sign-off (SIGNOFF OPEN, 27 pass, ``slack`` open)
+     - +56.4
+     - 0
+     - -2.5 (removal -50.8 in the test modes)
+     - 0
+     - 0 router violations
+     - 38,872 cells, as run 25
+     - :doc:`clean_signoff`
+   * - 35
+     - lane
+     - timing ECO on run 34's route (``c3a0276``): 264 buffers, stopped in the third router pass on DRT-1231
+     - not timed
+     - not timed
+     - +10 or more in the stage's own timing before routing (was -50.1 removal, -2.5 hold)
+     - not run
+     - 962, then 625 markers
+     - 39,136 cells
+     - :doc:`lane_eco`

@@ -77,3 +77,42 @@ within its bound, setup and hold slack within the 20 ps that the check
 allows. DRC (0 violations), LVS, routing, IR (1.257% in sign-off's own
 map), power (333.5 mW) and the bench, coverage, mutants and gate-level runs
 pass.
+
+Own checks
+----------
+
+The project's own checks began after the top's sign-off. The four-state
+run and the scan shift simulations of both levels passed, and flat timing
+failed as its pending row expects; the IR, floorplan, Vt and clock steps
+were still running when the machine was shut down, so run 31 has no
+``SIGNOFF ALL`` line and its own checks did not finish. Run 34 repeats
+the whole ``make signoff`` on a new machine (see below).
+
+Run 34: a new machine, commit 264498c
+-------------------------------------
+
+The build folders were lost with the machine, so ``make signoff`` was
+started again from a fresh clone of ``264498c`` in ``/work/clean`` on its
+replacement (15 cores at 2.0 GHz, Debian 13, the same ``openroad 26Q2``),
+with ``build/`` a link to an empty folder under ``/var/cache``, at the
+Makefile's 8 threads, beside a CI run of the same commit.
+
+The lane came out as before. Global route read +15.5 ps of setup and
++3.8 ps of hold, as in run 7. The detailed route took the same passes as
+runs 7 and 31 (10,296, 1,372, 865, 50, 10, 2, then between one and two
+until pass 51), but 2 h 28 min against 1 h 21 min, with 16 h 42 min of
+processor time against 8 h 54 min. Its final database has 38,872 cells,
++56.4 ps of setup at SS and -2.5 ps of hold at FF, as run 25's.
+
+The run was stopped during the lane's final stage, when the tool session
+that had started it was restarted; the final stage, GDS and views were
+then made again by ``make gds-lane views-lane`` in the same checkout, and
+the lane's whole sign-off run by hand (``--out build/so_lane_head``)::
+
+    SIGNOFF OPEN scx_lane (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with run 25's figures to the digit (setup +56.4 ps, hold -2.5 ps at FF on
+the two SRAM data pins, 51.42 mW, 98.49% of lines, mutants 90% and 85%),
+and ``record`` passes. The top was not rebuilt in this run, and the own
+checks were not run: the session's remaining hours went to the lane's
+timing ECO (:doc:`lane_eco`), which starts from this run's routed lane.

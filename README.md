@@ -36,10 +36,21 @@ misses are -41.7 ps of setup on inputs and -8.4 ps of hold. The tree's
 642 ps of latency is what limits the ports now (see the top's second-pass
 record).
 
+A timing ECO stage on the routed database (`flow/eco.tcl`) puts buffers in
+front of the hold and removal endpoints that extraction leaves short. On
+the lane it mended every such endpoint in its own timing (264 buffers), but
+its route stopped in the third pass on a pin with no access point (run 35);
+a second try, which also routes again the nets of the cells beside each new
+buffer, is recorded in the lane ECO record. Until a try routes clean, the
+stage is left out of the chain (`make ... ECO=1` takes it in), so the
+lane's sign-off figures are still those of run 25.
+
 `make signoff` was run from a clean checkout of `767b8bd` in a build folder
 of its own (run 31, see the clean-checkout record). It rebuilt the lane
 exactly: the same router passes, final DEF, summary and views as the main
-build.
+build. On a new machine, a clean checkout of `264498c` (run 34) rebuilt the
+lane again with the same router passes, and its whole sign-off gave run
+25's figures to the digit; that run was stopped before the top.
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -57,7 +68,7 @@ before routing use estimated wires.
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in the lane's sign-off at 9e13afc |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst |
 | Cells, six lanes and the top | about 192,000 | 204,135 logic cells over both levels (sign-off); 221,000 at synthesis with buffers (lane 32,026, top 30,630); placed and routed 283,000 with buffers (lane 38,872, top 49,773 with 14,060 hold buffers) | 9e13afc and 80f57f6, runs 25 and 33, runs/lane_signoff.rst, runs/top_second_pass.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | +56.4 ps setup; hold -2.5 ps (2 endpoints), removal -50.8 ps in the test modes: open | 9e13afc, run 25, runs/lane_signoff.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | +56.4 ps setup; hold -2.5 ps (2 endpoints), removal -50.8 ps in the test modes: open; the same to the digit at 264498c on a new machine; the timing ECO's route has not ended clean | 9e13afc, run 25, runs/lane_signoff.rst; 264498c, run 34, runs/clean_signoff.rst; c3a0276, run 35, runs/lane_eco.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | 266.2 ps latency, 59.4 ps skew, 22.4 ps port skew, 37.3 ps slew: pass | 9e13afc, run 25, runs/lane_signoff.rst |
 | Lane DRC, LVS, routing | clean | pass (0 router violations) | 9e13afc, run 25, runs/lane_signoff.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
@@ -126,6 +137,7 @@ The project needs the installed tools below and no others:
 | `bash .ci/run` | the test command: bench and mutants at both levels, the lane through global placement, early sign-off of both levels, the floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS and their views, then `scripts/signoff_all.sh`: the whole sign-off of both levels and the project's own checks on the final databases (hours) |
 | `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top needs the lane's views |
+| `make LEVEL=scx_lane eco`, then `make gds-lane views-lane ECO=1` | the timing ECO on the routed lane (hold and removal buffers, then an incremental route), and the final stage from its database; not yet part of `make signoff` |
 | `make place` | both levels from synthesis to placement, in `build/` |
 | `make place-lane`, `make place-top` | one level |
 | `python3 model/gen_cases.py` | writes the bench's cases in `tests/cases/` |
