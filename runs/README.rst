@@ -504,3 +504,13 @@ IR drop were not analysed in these runs.
      - 962, then 625 markers
      - 39,136 cells
      - :doc:`lane_eco`
+   * - 36
+     - lane
+     - timing ECO again (``33d710b``), with the nets of 6,201 neighbouring cells routed again; stopped in the second router pass
+     - not timed
+     - not timed
+     - as run 35 before routing
+     - not run
+     - 10,085 markers after the first pass
+     - 39,136 cells
+     - :doc:`lane_eco`

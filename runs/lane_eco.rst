@@ -58,7 +58,7 @@ capture mode, six of them below 0, the same misses that sign-off reports:
    * - history bank 2 ``wdata_in[53]``
      - -1.0 at FF
    * - 252 others, 0 to 10 ps at FF
-     - 188 scan inputs (``SI``), 58 SRAM write data, 8 flop data
+     - 188 scan inputs (``SI``), 56 SRAM write data, 8 flop data
 
 The ``ring_rst_n`` removal miss is not in sign-off's report; the stage sees
 it with the flow's own clock arrivals and mends it with the rest. One round
@@ -106,9 +106,31 @@ starts from the detailed route unless ``make`` is given ``ECO=1``, so that
 Second try (run 36)
 ~~~~~~~~~~~~~~~~~~~
 
-Started at 13:48 with the neighbour nets added, on the same routed database
-and at the same 8 threads. It was still running when this record was
-committed; its outcome follows below if it ended within the session.
+Started at 13:48 with the neighbour nets added (commit ``33d710b``), on
+the same routed database and at the same 8 threads. The timing part gave
+the same 264 buffers. The 1 um halo took in 6,201 cells beside them, so
+8,126 nets were routed again (7,862 of them had wires), a fifth of the
+lane's nets. The router's first pass took 36 min 46 s and left about as
+many markers as the lane's full route does after its first pass (10,296)::
+
+    [INFO DRT-0199]   Number of violations = 10085.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      123    379      0    425      0    271      0     57      0      1
+    Short                0   1152     64   1142     25    427     21     58      4      8
+    eolKeepOut           0   1746      0    565      0    356      0     24      0      0
+
+On this machine the full route needed 2 h 28 min to go from there to one
+marker, which would not have ended within the session, so the try was
+stopped at 14:42, early in its second pass. It wrote no database.
+
+What the two tries show: routing only the changed nets leaves pins beside
+the new buffers without access (first try), and a 1 um halo of neighbour
+nets makes the ECO as costly as a full route (second try). The next try
+should destroy the wires of the nets that the router names in DRT-1231 and
+of the changed nets only, as the first try did plus those pins' nets, and
+place each buffer where its row has free sites beside it, so that fewer
+kept pins lose their access points. Until one ends clean, the ECO stays
+out of the chain.
 
 Sign-off
 --------

@@ -39,9 +39,9 @@ record).
 A timing ECO stage on the routed database (`flow/eco.tcl`) puts buffers in
 front of the hold and removal endpoints that extraction leaves short. On
 the lane it mended every such endpoint in its own timing (264 buffers), but
-its route stopped in the third pass on a pin with no access point (run 35);
-a second try, which also routes again the nets of the cells beside each new
-buffer, is recorded in the lane ECO record. Until a try routes clean, the
+its route stopped in the third pass on a pin with no access point (run 35).
+A second try, which also routed again the nets of the cells beside each new
+buffer, left 10,085 markers after its first pass and was stopped (run 36). Until a try routes clean, the
 stage is left out of the chain (`make ... ECO=1` takes it in), so the
 lane's sign-off figures are still those of run 25.
 
@@ -95,8 +95,10 @@ before routing use estimated wires.
 
 You run every command from the repository root. CI runs `bash .ci/run`,
 which installs what is missing, runs the steps below in order, keeps each
-step's log in `build/ci/`, and closes with `N passed, N failed`. It takes
-about 20 minutes on 8 threads; set `THREADS` to use another count.
+step's log in `build/ci/`, and closes with `N passed, N failed`. It took
+31 and 37 minutes at 6 threads on a 15-core 2.0 GHz machine beside a
+routing run (14 passed at c3a0276 and 33d710b); set `THREADS` to use
+another count.
 
 | Command | What it checks |
 | --- | --- |
