@@ -104,7 +104,7 @@ until pass 51), but 2 h 28 min against 1 h 21 min, with 16 h 42 min of
 processor time against 8 h 54 min. Its final database has 38,872 cells,
 +56.4 ps of setup at SS and -2.5 ps of hold at FF, as run 25's.
 
-The run was stopped during the lane's final stage, when the tool session
+The run was stopped during the lane's final stage, when the shell
 that had started it was restarted; the final stage, GDS and views were
 then made again by ``make gds-lane views-lane`` in the same checkout, and
 the lane's whole sign-off run by hand (``--out build/so_lane_head``)::
@@ -114,5 +114,6 @@ the lane's whole sign-off run by hand (``--out build/so_lane_head``)::
 with run 25's figures to the digit (setup +56.4 ps, hold -2.5 ps at FF on
 the two SRAM data pins, 51.42 mW, 98.49% of lines, mutants 90% and 85%),
 and ``record`` passes. The top was not rebuilt in this run, and the own
-checks were not run: the session's remaining hours went to the lane's
-timing ECO (:doc:`lane_eco`), which starts from this run's routed lane.
+checks were not run: the top's route alone would have taken longer than
+the hours left, which went to the lane's timing ECO (:doc:`lane_eco`), and
+that starts from this run's routed lane.

@@ -120,7 +120,7 @@ many markers as the lane's full route does after its first pass (10,296)::
     eolKeepOut           0   1746      0    565      0    356      0     24      0      0
 
 On this machine the full route needed 2 h 28 min to go from there to one
-marker, which would not have ended within the session, so the try was
+marker, which would not have ended within the time set aside for it, so the try was
 stopped at 14:42, early in its second pass. It wrote no database.
 
 What the two tries show: routing only the changed nets leaves pins beside
