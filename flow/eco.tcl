@@ -19,7 +19,8 @@
 #   ECO_MAX_ROUNDS (6 by default) buffers stand in front of a pin.
 # - Only new and resized cells are legalized: every other cell is locked
 #   while the legalizer runs. The wires of the nets whose pins changed are
-#   destroyed, and the global and detailed routers route those nets again
+#   destroyed (with ECO_NEIGHBOUR_HALO, those of the cells beside them as
+#   well), and the global and detailed routers route those nets again
 #   around the wires that stay.
 #
 # A database without such endpoints is saved unchanged, so that the stage
@@ -299,53 +300,57 @@ if { [llength $changed_insts] > 0 } {
   }
   # The router fixes each pin's access points before it routes, so a new
   # cell beside an untouched one can leave that cell's pins with no access
-  # to their kept wires, and the router then stops (DRT-1231). Route again
-  # the nets of every cell within ECO_NEIGHBOUR_HALO um (1 by default) of a
-  # new or resized cell.
-  set halo 1.0
+  # to their kept wires, and the router then stops (DRT-1231). With
+  # ECO_NEIGHBOUR_HALO (um) set above 0, the nets of every cell within it of
+  # a new or resized cell are routed again too. It is off by default: at
+  # 1 um it took in a fifth of the lane's nets, and the route became as
+  # heavy as a full one (run 36 in runs/lane_eco.rst).
+  set halo 0
   if { [info exists ::env(ECO_NEIGHBOUR_HALO)] } {
     set halo $::env(ECO_NEIGHBOUR_HALO)
   }
-  set units [[block] getDbUnitsPerMicron]
-  set halo_dbu [expr { int($halo * $units) }]
-  set bin [expr { 10 * $units }]
-  set bins [dict create]
-  foreach inst [[block] getInsts] {
-    if { [[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]] } {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins "[expr { [$box xMin] / $bin }] [expr { [$box yMin] / $bin }]" $inst
-  }
   set neighbours 0
-  foreach inst $changed_insts {
-    set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - $halo_dbu }]
-    set y0 [expr { [$box yMin] - $halo_dbu }]
-    set x1 [expr { [$box xMax] + $halo_dbu }]
-    set y1 [expr { [$box yMax] + $halo_dbu }]
-    for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
-      for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
-        if { ![dict exists $bins "$bx $by"] } {
-          continue
-        }
-        foreach other [dict get $bins "$bx $by"] {
-          set obox [$other getBBox]
-          if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
+  if { $halo > 0 } {
+    set units [[block] getDbUnitsPerMicron]
+    set halo_dbu [expr { int($halo * $units) }]
+    set bin [expr { 10 * $units }]
+    set bins [dict create]
+    foreach inst [[block] getInsts] {
+      if { [[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]] } {
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend bins "[expr { [$box xMin] / $bin }] [expr { [$box yMin] / $bin }]" $inst
+    }
+    foreach inst $changed_insts {
+      set box [$inst getBBox]
+      set x0 [expr { [$box xMin] - $halo_dbu }]
+      set y0 [expr { [$box yMin] - $halo_dbu }]
+      set x1 [expr { [$box xMax] + $halo_dbu }]
+      set y1 [expr { [$box yMax] + $halo_dbu }]
+      for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
+        for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
+          if { ![dict exists $bins "$bx $by"] } {
             continue
           }
-          incr neighbours
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if { $net != "NULL" && ![$net isSpecial] } {
-              dict set reroute [$net getName] 1
+          foreach other [dict get $bins "$bx $by"] {
+            set obox [$other getBBox]
+            if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
+              continue
+            }
+            incr neighbours
+            foreach iterm [$other getITerms] {
+              set net [$iterm getNet]
+              if { $net != "NULL" && ![$net isSpecial] } {
+                dict set reroute [$net getName] 1
+              }
             }
           }
         }
       }
     }
   }
-  puts "eco cells beside new or resized cells: $neighbours"
+  puts "eco cells beside new or resized cells (halo $halo um): $neighbours"
 
   set destroyed 0
   dict for { name flag } $reroute {

@@ -130,7 +130,9 @@ should destroy the wires of the nets that the router names in DRT-1231 and
 of the changed nets only, as the first try did plus those pins' nets, and
 place each buffer where its row has free sites beside it, so that fewer
 kept pins lose their access points. Until one ends clean, the ECO stays
-out of the chain.
+out of the chain. The neighbour halo is now off by default
+(``ECO_NEIGHBOUR_HALO``, in um), so that the stage as committed does what
+the first try did, the lighter of the two.
 
 Sign-off
 --------

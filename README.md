@@ -81,15 +81,15 @@ before routing use estimated wires.
 | Top outline | about 3:1 | 2.81:1, derived in the specification | 80f57f6, floorplan check (13 of 13 pass), runs/top_second_pass.rst |
 | Top channels | at most 12 um | 10.03 um | 80f57f6, floorplan check, runs/top_second_pass.rst |
 | SLVT share | at most 25% | lane 3.4% routed, top 8.5% routed | 9e13afc and 80f57f6, `scripts/check_vt.tcl`, runs/lane_signoff.rst and runs/top_second_pass.rst |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.890% VDD, 1.162% VSS at 1.25 times each cell's workload power (26.3 mW): open; 0.58% at the old 20% default activity | 28ac4b4 on the 9e13afc lane, runs/own_ir.rst |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.890% VDD, 1.162% VSS at 1.25 times each cell's workload power (26.3 mW): open; 0.58% at the old 20% default activity | 28ac4b4 on run 25's lane (9e13afc); again in the own checks after run 33, runs/own_ir.rst, runs/top_second_pass.rst |
 | Static IR drop at 1.25 x peak, top | 2.38% | 2.277% VDD, 1.750% VSS at 1.25 times each cell's workload power, extracted | 80f57f6, own checks of run 33, runs/top_second_pass.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | setup -37.2 ps (SS, a lane port's beat-gate enable), -2.7 ps across a lane edge; hold -16.8 ps (FF, a row input), -9.0 ps across a lane edge; -27.7 ps of reset removal in the test modes; 3 pins over slew: open | 80f57f6 on the final databases, runs/top_second_pass.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its final netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | lane 1ed7cbc, top 80f57f6, runs/lane_signoff.rst, runs/top_second_pass.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | setup -37.2 ps (SS, a lane port's beat-gate enable), -2.7 ps across a lane edge; hold -16.8 ps (FF, a row input), -9.0 ps across a lane edge; -27.7 ps of reset removal in the test modes; 3 pins over slew: open | 80f57f6, own checks after run 33 on its final databases and run 25's lane, runs/top_second_pass.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains pass (2,699, 2,699, 2,700, 35); top 21 chains pass on its final netlist (18 lane chains, 4,481 and 4,482 on clk, 566 on ring_clk) | lane 1ed7cbc on run 25's final netlist, top 80f57f6 on run 33's (own checks after run 33), runs/lane_signoff.rst, runs/top_second_pass.rst |
 | Memory BIST on the final netlist | passes | lane sign-off `gatesim`: `bist` and `bist_fault` pass | 9e13afc, run 25, runs/lane_signoff.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 9e13afc and 80f57f6, runs 25, 31 and 33, runs/lane_signoff.rst, runs/top_second_pass.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 18 of 20 (survivors listed with reasons) | 9e13afc and 80f57f6, runs 25, 31 and 33, doc/verification.rst |
-| Four-state run | no unknown control output after reset | passes, 13,015 clk edges; passes in CI at 8cc0043 | 05415a4, `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (27 checks pass, `slack` open), again from a clean checkout; top: SIGNOFF OPEN, 23 checks pass, `equiv`, `rtl`, `slack`, `clocks`, `electrical` and `levels` open with their misses listed | lane 9e13afc and 767b8bd (clean), top 80f57f6, runs 25, 31 and 33, runs/lane_signoff.rst, runs/clean_signoff.rst, runs/top_second_pass.rst |
+| Four-state run | no unknown control output after reset | passes, 13,015 clk edges; passes in CI at 8cc0043, and at 264498c, c3a0276 and 33d710b on the new machine (13,018 edges) | 05415a4, `scripts/fourstate.sh`, doc/verification.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF OPEN (27 checks pass, `slack` open), again from clean checkouts of 767b8bd and 264498c; top: SIGNOFF OPEN, 23 checks pass, `equiv`, `rtl`, `slack`, `clocks`, `electrical` and `levels` open with their misses listed | lane 9e13afc, 767b8bd and 264498c (clean), top 80f57f6, runs 25, 31, 34 and 33, runs/lane_signoff.rst, runs/clean_signoff.rst, runs/top_second_pass.rst |
 
 ## Tests
 
