@@ -8,9 +8,12 @@ set_layers
 remove_buffers
 buffer_ports
 
-# Place for timing and routability
+# Place for timing and routability, inside the level's fences if it has any
+source [file dirname [info script]]/place_fence.tcl
+place_fences
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+remove_fences
 estimate_parasitics -placement
 
 # Connect the supplies of the ports' and the placer's buffers

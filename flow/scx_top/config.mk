@@ -43,6 +43,14 @@ export MACRO_HALO = 1.2
 # 0.70 they formed one block there, and the global route took nets of 45 um
 # around 630 um of detours over lane 5 on M7 (-1,296 ps at global route)
 export PLACE_DENSITY = 0.50
+# The lane ports, the merge and the egress are fenced into the east zone for
+# global placement (flow/place_fence.tcl). Placed freely they formed one
+# block in the east half of the spine, where up to 1,040 nets crossed one
+# vertical cut of a 30 um strip whose horizontal layers are the only ones
+# below M7 (run 41), and the global route detoured nets over the lanes on
+# M7. In the fence the six 262-bit beat buses to the merge stay inside the
+# east zone, and the spine carries the row bus and the 69-bit token buses.
+export PLACE_FENCE = east:gen_port*,u_merge*,u_egress*
 # Repair buffers on the nets into the lane pins can land over a lane, 176
 # rows from the nearest free row: the legalizer looks 500 um across and
 # 400 um up and down
