@@ -106,8 +106,37 @@ set_io_pin_constraint -group -order -pin_names [concat [bus m_axis_tdata*] [bus 
 set clock_column [expr { ($columns + 1) / 2 }]
 set clock_x [expr { $margin + $west + $clock_column * ($lane_width + $channel) - $channel / 2 }]
 set_io_pin_constraint -pin_names clk -region bottom:[expr { $clock_x - 1 }]-[expr { $clock_x + 1 }]
+
+# Each lane's three clk scan chains come in on scan_in[3i + 0..2] and go out
+# on scan_out[3i + 0..2]. The ports of a column's two lanes stand in the
+# channel west of the column, clear of the clock pin, so that the far
+# column's chains do not run 600 um from the south-west corner (run 43:
+# scan_in[15] into lane 5 missed setup by 56 ps at placement). The first
+# column's, the ring chain's and the other test ports stay in the west zone.
+set column_scan {}
+for { set column 1 } { $column < $columns } { incr column } {
+  set pins {}
+  foreach lane [list $column [expr { $column + $columns }]] {
+    for { set chain 0 } { $chain < 3 } { incr chain } {
+      lappend pins "scan_in\[[expr { 3 * $lane + $chain }]\]"
+    }
+    for { set chain 0 } { $chain < 3 } { incr chain } {
+      lappend pins "scan_out\[[expr { 3 * $lane + $chain }]\]"
+    }
+  }
+  set x0 [expr { $margin + $west + $column * ($lane_width + $channel) - $channel }]
+  set_io_pin_constraint -group -order -pin_names $pins \
+    -region bottom:[expr { $x0 + 0.5 }]-[expr { $x0 + $channel / 2 - 1.5 }]
+  lappend column_scan {*}$pins
+}
+set west_test {}
+foreach pin [concat [bus scan_in*] [bus scan_out*]] {
+  if { $pin ni $column_scan } {
+    lappend west_test $pin
+  }
+}
 set_io_pin_constraint -group -order -pin_names [concat [bus ring_in*] [bus ring_out*] \
-  [bus {ring_clk ring_rst_n rst_n test_mode scan_en}] [bus scan_in*] [bus scan_out*]] \
+  [bus {ring_clk ring_rst_n rst_n test_mode scan_en}] $west_test] \
   -region bottom:[expr { $margin + 2 }]-[expr { $margin + $west - 2 }]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
 
