@@ -415,3 +415,21 @@ Timing closure
        path lies elsewhere (+25.5 ps into the staging macro, run 39), so no
        report line calls for an RTL change under the freeze.
      - run 39, lane sign-off ``slack``
+   * - T10
+     - The top's global route detoured nets out of a full spine (runs 40
+       and 41): a net of 45 um was routed about 630 um, over lane 5 on M7,
+       and run 41 used 764,141 um of wire and read -1,352 ps before any
+       repair. The lanes block M1 to M6 over their outlines, so the 30 um
+       spine holds the only horizontal tracks below M7 between the end
+       zones, and the lane ports, the merge and the egress formed one block
+       in its east half: up to 1,040 nets crossed one vertical cut there,
+       most of them the six 262-bit beat buses to the merge.
+     - high
+     - The lane ports, the merge and the egress are fenced into the east
+       zone for global placement (``flow/place_fence.tcl``,
+       ``PLACE_FENCE``), where both directions are free. The beat buses
+       stay inside the zone, and the spine carries the row bus and the six
+       69-bit token buses: its worst cut falls to 594 nets. The fence holds
+       for global placement only, so that the tree and the repairs place
+       their cells freely.
+     - runs 43 and 44 (``39ed49e``)

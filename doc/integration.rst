@@ -40,8 +40,16 @@ and 33). Exact pin shapes are in the top's LEF.
    * - south
      - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``,
        ``ring_out_valid``, ``ring_clk``, ``ring_rst_n``, ``rst_n``,
-       ``test_mode``, ``scan_en``, ``scan_in[20:0]``, ``scan_out[20:0]``
+       ``test_mode``, ``scan_en``; ``scan_in`` and ``scan_out`` 0 to 2
+       (lane 0), 9 to 11 (lane 3) and 18 to 20 (the top's own chains)
      - the west zone, x = 3.1 to 59.1 um
+   * - south
+     - ``scan_in`` and ``scan_out`` 3 to 5 (lane 1) and 12 to 14 (lane 4)
+     - x = 222.7 to 225.7 um, the channel between lane columns 0 and 1
+   * - south
+     - ``scan_in`` and ``scan_out`` 6 to 8 (lane 2) and 15 to 17 (lane 5)
+     - x = 393.9 to 396.9 um, the channel between lane columns 1 and 2,
+       west of ``clk``
 
 Port functions and widths are in :doc:`interface`. The block routes
 signals on M1 to M7 and uses M8 and M9 for power over its whole area. Its

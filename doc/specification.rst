@@ -745,10 +745,18 @@ ring runs west to east in both. The top has ``(NUM_LANES + 1) / 2`` columns.
 With six lanes, lanes 0 to 2 are the lower row from west to east and lanes 3
 to 5 the upper row; lane ``i`` is in column ``i mod 3``, and the two lanes of
 a column see a row in the same cycle. Channels between lanes are at most 12 um. The west zone
-holds the ingress, the spine holds the row-bus stations and lane ports, and
-the east zone holds the merge end and the egress. Row input is on the west
+holds the ingress, the spine holds the row-bus stations, and the east zone
+holds the lane ports, the merge and the egress, so that the six 262-bit beat
+buses into the merge stay inside the east zone and the spine carries the row
+bus and the six 69-bit token buses. The spine's horizontal tracks are the
+only ones below M7 between the end zones, since the lanes block M1 to M6;
+with the lane ports in the spine, up to 1,040 nets crossed one of its cuts
+(see :doc:`design_review`, T10). Row input is on the west
 edge, token output on the east edge, and the ring, clocks, resets and test
-ports on the south edge.
+ports on the south edge. A lane column's scan ports stand in the channel
+west of the column, so that no lane chain runs from the south-west corner
+to the far column (about 600 um; ``scan_in[15]`` into lane 5 missed setup
+by 56 ps at placement with every scan port in the corner).
 
 Routing and power
 -----------------

@@ -42,19 +42,32 @@ set hold_margin 5
 if { [info exists ::env(GRT_HOLD_MARGIN)] } {
   set hold_margin $::env(GRT_HOLD_MARGIN)
 }
-global_route -start_incremental
-repair_design {*}$design_args
-repair_timing -setup -repair_tns 100
+proc grt_repairs { design_args hold_margin hold_rounds } {
+  repair_design {*}$design_args
+  repair_timing -setup -repair_tns 100
+  # A level may repair hold on placement estimates (GRT_HOLD_PARASITICS =
+  # placement). On the top's routes each hold buffer made the router look
+  # for congested nets again, and 20 minutes did not see ten of about
+  # 3,900 endpoints repaired (run 45).
+  if { [info exists ::env(GRT_HOLD_PARASITICS)] && $::env(GRT_HOLD_PARASITICS) == "placement" } {
+    estimate_parasitics -placement
+    report_worst_slack -min -digits 1
+  }
+  for { set round 0 } { $round < $hold_rounds } { incr round } {
+    repair_timing -hold -hold_margin $hold_margin
+    if { [sta::worst_slack -min] >= 0.0 } {
+      break
+    }
+  }
+}
 set hold_rounds 1
 if { [info exists ::env(HOLD_REPAIR_ROUNDS)] } {
   set hold_rounds $::env(HOLD_REPAIR_ROUNDS)
 }
-for { set round 0 } { $round < $hold_rounds } { incr round } {
-  repair_timing -hold -hold_margin $hold_margin
-  if { [sta::worst_slack -min] >= 0.0 } {
-    break
-  }
-}
+
+# The repairs route the nets that they change incrementally
+global_route -start_incremental
+grt_repairs $design_args $hold_margin $hold_rounds
 detailed_placement {*}$dpl_args
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -81,6 +81,10 @@ export HOLD_REPAIR_ROUNDS = 3
 # take up to half the cell count in buffers
 export HOLD_MAX_BUFFER_PERCENT = 50
 export GRT_HOLD_MARGIN = 15
+# The global route's hold repair reads placement estimates: on the routes,
+# each hold buffer made the router look for congested nets again, and 20
+# minutes did not see ten of about 3,900 endpoints repaired (run 45)
+export GRT_HOLD_PARASITICS = placement
 export GRT_SLEW_MARGIN = 20
 
 # Scan inputs that the RTL leaves unread get a port buffer at the stitch

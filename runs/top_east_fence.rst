@@ -1,0 +1,146 @@
+Top: the lane ports in the east zone
+====================================
+
+Runs 40 and 41 (:doc:`top_spine_density`) showed a global route that
+detoured nets out of a full spine. This record follows the fix: the lane
+ports, the merge and the egress are fenced into the east zone for global
+placement (``flow/place_fence.tcl``, ``PLACE_FENCE`` in
+``flow/scx_top/config.mk``), and the runs that judged it.
+
+Where the demand was
+--------------------
+
+The lanes block M1 to M6 over their outlines and M7 is vertical, so
+between the two end zones the spine's 30.24 um hold the only horizontal
+tracks: M2, M4 and M6. Counted from the placed nets' bounding boxes, the
+nets that cross one vertical cut of the die (signal nets, clock nets
+apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut at x (um)
+     - Run 41, tree database
+     - Run 43, global placement
+   * - 100
+     - 423
+     - 309
+   * - 200
+     - 563
+     - 457
+   * - 300
+     - 562
+     - 453
+   * - 400
+     - 931
+     - 594
+   * - 440
+     - 1,040
+     - 576
+   * - 480
+     - 860
+     - 316
+   * - 540
+     - 761
+     - 435
+
+In run 41 the six lane ports sat in the spine's east half (their
+registers' mean x 422 to 513 um) with the merge at 407 um and the egress
+at 603 um, so the six 262-bit beat buses into the merge ran along the
+spine. The lane's token output is 69 bits wide against the port's
+262-bit beat, so the ports belong with the merge, where their wide side is
+short.
+
+The fence
+---------
+
+``flow/place_fence.tcl`` seeds a fence from instance names
+(``gen_port*``, ``u_merge*``, ``u_egress*``; 5,907 cells by name) and
+gives the unnamed logic cells a side by a majority of their neighbours
+over nets of at most 32 pins. Registers outside the patterns hold no side.
+On this netlist three rounds settled, with 20,735 cells (3,495 um2) in the
+east zone's 12,858 um2. The region is exclusive and holds for global
+placement only: it is removed before ``3_1_place_gp.odb`` is saved, so that
+the legalizer, the tree and the repairs place their cells freely.
+
+Run 43: trial on run 41's scan database
+---------------------------------------
+
+``flow/place_global.tcl`` with the fence, then the stitch, placement, the
+tree and the global route, at 7 threads in a build folder of its own, on
+run 41's ``2_3_scan.odb``. Run 44 (below) rebuilt the same top from
+synthesis at ``39ed49e`` and its databases came out the same to the byte
+up to placement, so its figures stand for both up to the tree.
+
+The worst cut fell from 1,040 to 594 nets. Placement's congestion estimate
+cleared its overflow in 3 extra iterations (about 20 in run 41), with
+618,155 um of wire (514,033 um).
+
+Run 44: the top from synthesis at ``39ed49e``
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Cells
+     - Note
+   * - Global placement
+     - -121.9
+     - not timed
+     - 36,154
+     - run 41: -134.0
+   * - Placement
+     - -56.1
+     - -1.7 (no tree)
+     - 34,476
+     - ``scan_in[15]`` into lane 5, 615 ps of wire from the south-west corner
+   * - Clock tree
+     - -42.0
+     - +8.1; +5.3 in capture and shift
+     - 43,855
+     - ``scan_in[15]`` into lane 5; lane 0's ``tok_valid`` into lane port 0's
+       ``fifo_count`` -26.5
+   * - Global route, before repair
+     - -57.6
+     - -14.9
+     -
+     - ``m_axis_tvalid``; 694,063 um of wire, 11 extra iterations, no
+       overflow left (run 41: 764,141 um, all 50 iterations, -1,352.0 ps)
+
+The tree added 2,342 delay buffers (3,862 in run 41) and 4,632 hold
+buffers with the test-mode repairs (run 42: 5,321). By endpoint class
+(``scripts/hold_buffers.tcl``): scan inputs 1,375, port inputs 1,034, lane
+edge 33 (run 42: 437), other 2,190. The lanes' flops stand at 622.7 ps at
+SS, the top's leaves from 569.6 to 731.9 ps (mean 619.9 ps).
+
+The global route's repairs stopped inside ``repair_timing -setup`` with
+``GRT-0228`` (an edge's usage of 65535, that is, below zero, at gcell
+(104, 2), x 59.3 um and y 1.1 um, beside the south-west scan ports, whose
+70 pins stood one M5 track apart in 3.4 um). Two recoveries inside the
+same program failed and were stopped or ended:
+
+- routing every net again and repairing once more: the incremental
+  router, its state lost, placed and routed each hold buffer alone, and
+  about 30 of 4,165 endpoints took over 25 minutes;
+- ending the incremental session first, then repairing on placement
+  estimates: ``global_route -end_incremental`` aborted the program
+  (``findCongestedEdgesNets``, a vector index out of range).
+
+``flow/global_route.tcl`` therefore has no recovery: the stage stops
+with the router's message. A third trial, the repairs on a complete route
+without the incremental session, went through the router's updates too
+(``updateDirtyRoutes``) and was stopped in its hold repair (see run 45).
+
+Run 45: each column's scan ports in its channel
+-----------------------------------------------
+
+Lane ``i``'s three clk chains enter on ``scan_in[3i..3i+2]`` and leave on
+``scan_out[3i..3i+2]``. With every scan port in the south-west corner, the
+chains of the far column ran about 600 um, and ``scan_in[15]`` into lane 5
+missed setup by 56.1 ps at placement in run 44. Run 45 (``6dc43a7``, 7
+threads, a build folder of its own on the same lane views) puts the ports
+of columns 1 and 2 on the south edge in the channel west of their column,
+clear of the clock pin.
