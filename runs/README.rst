@@ -450,6 +450,36 @@ lanes' outlines included at the top.
      - not routed
      - 5,321 hold buffers at the tree
      - :doc:`top_spine_density`
+   * - 43
+     - top
+     - global route, a trial of the east fence on run 41's scan database (7 threads); stopped in the repairs
+     - -56.1 (placement), -42.0 (tree), -57.6 (global route before repair)
+     - not kept
+     - +8.1 (tree), -14.9 (global route before repair)
+     - 0 (11 extra iterations)
+     - not routed
+     - worst cut 594 nets (1,040 in run 41)
+     - :doc:`top_east_fence`
+   * - 44
+     - top
+     - global route (``39ed49e``, the east fence) from synthesis; the same databases as run 43; the repairs stopped with ``GRT-0228``
+     - -56.1 (placement), -42.0 (tree)
+     - -116.6 (tree)
+     - +8.1 (tree)
+     - 0 (11 extra iterations)
+     - not routed
+     - 4,632 hold buffers at the tree
+     - :doc:`top_east_fence`
+   * - 45
+     - top
+     - detailed route (``6dc43a7``'s scan ports by column, ``a7270f6``'s global route), 7 threads, a build folder of its own
+     - +7.9 (placement), -35.7 (tree), 0.0 (global route)
+     - 0.0 (global route)
+     - -4.8 (global route)
+     - 0 (11 extra iterations)
+     - see the record
+     - 47,215 cells at global route
+     - :doc:`top_east_fence`
 
 Runs 39 (the lane) and 33 (the top) are the current state. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,

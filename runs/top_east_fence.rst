@@ -144,3 +144,60 @@ missed setup by 56.1 ps at placement in run 44. Run 45 (``6dc43a7``, 7
 threads, a build folder of its own on the same lane views) puts the ports
 of columns 1 and 2 on the south edge in the channel west of their column,
 clear of the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Cells
+     - Note
+   * - Global placement
+     - -84.7
+     - not timed
+     - 36,080
+     -
+   * - Placement
+     - +7.9
+     - -1.6 (no tree)
+     - 34,330
+     - 609,279 um of estimated wire, 4 extra iterations
+   * - Clock tree
+     - -35.7
+     - -18.6 after legalization (+10.0 before it); +5.1 capture, +6.7
+       shift
+     - 43,129
+     - 3,979 functional and 43 capture hold buffers; the legalizer moved a
+       cell 67.4 um
+   * - Global route, before repair
+     - -54.2
+     - -11.9
+     -
+     - 688,749 um of wire, 11 extra iterations, no overflow left
+   * - Global route, after repair
+     - 0.0
+     - -4.8 (10 endpoints, lane 2's and lane 5's tokens into their ports'
+       FIFO words)
+     - 47,215
+     - 146 repair buffers; 3,908 hold buffers on placement estimates
+       (4,256 endpoints)
+
+Hold buffers at the tree, by endpoint class (``scripts/hold_buffers.tcl``
+on run 45's ``4_cts.odb``): scan inputs 1,370, port inputs 1,031, lane
+edge 46, other 1,575, total 4,022 (run 44: 4,632; run 42: 5,321; run 40:
+13,048). Scan neighbours on different clock leaves: 1,381 of 9,316, with
+no hold buffer between neighbours on a shared leaf.
+
+The incremental router did not stop this time. Its hold repair on the
+global route's parasitics, as the flow then had it, made the router look
+for congested nets again after each buffer
+(``grt::FastRouteCore::getCongestionNets`` under ``updateDirtyRoutes``, read
+with a debugger), and after 20 minutes had not printed its tenth of 3,924
+endpoints. The same stage on run 44's tree database with the repairs on a
+complete route and no incremental session sat in the same place. Both were
+stopped, and the top now repairs hold at the global route on placement
+estimates with its 15 ps margin (``GRT_HOLD_PARASITICS``, ``a7270f6``),
+which took under four minutes. Run 45 took that setting from the
+environment, equal to ``a7270f6``'s configuration, so that its earlier
+stages were kept; its flow files are otherwise those of ``a7270f6``.
