@@ -433,3 +433,17 @@ Timing closure
        for global placement only, so that the tree and the repairs place
        their cells freely.
      - runs 43 and 44 (``39ed49e``)
+   * - T11
+     - Every scan port stood in the south-west corner, and lane ``i``'s
+       three clk chains enter and leave on ``scan_in[3i..3i+2]`` and
+       ``scan_out[3i..3i+2]``, so the far column's chains ran about 600 um
+       from the ports: ``scan_in[15]`` into lane 5 missed setup by 56.1 ps
+       at placement (run 44), through 615 ps of wire and buffers. The same
+       corner held 70 pins one M5 track apart in 3.4 um, beside which the
+       global route's incremental repair stopped (``GRT-0228``).
+     - medium
+     - A lane column's scan ports stand on the south edge in the channel
+       west of the column, clear of the clock pin (``flow/floorplan_top.tcl``;
+       specification, Floorplan, Top; integration notes, pins by edge).
+     - run 45 (``6dc43a7``): +7.9 ps at placement, and the global route's
+       repairs ran through

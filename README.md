@@ -37,17 +37,22 @@ with their misses listed (-41.7 ps of setup on inputs, -8.4 ps of hold).
 Its own IR map of that run (2.277% on VDD) counted its cells' power twice,
 so it is too high, and it has not been run again.
 
-The top's fixes since then stand in the flow and the RTL but have been
-judged at global route only (runs 40 and 41, see the spine density and
-tree records): the clock gate enables come from registers, the stitch
-rewires only `scan_out[20]`, long feeds are repeated every 150 um, hold is
-repaired in every mode, the tree is built from the lanes down, and the
-scan chains are ordered by clock leaf after the tree, which took the hold
-buffers at the tree from 13,048 to 5,321 (run 42). The top has not been routed on
-them: its global route now detours nets out of a full spine (-1,352 ps
-before repair in run 41), which the next run must mend first. Its tree is still about 610 ps deep at SS, because the lanes' trunk
-takes about 300 ps and the lane's own tree 304 ps, so the 5% derates still
-cost the input ports about 70 ps.
+The top's fixes since then stand in the flow and the RTL: the clock gate
+enables come from registers, the stitch rewires only `scan_out[20]`, long
+feeds are repeated every 150 um, hold is repaired in every mode, the tree
+is built from the lanes down, and the scan chains are ordered by clock leaf
+after the tree, which took the hold buffers at the tree from 13,048 (run
+40) to 4,022 (run 45). Runs 40 and 41 found the global route detouring nets
+out of a full spine. The lane ports, the merge and the egress are now
+fenced into the east zone for global placement, which took the spine's
+worst cut from 1,040 nets to 594, and each lane column's scan ports stand
+in the channel west of the column (runs 43 to 45, see
+[runs/top_east_fence.rst](runs/top_east_fence.rst)). Run 45 reached the
+global route with no overflow, 0.0 ps of setup and -4.8 ps of hold at FF,
+and was routed in detail in a build folder of its own; its figures are in
+the record and the table below where they were measured. The top's tree is
+still about 620 ps deep at SS, because the lanes' trunk takes about 300 ps
+and the lane's own tree 304 ps.
 
 `make signoff` now builds the top on the lane's views from its global
 route, beside the lane's detailed route, and gathers the hand-off views
@@ -79,7 +84,7 @@ before routing use estimated wires.
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | 265.4 ps mean arrival at SS, port skew 22.4 ps against 50 ps, clock slew 37.0 ps at TT: pass | 09205c6, run 39, runs/lane_test_mode_hold.rst |
 | Lane DRC, LVS, routing | clean | pass: DRC 0 violations (258 rules), LVS, routing; one router marker left (M5 spacing of the clock port nets), which sign-off holds to the LEF spacing | 09205c6, run 39, runs/lane_test_mode_hold.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 32: clock tree -61.0 ps setup, +8.2 ps hold; global route -36.2 ps, -11.7 ps hold. Run 41 (RTL and tree of this closure): clock tree -74.9 ps setup (row inputs), +7.7 ps hold; global route -1,352 ps before repair, detours out of a full spine: open. Hold buffers at the tree 13,048 (run 40), 5,321 (run 42) | 80f57f6, run 32, runs/top_second_pass.rst; c7de003, run 40, 1fe7115, run 41, and 7c38f29, run 42, runs/top_spine_density.rst |
+| Top after its clock tree and at global route | 0 ps | run 45 (east fence, scan ports by column): placement +7.9 ps; clock tree -35.7 ps setup, -18.6 ps hold after legalization; global route 0.0 ps setup and -4.8 ps hold at FF after repair, no overflow, 688,749 um of wire. Run 41 before the fence: global route -1,352 ps before repair, nets detoured out of a full spine. Hold buffers at the tree 13,048 (run 40), 5,321 (run 42), 4,022 (run 45) | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 1fe7115, run 41, and 7c38f29, run 42, runs/top_spine_density.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -41.7 ps (165 endpoints, most of them row inputs), hold -8.4 ps at FF (15), removal -14.5 ps in the test modes: open | 80f57f6, run 33, runs/top_second_pass.rst |
 | Top DRC, LVS, routing | clean | pass (0 router violations, DRC clean, metal traced to every pin) | 80f57f6, run 33, runs/top_second_pass.rst |
 | Top clock tree | port registers near their mean arrival | sign-off `clocks`: port skew 35.5 ps against 50 ps, pass (101 ps at 9601748); 642 ps mean arrival, 127.5 ps skew at SS; clock slew 90 ps against 60 ps at 5 lane-port flops at TT: open | 80f57f6, runs 32 and 33, runs/top_second_pass.rst, runs/top_clock_tree.rst |
@@ -103,9 +108,10 @@ before routing use estimated wires.
 You run every command from the repository root. CI runs `bash .ci/run`,
 which installs what is missing, runs the steps below in order, keeps each
 step's log in `build/ci/`, and closes with `N passed, N failed`. It took
-31 to 43 minutes at 6 threads on a 15-core 2.0 GHz machine beside routing
-and sign-off runs (14 passed at c3a0276, 33d710b, eb51392 and 076301f); set
-`THREADS` to use another count.
+31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
+routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
+and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
+top's detailed route); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
