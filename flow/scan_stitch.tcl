@@ -242,6 +242,10 @@ foreach index [lsort -integer [dict keys $order]] {
   # a net of its own
   if { [dict exists $tails $index] } {
     set head [[dict get $tails $index] getNet]
+    # The driver's net gives up the port's name: a netlist reader takes a
+    # net named scan_out[20] for the port's bit, which the port buffer
+    # drives too (sign-off structure, drivers that can fight, run 45)
+    $head rename "scan_out_chain_$index"
     set port_net [odb::dbNet_create $block "scan_out_port_$index"]
     [$block findBTerm "scan_out\[$index\]"] connect $port_net
     puts "scan_out\[$index\]: chain stitched behind [[[dict get $tails $index] getInst] getName] [[[dict get $tails $index] getMTerm] getName]"

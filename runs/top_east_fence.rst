@@ -201,3 +201,23 @@ estimates with its 15 ps margin (``GRT_HOLD_PARASITICS``, ``a7270f6``),
 which took under four minutes. Run 45 took that setting from the
 environment, equal to ``a7270f6``'s configuration, so that its earlier
 stages were kept; its flow files are otherwise those of ``a7270f6``.
+
+Run 45's detailed route
+-----------------------
+
+``flow/route.tcl`` at 7 threads took 2 h 18 min of wall time (14 h 38 min
+of processor time, 14.6 GB at its peak). Its violations after each pass
+were 11,597, 1,155, 612, 8, 2, 2 and 0 (run 33: 14,303 after the first
+pass, 1 h 34 min at 8 threads). The routed wire came to 612,902 um with
+447,297 vias.
+
+The final stage's own report, on the extracted parasitics (SS setup, FF
+hold, functional mode): setup -36.7 ps, three endpoints, all lane 0's
+``tok_valid`` into lane port 0's ``fifo_count``, the cost of the fence:
+lane 0 stands at the west end and its port in the east zone, about 430 um
+away; hold -20.3 ps (TNS -255.1 ps). 47,215 cells. The clock report
+(``reports/final_clock.txt``): the top's 8,967 clk registers at 523.5 /
+582.0 / 670.3 ps at SS (skew 146.8 ps), the port registers at 566.6 ps
+mean (77.1 ps skew), the lanes' clk pins at 269.0 to 284.1 ps, so their
+flops at about 575 to 590 ps with the lane's 304 ps; ``ring_clk``
+registers 329.8 to 493.0 ps.
