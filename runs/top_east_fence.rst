@@ -221,3 +221,65 @@ away; hold -20.3 ps (TNS -255.1 ps). 47,215 cells. The clock report
 mean (77.1 ps skew), the lanes' clk pins at 269.0 to 284.1 ps, so their
 flops at about 575 to 590 ps with the lane's 304 ps; ``ring_clk``
 registers 329.8 to 493.0 ps.
+
+Run 45's own checks on its final databases
+------------------------------------------
+
+- BIST through the ring (``scripts/bist_netlist.sh``, run 45's
+  ``6_final.v`` with run 39's lane ``6_final.v`` in all six lane places,
+  Verilator, 311 s to compile): ``bist`` every lane 02; ``bist_fault``
+  every lane 16; ``bist_lane`` lanes 0 to 4 pass and lane 5 reports its
+  hash table (16). BIST NETLIST PASS.
+- Scan shift (``scripts/scan_shift.sh --level top --lane-model chains``,
+  the lanes as shift registers of the lengths walked in the final lane):
+  20 of 21 chains pass; chain 20 (``ring_clk``, 566 flops through the six
+  lanes and the top's 356) read unknown at ``scan_out[20]`` from cycle 566
+  on. SCAN SHIFT FAIL. The stitch had left the name ``scan_out[20]`` on the
+  net of the chain's driver (``output631``), and the netlist written for
+  the simulation takes that net for the port's bit, which the port buffer
+  drives too. The same database with only that net renamed
+  ``scan_out_chain_20`` shifts chain 20 through all 566 flops with 0
+  errors. The stitch renames it since ``56d490e``; run 45 was not rebuilt.
+
+Run 45's sign-off, by groups
+----------------------------
+
+For lack of time the sign-off ran as three runs beside each other on the
+final databases (``signoff run signoff/scx_top.toml --only ...``, each
+with an ``--out`` of its own: timing at 6 cores; drc and lvs at 4;
+function, logic, layout and project at 4), with the routed lane's views and
+its record run (run 39) beside them. None of the three is a whole run, so
+none gives a verdict for the level. What had ended when this record was
+written:
+
+- pass: lock, size, design, bench (16 of 16), placement, coverage,
+  crossings, gatesim (24 of 24), grid, macros, parasitics, corners;
+- ``equiv``: every point proved equal; it fails only because the pending
+  row for lane 0's rewired ``scan_in[3]`` no longer has anything under it
+  (the stitch now rewires only ``scan_out[20]``). The row is removed;
+- ``rtl``: every point equal, 6 of 30,248 compare points (the CRC's
+  ``u_ingress.s2_bucket``) on 20,000 random cycles rather than proof; it
+  fails only on its two stale pending rows, which are removed;
+- ``structure``: fails on ``scan_out[20]`` (drivers that can fight), the
+  net name described above;
+- ``slack``: setup passes in every mode and corner (the final stage's own
+  -36.7 ps read the lane's global-route views, whose clock insertion is
+  14 ps later than the routed lane's). Hold misses by 20.3 ps at SS,
+  13.2 ps at TT and 9.1 ps at FF in every mode, 20 to 29 of 20,343
+  endpoints, all ``ring_clk`` scan neighbours in the ring node's
+  configuration registers (``ring_bucket_map[307]`` into
+  ``ring_bucket_map[27]``'s SI): the ``ring_clk`` registers spread from
+  329.8 to 493.0 ps at SS once routed. Removal misses by 10.6 to 11.6 ps
+  in the test modes, ``rst_n`` into ``u_clk_reset_sync.stage1`` (2 of 4
+  endpoints);
+- ``electrical``: three pins over their slew limit at SS, one at TT and
+  FF: ``clkbuf_split_1/A`` (386 ps against 320 ps), the input of a buffer
+  that the tree script's leaf split added, whose feeding wire the script
+  does not bound, and ``gen_lane[5].u_lane/row_data[161]`` (189 ps against
+  the lane pin's 150 ps).
+
+Not ended by then, so not recorded here: ``clocks``, ``sdc``,
+``constrained``, ``exceptions`` (timing run); ``drc``, ``lvs``;
+``routing``, ``power``, ``ir``, ``levels``, ``goals``, ``faults``,
+``record`` and ``mutants``. The top's own IR map, flat timing and hand-off
+views of run 45 were not run.

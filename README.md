@@ -30,29 +30,31 @@ scan shift, IR 0.406% VDD and 0.388% VSS against its 0.63% share,
 floorplan, SLVT share, clock report). It was built in the main build, not
 from a clean checkout.
 
-The top was last routed and signed off at commit `80f57f6` (run 33), on run
-25's lane views: SIGNOFF OPEN, 23 checks pass, DRC, LVS, routing and IR
-among them, and `equiv`, `rtl`, `slack`, `clocks` and `electrical` open
-with their misses listed (-41.7 ps of setup on inputs, -8.4 ps of hold).
-Its own IR map of that run (2.277% on VDD) counted its cells' power twice,
-so it is too high, and it has not been run again.
-
-The top's fixes since then stand in the flow and the RTL: the clock gate
-enables come from registers, the stitch rewires only `scan_out[20]`, long
-feeds are repeated every 150 um, hold is repaired in every mode, the tree
-is built from the lanes down, and the scan chains are ordered by clock leaf
-after the tree, which took the hold buffers at the tree from 13,048 (run
-40) to 4,022 (run 45). Runs 40 and 41 found the global route detouring nets
-out of a full spine. The lane ports, the merge and the egress are now
-fenced into the east zone for global placement, which took the spine's
-worst cut from 1,040 nets to 594, and each lane column's scan ports stand
-in the channel west of the column (runs 43 to 45, see
-[runs/top_east_fence.rst](runs/top_east_fence.rst)). Run 45 reached the
-global route with no overflow, 0.0 ps of setup and -4.8 ps of hold at FF,
-and was routed in detail in a build folder of its own; its figures are in
-the record and the table below where they were measured. The top's tree is
-still about 620 ps deep at SS, because the lanes' trunk takes about 300 ps
-and the lane's own tree 304 ps.
+The top was routed again in run 45 (the flow of `a7270f6`, built from
+synthesis at 7 threads in a build folder of its own, on the lane's
+global-route views of run 39): the lane ports, the merge and the egress
+are fenced into the east zone for global placement, which took the spine's
+worst cut from 1,040 nets to 594 and ended the detours of runs 40 and 41,
+and each lane column's scan ports stand in the channel west of the column.
+The detailed route ended with 0 violations after 2 h 18 min (612,902 um of
+wire, 47,215 cells). The final stage's own report on extracted wires reads
+-36.7 ps of setup at SS (three endpoints, lane 0's `tok_valid` into lane
+port 0's FIFO count, 430 um away across the spine) and -20.3 ps of hold at
+FF. BIST through the ring passes on its final netlist with the routed
+lane's netlist in all six lane places. The scan shift passes on 20 of its
+21 chains; the ring chain (20) reads unknown at `scan_out[20]`, and the
+sign-off's `structure` check fails on the same net: the stitch left the
+name `scan_out[20]` on the net of the chain's driver, which a netlist
+reader takes for the port's bit (fixed in the flow at `56d490e`, not
+rebuilt). Its sign-off was run by groups beside each other for lack of
+time (see [runs/top_east_fence.rst](runs/top_east_fence.rst)): `equiv` now
+passes but for its stale pending row, and the rest is in the record. The
+hold buffers at the tree came down from 13,048 (run 40) to 4,022, and the
+top's registers tick at 582.0 ps mean at SS against the lanes' flops at
+about 575 to 590 ps, so the tree is still that deep: the lanes' trunk takes
+about 280 ps and the lane's own tree 304 ps. The top is not
+signed off. Its last whole sign-off stays run 33 (`80f57f6`): SIGNOFF
+OPEN, 23 checks pass.
 
 `make signoff` now builds the top on the lane's views from its global
 route, beside the lane's detailed route, and gathers the hand-off views
