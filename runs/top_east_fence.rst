@@ -239,7 +239,9 @@ Run 45's own checks on its final databases
   the simulation takes that net for the port's bit, which the port buffer
   drives too. The same database with only that net renamed
   ``scan_out_chain_20`` shifts chain 20 through all 566 flops with 0
-  errors. The stitch renames it since ``56d490e``; run 45 was not rebuilt.
+  errors, and the whole shift of that database passes on all 21 chains
+(SCAN SHIFT PASS). The stitch renames it since ``56d490e``; run 45 was not
+rebuilt.
 
 Run 45's sign-off, by groups
 ----------------------------
@@ -253,7 +255,8 @@ none gives a verdict for the level. What had ended when this record was
 written:
 
 - pass: lock, size, design, bench (16 of 16), placement, coverage,
-  crossings, gatesim (24 of 24), grid, macros, parasitics, corners;
+  crossings, gatesim (24 of 24), grid, macros, power, mutants, lvs (7 of
+  7, traced to the lane pins), parasitics, corners;
 - ``equiv``: every point proved equal; it fails only because the pending
   row for lane 0's rewired ``scan_in[3]`` no longer has anything under it
   (the stitch now rewires only ``scan_out[20]``). The row is removed;
@@ -279,7 +282,6 @@ written:
   the lane pin's 150 ps).
 
 Not ended by then, so not recorded here: ``clocks``, ``sdc``,
-``constrained``, ``exceptions`` (timing run); ``drc``, ``lvs``;
-``routing``, ``power``, ``ir``, ``levels``, ``goals``, ``faults``,
-``record`` and ``mutants``. The top's own IR map, flat timing and hand-off
+``constrained``, ``exceptions`` (timing run); ``drc``; ``routing``,
+``ir``, ``levels``, ``goals``, ``faults`` and ``record``. The top's own IR map, flat timing and hand-off
 views of run 45 were not run.
