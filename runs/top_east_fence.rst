@@ -255,8 +255,14 @@ none gives a verdict for the level. What had ended when this record was
 written:
 
 - pass: lock, size, design, bench (16 of 16), placement, coverage,
-  crossings, gatesim (24 of 24), grid, macros, power, mutants, lvs (7 of
-  7, traced to the lane pins), parasitics, corners;
+  crossings, gatesim (24 of 24), grid, macros, power, mutants, ir (the
+  sign-off's own static drop, 384 feed points a rail), lvs (7 of 7,
+  traced to the lane pins), parasitics, corners, exceptions, constrained,
+  sdc;
+- ``clocks``: 23 of 24 items pass; port skew 52.4 ps against 50 ps in
+  func at SS (``u_egress.out_beat[293]`` at 490.5 ps against the port
+  registers' mean 543 ps, 18 of 533 port registers over). The lane-port
+  clock slew of run 33 (90 ps against 60 ps) no longer fails;
 - ``equiv``: every point proved equal; it fails only because the pending
   row for lane 0's rewired ``scan_in[3]`` no longer has anything under it
   (the stitch now rewires only ``scan_out[20]``). The row is removed;
@@ -265,7 +271,7 @@ written:
   fails only on its two stale pending rows, which are removed;
 - ``structure``: fails on ``scan_out[20]`` (drivers that can fight), the
   net name described above;
-- ``slack``: setup passes in every mode and corner (the final stage's own
+- ``slack``: setup passes in every mode and corner, +16.7 ps at worst (the final stage's own
   -36.7 ps read the lane's global-route views, whose clock insertion is
   14 ps later than the routed lane's). Hold misses by 20.3 ps at SS,
   13.2 ps at TT and 9.1 ps at FF in every mode, 20 to 29 of 20,343
@@ -281,7 +287,7 @@ written:
   does not bound, and ``gen_lane[5].u_lane/row_data[161]`` (189 ps against
   the lane pin's 150 ps).
 
-Not ended by then, so not recorded here: ``clocks``, ``sdc``,
-``constrained``, ``exceptions`` (timing run); ``drc``; ``routing``,
-``ir``, ``levels``, ``goals``, ``faults`` and ``record``. The top's own IR map, flat timing and hand-off
+Not ended by then, so not recorded here: ``drc``; ``routing``,
+``levels``, ``goals``, ``faults`` and ``record``. The timing run's last
+line: SIGNOFF PARTIAL, 5 passed, open: slack, clocks, electrical. The top's own IR map, flat timing and hand-off
 views of run 45 were not run.
