@@ -103,7 +103,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac (98.92%, 98.72%, bench run of the RTL change); runs/lane_test_mode_hold.rst, runs/top_second_pass.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 19 of 20 at 5c702ac (18 of 20 in run 33); survivors listed with reasons | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac; doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI at eb51392, 076301f and 908ba3a and in the own checks of run 39 | 05415a4, `scripts/fourstate.sh`; 09205c6, run 39; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks pass, and 29 with `--release` (main build); top: not signed off. Run 45 by groups: 21 checks pass (LVS and the sign-off's IR among them), `equiv` and `rtl` pass but for stale pending rows, `structure`, `slack`, `clocks` (port skew 52.4 ps against 50 ps) and `electrical` open, `drc`, `routing`, `levels`, `goals`, `faults` and `record` not ended (see the record); its last whole run is run 33 at 80f57f6, SIGNOFF OPEN, 23 checks pass | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top run 45, runs/top_east_fence.rst, and 80f57f6, run 33, runs/top_second_pass.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks pass, and 29 with `--release` (main build); top: not signed off. Run 45 by groups: 19 checks pass (LVS and the sign-off's IR among them), `equiv` and `rtl` pass but for stale pending rows, `structure`, `slack`, `clocks` (port skew 52.4 ps against 50 ps) and `electrical` open, `drc`, `routing`, `levels`, `goals`, `faults` and `record` not ended (see the record); its last whole run is run 33 at 80f57f6, SIGNOFF OPEN, 23 checks pass | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top run 45, runs/top_east_fence.rst, and 80f57f6, run 33, runs/top_second_pass.rst |
 
 ## Tests
 
