@@ -287,7 +287,10 @@ written:
   does not bound, and ``gen_lane[5].u_lane/row_data[161]`` (189 ps against
   the lane pin's 150 ps).
 
-Not ended by then, so not recorded here: ``drc``; ``routing``,
-``levels``, ``goals``, ``faults`` and ``record``. The timing run's last
+Later: ``routing`` (6 of 6), ``levels`` and ``goals`` pass; ``faults``
+N/A; ``record`` fails because ``runs/signoff.csv`` still holds run 33's
+figures (synthesis cells 32,138 against 30,363, wire 612,900 um against
+452,550 um); the group run was not a ``--record`` run. ``drc`` was still
+running at landing and was cut by the stop: not recorded. The timing run's last
 line: SIGNOFF PARTIAL, 5 passed, open: slack, clocks, electrical. The top's own IR map, flat timing and hand-off
 views of run 45 were not run.

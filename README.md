@@ -88,7 +88,7 @@ before routing use estimated wires.
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 45 (east fence, scan ports by column): placement +7.9 ps; clock tree -35.7 ps setup, -18.6 ps hold after legalization; global route 0.0 ps setup and -4.8 ps hold at FF after repair, no overflow, 688,749 um of wire. Run 41 before the fence: global route -1,352 ps before repair, nets detoured out of a full spine. Hold buffers at the tree 13,048 (run 40), 5,321 (run 42), 4,022 (run 45) | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 1fe7115, run 41, and 7c38f29, run 42, runs/top_spine_density.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 45 (timing group alone): setup passes in every mode and corner (+16.7 ps); hold -20.3 ps at SS, -9.1 ps at FF (20 to 29 `ring_clk` scan neighbours), removal -10.6 ps in the test modes: open. Run 33: setup -41.7 ps, hold -8.4 ps | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, run 33, runs/top_second_pass.rst |
-| Top DRC, LVS, routing | clean | run 45: 0 router violations after 7 passes (2 h 18 min at 7 threads); sign-off `lvs` passes (7 of 7), `drc` and `routing` had not ended when this was written. Run 33: pass | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, run 33, runs/top_second_pass.rst |
+| Top DRC, LVS, routing | clean | run 45: 0 router violations after 7 passes (2 h 18 min at 7 threads); sign-off `lvs` (7 of 7) and `routing` (6 of 6) pass; `drc` was cut unfinished by the stop. Run 33: pass | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, run 33, runs/top_second_pass.rst |
 | Top clock tree | port registers near their mean arrival | run 45, flow's clock report: clk registers 523.5 / 582.0 / 670.3 ps at SS (146.8 ps skew), port registers 566.6 ps mean (77.1 ps skew), `ring_clk` 329.8 to 493.0 ps; sign-off `clocks`: port skew 52.4 ps against 50 ps (18 of 533 port registers), the lane-port clock slew passes: open. Run 33: port skew 35.5 ps against 50 ps, clock slew 90 ps against 60 ps at 5 lane-port flops: open | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, runs 32 and 33, runs/top_second_pass.rst |
 | Lane utilization at start | 54% | 52.9% at global placement (59.4% once routed) | 9e13afc, floorplan check and run 25, runs/lane_signoff.rst |
 | Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
@@ -103,7 +103,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac (98.92%, 98.72%, bench run of the RTL change); runs/lane_test_mode_hold.rst, runs/top_second_pass.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 19 of 20 at 5c702ac (18 of 20 in run 33); survivors listed with reasons | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac; doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI at eb51392, 076301f and 908ba3a and in the own checks of run 39 | 05415a4, `scripts/fourstate.sh`; 09205c6, run 39; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks pass, and 29 with `--release` (main build); top: not signed off. Run 45 by groups: 19 checks pass (LVS and the sign-off's IR among them), `equiv` and `rtl` pass but for stale pending rows, `structure`, `slack`, `clocks` (port skew 52.4 ps against 50 ps) and `electrical` open, `drc`, `routing`, `levels`, `goals`, `faults` and `record` not ended (see the record); its last whole run is run 33 at 80f57f6, SIGNOFF OPEN, 23 checks pass | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top run 45, runs/top_east_fence.rst, and 80f57f6, run 33, runs/top_second_pass.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks pass, and 29 with `--release` (main build); top: not signed off. Run 45 by groups: 22 checks pass (LVS, routing and the sign-off's IR among them), `equiv` and `rtl` pass but for stale pending rows, `structure`, `slack`, `clocks` (port skew 52.4 ps against 50 ps) and `electrical` open, `record` fails on run 33's figures in runs/signoff.csv, `drc` cut unfinished (see the record); its last whole run is run 33 at 80f57f6, SIGNOFF OPEN, 23 checks pass | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top run 45, runs/top_east_fence.rst, and 80f57f6, run 33, runs/top_second_pass.rst |
 
 ## Tests
 
