@@ -152,6 +152,8 @@ set leaf_span [expr { $::env(CLOCK_LEAF_SPAN) * $dbu }]
 estimate_parasitics -placement
 set split_nets 0
 set split_buffers 0
+set split_repeaters 0
+set split_feed_limit [expr { $::env(GATE_FEED_UM) * $dbu }]
 set leaf_nets {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -200,6 +202,7 @@ foreach net [dict keys $leaf_nets] {
   }]
   set kept [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
   set master [[$driver getInst] getMaster]
+  set source_driver [$source getFirstOutput]
   for { set index 0 } { $index < [llength $groups] } { incr index } {
     if { $index == $kept } {
       continue
@@ -207,7 +210,26 @@ foreach net [dict keys $leaf_nets] {
     set group [lindex $groups $index]
     set x [mean [lmap load $group { lindex $load 1 }]]
     set y [mean [lmap load $group { lindex $load 2 }]]
-    set buffer [clock_buffer $master clkbuf_split_$split_buffers $source $x $y]
+    # A group far from the source net's driver is fed through repeaters at
+    # most GATE_FEED_UM apart: fed directly, a ring_clk group 290 um from
+    # its source's driver reached 386 ps of slew at SS once routed (run 45,
+    # clkbuf_split_1/A, against 320 ps)
+    set feed $source
+    if { $source_driver != "NULL" } {
+      lassign [$source_driver getAvgXY] ok source_x source_y
+      set distance [expr { abs($x - $source_x) + abs($y - $source_y) }]
+      set repeaters [expr { int(ceil($distance / $split_feed_limit)) - 1 }]
+      for { set step 1 } { $step <= $repeaters } { incr step } {
+        set fraction [expr { double($step) / ($repeaters + 1) }]
+        set repeater [clock_buffer $master clkbuf_split_$split_buffers $feed \
+          [expr { $source_x + ($x - $source_x) * $fraction }] \
+          [expr { $source_y + ($y - $source_y) * $fraction }]]
+        incr split_buffers
+        incr split_repeaters
+        set feed [[$repeater findITerm Y] getNet]
+      }
+    }
+    set buffer [clock_buffer $master clkbuf_split_$split_buffers $feed $x $y]
     incr split_buffers
     foreach load $group {
       [lindex $load 0] disconnect
@@ -216,7 +238,7 @@ foreach net [dict keys $leaf_nets] {
   }
   incr split_nets
 }
-puts "leaf nets split: $split_nets, with $split_buffers buffers"
+puts "leaf nets split: $split_nets, with $split_buffers buffers ($split_repeaters of them repeaters on far feeds)"
 
 # Place the trunk buffer beside the tree's root buffer
 set root_loads {}
@@ -454,13 +476,17 @@ puts "clock gates moved up the tree: $moved"
 set step_ps 24.0
 set step_fast_ps 13.0
 
-# Registers on the row and token ports stop 30 ps short of the others at SS
-# (16 ps at FF). Sign-off counts the port budgets from the registers' mean
+# Registers on the row and token ports stop 25 ps short of the others at SS
+# (13 ps at FF). Sign-off counts the port budgets from the registers' mean
 # arrival and its 5% derates open a gap of about 60 ps at FF between an
 # input's early reference and its register's late clock: with the port
-# registers at the mean, hold repair left 37 ps open on 266 inputs.
-set port_early_ps 30.0
-set port_early_fast_ps 16.0
+# registers at the mean, hold repair left 37 ps open on 266 inputs. At 30 ps
+# (16 at FF) the routed egress registers came out 52.4 ps ahead of the port
+# registers' mean at SS, against sign-off's 50 ps (run 45): the leaves drift
+# about 20 ps from their placement estimate once routed, so 25 ps (13 at FF)
+# leaves that room.
+set port_early_ps 25.0
+set port_early_fast_ps 13.0
 set port_nets {}
 foreach { direction ports side } { -from {s_axis_t* m_axis_tready} endpoint -to {m_axis_t* s_axis_tready} startpoint } {
   foreach path [find_timing_paths $direction [get_ports $ports] -group_path_count 10000 -endpoint_path_count 1] {

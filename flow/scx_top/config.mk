@@ -91,8 +91,10 @@ export GRT_SLEW_MARGIN = 20
 # (scan_in[18] met its chain's first flop from the pin)
 export SCAN_IN_BUFFERS = 1
 
-# Every scan port is at the south-west corner: each chain runs out and back
-# along a band of its own (see flow/scan_stitch.tcl)
+# The top's scan ports stand in the west channels, by lane column (see
+# flow/floorplan_top.tcl): the flops are cut into bands by y, and each chain
+# runs out and back along a band of its own, so that it ends near its ports
+# (see flow/scan_stitch.tcl)
 export SCAN_CHAIN_LOOP = 1
 
 # Order the chains by clock leaf once the tree is built (flow/scan_reorder.tcl)
