@@ -53,6 +53,8 @@ $(foreach s,$(STAGES) $(HANDOFF),$(s)-top):
 # lane's, and its sign-off the routed lane's views.
 $(foreach s,$(filter-out synth,$(STAGES)) $(filter-out gds views,$(HANDOFF)),$(s)-top): early-views-lane
 gds-top views-top: gds-lane views-lane
+# The top's timing ECO times the lanes by the routed lane's views
+eco-top final-top: views-lane
 
 .PHONY: $(foreach s,$(STAGES) $(HANDOFF),$(s)-lane $(s)-top)
 
@@ -63,10 +65,12 @@ ci-place:
 	$(MAKE) --no-print-directory LEVEL=scx_lane ci-checks
 
 # Every level to GDS and its views, then sign-off and the project's own
-# checks. The lane's detailed route and sign-off run beside the top's build.
+# checks. The lane's detailed route and sign-off run beside the top's build
+# up to its detailed route; the top's ECO then times the routed lane.
 signoff:
 	$(MAKE) --no-print-directory early-views-lane
-	$(MAKE) --no-print-directory -j 2 signoff-lane-part final-top
+	$(MAKE) --no-print-directory -j 2 signoff-lane-part route-top
+	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory gds-top views-top
 	$(MAKE) --no-print-directory handoff
 	bash scripts/signoff_all.sh --part top --jobs $(THREADS_scx_lane)
@@ -115,17 +119,25 @@ abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(COMMON_TCL
 # The clock tree stage repairs hold in the functional mode, then in each
 # test mode (TEST_SDCS)
 TEST_SDCS := constraints/$(LEVEL)/capture.sdc constraints/$(LEVEL)/shift.sdc
-cts_inputs := $(OUT)/3_place.odb $(SDC) $(TEST_SDCS) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl flow/scan_reorder.tcl flow/hold_modes.tcl
-global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl
+cts_inputs := $(OUT)/3_place.odb $(SDC) $(TEST_SDCS) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl flow/scan_reorder.tcl flow/hold_modes.tcl flow/open_estimated.tcl
+global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl flow/open_estimated.tcl
 early-views_inputs := $(OUT)/5_1_grt.odb $(OUT)/abstract.sdc $(COMMON_TCL) flow/abstract.tcl
 route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
-# The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl). It is
-# not yet part of the chain: its route has not ended clean (see
-# runs/lane_eco.rst), so the final stage starts from the detailed route
-# unless ECO = 1.
+# The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl). The final
+# stage starts from it where ECO_$(LEVEL) is 1, else from the detailed route.
+# The top's ECO times the lanes by the routed lane's views, as sign-off does,
+# where the stages before it use the views of the lane's global route.
+ECO_scx_lane := 0
+ECO_scx_top := 1
+ECO ?= $(ECO_$(LEVEL))
 ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
 eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl
-ECO ?= 0
+ECO_ENV :=
+ifeq ($(LEVEL),scx_top)
+ECO_VIEWS := $(foreach c,ss tt ff,build/scx_lane/abstract/scx_lane_$(c).lib)
+eco_inputs += $(ECO_VIEWS)
+ECO_ENV := $(foreach c,ss tt ff,MACRO_LIBS_$(shell echo $(c) | tr a-z A-Z)="$(abspath build/scx_lane/abstract/scx_lane_$(c).lib) $(SRAM_LIBS)")
+endif
 FINAL_INPUT := $(if $(filter 1,$(ECO)),5_2_eco,5_route)
 export FINAL_INPUT
 final_inputs := $(OUT)/$(FINAL_INPUT).odb $(SDC) $(COMMON_TCL) flow/final.tcl
@@ -247,8 +259,8 @@ $(OUT)/5_route.odb: $(OUT)/stamps/route
 # Hold and removal mended on the extracted route, then routed again
 eco: $(OUT)/5_2_eco.odb
 $(OUT)/5_2_eco.odb: $(OUT)/stamps/eco
-	$(call openroad_stage,eco,5_2_eco_guard,ECO_STEP=guard)
-	$(call openroad_stage,eco,5_2_eco,SDC_FILE=$(abspath $(ECO_SDC)))
+	$(call openroad_stage,eco,5_2_eco_guard,ECO_STEP=guard $(ECO_ENV))
+	$(call openroad_stage,eco,5_2_eco,SDC_FILE=$(abspath $(ECO_SDC)) $(ECO_ENV))
 
 final: $(OUT)/6_final.odb
 $(OUT)/6_final.odb: $(OUT)/stamps/final

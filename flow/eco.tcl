@@ -13,7 +13,11 @@
 # - repair_design mends slew, capacitance and fanout on the extracted wires
 #   (ECO_REPAIR_DESIGN = 0 leaves it out).
 # - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
-#   10 by default) at a loaded corner gets a buffer in front of it. The
+#   3 by default) at a loaded corner gets a buffer in front of it. On run
+#   45's extracted route, with the constraints read as below, the stage's
+#   hold slack equalled sign-off's to 0.01 ps and its removal slack read
+#   2.7 ps worse; any buffer costs the top a detailed route of about an
+#   hour, so the margin stays small. The
 #   failing pins of one net share the buffer, which stands at their
 #   centroid. It repeats until every such endpoint has its margin, or until
 #   ECO_MAX_ROUNDS (6 by default) buffers stand in front of a pin.
@@ -32,7 +36,7 @@ set dpl_args {}
 if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
   set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
 }
-set margin 10
+set margin 3
 if { [info exists ::env(ECO_HOLD_MARGIN)] } {
   set margin $::env(ECO_HOLD_MARGIN)
 }
@@ -46,9 +50,36 @@ if { [info exists ::env(ECO_BUFFER_CELL)] } {
   set buffer_cell $::env(ECO_BUFFER_CELL)
 }
 
-open_stage 5_route.odb 1
+# The constraints are read only once the route's parasitics are, and the
+# parasitics then once more. The SDC picks each port budget's reference
+# register from the clock arrivals it sees when it is read: read on
+# unannotated wires, as the stages before routing do, it timed rst_n's
+# removal in the capture mode 10 ps better than sign-off (run 45: -0.3 ps
+# against -10.6 ps at SS; -13.3 ps read this way). A load that the SDC sets
+# is timed only once the parasitics are read again.
+read_libraries
+read_db $build/5_route.odb
+source $platform/setRC.tcl
 set_layers
 set_upper_layer_rc
+set is_guard [expr { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) == "guard" }]
+if { $is_guard } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_route.spef
+}
+proc read_route_parasitics { } {
+  global corners build
+  foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+  }
+}
+read_route_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $::env(DONT_USE)]
+read_route_parasitics
 puts "eco mode constraints: $::env(SDC_FILE)"
 puts "eco margin: $margin ps, at most $max_rounds buffers a pin, buffer $buffer_cell"
 
@@ -73,7 +104,7 @@ foreach port { clk ring_clk } {
 }
 
 # The first step (ECO_STEP = guard, in the functional mode) extracts the
-# routed wires and lists the endpoints whose setup slack at any loaded
+# routed wires (above) and lists the endpoints whose setup slack at any loaded
 # corner is below ECO_SETUP_GUARD (ps, 30 by default: about two buffers at
 # SS). The second step (in the mode of ECO_SDC) reads those wires back and
 # puts no buffer in front of a listed pin, since the buffer would take the
@@ -83,13 +114,7 @@ set setup_guard 30
 if { [info exists ::env(ECO_SETUP_GUARD)] } {
   set setup_guard $::env(ECO_SETUP_GUARD)
 }
-if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) == "guard" } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_route.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build/5_route.spef
-  }
+if { $is_guard } {
   set guarded [dict create]
   foreach corner $corners {
     foreach path_end [find_timing_paths -path_delay max -scenes $corner \
@@ -113,10 +138,6 @@ if { [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) == "guard" } {
   exit 0
 }
 
-# Read back the wires that the first step extracted, into each corner
-foreach corner $corners {
-  read_spef -corner $corner $build/5_route.spef
-}
 set guarded [dict create]
 set channel [open $guard_file]
 foreach line [split [read $channel] "\n"] {
@@ -272,6 +293,23 @@ if { [llength $changed_insts] > 0 } {
       $inst setPlacementStatus LOCKED
     }
   }
+  # New cells keep ECO_PADDING free sites (1 by default) on each side, so
+  # that none abuts a kept cell and covers the access points that the kept
+  # cell's wires use (the lane's first try stopped on DRT-1231 at such pins)
+  set padding 1
+  if { [info exists ::env(ECO_PADDING)] } {
+    set padding $::env(ECO_PADDING)
+  }
+  set new_insts {}
+  foreach inst $changed_insts {
+    if { ![dict exists $before_insts [$inst getName]] } {
+      lappend new_insts $inst
+    }
+  }
+  if { $padding > 0 && [llength $new_insts] > 0 } {
+    set_placement_padding -instances [lmap inst $new_insts { get_cells [$inst getName] }] \
+      -left $padding -right $padding
+  }
   detailed_placement {*}$dpl_args
   foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -367,7 +405,45 @@ if { [llength $changed_insts] > 0 } {
   puts "eco nets to route again: [dict size $reroute] ($destroyed had wires)"
   global_route -end_incremental
   set reports $build/reports
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # A kept pin can still lose its access points to a new cell, and the
+  # router then stops (DRT-1231). The router's messages are kept: the wires
+  # of the nets on the named pins are destroyed too, and the route starts
+  # again, at most ECO_ROUTE_TRIES times (3 by default).
+  set tries 3
+  if { [info exists ::env(ECO_ROUTE_TRIES)] } {
+    set tries $::env(ECO_ROUTE_TRIES)
+  }
+  for { set try 1 } { 1 } { incr try } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { $try >= $tries || [llength $pins] == 0 } {
+      error "eco detailed route, try $try: $message"
+    }
+    set cleared 0
+    foreach { match pin } $pins {
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr { $slash - 1 }]]
+      set inst [[block] findInst $name]
+      if { $inst == "NULL" } {
+        set inst [[block] findInst [string map { "\\" "" } $name]]
+      }
+      if { $inst == "NULL" } {
+        error "eco detailed route: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco detailed route, try $try: [expr { [llength $pins] / 2 }] pins without access, $cleared nets' wires destroyed, routing again"
+  }
   check_antennas -report_file $reports/eco_antenna.txt
   global_connect
 } else {

@@ -10,10 +10,9 @@ set dpl_args {}
 if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
   set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
 }
-open_stage 4_cts.odb 1
+source [file dirname [info script]]/open_estimated.tcl
+open_stage_estimated 4_cts.odb -placement
 set_macro_hold_uncertainty
-set_layers
-set_wire_rc -clock -layer M5
 
 # Derate M2 and M3 more than the upper layers. At placement they carried
 # most of the demand, and a crowded M2 slows detailed routing most.
@@ -58,6 +57,36 @@ proc grt_repairs { design_args hold_margin hold_rounds } {
     if { [sta::worst_slack -min] >= 0.0 } {
       break
     }
+  }
+
+  # Clocks at least four times slower than the fastest get SLOW_CLOCK_HOLD_EXTRA
+  # ps (45 by default) more hold margin: their trees reach across the
+  # level on few buffers, and on the top's ring_clk the routed tree opened
+  # 35 ps more skew between scan neighbours than the placement estimate
+  # (run 45: +15 ps here, -20.3 ps at sign-off). Their periods leave
+  # nanoseconds of setup slack for the buffers. The other clocks' endpoints
+  # are set false for hold while this repair runs.
+  set extra 45
+  if { [info exists ::env(SLOW_CLOCK_HOLD_EXTRA)] } {
+    set extra $::env(SLOW_CLOCK_HOLD_EXTRA)
+  }
+  set periods [lmap clock [all_clocks] { get_property $clock period }]
+  set fastest [tcl::mathfunc::min {*}$periods]
+  set fast {}
+  set slow {}
+  foreach clock [all_clocks] {
+    if { [get_property $clock period] >= 4 * $fastest } {
+      lappend slow [get_full_name $clock]
+    } else {
+      lappend fast $clock
+    }
+  }
+  if { $extra > 0 && [llength $slow] > 0 && [llength $fast] > 0 } {
+    set_false_path -hold -to $fast
+    puts "hold repair of the slow clocks $slow at [expr { $hold_margin + $extra }] ps"
+    repair_timing -hold -hold_margin [expr { $hold_margin + $extra }]
+    reset_path -hold -to $fast
+    report_worst_slack -min -digits 1
   }
 }
 set hold_rounds 1

@@ -7,9 +7,8 @@ set dpl_args {}
 if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
   set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
 }
-open_stage 4_cts.odb 1
-set_layers
-set_wire_rc -clock -layer M5
+source [file dirname [info script]]/open_estimated.tcl
+open_stage_estimated 4_cts.odb -placement
 set_macro_hold_uncertainty
 estimate_parasitics -placement
 puts "test mode constraints: $::env(SDC_FILE)"
