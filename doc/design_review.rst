@@ -447,3 +447,56 @@ Timing closure
        specification, Floorplan, Top; integration notes, pins by edge).
      - run 45 (``6dc43a7``): +7.9 ps at placement, and the global route's
        repairs ran through
+   * - T12
+     - The tree script cut a leaf net that spread too far into groups,
+       each with a buffer fed from the leaf driver's input net, wherever
+       that net's driver stood. On ``ring_clk``, whose tree crosses the die
+       on few buffers, one group stood 290 um from its feed's driver, and
+       the routed feed reached 386 ps of slew at SS at
+       ``clkbuf_split_1/A`` against 320 ps (run 45, sign-off
+       ``electrical``).
+     - low
+     - A group farther than ``GATE_FEED_UM`` (100 um) from its feed's
+       driver is fed through repeaters at most that far apart
+       (``flow/cts_top.tcl``).
+     - run 46 (``ed05c6e``): 3 leaf nets split with 5 buffers, 2 of them
+       repeaters
+   * - T13
+     - The tree script holds the port registers' leaves 30 ps ahead of
+       the other registers at SS (16 ps at FF), for the input budgets'
+       hold. Routed, the egress registers came out 52.4 ps ahead of the
+       port registers' mean at SS, against sign-off's 50 ps (run 45,
+       ``clocks``, 18 of 533 port registers): the leaves drift about 20 ps
+       from their placement estimate.
+     - low
+     - The port leaves stop 25 ps short at SS and 13 ps at FF, leaving
+       that drift inside the bound (``flow/cts_top.tcl``).
+     - run 46 (``ed05c6e``)
+   * - T14
+     - The SDC picks each port budget's reference register from the clock
+       arrivals that it sees when it is read, and the test-mode hold repair
+       and the global route read it before any parasitics. Run 45's test
+       modes were repaired to +5 ps of removal on ``rst_n`` into
+       ``u_clk_reset_sync`` on those references, and sign-off read
+       -10.6 ps once routed; on the extracted route the same constraints
+       read -0.3 ps when read before the parasitics and -13.3 ps after.
+     - medium
+     - Both stages estimate the wires, then read the SDC, then estimate
+       again (``flow/open_estimated.tcl``); the timing ECO reads the
+       extracted wires before the SDC as well.
+     - run 46 (``564161e``); the lane not rebuilt with it
+   * - T15
+     - Hold on ``ring_clk`` was repaired to +15 ps on placement estimates
+       at the global route, and 20 to 29 scan neighbours read down to
+       -20.3 ps at SS once routed (run 45): the top's ``ring_clk`` tree
+       crosses the die on few buffers (645 um of wire to the average sink)
+       and its routed skew between leaves came out about 35 ps wider
+       than estimated.
+     - medium
+     - At the global route, clocks at least four times slower than the
+       fastest get 45 ps more hold margin (``SLOW_CLOCK_HOLD_EXTRA``);
+       their 10 ns period leaves nanoseconds of setup slack for the
+       buffers. What routing still leaves is for the timing ECO on the
+       routed database (``flow/eco.tcl``), which is now in the top's chain
+       with a 3 ps margin.
+     - run 46 (``564161e``); the lane not rebuilt with it

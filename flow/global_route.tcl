@@ -85,7 +85,7 @@ proc grt_repairs { design_args hold_margin hold_rounds } {
     set_false_path -hold -to $fast
     puts "hold repair of the slow clocks $slow at [expr { $hold_margin + $extra }] ps"
     repair_timing -hold -hold_margin [expr { $hold_margin + $extra }]
-    reset_path -hold -to $fast
+    unset_path_exceptions -hold -to $fast
     report_worst_slack -min -digits 1
   }
 }
