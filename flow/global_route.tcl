@@ -65,7 +65,10 @@ proc grt_repairs { design_args hold_margin hold_rounds } {
   # 35 ps more skew between scan neighbours than the placement estimate
   # (run 45: +15 ps here, -20.3 ps at sign-off). Their periods leave
   # nanoseconds of setup slack for the buffers. The other clocks' endpoints
-  # are set false for hold while this repair runs.
+  # are set false for hold while this repair runs. Lifting that exception
+  # lifts the constraints' own hold exceptions at those clocks too (the
+  # crossings' set_false_path -hold), so every hold exception is put back
+  # as the constraints had it, from a copy written before.
   set extra 45
   if { [info exists ::env(SLOW_CLOCK_HOLD_EXTRA)] } {
     set extra $::env(SLOW_CLOCK_HOLD_EXTRA)
@@ -82,10 +85,26 @@ proc grt_repairs { design_args hold_margin hold_rounds } {
     }
   }
   if { $extra > 0 && [llength $slow] > 0 && [llength $fast] > 0 } {
+    global build
+    set saved $build/reports/grt_constraints_before_slow_hold.sdc
+    write_sdc $saved
     set_false_path -hold -to $fast
     puts "hold repair of the slow clocks $slow at [expr { $hold_margin + $extra }] ps"
     repair_timing -hold -hold_margin [expr { $hold_margin + $extra }]
     unset_path_exceptions -hold -to $fast
+    set channel [open $saved]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set restored 0
+    foreach line [split $text "\n"] {
+      if { [regexp {^\s*set_false_path\s.*-hold} $line]
+           || [regexp {^\s*set_min_delay\s} $line]
+           || [regexp {^\s*set_multicycle_path\s.*-hold} $line] } {
+        eval $line
+        incr restored
+      }
+    }
+    puts "hold exceptions put back: $restored"
     report_worst_slack -min -digits 1
   }
 }
