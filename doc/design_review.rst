@@ -498,5 +498,5 @@ Timing closure
        their 10 ns period leaves nanoseconds of setup slack for the
        buffers. What routing still leaves is for the timing ECO on the
        routed database (``flow/eco.tcl``), which is now in the top's chain
-       with a 3 ps margin.
+       with a 1 ps margin.
      - run 46 (``564161e``); the lane not rebuilt with it

@@ -13,11 +13,11 @@
 # - repair_design mends slew, capacitance and fanout on the extracted wires
 #   (ECO_REPAIR_DESIGN = 0 leaves it out).
 # - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
-#   3 by default) at a loaded corner gets a buffer in front of it. On run
+#   1 by default) at a loaded corner gets a buffer in front of it. On run
 #   45's extracted route, with the constraints read as below, the stage's
 #   hold slack equalled sign-off's to 0.01 ps and its removal slack read
-#   2.7 ps worse; any buffer costs the top a detailed route of about an
-#   hour, so the margin stays small. The
+#   2.7 ps worse; any buffer costs the top a detailed route of an hour or
+#   more, so the margin only covers rounding. The
 #   failing pins of one net share the buffer, which stands at their
 #   centroid. It repeats until every such endpoint has its margin, or until
 #   ECO_MAX_ROUNDS (6 by default) buffers stand in front of a pin.
@@ -36,7 +36,7 @@ set dpl_args {}
 if { [info exists ::env(DPL_MAX_DISPLACEMENT)] } {
   set dpl_args [list -max_displacement $::env(DPL_MAX_DISPLACEMENT)]
 }
-set margin 3
+set margin 1
 if { [info exists ::env(ECO_HOLD_MARGIN)] } {
   set margin $::env(ECO_HOLD_MARGIN)
 }

@@ -77,7 +77,7 @@ stages, with the routed lane's Liberty views, the stage's margin then at
 What it showed: the stage finds and mends the same endpoints that
 sign-off fails, but any change costs the top a detailed route of an hour
 or more on this machine, so the misses are best mended before routing,
-and the ECO kept for a few endpoints with a small margin (now 3 ps).
+and the ECO kept for a few endpoints with a small margin (now 1 ps).
 
 Fixes in run 46
 ---------------
@@ -89,7 +89,7 @@ Fixes in run 46
   wires before they read the SDC (``flow/open_estimated.tcl``); at the
   global route, clocks at least four times slower than the fastest get
   45 ps more hold margin; the ECO reads the extracted wires before the SDC
-  and is in the top's chain with a 3 ps margin.
+  and is in the top's chain with a 1 ps margin.
 - The slow-clock repair set the fast clocks' endpoints false for hold and
   lifted that exception afterwards with ``unset_path_exceptions``, which
   lifted the crossings' own ``set_false_path -hold`` as well. Nothing
