@@ -128,7 +128,7 @@ route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
 # The top's ECO times the lanes by the routed lane's views, as sign-off does,
 # where the stages before it use the views of the lane's global route.
 ECO_scx_lane := 0
-ECO_scx_top := 1
+ECO_scx_top := 0
 ECO ?= $(ECO_$(LEVEL))
 ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
 eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl

@@ -497,6 +497,8 @@ Timing closure
        fastest get 45 ps more hold margin (``SLOW_CLOCK_HOLD_EXTRA``);
        their 10 ns period leaves nanoseconds of setup slack for the
        buffers. What routing still leaves is for the timing ECO on the
-       routed database (``flow/eco.tcl``), which is now in the top's chain
-       with a 1 ps margin.
+       routed database (``flow/eco.tcl``, 1 ps margin), which both
+       levels' chains leave out: on run 46 its incremental route of 24
+       nets still swept the whole top (381 violations at 70% of the first
+       pass after 19 minutes) and was stopped.
      - run 46 (``564161e``); the lane not rebuilt with it

@@ -89,7 +89,7 @@ Fixes in run 46
   wires before they read the SDC (``flow/open_estimated.tcl``); at the
   global route, clocks at least four times slower than the fastest get
   45 ps more hold margin; the ECO reads the extracted wires before the SDC
-  and is in the top's chain with a 1 ps margin.
+  (1 ps margin).
 - The slow-clock repair set the fast clocks' endpoints false for hold and
   lifted that exception afterwards with ``unset_path_exceptions``, which
   lifted the crossings' own ``set_false_path -hold`` as well. Nothing
@@ -97,3 +97,42 @@ Fixes in run 46
   it, but the stage's last reports read -147.0 ps of hold on the
   ``ring_clk`` to ``clk`` crossings. The stage now writes the constraints
   before, and puts every hold exception back after.
+
+Run 46 (``2d9132d``, main build, 7 threads)
+-------------------------------------------
+
+The top alone, on the lane views of run 39. Figures are from the flow's
+own reports; the run's databases were lost with the machine before its
+final stage, so it has no sign-off.
+
+- Placement: setup +7.9 ps.
+- Clock tree (``564161e``): 3 leaf nets split, 5 buffers (2 repeaters).
+  ``clk`` registers 557.5 / 611.1 / 703.6 ps (min / mean / max) at SS,
+  port registers about 600 ps mean, ``ring_clk`` 355.4 / 479.1 /
+  492.7 ps. After the tree: setup -35.7 ps, hold -19.1 ps; 3,971 hold
+  buffers (scan SI 1,351, port inputs 1,031, lane edge 34, other 1,555).
+  Test modes: ``ring_clk`` reset removal -13.7 ps mended, ``clk`` reset
+  +5.7 ps at FF.
+- Global route: before repair setup -53.5 ps, hold -10.7 ps; hold repair
+  3,939 buffers, slow-clock repair of ``ring_clk`` at 60 ps 1,500 buffers
+  on 716 endpoints. After: setup -8.3 ps (``s_axis_tdata`` into
+  ``u_ingress``), hold -3.9 ps on estimated wires; 48,697 cells, 9,406
+  hold buffers in all (scan SI 5,957, port inputs 1,040, lane edge 91,
+  other 2,318). The stage's in-run reports read -147 ps of hold, the
+  exception fault above; the database was rebuilt with ``2d9132d``'s
+  script and came out byte-identical.
+- Detailed route: 2 h 04 min, 11,535 violations after the first pass,
+  then 1,253, 697 ... 0.
+- ECO (capture mode, routed lane views, extracted): 94 endpoints under
+  30 ps of setup guarded; 6 slew violations (``row_data[161]`` 196 ps
+  against 150 ps, the rest 329 to 365 ps against 320 ps) got 4 buffers and
+  1 resize; 7 endpoints under 1 ps: ``u_clk_reset_sync`` removal -5.2 and
+  -3.9 ps at FF, lane-port scan SI -3.3, -2.1, -1.8 ps at FF, 2 egress
+  endpoints at 0.3 and 0.7 ps; 6 hold buffers. 11 cells new or resized,
+  24 nets rerouted. The router's first pass held 381 violations at 70%
+  after 19 minutes and was stopped: too slow to land. No ``ring_clk``
+  endpoint was short (T15) and the split feeds' slew was gone (T12).
+
+Decision: the ECO stays out of both chains (``ECO_scx_top`` = 0). What the
+route leaves (about -5 ps of removal and -3 ps of hold at FF, the slew
+pins above) goes to sign-off as it is and stays listed.

@@ -62,9 +62,13 @@ route, beside the lane's detailed route, and gathers the hand-off views
 checkout; `make signoff` of `767b8bd` (run 31) and of `264498c` (run 34)
 rebuilt the lane exactly, and neither reached the end of the own checks.
 
-A timing ECO stage on the routed database (`flow/eco.tcl`, runs 35 and 36)
-is kept out of the chain, since its route has not ended clean. The lane of
-run 39 needs none.
+A timing ECO stage on the routed database (`flow/eco.tcl`, runs 35, 36
+and 46) is kept out of both levels' chains (`ECO_scx_lane` and
+`ECO_scx_top` are 0), since its route has not ended clean: even 24 rerouted
+nets on run 46 made the router sweep the whole top again (381 violations
+at 70% of its first pass after 19 minutes), see
+[runs/top_hold_closure.rst](runs/top_hold_closure.rst). The lane of run 39
+needs none.
 
 Open items stand in [signoff/pending](signoff/pending).
 
