@@ -55,6 +55,8 @@ $(foreach s,$(filter-out synth,$(STAGES)) $(filter-out gds views,$(HANDOFF)),$(s
 gds-top views-top: gds-lane views-lane
 # The top's timing ECO times the lanes by the routed lane's views
 eco-top final-top: views-lane
+# Under -j, a target's lane prerequisites one after the other (make 4.4)
+.NOTPARALLEL: gds-top views-top eco-top final-top
 
 .PHONY: $(foreach s,$(STAGES) $(HANDOFF),$(s)-lane $(s)-top)
 
@@ -71,14 +73,17 @@ signoff:
 	$(MAKE) --no-print-directory early-views-lane
 	$(MAKE) --no-print-directory -j 2 signoff-lane-part route-top
 	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory gds-top views-top
+	$(MAKE) --no-print-directory LEVEL=scx_top gds views
 	$(MAKE) --no-print-directory handoff
 	bash scripts/signoff_all.sh --part top --jobs $(THREADS_scx_lane)
 
+# Each level's GDS and views come from one make of that level, so that
+# under -j its stages run once: two makes of one level side by side each
+# route it and write the same files (run 48's SPEF was cut that way).
 # The lane's part goes on to its checks' verdicts whatever they are: the
 # top's part counts them in its own last line
 signoff-lane-part:
-	$(MAKE) --no-print-directory gds-lane views-lane
+	$(MAKE) --no-print-directory LEVEL=scx_lane gds views
 	-bash scripts/signoff_all.sh --part lane --jobs $(THREADS_scx_lane)
 
 # Views and constraints of both levels, with their listing, into build/handoff
