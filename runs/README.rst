@@ -480,8 +480,38 @@ lanes' outlines included at the top.
      - see the record
      - 47,215 cells at global route
      - :doc:`top_east_fence`
+   * - 46
+     - top
+     - detailed route (``2d9132d``) on run 39's lane views, 7 threads; the timing ECO after it was stopped in its first route pass; databases lost with the machine before the final stage
+     - +7.9 (placement), -35.7 (tree), -8.3 (global route)
+     - see the record
+     - -3.9 (global route)
+     - 0
+     - 0 after the route
+     - 48,697 cells, 9,406 hold buffers at global route
+     - :doc:`top_hold_closure`
+   * - 47
+     - lane
+     - detailed route (``2d9132d``) in a clone, lost with the machine before it ended
+     - +14.5 (global route)
+     - 0.0
+     - see the record
+     - 0
+     - not finished
+     - 131 slow-clock hold buffers
+     - :doc:`top_hold_closure`
+   * - 48
+     - both
+     - ``make signoff`` from a clean checkout of ``2f2863e``; the lane's final stage re-run with ``a16d714``'s Makefile; both signed off by the command
+     - lane +29.7, top -15.2 (sign-off, SS)
+     - top 3 endpoints
+     - lane +1.6, top -24.4 (sign-off)
+     - 0
+     - 0 at both levels; sign-off ``drc`` passes
+     - lane 15,314, top 139,265
+     - :doc:`make_signoff_48`
 
-Runs 39 (the lane) and 33 (the top) are the current state. Runs 40 and 41
+Run 48 is the current state of both levels (lane SIGNOFF PASS, top not signed off); before it, runs 39 (the lane) and 33 (the top). Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

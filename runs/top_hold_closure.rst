@@ -136,3 +136,9 @@ final stage, so it has no sign-off.
 Decision: the ECO stays out of both chains (``ECO_scx_top`` = 0). What the
 route leaves (about -5 ps of removal and -3 ps of hold at FF, the slew
 pins above) goes to sign-off as it is and stays listed.
+
+Run 47 (``2d9132d``, the lane in a clone, 8 threads) reached its detailed
+route with +14.5 ps of setup at the global route (run 39: +14.7 ps) and
+131 slow-clock hold buffers on ``ring_clk``; it and run 46's databases were
+lost with the machine before either ended. Run 48 (:doc:`make_signoff_48`)
+rebuilt both levels.
