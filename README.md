@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Routed top: six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
+![Routed top of run 33 (80f57f6): six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,56 +19,42 @@ the notes for release 1.0, not yet made, in
 
 ## Status
 
-The design is not signed off. Both levels are built from RTL to GDS at full
-size with six lanes, scan stitched and clock trees built.
+The design is not signed off: the lane is, the top is not. Both levels are
+built from RTL to GDS at full size with six lanes, scan stitched and clock
+trees built.
 
-The lane is signed off: rebuilt at `09205c6` with hold and removal
-repaired in every mode before routing (run 39), its whole sign-off reads
-SIGNOFF PASS, and again with `--release` (29 checks pass; setup +25.5 ps at SS, hold +4.0 ps at FF,
-removal +13.1 ps in the test modes), and its own checks pass (four-state,
-scan shift, IR 0.406% VDD and 0.388% VSS against its 0.63% share,
-floorplan, SLVT share, clock report). It was built in the main build, not
-from a clean checkout.
+Run 48 ran `make signoff` from a clean checkout of `2f2863e` (record:
+[runs/make_signoff_48.rst](runs/make_signoff_48.rst)). A Makefile fault
+made two makes of the lane route it side by side and cut its SPEF, so the
+lane's final stage and the steps after it were run by hand with the fixed
+Makefile of `a16d714`; `make signoff` has therefore still not run in one
+piece. The chain took about four hours (lane route 1 h 04 min, top route
+57 min, the top's sign-off 40 minutes).
 
-The top was routed again in run 45 (the flow of `a7270f6`, built from
-synthesis at 7 threads in a build folder of its own, on the lane's
-global-route views of run 39): the lane ports, the merge and the egress
-are fenced into the east zone for global placement, which took the spine's
-worst cut from 1,040 nets to 594 and ended the detours of runs 40 and 41,
-and each lane column's scan ports stand in the channel west of the column.
-The detailed route ended with 0 violations after 2 h 18 min (612,902 um of
-wire, 47,215 cells). The final stage's own report on extracted wires reads
--36.7 ps of setup at SS (three endpoints, lane 0's `tok_valid` into lane
-port 0's FIFO count, 430 um away across the spine) and -20.3 ps of hold at
-FF. BIST through the ring passes on its final netlist with the routed
-lane's netlist in all six lane places. The scan shift passes on 20 of its
-21 chains; the ring chain (20) reads unknown at `scan_out[20]`, and the
-sign-off's `structure` check fails on the same net: the stitch left the
-name `scan_out[20]` on the net of the chain's driver, which a netlist
-reader takes for the port's bit (fixed in the flow at `56d490e`, not
-rebuilt). Its sign-off was run by groups beside each other for lack of
-time (see [runs/top_east_fence.rst](runs/top_east_fence.rst)): `equiv` now
-passes but for its stale pending row, and the rest is in the record. The
-hold buffers at the tree came down from 13,048 (run 40) to 4,022, and the
-top's registers tick at 582.0 ps mean at SS against the lanes' flops at
-about 575 to 590 ps, so the tree is still that deep: the lanes' trunk takes
-about 280 ps and the lane's own tree 304 ps. The top is not
-signed off. Its last whole sign-off stays run 33 (`80f57f6`): SIGNOFF
-OPEN, 23 checks pass.
-
-`make signoff` now builds the top on the lane's views from its global
-route, beside the lane's detailed route, and gathers the hand-off views
-(`make handoff`). It has not yet been run in one piece from a clean
-checkout; `make signoff` of `767b8bd` (run 31) and of `264498c` (run 34)
-rebuilt the lane exactly, and neither reached the end of the own checks.
+- Lane: SIGNOFF PASS, 29 checks pass; setup +29.7 ps at SS and hold
+  +1.6 ps at FF in every mode; own checks pass (four-state, scan shift, IR
+  0.408% VDD and 0.389% VSS at 1.25 times peak, floorplan, SLVT 3.4%,
+  clock report). Die 15,314 um2 against the 15,320 um2 goal.
+- Top: not signed off. 25 checks pass, among them `equiv`, `rtl`,
+  `structure` (but for a stale pending row, since removed), `lvs`, `drc`,
+  `routing`, `ir`, `clocks` (port skew 43.8 ps against 50 ps) and `goals`
+  (die 139,265 um2 against 139,300 um2). Open: `slack` (setup -15.2 ps at
+  SS on 3 endpoints, hold -24.4 ps at FF on 167 lane-output endpoints,
+  removal -1.8 ps at FF) and `electrical` (7 pins over slew at SS, worst
+  375 ps against 320 ps). The hold misses come from the lane view the top
+  is built on: the lane's global-route view gives its outputs about 9 ps
+  more delay at FF than the routed lane has. Own checks: scan shift through
+  all 21 chains, BIST through the ring on the final netlists, IR (1.228%
+  VDD, 1.007% VSS; with the lane 1.636% and 1.396% per rail, under 3%),
+  floorplan, SLVT 8.6% and clock report pass; flat timing fails (setup
+  -51.7 ps, hold -64.9 ps at SS and -54.0 ps at FF across a lane edge).
 
 A timing ECO stage on the routed database (`flow/eco.tcl`, runs 35, 36
 and 46) is kept out of both levels' chains (`ECO_scx_lane` and
 `ECO_scx_top` are 0), since its route has not ended clean: even 24 rerouted
 nets on run 46 made the router sweep the whole top again (381 violations
 at 70% of its first pass after 19 minutes), see
-[runs/top_hold_closure.rst](runs/top_hold_closure.rst). The lane of run 39
-needs none.
+[runs/top_hold_closure.rst](runs/top_hold_closure.rst).
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -86,28 +72,28 @@ before routing use estimated wires.
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in the lane's sign-off at 9e13afc |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst |
 | Cells, six lanes and the top | about 192,000 | 204,135 logic cells over both levels (sign-off of run 28); 222,500 at synthesis with buffers (lane 32,026, top 30,363, runs/signoff.csv); placed and routed 285,600 with buffers (lane 39,307 in run 39, top 49,773 with 14,060 hold buffers in run 33) | 9e13afc, 9601748, 80f57f6 and 09205c6, runs 25, 28, 33 and 39, runs/lane_signoff.rst, runs/top_route.rst, runs/top_second_pass.rst, runs/lane_test_mode_hold.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +25.5 ps at SS, hold +4.0 ps at FF, removal +13.1 ps in the test modes, every mode and corner: pass (run 34 at 264498c: hold -2.5 ps, removal -50.8 ps) | 09205c6, run 39, runs/lane_test_mode_hold.rst |
-| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | 265.4 ps mean arrival at SS, port skew 22.4 ps against 50 ps, clock slew 37.0 ps at TT: pass | 09205c6, run 39, runs/lane_test_mode_hold.rst |
-| Lane DRC, LVS, routing | clean | pass: DRC 0 violations (258 rules), LVS, routing; one router marker left (M5 spacing of the clock port nets), which sign-off holds to the LEF spacing | 09205c6, run 39, runs/lane_test_mode_hold.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass (run 39 at 09205c6: +25.5 ps, +4.0 ps) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 45 (east fence, scan ports by column): placement +7.9 ps; clock tree -35.7 ps setup, -18.6 ps hold after legalization; global route 0.0 ps setup and -4.8 ps hold at FF after repair, no overflow, 688,749 um of wire. Run 41 before the fence: global route -1,352 ps before repair, nets detoured out of a full spine. Hold buffers at the tree 13,048 (run 40), 5,321 (run 42), 4,022 (run 45) | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 1fe7115, run 41, and 7c38f29, run 42, runs/top_spine_density.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 45 (timing group alone): setup passes in every mode and corner (+16.7 ps); hold -20.3 ps at SS, -9.1 ps at FF (20 to 29 `ring_clk` scan neighbours), removal -10.6 ps in the test modes: open. Run 33: setup -41.7 ps, hold -8.4 ps | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, run 33, runs/top_second_pass.rst |
-| Top DRC, LVS, routing | clean | run 45: 0 router violations after 7 passes (2 h 18 min at 7 threads); sign-off `lvs` (7 of 7) and `routing` (6 of 6) pass; `drc` was cut unfinished by the stop. Run 33: pass | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, run 33, runs/top_second_pass.rst |
-| Top clock tree | port registers near their mean arrival | run 45, flow's clock report: clk registers 523.5 / 582.0 / 670.3 ps at SS (146.8 ps skew), port registers 566.6 ps mean (77.1 ps skew), `ring_clk` 329.8 to 493.0 ps; sign-off `clocks`: port skew 52.4 ps against 50 ps (18 of 533 port registers), the lane-port clock slew passes: open. Run 33: port skew 35.5 ps against 50 ps, clock slew 90 ps against 60 ps at 5 lane-port flops: open | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 80f57f6, runs 32 and 33, runs/top_second_pass.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -15.2 ps at SS (3 endpoints, `m_axis_tready` into the egress); hold -24.4 ps at FF, -3.3 ps at TT (167 lane-output endpoints); removal -1.8 ps at FF in the test modes: open. Run 45: hold -20.3 ps; run 33: setup -41.7 ps | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Top DRC, LVS, routing | clean | pass: router 0 violations (57 min at 7 threads), sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Top clock tree | port registers near their mean arrival | clk registers 534.2 / 582.9 / 682.8 ps at SS, port registers 568.4 ps mean; sign-off `clocks` passes (port skew 43.8 ps against 50 ps). Hold buffers 3,140 after the tree, 8,535 after the global route (run 33: 14,060) | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane utilization at start | 54% | 52.9% at global placement (59.4% once routed) | 9e13afc, floorplan check and run 25, runs/lane_signoff.rst |
 | Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1, derived in the specification | 80f57f6, floorplan check (13 of 13 pass), runs/top_second_pass.rst |
 | Top channels | at most 12 um | 10.03 um | 80f57f6, floorplan check, runs/top_second_pass.rst |
-| SLVT share | at most 25% | lane 3.4% routed, top 8.5% routed | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top 80f57f6, run 33, `scripts/check_vt.tcl`, runs/top_second_pass.rst |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.406% VDD, 0.388% VSS at 1.25 times each cell's workload power, pass; sign-off `ir` 0.485% VDD and 0.488% VSS at 1.0 times against 0.5% | 09205c6, run 39 (own checks of `--part lane`), runs/lane_test_mode_hold.rst; the map's correction in runs/lane_ir_compare.rst |
-| Static IR drop at 1.25 x peak, top | 2.38% | 2.277% VDD, 1.750% VSS at 1.25 times each cell's workload power, extracted; an upper bound, since the map then counted each of the top's own cells twice (runs/lane_ir_compare.rst) | 80f57f6, own checks of run 33, runs/top_second_pass.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | setup -37.2 ps (SS, a lane port's beat-gate enable), -2.7 ps across a lane edge; hold -16.8 ps (FF, a row input), -9.0 ps across a lane edge; -27.7 ps of reset removal in the test modes; 3 pins over slew: open | 80f57f6, own checks after run 33 on its final databases and run 25's lane, runs/top_second_pass.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains pass; top run 45: 20 of 21 chains pass, the ring chain (20) reads unknown at `scan_out[20]` from a net name that the stitch left (the same database with that net renamed passes on all 21 chains; the stitch renames it since 56d490e): open | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top run 45, runs/top_east_fence.rst |
-| Memory BIST on the final netlist | passes | lane sign-off `gatesim`: `bist` and `bist_fault` pass; `scripts/bist_netlist.sh` on run 45's final top netlist with run 39's final lane netlist in all six lane places: every lane passes, the planted fault is reported by lane 5, which holds it | 09205c6, run 39; top run 45 (a7270f6's flow), runs/top_east_fence.rst |
+| SLVT share | at most 25% | lane 3.4%, top 8.6%, routed | 2f2863e, run 48, `scripts/check_vt.tcl`, runs/make_signoff_48.rst |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views); sign-off `ir` 0.488% at 1.0 times: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | 1.228% VDD, 1.007% VSS (estimate); with the lane 1.636% VDD and 1.396% VSS: pass; sign-off `ir` 1.254%: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | setup -51.7 ps at SS (`u_clk_reset_sync.stage2` into `s_axis_tready`); hold -64.9 ps at SS (`scan_in[19]` into a row input's SI), -54.0 ps at FF across a lane edge (lane 4's credit into the row bus); 2 to 3 pins over slew: open | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains pass (the top with chain models for the lanes) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac (98.92%, 98.72%, bench run of the RTL change); runs/lane_test_mode_hold.rst, runs/top_second_pass.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 19 of 20 at 5c702ac (18 of 20 in run 33); survivors listed with reasons | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac; doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI at eb51392, 076301f and 908ba3a and in the own checks of run 39 | 05415a4, `scripts/fourstate.sh`; 09205c6, run 39; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 28 checks pass, and 29 with `--release` (main build); top: not signed off. Run 45 by groups: 22 checks pass (LVS, routing and the sign-off's IR among them), `equiv` and `rtl` pass but for stale pending rows, `structure`, `slack`, `clocks` (port skew 52.4 ps against 50 ps) and `electrical` open, `record` fails on run 33's figures in runs/signoff.csv, `drc` cut unfinished (see the record); its last whole run is run 33 at 80f57f6, SIGNOFF OPEN, 23 checks pass | lane 09205c6, run 39, runs/lane_test_mode_hold.rst; top run 45, runs/top_east_fence.rst, and 80f57f6, run 33, runs/top_second_pass.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass; top: not signed off, 25 checks pass, `slack` and `electrical` open, `structure` and `clocks` failed only on stale pending rows (removed), `record` on run 33's figures (a second run with `--record` rewrites them) | 2f2863e, run 48, runs/make_signoff_48.rst |
 
 ## Tests
 
