@@ -321,7 +321,9 @@ Timing closure
        Clock distribution and RTL freeze). Behaviour at the ports is
        unchanged.
      - Every testbench run (exact model comparison) and the four-state run
-       at ``5c702ac``; the top's next sign-off run, to be recorded
+       at ``5c702ac``; run 48 (``2f2863e``): no gate enable among the
+       sign-off's worst setup paths (setup -15.2 ps, ``m_axis_tready``
+       into the egress data register)
    * - T2
      - The top's clock tree was 642 to 684 ps deep at SS with 127 to
        134 ps of skew (run 33, ``80f57f6``), and its flow added 14,060 hold
@@ -484,7 +486,33 @@ Timing closure
      - Both stages estimate the wires, then read the SDC, then estimate
        again (``flow/open_estimated.tcl``); the timing ECO reads the
        extracted wires before the SDC as well.
-     - run 46 (``564161e``); the lane not rebuilt with it
+     - run 46 (``564161e``); run 48 (``2f2863e``): no ``ring_clk``
+       endpoint among the top's hold misses
+   * - T16
+     - ``make signoff`` ran ``$(MAKE) gds-lane views-lane`` under the outer
+       ``-j 2``: the two targets each started a make of the lane, which
+       routed the lane twice side by side and cut its SPEF in the final
+       stage (run 48, ``STA-1670``); the two job slots also held the top
+       back until the lane's part ended.
+     - high
+     - Each level's GDS and views come from one make of that level
+       (``a16d714``); ``.NOTPARALLEL`` on the per-level targets whose
+       prerequisites are lane targets.
+     - ``make -n signoff`` reads one make per level; not yet run whole
+   * - T17
+     - The top is built on the lane's global-route views so that it can be
+       built beside the lane's route, and signed off on the routed lane's.
+       The routed lane's FF arc from ``clk`` to ``tok_data[35]`` is 205.5 ps
+       where the global-route view gives 214.7 ps, so the top's hold repair
+       left about 9 ps too little on every lane output: hold -24.4 ps at FF
+       on 167 endpoints (run 48, ``2f2863e``).
+     - high
+     - Not yet fixed. Either the top's hold repair takes a margin on
+       lane-output endpoints equal to the lane's arc change from global
+       route to routed (measured on the lane's own run), or the top's
+       global route waits for the routed lane's views, which lengthens
+       ``make signoff`` by the lane's route (about an hour here).
+     - open; signoff/pending ``scx_top:slack:*``
    * - T15
      - Hold on ``ring_clk`` was repaired to +15 ps on placement estimates
        at the global route, and 20 to 29 scan neighbours read down to
@@ -501,4 +529,30 @@ Timing closure
        levels' chains leave out: on run 46 its incremental route of 24
        nets still swept the whole top (381 violations at 70% of the first
        pass after 19 minutes) and was stopped.
-     - run 46 (``564161e``); the lane not rebuilt with it
+     - run 46 (``564161e``); run 48 (``2f2863e``): no ``ring_clk``
+       endpoint among the top's hold misses
+   * - T16
+     - ``make signoff`` ran ``$(MAKE) gds-lane views-lane`` under the outer
+       ``-j 2``: the two targets each started a make of the lane, which
+       routed the lane twice side by side and cut its SPEF in the final
+       stage (run 48, ``STA-1670``); the two job slots also held the top
+       back until the lane's part ended.
+     - high
+     - Each level's GDS and views come from one make of that level
+       (``a16d714``); ``.NOTPARALLEL`` on the per-level targets whose
+       prerequisites are lane targets.
+     - ``make -n signoff`` reads one make per level; not yet run whole
+   * - T17
+     - The top is built on the lane's global-route views so that it can be
+       built beside the lane's route, and signed off on the routed lane's.
+       The routed lane's FF arc from ``clk`` to ``tok_data[35]`` is 205.5 ps
+       where the global-route view gives 214.7 ps, so the top's hold repair
+       left about 9 ps too little on every lane output: hold -24.4 ps at FF
+       on 167 endpoints (run 48, ``2f2863e``).
+     - high
+     - Not yet fixed. Either the top's hold repair takes a margin on
+       lane-output endpoints equal to the lane's arc change from global
+       route to routed (measured on the lane's own run), or the top's
+       global route waits for the routed lane's views, which lengthens
+       ``make signoff`` by the lane's route (about an hour here).
+     - open; signoff/pending ``scx_top:slack:*``
