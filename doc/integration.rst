@@ -63,10 +63,10 @@ Clocks
 and capture. ``ring_clk`` runs at 100 MHz in every mode and is asynchronous
 to ``clk``. Both are buffered inside the block. The lanes' ``clk``
 pins are fed by a trunk in the spine, balanced so that the lanes' flops
-(pin arrival plus the lane view's 304 ps at SS) tick with the top's own
-registers.
+(pin arrival plus the lane's own tree, 286 ps mean at SS in run 48) tick
+with the top's own registers.
 
-.. list-table:: ``clk`` arrival at the top's registers, from the ``clk`` pin, final database of run 32 (``80f57f6``), extracted
+.. list-table:: ``clk`` arrival at the top's registers, from the ``clk`` pin, final database of run 48 (``2f2863e``), extracted
    :header-rows: 1
 
    * - Registers
@@ -75,30 +75,33 @@ registers.
      - FF early, min / max (ps)
    * - all
      - 8,967
-     - 610.5 / 683.9 / 745.0
-     - 339.9 / 400.3
+     - 534.2 / 582.9 / 682.8
+     - 301.2 / 392.5
    * - on input ports
-     - 266
-     - 644.4 / 672.3 / 705.7
-     - 357.2 / 400.1
+     - 532
+     - 534.3 / 568.4 / 596.0
+     - 302.0 / 355.9
    * - on output ports
-     - 268
-     - 666.7 / 690.2 / 698.0
-     - 360.5 / 376.3
+     - 269
+     - 534.3 / 568.8 / 596.0
+     - 304.2 / 355.9
 
-The sign-off run on the same database (run 33) measured a mean arrival of
-642 ps at SS, 127.5 ps of skew, and port registers within 35.5 ps of the
-mean (50 ps allowed). It takes each register midway between its early and
-late arrival, so its figure is lower than the flow's late arrivals above.
-The arrival of ``ring_clk`` has not been recorded. It is pending, as is the
-insertion delay that the top's own timing view states for ``clk``.
+The lanes' ``clk`` pins are reached at 247.3 to 265.1 ps at SS (138.2 to
+147.9 ps at FF), their ``ring_clk`` pins at 275.9 to 485.5 ps at SS. The
+top's ``ring_clk`` registers tick at 275.9 / 458.9 / 485.5 ps at SS. The
+sign-off run on the same database measured a mean ``clk`` arrival of
+544 ps at SS (418 ps at TT, 348 ps at FF), 139.0 ps of skew, port
+registers within 43.8 ps of the mean (50 ps allowed), and a mean
+``ring_clk`` arrival of 432 ps at SS. It takes each register midway
+between its early and late arrival, so its figure is lower than the
+flow's late arrivals above.
 
 Every port budget below counts from the mean clock arrival of the block's
 registers, not from the ``clk`` pin. Your registers that talk to the
-``s_axis`` and ``m_axis`` ports must therefore be clocked about 640 ps (SS)
+``s_axis`` and ``m_axis`` ports must therefore be clocked about 545 ps (SS)
 after the block's ``clk`` pin, or you lose the difference from the budget.
-Note that this latency is large, and that its 5% derates open about 65 ps
-between a port and its register at SS (run 33).
+Note that this latency is large, and that its 5% derates open about 55 ps
+between a port and its register at SS (run 48).
 
 Resets
 ------
@@ -135,11 +138,10 @@ to 1 ns and time no hold. The reset of each domain acts alone:
 
 In the scan modes ``test_mode`` bypasses the synchronizers, so the resets
 are timed like data there (2.5 ns maximum, 0 ns minimum). The lane meets
-removal at that minimum (+13.1 ps at FF, run 39). The top does not yet:
--14.5 ps at the top (run 33) and -27.7 ps in flat timing of the block
-(after run 33, with the lane of run 25). Until it does, release a reset in
-the scan modes no sooner than 28 ps after the clock edge, the larger of
-these misses.
+removal at that minimum (run 48: lane hold and removal +1.6 ps at FF in
+every mode). The top does not yet: -1.8 ps at FF on ``rst_n`` into
+``u_clk_reset_sync.stage1`` (run 48, sign-off). Until it does, release a
+reset in the scan modes no sooner than 2 ps after the clock edge.
 
 Bring-up
 --------
@@ -210,13 +212,16 @@ register arrival of the port's clock.
      - both 0
      - ``test_mode`` 1, ``scan_en`` 1 in shift and 0 in capture
 
-The row input does not yet meet its budget. The top's sign-off (run 33,
-``80f57f6``) misses setup by up to 41.7 ps at SS on 165 endpoints, most of
-them ``s_axis_tdata`` into the input register, and hold by 8.4 ps at FF.
-Until that is closed, the block needs the row about 42 ps earlier than the
-650 ps budget gives. Flat timing of the whole block on the final databases
-(after run 33) misses setup by 37.2 ps inside the top and by 2.7 ps across
-a lane edge.
+The row input meets its setup budget in run 48's sign-off (``2f2863e``);
+the top's worst setup miss is -15.2 ps at SS on 3 endpoints from
+``m_axis_tready`` into the egress data register, so the block needs
+``m_axis_tready`` about 16 ps earlier than its budget gives until that is
+closed. Flat timing of the whole block on the final databases (run 48)
+misses setup by 51.7 ps (``u_clk_reset_sync.stage2`` into
+``s_axis_tready``) and hold by up to 64.9 ps (``scan_in[19]`` into a row
+input's scan input at SS), so the output ``s_axis_tready`` may come up to
+52 ps later than its budget, and a scan input needs 65 ps of hold outside
+the block.
 
 Supply
 ------
@@ -259,28 +264,26 @@ must budget it yourself.
      - Run and commit
    * - ``scx_lane``
      - 0.63
-     - 0.406
-     - 0.388
-     - run 39 (``09205c6``), with the map corrected at ``920a62e``
+     - 0.408
+     - 0.389
+     - run 48 (``2f2863e``), own checks
    * - ``scx_top``
      - 2.38
-     - 2.277
-     - 1.750
-     - own checks after run 33 (``80f57f6``)
+     - 1.228
+     - 1.007
+     - run 48 (``2f2863e``), own checks
    * - both
      - 3.0
-     - 2.683
-     - 2.138
+     - 1.636
+     - 1.396
      - sum of the two rows
 
-The top's row counts its own cells' power twice (the fault that
-``920a62e`` corrected in the map), so it is too high, and the sum is an
-upper bound under 3% on both rails.
+Both maps are estimates: the SRAMs have typical views only, and their
+power is taken at 1.5 mW per 128x64 and 2.5 mW per 256x128 macro.
 The worst pins of the two levels lie in different places, so the sum
 bounds the block's drop from above. The block's own figure has not been
 computed. The sign-off's own IR check, at its own power and limits, passes
-at both levels (lane 0.488% in run 39, top 1.256% on VDD and 1.213% on VSS
-in run 33).
+at both levels (run 48: lane 0.488%, top 1.254%).
 
 Test access
 -----------
@@ -291,7 +294,7 @@ chains are stitched after placement, so they exist only in the final
 netlists. The RTL ties ``scan_out`` low. ``scan_en`` drives the test enable
 of every clock gate, and ``test_mode`` bypasses the reset synchronizers.
 
-.. list-table:: Chains of the top, final netlist of run 33 (``80f57f6``)
+.. list-table:: Chains of the top, final netlist of run 48 (``2f2863e``)
    :header-rows: 1
 
    * - Chain
@@ -307,14 +310,12 @@ of every clock gate, and ``test_mode`` bypasses the reset synchronizers.
      - ``ring_clk``
      - 566
 
-All 21 chains shifted in simulation on that netlist, with the lanes as
-shift registers of their walked lengths, and the lane's four chains
-shifted on its own final netlist (run 25). In the lane, chains 0, 1 and 3
-come out inverted and chain 2 true. The longest chain sets a load at 4,482
-shift cycles, 44.8 us at 100 MHz. Capture has not been simulated. The
-top's equivalence check still differs on lane 0's ``scan_in[3]``, which
-the RTL ties low and the stitch joins to the top's ring chain
-(``signoff/pending``).
+All 21 chains shifted in simulation on that netlist (run 48), with the
+lanes as shift registers of their walked lengths, and the lane's four
+chains shifted on its own final netlist (run 48). In the lane, chains 0, 1
+and 3 come out inverted and chain 2 true. The longest chain sets a load at
+4,482 shift cycles, 44.8 us at 100 MHz. Capture has not been simulated.
+The top's equivalence check passes (run 48).
 
 Each lane runs March C- on its six SRAMs at ``clk`` through its ring node.
 Write 1 to ``BIST_CTRL`` (0x02) of the lane's node while the lane is idle,
@@ -323,8 +324,11 @@ a busy lane is refused with status 2. Poll ``BIST_STATUS`` (0x03) until bit
 1 (done) is set, then check bit 2 (fail) and bits 6:4 (the first failing
 macro: 0 staging, 1 hash table, 2 to 5 history banks). One run takes 2,566
 ``clk`` cycles. Rows sent to a lane in BIST wait in its row buffer. The
-``bist`` and ``bist_fault`` runs passed on the lane's final netlist (run
-25), and the top's gate-level runs passed on its final netlist (run 33).
+``bist`` and ``bist_fault`` runs passed in the lane's sign-off (run 48),
+and ``scripts/bist_netlist.sh`` ran BIST through the ring on the top's
+final netlist with the lane's final netlist in all six places: every lane
+passed, and a planted hash-table fault was reported by lane 5 alone
+(run 48).
 
 Views
 -----
