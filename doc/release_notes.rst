@@ -48,101 +48,54 @@ described in :doc:`integration`.
 Sign-off state
 --------------
 
-The last figures are those of the runs named below. The release run's
-column will replace them.
+Release 1.0 has not been made: the top is not signed off. The last
+figures are those of run 48, a ``make signoff`` from a clean checkout of
+``2f2863e`` whose lane steps after the detailed route were rerun with the
+Makefile of ``a16d714`` (see ``runs/make_signoff_48.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Last whole sign-off
-     - Release run
    * - ``scx_lane``
-     - SIGNOFF PASS: 28 checks pass (run 39, ``09205c6``, main build)
-     - pending
+     - SIGNOFF PASS: 29 checks pass (run 48, ``2f2863e``)
    * - ``scx_top``
-     - SIGNOFF OPEN: 23 checks pass, ``equiv``, ``rtl``, ``slack``,
-       ``clocks`` and ``electrical`` open, and ``levels`` open because the
-       lane is (run 33, ``80f57f6``)
-     - pending
+     - not signed off: 25 checks pass; ``slack`` (setup -15.2 ps at SS,
+       hold -24.4 ps at FF, removal -1.8 ps at FF) and ``electrical``
+       (7 pins over slew) open (run 48, ``2f2863e``)
 
-.. list-table:: The project's own checks
+.. list-table:: The project's own checks, run 48
    :header-rows: 1
 
    * - Check
-     - Last result
-     - Release run
+     - Result
    * - Four-state run
-     - pass, 13,018 ``clk`` edges (after run 33)
-     - pending
+     - pass, 13,018 ``clk`` edges
    * - Scan shift, final netlists
-     - pass: lane 4 chains (run 39), top 21 chains (run 33)
-     - pending
+     - pass: lane 4 chains, top 21 chains (lanes as chain models)
+   * - BIST through the ring, final netlists
+     - pass: every lane, and the planted fault reported by lane 5
    * - Flat timing, extracted
-     - fail: setup -37.2 ps, hold -16.8 ps, removal -27.7 ps in the test
-       modes, 3 pins over slew (after run 33)
-     - pending
-   * - IR drop, lane (0.63%)
-     - pass: 0.406% VDD, 0.388% VSS (run 39)
-     - pending
-   * - IR drop, top (2.38%)
-     - pass: 2.277% VDD, 1.750% VSS (after run 33, an overstated figure
-       that counted the top's cells twice)
-     - pending
+     - fail: setup -51.7 ps at SS, hold -64.9 ps at SS and -54.0 ps at FF
+       across a lane edge, 2 to 3 pins over slew
+   * - IR drop at 1.25 times peak, lane (0.63%)
+     - pass: 0.408% VDD, 0.389% VSS (estimate)
+   * - IR drop at 1.25 times peak, top (2.38%)
+     - pass: 1.228% VDD, 1.007% VSS (estimate)
    * - Floorplan and Vt
-     - pass at both levels (SLVT 3.4% in the lane, 8.5% in the top)
-     - pending
+     - pass at both levels (SLVT 3.4% in the lane, 8.6% in the top)
    * - Hand-off views
-     - lane gathered from run 34's lane, top not yet gathered (see the
-       hand-off record in ``runs/``)
-     - pending
+     - HANDOFF PASS: both levels gathered by ``make handoff``
 
-Added, the two levels' worst drops come to at most 0.406% + 2.277% =
-2.68% on VDD and 0.388% + 1.750% = 2.14% on VSS, against the 3% limit, with
-the top's overstated figures of run 33. The design is signed off only when one release run
-gives SIGNOFF PASS at both levels and the checks above pass.
+Added, the two levels' worst drops come to 0.408% + 1.228% = 1.636% on
+VDD and 0.389% + 1.007% = 1.396% on VSS, against the 3% limit. The design
+is signed off only when one release run gives SIGNOFF PASS at both levels
+and the checks above pass.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its full figure and cause.
-The list below is that file as it stands after run 39, and it is taken
-again from the release run's commit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Cause
-   * - ``flat_timing``
-     - setup -37.2 ps, hold -16.8 ps, across a lane edge -2.7 ps and
-       -9.0 ps, removal -27.7 ps, 3 pins over slew
-     - the top's 642 ps clock tree and its derates at the ports
-   * - ``scx_top:equiv:macros``, ``scx_top:rtl:macros``
-     - lane 0's ``scan_in[3]`` differs from the RTL
-     - the RTL ties it low and the stitch joins the top's ring chain to it
-   * - ``scx_top:rtl:registers``
-     - 6 of 9,411 registers undecided
-     - the proof leaves them open while lane 0's ``scan_in[3]`` differs
-   * - ``scx_top:slack:*``
-     - setup -41.7 ps (165 endpoints, mostly the row inputs), hold -8.4 ps
-       at FF, removal -14.5 ps in the test modes
-     - clock gates clocked ahead of their registers, and hold buffers on
-       the input registers
-   * - ``scx_top:electrical:*``
-     - 2 pins over their slew limit on ``scan_in[6]``'s feed into lane 2
-     - long wires repaired at global route and over once extracted
-   * - ``scx_top:clocks:*``
-     - clock slew 90 ps against 60 ps at TT at 5 lane-port flops
-     - a leaf net of the lane port's gated branches
-
-Known limitations
------------------
-
-* The SRAMs have a typical Liberty view only and no layout, so every
-  figure that touches them is an estimate (see :doc:`integration`).
-* The timing ECO stage (``make LEVEL=scx_lane eco``) is not part of the
-  chain until its route ends clean.
-* A stream that hashes to one destination gets about 0.26 words a cycle
-  (see :doc:`specification`, Token queues and the link).
+Each item stands in ``signoff/pending`` with its full figure, cause and
+attempts: ``flat_timing``, ``scx_top:slack:*`` and
+``scx_top:electrical:*``.
