@@ -61,7 +61,7 @@ Makefile of ``a16d714`` (see ``runs/make_signoff_48.rst``).
    * - ``scx_lane``
      - SIGNOFF PASS: 29 checks pass (run 48, ``2f2863e``)
    * - ``scx_top``
-     - not signed off: 25 checks pass; ``slack`` (setup -15.2 ps at SS,
+     - SIGNOFF OPEN: 27 checks pass; ``slack`` (setup -15.2 ps at SS,
        hold -24.4 ps at FF, removal -1.8 ps at FF) and ``electrical``
        (7 pins over slew) open (run 48, ``2f2863e``)
 

@@ -83,8 +83,10 @@ Top
 ``structure`` and ``clocks`` failed only on pending rows that nothing fails
 under any more (removed in ``81a8c80``), ``record`` on the figures of
 run 33 in ``runs/signoff.csv``; ``slack`` and ``electrical`` open. A
-second sign-off of the same databases with ``--record`` writes the
-figures below into ``runs/signoff.csv``.
+second sign-off of the same databases with ``--record`` and the pending
+list of ``81a8c80`` read SIGNOFF OPEN: 27 checks pass, ``slack`` and
+``electrical`` open; it wrote the figures below into
+``runs/signoff.csv``.
 
 - Die 625.968 x 222.48 um = 139,265 um2 (goal at most 139,300 um2); 47,787
   cells, of which 22,628 buffers.

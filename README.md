@@ -93,7 +93,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac (98.92%, 98.72%, bench run of the RTL change); runs/lane_test_mode_hold.rst, runs/top_second_pass.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 19 of 20 at 5c702ac (18 of 20 in run 33); survivors listed with reasons | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac; doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI at eb51392, 076301f and 908ba3a and in the own checks of run 39 | 05415a4, `scripts/fourstate.sh`; 09205c6, run 39; doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass; top: not signed off, 25 checks pass, `slack` and `electrical` open, `structure` and `clocks` failed only on stale pending rows (removed), `record` on run 33's figures (a second run with `--record` rewrites them) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass; top: SIGNOFF OPEN, 27 checks pass, `slack` and `electrical` open (second sign-off of run 48's databases with `--record`, after the stale pending rows were removed; the first read SIGNOFF FAIL with 25 passing) | 2f2863e, run 48, runs/make_signoff_48.rst |
 
 ## Tests
 
