@@ -55,8 +55,8 @@ $(foreach s,$(filter-out synth,$(STAGES)) $(filter-out gds views,$(HANDOFF)),$(s
 gds-top views-top: gds-lane views-lane
 # The top's timing ECO times the lanes by the routed lane's views
 eco-top final-top: views-lane
-# Under -j, a target's lane prerequisites one after the other (make 4.4)
-.NOTPARALLEL: gds-top views-top eco-top final-top
+# Under -j, the two lane prerequisites one after the other (make 4.4)
+.NOTPARALLEL: gds-top views-top
 
 .PHONY: $(foreach s,$(STAGES) $(HANDOFF),$(s)-lane $(s)-top)
 

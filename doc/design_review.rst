@@ -486,33 +486,8 @@ Timing closure
      - Both stages estimate the wires, then read the SDC, then estimate
        again (``flow/open_estimated.tcl``); the timing ECO reads the
        extracted wires before the SDC as well.
-     - run 46 (``564161e``); run 48 (``2f2863e``): no ``ring_clk``
-       endpoint among the top's hold misses
-   * - T16
-     - ``make signoff`` ran ``$(MAKE) gds-lane views-lane`` under the outer
-       ``-j 2``: the two targets each started a make of the lane, which
-       routed the lane twice side by side and cut its SPEF in the final
-       stage (run 48, ``STA-1670``); the two job slots also held the top
-       back until the lane's part ended.
-     - high
-     - Each level's GDS and views come from one make of that level
-       (``a16d714``); ``.NOTPARALLEL`` on the per-level targets whose
-       prerequisites are lane targets.
-     - ``make -n signoff`` reads one make per level; not yet run whole
-   * - T17
-     - The top is built on the lane's global-route views so that it can be
-       built beside the lane's route, and signed off on the routed lane's.
-       The routed lane's FF arc from ``clk`` to ``tok_data[35]`` is 205.5 ps
-       where the global-route view gives 214.7 ps, so the top's hold repair
-       left about 9 ps too little on every lane output: hold -24.4 ps at FF
-       on 167 endpoints (run 48, ``2f2863e``).
-     - high
-     - Not yet fixed. Either the top's hold repair takes a margin on
-       lane-output endpoints equal to the lane's arc change from global
-       route to routed (measured on the lane's own run), or the top's
-       global route waits for the routed lane's views, which lengthens
-       ``make signoff`` by the lane's route (about an hour here).
-     - open; signoff/pending ``scx_top:slack:*``
+     - run 46 (``564161e``); run 48 (``2f2863e``): removal -1.8 ps at FF
+       on ``rst_n`` into ``u_clk_reset_sync`` in the test modes
    * - T15
      - Hold on ``ring_clk`` was repaired to +15 ps on placement estimates
        at the global route, and 20 to 29 scan neighbours read down to
@@ -529,8 +504,9 @@ Timing closure
        levels' chains leave out: on run 46 its incremental route of 24
        nets still swept the whole top (381 violations at 70% of the first
        pass after 19 minutes) and was stopped.
-     - run 46 (``564161e``); run 48 (``2f2863e``): no ``ring_clk``
-       endpoint among the top's hold misses
+     - run 46 (``564161e``); run 48 (``2f2863e``): none of the top's 167
+       hold misses at FF is a ``ring_clk`` endpoint (sign-off's endpoint
+       table)
    * - T16
      - ``make signoff`` ran ``$(MAKE) gds-lane views-lane`` under the outer
        ``-j 2``: the two targets each started a make of the lane, which
@@ -539,20 +515,26 @@ Timing closure
        back until the lane's part ended.
      - high
      - Each level's GDS and views come from one make of that level
-       (``a16d714``); ``.NOTPARALLEL`` on the per-level targets whose
-       prerequisites are lane targets.
-     - ``make -n signoff`` reads one make per level; not yet run whole
+       (``a16d714``); ``.NOTPARALLEL`` on ``gds-top`` and ``views-top``,
+       whose two lane prerequisites then run one after the other.
+     - ``make -n signoff`` reads one make per level; not yet run whole.
+       ``make -j gds-top views-top`` with both as goals still starts two
+       makes of the top
    * - T17
      - The top is built on the lane's global-route views so that it can be
        built beside the lane's route, and signed off on the routed lane's.
        The routed lane's FF arc from ``clk`` to ``tok_data[35]`` is 205.5 ps
        where the global-route view gives 214.7 ps, so the top's hold repair
-       left about 9 ps too little on every lane output: hold -24.4 ps at FF
-       on 167 endpoints (run 48, ``2f2863e``).
+       left about 9 ps too little on every lane output. Hold reads -24.4 ps
+       at FF on 167 endpoints, 152 of them lane outputs (run 48,
+       ``2f2863e``); the rest of the miss is not yet placed, and the global
+       route's last report read -21.2 ps of hold where its repair had ended
+       at +15.0 ps, after legalization and the incremental route's end.
      - high
      - Not yet fixed. Either the top's hold repair takes a margin on
        lane-output endpoints equal to the lane's arc change from global
        route to routed (measured on the lane's own run), or the top's
        global route waits for the routed lane's views, which lengthens
-       ``make signoff`` by the lane's route (about an hour here).
+       ``make signoff`` by the lane's route (about an hour here); and a
+       last hold repair after the global route's legalization.
      - open; signoff/pending ``scx_top:slack:*``

@@ -72,9 +72,6 @@ scan shift, IR, floorplan, SLVT, clock report).
   views).
 - SLVT 3.4% of 39,438 cells.
 
-The lane at this flow differs from run 39's: its registers tick about
-18 ps earlier at SS.
-
 Top
 ---
 
@@ -94,14 +91,23 @@ list of ``81a8c80`` read SIGNOFF OPEN: 27 checks pass, ``slack`` and
   (``m_axis_tready`` into ``u_egress.out_beat[76]``); the test modes pass
   by 757 ps.
 - Hold -24.4 ps at FF and -3.3 ps at TT in every mode on 167 of 20,343
-  endpoints, worst ``gen_lane[2].u_lane/tok_data[35]`` into lane port 2's
+  endpoints (152 start at the lanes' ``tok_data``; none is on
+  ``ring_clk``; read from the sign-off's FF endpoint table), worst ``gen_lane[2].u_lane/tok_data[35]`` into lane port 2's
   FIFO; +3.7 ps at SS. Removal -1.8 ps at FF in shift and capture
   (``rst_n`` into ``u_clk_reset_sync.stage1``).
 - The hold cause, read from the two lane views: the routed lane's FF arc
   from ``clk`` to ``tok_data[35]`` is 205.5 ps at the smallest load and
   slew, the global-route view's 214.7 ps. The top is built on the global-
   route view so that it can be built beside the lane's route, and its hold
-  repair therefore leaves about 9 ps too little on every lane output.
+  repair therefore leaves about 9 ps too little on every lane output. That
+  is 9 ps of the 24.4 ps.
+- The global route's repairs ended at +3.3 ps of setup and +15.0 ps of
+  hold (3,892 buffers at the hold margin, 1,503 more on ``ring_clk``), but
+  the stage's last report, after the 5,395 buffers were legalized (up to
+  79.5 um of displacement) and the incremental route ended, reads
+  -39.7 ps of setup and -21.2 ps of hold. The stage does not repair again
+  after these steps; which of them moved the slack is not known. Run 46
+  ended its global route at -8.3 ps and -3.9 ps.
 - Slew: 7 pins over 320 ps at SS and 2 at TT and FF, worst
   ``wire16039/A`` 375 ps, the input of a long-wire repeater that drives a
   scan SI; run 45's split-buffer feed and ``row_data[161]`` are gone.
@@ -176,8 +182,12 @@ What it decided
 
 - Item 5 (stitch, ``equiv``, ``rtl``) and the port skew are settled: the
   sign-off's ``structure``, ``equiv``, ``rtl`` and ``clocks`` pass.
+- CI (``.ci/run`` with an empty HOME) passed on ``2f2863e`` (14 steps,
+  18 min 20 s) and on ``4314991`` (14 steps, about 18 minutes).
 - Item 4's IR sum is under 3% on both rails.
-- The top's hold now hangs on the lane view it is built on. Next fix, not
-  run: give the top's hold repair a margin on lane-output endpoints equal
-  to the lane's global-route-to-routed arc change, or build the top's
-  global route on the routed lane's views.
+- Part of the top's hold miss hangs on the lane view it is built on, and
+  part on the global route's last steps. Next fixes, not run: give the
+  top's hold repair a margin on lane-output endpoints equal to the lane's
+  global-route-to-routed arc change (or build the top's global route on the
+  routed lane's views), and repair hold once more after the global route's
+  legalization on the parasitics of its end.

@@ -39,15 +39,17 @@ piece. The chain took about four hours (lane route 1 h 04 min, top route
   `structure` (but for a stale pending row, since removed), `lvs`, `drc`,
   `routing`, `ir`, `clocks` (port skew 43.8 ps against 50 ps) and `goals`
   (die 139,265 um2 against 139,300 um2). Open: `slack` (setup -15.2 ps at
-  SS on 3 endpoints, hold -24.4 ps at FF on 167 lane-output endpoints,
+  SS on 3 endpoints, hold -24.4 ps at FF on 167 endpoints, 152 of them lane outputs,
   removal -1.8 ps at FF) and `electrical` (7 pins over slew at SS, worst
-  375 ps against 320 ps). The hold misses come from the lane view the top
-  is built on: the lane's global-route view gives its outputs about 9 ps
-  more delay at FF than the routed lane has. Own checks: scan shift through
+  375 ps against 320 ps). About 9 ps of the hold miss comes from the lane
+  view the top is built on: the lane's global-route view gives its outputs
+  9 ps more delay at FF than the routed lane has; the rest is not yet
+  placed (see `scx_top:slack:*` in signoff/pending). Own checks: scan shift through
   all 21 chains, BIST through the ring on the final netlists, IR (1.228%
   VDD, 1.007% VSS; with the lane 1.636% and 1.396% per rail, under 3%),
   floorplan, SLVT 8.6% and clock report pass; flat timing fails (setup
-  -51.7 ps, hold -64.9 ps at SS and -54.0 ps at FF across a lane edge).
+  -51.7 ps, hold -64.9 ps at SS on a scan input and -54.0 ps at FF across a
+  lane edge).
 
 A timing ECO stage on the routed database (`flow/eco.tcl`, runs 35, 36
 and 46) is kept out of both levels' chains (`ECO_scx_lane` and
@@ -69,30 +71,30 @@ before routing use estimated wires.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in the lane's sign-off at 9e13afc |
-| Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst |
-| Cells, six lanes and the top | about 192,000 | 204,135 logic cells over both levels (sign-off of run 28); 222,500 at synthesis with buffers (lane 32,026, top 30,363, runs/signoff.csv); placed and routed 285,600 with buffers (lane 39,307 in run 39, top 49,773 with 14,060 hold buffers in run 33) | 9e13afc, 9601748, 80f57f6 and 09205c6, runs 25, 28, 33 and 39, runs/lane_signoff.rst, runs/top_route.rst, runs/top_second_pass.rst, runs/lane_test_mode_hold.rst |
+| Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48, runs/make_signoff_48.rst |
+| Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48 |
+| Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst, runs/signoff.csv |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass (run 39 at 09205c6: +25.5 ps, +4.0 ps) | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 45 (east fence, scan ports by column): placement +7.9 ps; clock tree -35.7 ps setup, -18.6 ps hold after legalization; global route 0.0 ps setup and -4.8 ps hold at FF after repair, no overflow, 688,749 um of wire. Run 41 before the fence: global route -1,352 ps before repair, nets detoured out of a full spine. Hold buffers at the tree 13,048 (run 40), 5,321 (run 42), 4,022 (run 45) | 6dc43a7 and a7270f6, run 45, runs/top_east_fence.rst; 1fe7115, run 41, and 7c38f29, run 42, runs/top_spine_density.rst |
+| Top after its clock tree and at global route | 0 ps | run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048) | 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -15.2 ps at SS (3 endpoints, `m_axis_tready` into the egress); hold -24.4 ps at FF, -3.3 ps at TT (167 lane-output endpoints); removal -1.8 ps at FF in the test modes: open. Run 45: hold -20.3 ps; run 33: setup -41.7 ps | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top DRC, LVS, routing | clean | pass: router 0 violations (57 min at 7 threads), sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top clock tree | port registers near their mean arrival | clk registers 534.2 / 582.9 / 682.8 ps at SS, port registers 568.4 ps mean; sign-off `clocks` passes (port skew 43.8 ps against 50 ps). Hold buffers 3,140 after the tree, 8,535 after the global route (run 33: 14,060) | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Lane utilization at start | 54% | 52.9% at global placement (59.4% once routed) | 9e13afc, floorplan check and run 25, runs/lane_signoff.rst |
-| Lane outline | about 1.6:1 | 1.70:1 (161.1 x 95.04 um) | 38ce113, runs/lane_outline.rst |
-| Top outline | about 3:1 | 2.81:1, derived in the specification | 80f57f6, floorplan check (13 of 13 pass), runs/top_second_pass.rst |
-| Top channels | at most 12 um | 10.03 um | 80f57f6, floorplan check, runs/top_second_pass.rst |
+| Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
+| Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
+| Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
+| Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
 | SLVT share | at most 25% | lane 3.4%, top 8.6%, routed | 2f2863e, run 48, `scripts/check_vt.tcl`, runs/make_signoff_48.rst |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views); sign-off `ir` 0.488% at 1.0 times: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | 1.228% VDD, 1.007% VSS (estimate); with the lane 1.636% VDD and 1.396% VSS: pass; sign-off `ir` 1.254%: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | setup -51.7 ps at SS (`u_clk_reset_sync.stage2` into `s_axis_tready`); hold -64.9 ps at SS (`scan_in[19]` into a row input's SI), -54.0 ps at FF across a lane edge (lane 4's credit into the row bus); 2 to 3 pins over slew: open | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains pass (the top with chain models for the lanes) | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac (98.92%, 98.72%, bench run of the RTL change); runs/lane_test_mode_hold.rst, runs/top_second_pass.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 27 of 30, 17 of 20; top 30 of 30, 19 of 20 at 5c702ac (18 of 20 in run 33); survivors listed with reasons | lane 09205c6, run 39; top 80f57f6, run 33, and 5c702ac; doc/verification.rst |
-| Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI at eb51392, 076301f and 908ba3a and in the own checks of run 39 | 05415a4, `scripts/fourstate.sh`; 09205c6, run 39; doc/verification.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
+| Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
 | Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass; top: SIGNOFF OPEN, 27 checks pass, `slack` and `electrical` open (second sign-off of run 48's databases with `--record`, after the stale pending rows were removed; the first read SIGNOFF FAIL with 25 passing) | 2f2863e, run 48, runs/make_signoff_48.rst |
 
 ## Tests
