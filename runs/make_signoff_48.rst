@@ -71,6 +71,8 @@ scan shift, IR, floorplan, SLVT, clock report).
   1.25 times peak 0.408% VDD and 0.389% VSS (estimate, typical-only SRAM
   views).
 - SLVT 3.4% of 39,438 cells.
+- Coverage 98.5% of lines and 98.2% of branches; mutants 90%, control
+  mutants 85%; bench 208.6 Gb/s sustained, 250.8 Gb/s mixed.
 
 Top
 ---
@@ -125,6 +127,8 @@ list of ``81a8c80`` read SIGNOFF OPEN: 27 checks pass, ``slack`` and
   1.25 times peak 1.228% VDD and 1.007% VSS (estimate). With the lane's
   shares the sums per rail are 1.636% VDD and 1.396% VSS, under 3%.
 - SLVT 8.6% of 47,787 cells.
+- Coverage 98.9% of lines and 98.7% of branches; mutants 100%, control
+  mutants 95%.
 
 Own checks of the top: scan shift through every chain passes (chain
 models for the lanes), BIST through the ring on the final netlists passes
