@@ -48,10 +48,11 @@ $(foreach s,$(STAGES) $(HANDOFF),$(s)-top):
 
 # The top's floorplan onwards needs the lane's views. The lane is made from
 # here, so that none of the top's settings reach the lane's make. The top is
-# built on the views of the lane's global route, with its clock tree, so
-# that it can be built beside the lane's detailed route. Its GDS takes the
-# lane's, and its sign-off the routed lane's views.
-$(foreach s,$(filter-out synth,$(STAGES)) $(filter-out gds views,$(HANDOFF)),$(s)-top): early-views-lane
+# built on the routed lane's views, the ones its sign-off reads: run 48 built
+# it on the views of the lane's global route, whose FF arc from clk to
+# tok_data was 9 ps longer than the routed lane's, and the top's hold repair
+# left that much too little on every lane output. Its GDS takes the lane's.
+$(foreach s,$(filter-out synth,$(STAGES)) $(filter-out gds views,$(HANDOFF)),$(s)-top): views-lane
 gds-top views-top: gds-lane views-lane
 # The top's timing ECO times the lanes by the routed lane's views
 eco-top final-top: views-lane
@@ -67,10 +68,10 @@ ci-place:
 	$(MAKE) --no-print-directory LEVEL=scx_lane ci-checks
 
 # Every level to GDS and its views, then sign-off and the project's own
-# checks. The lane's detailed route and sign-off run beside the top's build
-# up to its detailed route; the top's ECO then times the routed lane.
+# checks. The lane is built to its GDS and views first; its sign-off and
+# own checks then run beside the top's build up to its detailed route.
 signoff:
-	$(MAKE) --no-print-directory early-views-lane
+	$(MAKE) --no-print-directory LEVEL=scx_lane gds views
 	$(MAKE) --no-print-directory -j 2 signoff-lane-part route-top
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory LEVEL=scx_top gds views
@@ -79,7 +80,8 @@ signoff:
 
 # Each level's GDS and views come from one make of that level, so that
 # under -j its stages run once: two makes of one level side by side each
-# route it and write the same files (run 48's SPEF was cut that way).
+# route it and write the same files (run 48's SPEF was cut that way). Here
+# the lane is already built, so the make below only finds it up to date.
 # The lane's part goes on to its checks' verdicts whatever they are: the
 # top's part counts them in its own last line
 signoff-lane-part:

@@ -120,6 +120,110 @@ detailed_placement {*}$dpl_args
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# Repair again on the parasitics of the stage's end (GRT_FINAL_ROUNDS, none
+# by default). The repairs above read placement estimates for hold, and the
+# legalizer then moves their buffers: on the top, run 48's repairs ended at
+# +3.3 ps of setup and +15.0 ps of hold, and this point read -39.7 ps and
+# -21.2 ps, where nothing repaired them. Each round mends slew and setup on
+# the global routes, with the changed nets routed incrementally, then hold,
+# then legalizes again.
+#
+# Hold is repaired on placement estimates, calibrated by the global routes:
+# repaired on the routes themselves, every hold buffer sends the router
+# over the whole top again, and 22 minutes did not see 286 endpoints
+# through (run 49). So each endpoint below the margin on the routes is
+# timed on both estimates, and its register's clock pin gets the hold
+# uncertainty of the constraints (GRT_BASE_HOLD_UNCERTAINTY, ps, 10) plus
+# the slack that the placement estimate gives above the routes. The repair
+# then sees each such endpoint at its routed slack, and the pins are set
+# back to the constraints' uncertainty after it.
+proc hold_endpoints { limit } {
+  set found [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    dict set found [get_property $path endpoint] [get_property $path slack]
+  }
+  return $found
+}
+proc endpoint_hold_slack { pin } {
+  set path [find_timing_paths -path_delay min -to $pin]
+  if { $path eq "" } {
+    return ""
+  }
+  return [get_property $path slack]
+}
+proc endpoint_clock_pins { endpoint } {
+  set pins {}
+  if { [catch { get_cells -of_objects $endpoint } inst] || $inst eq "" } {
+    return $pins
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin lib_pin_name] in { CLK clk ring_clk } } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set final_rounds 0
+if { [info exists ::env(GRT_FINAL_ROUNDS)] } {
+  set final_rounds $::env(GRT_FINAL_ROUNDS)
+}
+set final_hold_margin 10
+if { [info exists ::env(GRT_FINAL_HOLD_MARGIN)] } {
+  set final_hold_margin $::env(GRT_FINAL_HOLD_MARGIN)
+}
+set base_uncertainty 10
+if { [info exists ::env(GRT_BASE_HOLD_UNCERTAINTY)] } {
+  set base_uncertainty $::env(GRT_BASE_HOLD_UNCERTAINTY)
+}
+for { set round 1 } { $round <= $final_rounds } { incr round } {
+  set setup_ps [expr { [sta::worst_slack -max] * 1.0 }]
+  set hold_ps [expr { [sta::worst_slack -min] * 1.0 }]
+  puts [format "final repair round %d: setup %.1f ps, hold %.1f ps before" $round $setup_ps $hold_ps]
+  global_route -start_incremental
+  repair_design {*}$design_args
+  repair_timing -setup -repair_tns 100
+
+  # Hold slack of the endpoints below the margin on the routes, then on
+  # placement estimates
+  set routed [hold_endpoints $final_hold_margin]
+  estimate_parasitics -placement
+  set gaps [dict create]
+  set largest 0.0
+  dict for { endpoint slack } $routed {
+    set placed [endpoint_hold_slack $endpoint]
+    if { $placed eq "" } {
+      continue
+    }
+    set gap [expr { max(0.0, $placed - $slack) }]
+    set largest [expr { max($largest, $gap) }]
+    foreach pin [endpoint_clock_pins $endpoint] {
+      if { ![dict exists $gaps $pin] || [dict get $gaps $pin] < $gap } {
+        dict set gaps $pin $gap
+      }
+    }
+  }
+  dict for { pin gap } $gaps {
+    set_clock_uncertainty -hold [expr { $base_uncertainty + $gap }] $pin
+  }
+  puts [format "final repair round %d: %d endpoints below %.1f ps on the routes, %d clock pins calibrated, largest gap %.1f ps" \
+    $round [dict size $routed] $final_hold_margin [dict size $gaps] $largest]
+  repair_timing -hold -hold_margin $final_hold_margin
+  dict for { pin gap } $gaps {
+    set_clock_uncertainty -hold $base_uncertainty $pin
+  }
+
+  detailed_placement {*}$dpl_args
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_final_$round.rpt
+  estimate_parasitics -global_routing
+  set setup_ps [expr { [sta::worst_slack -max] * 1.0 }]
+  set hold_ps [expr { [sta::worst_slack -min] * 1.0 }]
+  puts [format "final repair round %d: setup %.1f ps, hold %.1f ps after legalization" $round $setup_ps $hold_ps]
+  if { $setup_ps >= 0.0 && $hold_ps >= $final_hold_margin / 2.0 } {
+    break
+  }
+}
+
 # Repair antennas where the technology has rules
 repair_antennas -iterations 3
 check_placement -verbose

@@ -95,10 +95,44 @@ for mode in func shift capture; do
         sessions+=("$mode $corner")
     done
 done
+
+# Once the tree is built, the port budgets count from the register that the
+# top alone gives (scripts/flat_reference.tcl): a session of the top's
+# database with the lanes' views finds it for each mode and corner, and the
+# flat session reads a copy of the constraints that names that register in
+# place of at_mean_arrival. Without it the flat netlist's lane flops move
+# the mean, and every port path is timed against another reference.
+lane_views=${FLAT_LANE_VIEWS:-build/scx_lane/abstract}
+mkdir -p "$out/sdc"
+if [ $tree -eq 1 ]; then
+    echo "flat_timing: reference registers from $top_db with the lane views in $lane_views"
+    export FLAT_TOP_DB=$top_db FLAT_TOP_SPEF=$top_spef FLAT_LANE_VIEWS=$lane_views
+    printf '%s\n' "${sessions[@]}" | xargs -P "$jobs" -L 1 sh -c \
+        'FLAT_MODE=$0 FLAT_CORNER=$1 timeout 1800 openroad -no_init -no_splash -threads 1 -exit scripts/flat_reference.tcl \
+            > "'"$out"'/sdc/$0_$1_reference.log" 2>&1; echo "flat_timing: reference $0 $1 ended with exit $?"'
+    for session in "${sessions[@]}"; do
+        set -- $session
+        log=$out/sdc/$1_$2_reference.log
+        grep -q '^REFERENCE ' "$log" 2>/dev/null || { grep -E '^(FAIL|Error)' "$log"; fail "no reference register for $1 $2, see $log"; }
+        copy=$out/sdc/$1_$2
+        rm -rf "$copy"
+        mkdir -p "$copy/constraints"
+        cp -r constraints/common constraints/scx_top "$copy/constraints/" || fail "cannot copy the constraints"
+        sed -i "s|source constraints/|source $copy/constraints/|" "$copy"/constraints/*/*.sdc
+        while read -r word clock pin; do
+            escaped=$(printf '%s' "$pin" | sed 's/\[/\\\\[/g; s/\]/\\\\]/g')
+            sed -i "s|\[at_mean_arrival $clock\]|[list -clock $clock -reference_pin [get_pins {$escaped}]]|" "$copy"/constraints/*/*.sdc
+            echo "flat_timing: $1 $2 $clock budgets count from $pin"
+        done < <(grep '^REFERENCE ' "$log")
+        if grep -n 'at_mean_arrival' "$copy"/constraints/*/*.sdc; then
+            fail "$1 $2: a clock above has no reference register"
+        fi
+    done
+fi
 echo "flat_timing: ${#sessions[@]} sessions, $jobs at a time, clocks $([ $tree -eq 1 ] && echo propagated || echo ideal)"
 export FLAT_NETLISTS=$out FLAT_TREE=$tree FLAT_LANE_SPEF=$lane_spef FLAT_TOP_SPEF=$top_spef FLAT_REPORTS=$out/reports
 printf '%s\n' "${sessions[@]}" | xargs -P "$jobs" -L 1 sh -c \
-    'FLAT_MODE=$0 FLAT_CORNER=$1 timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+    'FLAT_MODE=$0 FLAT_CORNER=$1 FLAT_SDC_DIR='"$out"'/sdc/$0_$1 timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
         > "$FLAT_REPORTS/$0_$1.log" 2>&1; echo "flat_timing: $0 $1 ended with exit $?"'
 
 # Gather the results

@@ -31,7 +31,12 @@ foreach vt {LVT RVT SLVT} {
 foreach sram {fakeram_256x128 fakeregfile_128x64} {
     lappend libraries build/scx_lane/macros/$sram.lib
 }
+# With the tree built, the copy of the constraints that names the top's
+# reference registers (see scripts/flat_timing.sh)
 set sdc constraints/scx_top/$mode.sdc
+if {$tree_built} {
+    set sdc $::env(FLAT_SDC_DIR)/constraints/scx_top/$mode.sdc
+}
 set inputs [concat $libraries [list $netlists/scx_lane.v $netlists/scx_top.v $netlists/scx_lane.count $sdc]]
 if {$lane_spef ne ""} {
     lappend inputs $lane_spef $top_spef

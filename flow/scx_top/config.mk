@@ -21,10 +21,10 @@ export SYNTH_BLACKBOXES = scx_lane
 SRAM_LIBS = $(foreach m,fakeram_256x128 fakeregfile_128x64,$(abspath build/scx_top/macros/$(m).lib))
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
-# The top is built on the views of the lane's global route (see the
-# Makefile). The shared derates name the SRAM cells, so their views are read
-# here too, although the lanes hold every SRAM.
-LANE_VIEWS = $(abspath build/scx_lane/abstract_grt)
+# The top is built on the routed lane's views (see the Makefile). The
+# shared derates name the SRAM cells, so their views are read here too,
+# although the lanes hold every SRAM.
+LANE_VIEWS = $(abspath build/scx_lane/abstract)
 export MACRO_LEFS = $(LANE_VIEWS)/scx_lane.lef
 export MACRO_LIBS_SS = $(LANE_VIEWS)/scx_lane_ss.lib $(SRAM_LIBS)
 export MACRO_LIBS_FF = $(LANE_VIEWS)/scx_lane_ff.lib $(SRAM_LIBS)
@@ -86,6 +86,10 @@ export GRT_HOLD_MARGIN = 15
 # minutes did not see ten of about 3,900 endpoints repaired (run 45)
 export GRT_HOLD_PARASITICS = placement
 export GRT_SLEW_MARGIN = 20
+# Slew, setup and hold are repaired again on the global routes after the
+# legalization (flow/global_route.tcl), up to two rounds
+export GRT_FINAL_ROUNDS = 2
+export GRT_FINAL_HOLD_MARGIN = 10
 
 # Scan inputs that the RTL leaves unread get a port buffer at the stitch
 # (scan_in[18] met its chain's first flop from the pin)

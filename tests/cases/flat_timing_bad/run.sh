@@ -43,7 +43,22 @@ for case in unlinked:'link' missing:'missing file'; do
         result=1
     fi
 done
+
+# The reference session of the port budgets, without the lane's views
+echo "flat_timing_bad: running the reference case without lane views"
+status=0
+FLAT_TOP_DB=${FLAT_BAD_STAGE_DIR:-build}/scx_top/3_place.odb FLAT_MODE=func FLAT_CORNER=ss FLAT_TOP_SPEF= \
+    FLAT_LANE_VIEWS=$work/no_views timeout 1200 openroad -no_init -no_splash -threads 1 -exit \
+    scripts/flat_reference.tcl > "$work/reference.log" 2>&1 || status=$?
+grep -E '^(REFERENCE|FAIL) ' "$work/reference.log" || tail -3 "$work/reference.log"
+if [ "$status" -eq 0 ]; then
+    echo "flat_timing_bad: FAIL, the reference case passed"
+    result=1
+elif ! grep -q "^FAIL reference func ss: missing file $work/no_views/scx_lane_ss.lib" "$work/reference.log"; then
+    echo "flat_timing_bad: FAIL, the reference case failed without 'missing file'"
+    result=1
+fi
 if [ "$result" -eq 0 ]; then
-    echo "flat_timing_bad: PASS, the session failed on both bad inputs"
+    echo "flat_timing_bad: PASS, the sessions failed on all three bad inputs"
 fi
 exit "$result"

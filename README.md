@@ -144,7 +144,7 @@ The project needs the installed tools below and no others:
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: bench and mutants at both levels, the lane through global placement, early sign-off of both levels, the floorplan check |
-| `make signoff` | both levels from a clean checkout to GDS and their views: the lane to its global route and the views of it (`make early-views-lane`), then the lane's detailed route and sign-off (`scripts/signoff_all.sh --part lane`, 8 threads) beside the top's build on those views (7 threads), then the top's GDS and views, `make handoff`, and the top's sign-off and the checks across both levels (`--part top`), whose last line counts both parts (hours) |
+| `make signoff` | both levels from a clean checkout to GDS and their views: the lane to its GDS and routed views (8 threads), then the lane's sign-off and own checks (`scripts/signoff_all.sh --part lane`, 8 threads) beside the top's build on the routed lane's views (7 threads), then the top's GDS and views, `make handoff`, and the top's sign-off and the checks across both levels (`--part top`), whose last line counts both parts (hours) |
 | `make handoff` | copies both levels' views and mode constraints into `build/handoff/LEVEL/` with a listing of each file's size, SHA-256 and reader; fails on a missing or empty file (`HANDOFF_BUILD` names another build root) |
 | `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top is built on the lane's global-route views, and its GDS and views need the routed lane's |
 | `bash scripts/bist_netlist.sh` | the top bench's BIST runs through the ring on the top's final netlist with every lane from the lane's final netlist |
