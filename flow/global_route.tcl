@@ -181,7 +181,13 @@ for { set round 1 } { $round <= $final_rounds } { incr round } {
   set hold_ps [expr { [sta::worst_slack -min] * 1.0 }]
   puts [format "final repair round %d: setup %.1f ps, hold %.1f ps before" $round $setup_ps $hold_ps]
   global_route -start_incremental
-  repair_design {*}$design_args
+  # Slew and wire length in the first round only: some long nets cross a
+  # lane, the repeaters put on them there are legalized out of the lane up
+  # to 80 um away, and each further round put 12 more on the same 12 nets
+  # and lost setup (run 49: +4.1, -5.3, -37.7, -89.6 ps over three rounds)
+  if { $round == 1 } {
+    repair_design {*}$design_args
+  }
   repair_timing -setup -repair_tns 100
 
   # Hold slack of the endpoints below the margin on the routes, then on

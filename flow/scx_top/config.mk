@@ -87,8 +87,11 @@ export GRT_HOLD_MARGIN = 15
 export GRT_HOLD_PARASITICS = placement
 export GRT_SLEW_MARGIN = 20
 # Slew, setup and hold are repaired again on the global routes after the
-# legalization (flow/global_route.tcl), up to two rounds
-export GRT_FINAL_ROUNDS = 2
+# legalization (flow/global_route.tcl), up to four rounds. Run 49, on the
+# lane's global-route views: hold -21.2 ps before the rounds, -16.3 and
+# -10.4 ps after the first two; two more rounds on that database, without
+# repair_design, read +10.1 ps of hold and +4.1 ps of setup
+export GRT_FINAL_ROUNDS = 4
 export GRT_FINAL_HOLD_MARGIN = 10
 
 # Scan inputs that the RTL leaves unread get a port buffer at the stitch
