@@ -531,10 +531,45 @@ Timing closure
        route's last report read -21.2 ps of hold where its repair had ended
        at +15.0 ps, after legalization and the incremental route's end.
      - high
-     - Not yet fixed. Either the top's hold repair takes a margin on
-       lane-output endpoints equal to the lane's arc change from global
-       route to routed (measured on the lane's own run), or the top's
-       global route waits for the routed lane's views, which lengthens
-       ``make signoff`` by the lane's route (about an hour here); and a
-       last hold repair after the global route's legalization.
-     - open; signoff/pending ``scx_top:slack:*``
+     - The top is built on the routed lane's views (``1da3437``):
+       ``make signoff`` builds the lane to its GDS and views first, and its
+       sign-off runs beside the top's build; the chain is about an hour
+       longer. The global route repairs slew, setup and hold again after
+       its legalization (``GRT_FINAL_ROUNDS``, see T18).
+     - run 49 (``127dd12``), ``runs/make_signoff_49.rst``
+   * - T18
+     - After the top's global route legalized its repair buffers, nothing
+       repaired timing again: run 48's stage read -39.7 ps of setup and
+       -21.2 ps of hold at its end, where its repairs had ended at +3.3 ps
+       and +15.0 ps on placement estimates. Hold repair on the global
+       routes themselves reroutes the top for every buffer, and 22 minutes
+       did not take 286 endpoints through (run 49, stopped). Repeated
+       ``repair_design`` rounds put 12 repeaters on the same 12 long nets
+       across a lane each time, which the legalizer moved out by up to
+       80 um, and setup fell from +4.1 ps to -89.6 ps over three rounds.
+     - high
+     - Up to four rounds after the legalization (``flow/global_route.tcl``):
+       ``repair_design`` in the first round only, setup on the global
+       routes, and hold on placement estimates with each missing
+       endpoint's clock pin given the gap between the two estimates as
+       hold uncertainty, so that the repair sees the routed slack; then
+       legalization and the incremental route again. On the lane's
+       global-route views the stage's end went from -21.2 ps of hold to
+       -16.3, -10.4 and +10.1 ps, with setup +4.1 ps.
+     - run 49 (``127dd12``), ``runs/make_signoff_49.rst``
+   * - T19
+     - The own flat timing failed port paths that sign-off passes (run 48:
+       hold -64.9 ps at SS from ``scan_in[19]``, where sign-off reads
+       +3.7 ps at SS for the top). The constraints count each port budget
+       from the register nearest the mean clock arrival; in the flat
+       netlist every lane flop is a register, so the mean and the chosen
+       register differ from those of the top timed with its lanes as
+       macros, which is how sign-off defines the budgets.
+     - medium
+     - ``scripts/flat_reference.tcl`` reads the top's database with the
+       lanes' views for each mode and corner and prints the reference
+       register of each clock; the flat session reads a copy of the
+       constraints that names it in place of ``at_mean_arrival``
+       (``1da3437``). A bad case (no lane views) fails in
+       ``tests/cases/flat_timing_bad``.
+     - run 49 (``127dd12``), ``runs/make_signoff_49.rst``

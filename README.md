@@ -146,14 +146,14 @@ The project needs the installed tools below and no others:
 | `bash .ci/run` | the test command: bench and mutants at both levels, the lane through global placement, early sign-off of both levels, the floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS and their views: the lane to its GDS and routed views (8 threads), then the lane's sign-off and own checks (`scripts/signoff_all.sh --part lane`, 8 threads) beside the top's build on the routed lane's views (7 threads), then the top's GDS and views, `make handoff`, and the top's sign-off and the checks across both levels (`--part top`), whose last line counts both parts (hours) |
 | `make handoff` | copies both levels' views and mode constraints into `build/handoff/LEVEL/` with a listing of each file's size, SHA-256 and reader; fails on a missing or empty file (`HANDOFF_BUILD` names another build root) |
-| `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top is built on the lane's global-route views, and its GDS and views need the routed lane's |
+| `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top is built on the routed lane's views, so its floorplan onwards waits for the lane's GDS and views |
 | `bash scripts/bist_netlist.sh` | the top bench's BIST runs through the ring on the top's final netlist with every lane from the lane's final netlist |
 | `make LEVEL=scx_lane eco`, then `make gds-lane views-lane ECO=1` | the timing ECO on the routed lane (hold and removal buffers, then an incremental route), and the final stage from its database; not yet part of `make signoff` |
 | `make place` | both levels from synthesis to placement, in `build/` |
 | `make place-lane`, `make place-top` | one level |
 | `python3 model/gen_cases.py` | writes the bench's cases in `tests/cases/` |
 | `bash scripts/scan_shift.sh` | scan shift simulation through every chain of a stitched database |
-| `bash scripts/flat_timing.sh` | flat timing of the top with its six lanes, every mode, SS and FF |
+| `bash scripts/flat_timing.sh` | flat timing of the top with its six lanes, every mode, SS and FF; port budgets count from the reference registers that the top alone gives (`scripts/flat_reference.tcl`) |
 | `openroad -db DB scripts/ir_map.tcl` | static IR drop and map at 1.25 times peak power; `IR_INSTANCE_POWER` takes each cell's power from a sign-off power run |
 
 The hand-off views of a level are in `build/LEVEL/` once `make gds-LEVEL
