@@ -63,14 +63,52 @@ proc split_pairs { runs } {
 }
 set before [split_pairs $segments]
 
-# Order each run's inner flops leaf by leaf, the leaves in the order of
-# their flops' mean place in the run, keeping the run's first and last flop
-# and so its ends and its length. Neighbours on one leaf share their clock
-# path, so a scan hold check between them needs no buffer.
-set reordered {}
-set old_nets {}
-foreach run $segments {
-  set inner [lrange $run 1 end-1]
+# Cut a run into windows of consecutive flops whose bounding box is at most
+# limit um across and up together
+proc scan_windows { run limit } {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set windows {}
+  set current {}
+  foreach inst $run {
+    lassign [$inst getLocation] x y
+    if { [llength $current] > 0 } {
+      set nx0 [expr { min($x0, $x) }]
+      set nx1 [expr { max($x1, $x) }]
+      set ny0 [expr { min($y0, $y) }]
+      set ny1 [expr { max($y1, $y) }]
+      if { double($nx1 - $nx0 + $ny1 - $ny0) / $dbu <= $limit } {
+        lappend current $inst
+        lassign [list $nx0 $nx1 $ny0 $ny1] x0 x1 y0 y1
+        continue
+      }
+      lappend windows $current
+    }
+    set current [list $inst]
+    lassign [list $x $x $y $y] x0 x1 y0 y1
+  }
+  if { [llength $current] > 0 } {
+    lappend windows $current
+  }
+  return $windows
+}
+
+# Order the inner flops of each window leaf by leaf, the leaves in the order
+# of their flops' mean place in the window, keeping the window's first and
+# last flop and so the links between windows. Neighbours on one leaf share
+# their clock path, so a scan hold check between them needs no buffer. The
+# windows (SCAN_REORDER_WINDOW um, 60 by default) bound each new link: run
+# 48 ordered whole runs, which turned one scan link over 400 um long into
+# 17, and their repeaters, legalized out of the lanes, broke the slew limit
+# (run 49).
+set window_limit 60
+if { [info exists ::env(SCAN_REORDER_WINDOW)] } {
+  set window_limit $::env(SCAN_REORDER_WINDOW)
+}
+proc order_by_leaf { window } {
+  if { [llength $window] < 4 } {
+    return $window
+  }
+  set inner [lrange $window 1 end-1]
   set places {}
   set index 0
   foreach inst $inner {
@@ -87,7 +125,17 @@ foreach run $segments {
       lappend order [lindex $inner $index]
     }
   }
-  set new_run [concat [list [lindex $run 0]] $order [list [lindex $run end]]]
+  return [concat [list [lindex $window 0]] $order [list [lindex $window end]]]
+}
+set reordered {}
+set old_nets {}
+set window_count 0
+foreach run $segments {
+  set new_run {}
+  foreach window [scan_windows $run $window_limit] {
+    lappend new_run {*}[order_by_leaf $window]
+    incr window_count
+  }
   for { set index 1 } { $index < [llength $new_run] } { incr index } {
     set pin [[lindex $new_run $index] findITerm SI]
     lappend old_nets [$pin getNet]
@@ -115,6 +163,6 @@ foreach net [lsort -unique $old_nets] {
     set net $input
   }
 }
-puts [format "scan reorder: %d runs of %d flops, neighbours on different leaves %d before, %d after, %d buffers removed" \
-  [llength $segments] [tcl::mathop::+ {*}[lmap run $segments { llength $run }]] $before \
+puts [format "scan reorder: %d runs of %d flops in %d windows of %s um, neighbours on different leaves %d before, %d after, %d buffers removed" \
+  [llength $segments] [tcl::mathop::+ {*}[lmap run $segments { llength $run }]] $window_count $window_limit $before \
   [split_pairs $reordered] $buffers_removed]
