@@ -112,7 +112,11 @@ export SCAN_REORDER = 1
 # repair's 10 ps, the repair topped up 4,168 functional endpoints (run 41).
 export TEST_HOLD_MARGIN = 5
 
-# Long feeds into the lane pins get a repeater at least every 150 um, the
-# two 75 um segments of the spine budget. Repaired for slew alone, the feed
-# of scan_in[6] into lane 2 reached 360 ps against 320 ps once extracted.
-export MAX_WIRE_LENGTH = 150
+# Long nets get a repeater at least every 180 um. Repaired for slew alone,
+# the feed of scan_in[6] into lane 2 reached 360 ps against 320 ps once
+# extracted (run 45), so a limit stays. At 150 um it asked for a repeater
+# over a lane on nets from one lane channel to the next (171 um apart),
+# which the legalizer moved into a channel or to the die's edge, leaving
+# 200 um wires into them: 2 to 7 pins over slew at the global route's end,
+# up to 408.7 ps (run 49, trials b and e); at 180 um none (trial f).
+export MAX_WIRE_LENGTH = 180
