@@ -101,8 +101,9 @@ lanes, 171 um apart, where the 150 um wire-length limit asks for one over
 the lane.
 
 Trial f (trial e with ``MAX_WIRE_LENGTH`` 180 um in place of 150 um): the
-first round's ``repair_design`` found 56 slew violations and 9 long wires
-(74 buffers), the second 14 and 1 (14 buffers); before the rounds setup
+stage's first ``repair_design`` found 56 slew violations and 9 long wires
+(74 buffers), the first final round's 14 and 1 (14 buffers); before the
+rounds setup
 -33.3 ps and hold -19.8 ps, after rounds one and two setup +1.8 ps and hold
 -13.4 and +10.1 ps; no pin over its slew, capacitance or fanout limit at
 the stage's end. Not yet through a detailed route.
