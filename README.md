@@ -51,6 +51,20 @@ piece. The chain took about four hours (lane route 1 h 04 min, top route
   -51.7 ps, hold -64.9 ps at SS on a scan input and -54.0 ps at FF across a
   lane edge).
 
+Since run 48 (record: [runs/make_signoff_49.rst](runs/make_signoff_49.rst),
+run 49), the top is built on the routed lane's views rather than its
+global-route views (`1da3437`); the top's global route repairs slew, setup
+and hold again after its legalization (`127dd12`); the scan chains are
+reordered by clock leaf only inside 60 um windows (`bf99c22`); and the
+long-wire repeater limit is 180 um (`71fd641`). Judged at the top's global
+route on the lane's global-route views, the stage now ends at +1.8 ps of
+setup and +10.1 ps of hold with no pin over its slew limit, where run 48's
+ended at -39.7 ps, -21.2 ps and 7 pins. None of these has yet been through
+the top's detailed route and sign-off, so the top's figures below are still
+run 48's. Flat timing now counts the port budgets from the top's own
+reference registers (`1da3437`, design review T19), not yet run on final
+databases.
+
 A timing ECO stage on the routed database (`flow/eco.tcl`, runs 35, 36
 and 46) is kept out of both levels' chains (`ECO_scx_lane` and
 `ECO_scx_top` are 0), since its route has not ended clean: even 24 rerouted
