@@ -128,3 +128,21 @@ the two earlier cases failing as before (PASS of the case script).
 
 Cloned into a fresh folder with ``build/`` linked to an empty folder under
 ``/var/cache``; started at 20:41.
+
+- 20:41 to 21:02: the lane from synthesis to its global route (21 minutes;
+  run 48 took 9 on its machine, with the same stages and thread count).
+- 21:02 to 23:09: the lane's detailed route, 2 h 07 min where run 48's took
+  1 h 04 min. Its first passes gave the same counts as run 48's (9,806,
+  1,387, 836 violations), then it went on to the 64th pass and ended with
+  one violation: M5 spacing between ``clk`` and ``ring_clk`` at
+  (80.66, 0.00) um, on the lane's bottom edge (``route_drc.rpt``). Run 48
+  ended with none. The final stage's timing equals run 48's to the digit
+  (setup +29.7 ps, hold +1.6 ps, 39,438 cells).
+- 23:13: the lane's GDS and routed views done; the lane's sign-off and own
+  checks started (8 threads), and the top's build beside it.
+- 23:15: the top's build of ``127dd12`` was stopped at its floorplan. At
+  this machine's pace the chain would have ended after the session, and
+  ``127dd12`` lacks the windowed scan reorder and the 180 um repeater
+  limit, which the trials showed the top needs for its slew. The routed
+  lane's views of this run were copied into the development build, and the
+  top was built there on them from ``fcbcfaa`` (below).
