@@ -585,3 +585,17 @@ Timing closure
        ``test_mode`` between the clocks (``ring_clk`` at 80.784 um in the
        new floorplan).
      - the lane's floorplan stage; not yet routed
+   * - T20
+     - The lane's two clock pins stand one M5 track apart at the middle of
+       its bottom edge (``clk`` at 80.640 um, ``ring_clk`` at 80.688 um;
+       the control pins are placed in name order). Run 49's lane route
+       ended after 64 passes with one router marker, M5 spacing between
+       the two clock nets there, where run 48's route of the same database
+       ended with none; sign-off's ``drc`` and ``routing`` pass on run
+       49's lane.
+     - low
+     - None made: the lane stays as signed off. Should the marker come
+       back with a sign-off finding, the control pins would be placed in a
+       fixed order with other pins between the clocks (tried on the
+       floorplan stage alone: ``ring_clk`` then stands at 80.784 um).
+     - run 49 (``127dd12``), lane sign-off
