@@ -574,18 +574,6 @@ Timing closure
        ``tests/cases/flat_timing_bad``.
      - run 49 (``127dd12``), ``runs/make_signoff_49.rst``
    * - T20
-     - The lane's two clock pins stood one M5 track apart at the middle of
-       its bottom edge (``clk`` at 80.640 um, ``ring_clk`` at 80.688 um;
-       the control pins were placed in name order). Run 49's lane route
-       ended after 64 passes with one M5 spacing violation between the two
-       clock nets there; run 48's route of the same database had ended
-       clean.
-     - medium
-     - The control pins are placed in a fixed order with ``rst_n`` and
-       ``test_mode`` between the clocks (``ring_clk`` at 80.784 um in the
-       new floorplan).
-     - the lane's floorplan stage; not yet routed
-   * - T20
      - The lane's two clock pins stand one M5 track apart at the middle of
        its bottom edge (``clk`` at 80.640 um, ``ring_clk`` at 80.688 um;
        the control pins are placed in name order). Run 49's lane route

@@ -151,10 +151,7 @@ proc bus { pattern } {
 
 set middle [expr { $die_width / 2 }]
 set row_pins [concat [bus row_data*] [bus row_dest*] [bus {row_last row_valid row_credit}]]
-# The two clock pins stand apart, with other control pins between them: one
-# track apart (clk beside ring_clk, as the sorted names gave), run 49's lane
-# route ended with an M5 spacing violation between the two clock nets there
-set control_pins [concat {clk rst_n test_mode ring_clk ring_rst_n scan_en} \
+set control_pins [concat [bus {clk ring_clk rst_n ring_rst_n test_mode scan_en}] \
   [bus lane_id*] [bus scan_in*] [bus scan_out*]]
 set token_pins [concat [bus tok_data*] [bus tok_dest*] [bus {tok_end tok_valid tok_credit}]]
 set row_west [snap [expr { $staging_east + $halo }] 1]
