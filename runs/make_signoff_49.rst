@@ -134,9 +134,10 @@ Cloned into a fresh folder with ``build/`` linked to an empty folder under
 - 21:02 to 23:09: the lane's detailed route, 2 h 07 min where run 48's took
   1 h 04 min. Its first passes gave the same counts as run 48's (9,806,
   1,387, 836 violations), then it went on to the 64th pass and ended with
-  one violation: M5 spacing between ``clk`` and ``ring_clk`` at
-  (80.66, 0.00) um, on the lane's bottom edge (``route_drc.rpt``). Run 48
-  ended with none. The final stage's timing equals run 48's to the digit
+  one router marker: M5 spacing between ``clk`` and ``ring_clk`` at
+  (80.66, 0.00) um, where their pins stand one track apart on the lane's
+  bottom edge (``route_drc.rpt``; design review T20). Run 48 ended with
+  none. Sign-off's ``drc`` and ``routing`` pass on this lane. The final stage's timing equals run 48's to the digit
   (setup +29.7 ps, hold +1.6 ps, 39,438 cells).
 - 23:13: the lane's GDS and routed views done; the lane's sign-off and own
   checks started (8 threads), and the top's build beside it.
@@ -146,3 +147,8 @@ Cloned into a fresh folder with ``build/`` linked to an empty folder under
   limit, which the trials showed the top needs for its slew. The routed
   lane's views of this run were copied into the development build, and the
   top was built there on them from ``fcbcfaa`` (below).
+- 23:13 to 23:41: the lane's sign-off of ``127dd12``: ``SIGNOFF PASS
+  scx_lane``, 29 checks pass (``record`` among them: every figure within 2%
+  of run 48's), not applicable: frozen, antenna, rebuilt, levels, faults.
+  Setup +29.7 ps, hold +1.6 ps; ``clocks`` took 18 minutes and ``drc``
+  20 minutes of the run at ``-j 8`` beside the top's build.
