@@ -152,3 +152,8 @@ Cloned into a fresh folder with ``build/`` linked to an empty folder under
   of run 48's), not applicable: frozen, antenna, rebuilt, levels, faults.
   Setup +29.7 ps, hold +1.6 ps; ``clocks`` took 18 minutes and ``drc``
   20 minutes of the run at ``-j 8`` beside the top's build.
+- 23:37 to 23:45: the lane's own checks, SIGNOFF ALL PASS (7 steps):
+  four-state, scan shift through all 4 chains of the final netlist, IR
+  0.408% VDD and 0.389% VSS at 1.25 times peak (estimate), floorplan
+  (13 of 13), SLVT 3.4% of 39,438 cells, clock report. ``make signoff``
+  then ended with exit 2, from the stopped top.
