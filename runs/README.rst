@@ -511,6 +511,17 @@ lanes' outlines included at the top.
      - lane 15,314, top 139,265
      - :doc:`make_signoff_48`
 
+   * - 49
+     - both
+     - ``make signoff`` from a clean checkout of ``127dd12`` (the top on the routed lane's views): the lane's part whole; the top stopped at its floorplan; the top's global route trials a to f on the lane's global-route views, and ``fcbcfaa``'s top on run 49's routed lane views to its global route in a development build
+     - lane +29.7 (sign-off); top global route end +1.8 (trial f)
+     - lane 0.0
+     - lane +1.6 (sign-off); top global route end +10.1 (trial f)
+     - 0
+     - lane: one router marker, sign-off ``drc`` passes
+     - lane 15,314
+     - :doc:`make_signoff_49`
+
 Run 48 is the current state of both levels (lane SIGNOFF PASS, top not signed off); before it, runs 39 (the lane) and 33 (the top). Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.

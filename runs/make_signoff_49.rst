@@ -157,3 +157,15 @@ Cloned into a fresh folder with ``build/`` linked to an empty folder under
   0.408% VDD and 0.389% VSS at 1.25 times peak (estimate), floorplan
   (13 of 13), SLVT 3.4% of 39,438 cells, clock report. ``make signoff``
   then ended with exit 2, from the stopped top.
+
+The top on run 49's routed lane views (development build)
+---------------------------------------------------------
+
+``fcbcfaa`` (windowed scan reorder, 180 um repeater limit, final rounds),
+built from synthesis at 7 threads from 23:15 on the routed lane's views of
+the run above (its ``abstract`` folder and GDS copied into the development
+build), beside the lane's sign-off. Global route from 23:48: before its
+repairs setup -45.5 ps and hold -13.2 ps; before the final rounds setup
+-17.9 ps and hold -15.4 ps; the first round calibrated 228 clock pins for
+242 endpoints (largest gap 37.1 ps) and ended at -30.2 ps of setup and
+-5.8 ps of hold after legalization.

@@ -61,7 +61,16 @@ route on the lane's global-route views, the stage now ends at +1.8 ps of
 setup and +10.1 ps of hold with no pin over its slew limit, where run 48's
 ended at -39.7 ps, -21.2 ps and 7 pins. None of these has yet been through
 the top's detailed route and sign-off, so the top's figures below are still
-run 48's. Flat timing now counts the port budgets from the top's own
+run 48's.
+
+Run 49 ran `make signoff` from a clean checkout of `127dd12`. Its lane part
+passed: SIGNOFF PASS scx_lane (29 checks, setup +29.7 ps, hold +1.6 ps, the
+same figures as run 48) and SIGNOFF ALL PASS in the own checks. Its lane
+route took 2 h 07 min on this machine where run 48's took 1 h 04 min, so
+the serial chain could not end within the session, and its top was stopped
+at the floorplan; the top was then built from `fcbcfaa` in a development
+build on that run's routed lane views, as far as its global route (figures
+in the run record). Flat timing now counts the port budgets from the top's own
 reference registers (`1da3437`, design review T19), not yet run on final
 databases.
 
