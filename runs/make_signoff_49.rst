@@ -169,3 +169,11 @@ repairs setup -45.5 ps and hold -13.2 ps; before the final rounds setup
 -17.9 ps and hold -15.4 ps; the first round calibrated 228 clock pins for
 242 endpoints (largest gap 37.1 ps) and ended at -30.2 ps of setup and
 -5.8 ps of hold after legalization.
+The second round's setup repair (from -30.2 ps, 2 endpoints, worst
+``scan_out[19]``) then stopped the stage with ``GRT-0229`` ("Vertical edge
+usage exceeds the maximum allowed", usage 65535 against 3,400 at the
+global-route cell (303, 190)) at 00:13, inside the incremental route that
+the repair drives. So ``fcbcfaa``'s top does not get past its global route
+on the routed lane's views: the final rounds' repair on the incremental
+global route is not safe as written, and a ``make signoff`` of this commit
+would stop there.

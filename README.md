@@ -69,8 +69,11 @@ same figures as run 48) and SIGNOFF ALL PASS in the own checks. Its lane
 route took 2 h 07 min on this machine where run 48's took 1 h 04 min, so
 the serial chain could not end within the session, and its top was stopped
 at the floorplan; the top was then built from `fcbcfaa` in a development
-build on that run's routed lane views, as far as its global route (figures
-in the run record). Flat timing now counts the port budgets from the top's own
+build on that run's routed lane views: its global route stopped in the
+second final round's setup repair with `GRT-0229` (an edge usage of 65535
+in the incremental route), so at this commit the top does not build past
+its global route on the routed lane's views (run record, design review
+T18). Flat timing now counts the port budgets from the top's own
 reference registers (`1da3437`, design review T19), not yet run on final
 databases.
 
