@@ -556,9 +556,11 @@ Timing closure
        legalization and the incremental route again. On the lane's
        global-route views the stage's end went from -21.2 ps of hold to
        -16.3, -10.4 and +10.1 ps, with setup +4.1 ps.
-     - run 49 trials b to f (``runs/make_signoff_49.rst``). Open: on the
-       routed lane's views the second round's setup repair stopped the
-       stage with ``GRT-0229`` (edge usage 65535 in the incremental route)
+     - run 49 trials b to f (``runs/make_signoff_49.rst``). On the routed
+       lane's views the second round's setup repair stopped the stage with
+       ``GRT-0229`` (edge usage 65535 in the incremental route); with setup
+       repaired in the first round only the stage ends at +10.0 ps of hold
+       and -30.2 ps of setup (``scan_out[19]``). Open
    * - T19
      - The own flat timing failed port paths that sign-off passes (run 48:
        hold -64.9 ps at SS from ``scan_in[19]``, where sign-off reads

@@ -172,6 +172,10 @@ set final_hold_margin 10
 if { [info exists ::env(GRT_FINAL_HOLD_MARGIN)] } {
   set final_hold_margin $::env(GRT_FINAL_HOLD_MARGIN)
 }
+set final_setup_margin 0
+if { [info exists ::env(GRT_FINAL_SETUP_MARGIN)] } {
+  set final_setup_margin $::env(GRT_FINAL_SETUP_MARGIN)
+}
 set base_uncertainty 10
 if { [info exists ::env(GRT_BASE_HOLD_UNCERTAINTY)] } {
   set base_uncertainty $::env(GRT_BASE_HOLD_UNCERTAINTY)
@@ -185,10 +189,16 @@ for { set round 1 } { $round <= $final_rounds } { incr round } {
   # lane, the repeaters put on them there are legalized out of the lane up
   # to 80 um away, and each further round put 12 more on the same 12 nets
   # and lost setup (run 49: +4.1, -5.3, -37.7, -89.6 ps over three rounds)
+  #
+  # Setup is repaired in the first round only as well: on the routed lane's
+  # views the second round's setup repair stopped the stage inside the
+  # incremental route (GRT-0229, an edge usage of 65535; run 49). The hold
+  # repairs keep GRT_FINAL_SETUP_MARGIN ps (0 by default) of setup slack
+  # instead, against what the legalization then takes.
   if { $round == 1 } {
     repair_design {*}$design_args
+    repair_timing -setup -repair_tns 100
   }
-  repair_timing -setup -repair_tns 100
 
   # Hold slack of the endpoints below the margin on the routes, then on
   # placement estimates
@@ -214,7 +224,7 @@ for { set round 1 } { $round <= $final_rounds } { incr round } {
   }
   puts [format "final repair round %d: %d endpoints below %.1f ps on the routes, %d clock pins calibrated, largest gap %.1f ps" \
     $round [dict size $routed] $final_hold_margin [dict size $gaps] $largest]
-  repair_timing -hold -hold_margin $final_hold_margin
+  repair_timing -hold -hold_margin $final_hold_margin -setup_margin $final_setup_margin
   dict for { pin gap } $gaps {
     set_clock_uncertainty -hold $base_uncertainty $pin
   }
@@ -225,7 +235,7 @@ for { set round 1 } { $round <= $final_rounds } { incr round } {
   set setup_ps [expr { [sta::worst_slack -max] * 1.0 }]
   set hold_ps [expr { [sta::worst_slack -min] * 1.0 }]
   puts [format "final repair round %d: setup %.1f ps, hold %.1f ps after legalization" $round $setup_ps $hold_ps]
-  if { $setup_ps >= 0.0 && $hold_ps >= $final_hold_margin / 2.0 } {
+  if { $hold_ps >= $final_hold_margin / 2.0 } {
     break
   }
 }

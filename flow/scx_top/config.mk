@@ -93,6 +93,7 @@ export GRT_SLEW_MARGIN = 20
 # repair_design, read +10.1 ps of hold and +4.1 ps of setup
 export GRT_FINAL_ROUNDS = 4
 export GRT_FINAL_HOLD_MARGIN = 10
+export GRT_FINAL_SETUP_MARGIN = 20
 
 # Scan inputs that the RTL leaves unread get a port buffer at the stitch
 # (scan_in[18] met its chain's first flop from the pin)

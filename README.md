@@ -73,7 +73,10 @@ build on that run's routed lane views: its global route stopped in the
 second final round's setup repair with `GRT-0229` (an edge usage of 65535
 in the incremental route), so at this commit the top does not build past
 its global route on the routed lane's views (run record, design review
-T18). Flat timing now counts the port budgets from the top's own
+T18). With setup repaired in the first final round only (the commit after
+it), the stage ends at -30.2 ps of setup (the `scan_out[19]` path from the
+chain's last flop in the east to its port in the west), +10.0 ps of hold
+and five pins over slew; not routed. Flat timing now counts the port budgets from the top's own
 reference registers (`1da3437`, design review T19), not yet run on final
 databases.
 
