@@ -61,7 +61,9 @@ route on the lane's global-route views, the stage now ends at +1.8 ps of
 setup and +10.1 ps of hold with no pin over its slew limit, where run 48's
 ended at -39.7 ps, -21.2 ps and 7 pins. None of these has yet been through
 the top's detailed route and sign-off, so the top's figures below are still
-run 48's.
+run 48's. Flat timing now counts the port budgets from the top's own
+reference registers (`1da3437`, design review T19), not yet run on final
+databases.
 
 Run 49 ran `make signoff` from a clean checkout of `127dd12`. Its lane part
 passed: SIGNOFF PASS scx_lane (29 checks, setup +29.7 ps, hold +1.6 ps, the
@@ -71,14 +73,12 @@ the serial chain could not end within the session, and its top was stopped
 at the floorplan; the top was then built from `fcbcfaa` in a development
 build on that run's routed lane views: its global route stopped in the
 second final round's setup repair with `GRT-0229` (an edge usage of 65535
-in the incremental route), so at this commit the top does not build past
+in the incremental route), so at `fcbcfaa` the top does not build past
 its global route on the routed lane's views (run record, design review
-T18). With setup repaired in the first final round only (the commit after
-it), the stage ends at -30.2 ps of setup (the `scan_out[19]` path from the
-chain's last flop in the east to its port in the west), +10.0 ps of hold
-and five pins over slew; not routed. Flat timing now counts the port budgets from the top's own
-reference registers (`1da3437`, design review T19), not yet run on final
-databases.
+T18). With setup repaired in the first final round only (`fd6b463`), the
+stage ends at -30.2 ps of setup (the `scan_out[19]` path from the chain's
+last flop in the east to its port in the west), +10.0 ps of hold and five
+pins over slew; not routed.
 
 A timing ECO stage on the routed database (`flow/eco.tcl`, runs 35, 36
 and 46) is kept out of both levels' chains (`ECO_scx_lane` and
