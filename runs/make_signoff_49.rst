@@ -181,12 +181,12 @@ would stop there.
 After that stop, setup is repaired in the first final round only, and the
 hold repairs keep 20 ps of setup slack (``GRT_FINAL_SETUP_MARGIN``). The
 same global route on the routed lane's views (from the same clock-tree
-database, 7 threads, 00:17 to 00:32) then ended: round 1 as before (setup
+database, 7 threads, from about 00:18 to 00:32) then ended: round 1 as before (setup
 -30.2 ps, hold -5.8 ps after legalization), round 2 with 8 endpoints
 calibrated (gap up to 20.9 ps) and hold +10.0 ps, setup -30.2 ps. The
 stage's end: setup -30.2 ps at SS on ``scan_out[19]`` in the functional
 mode (the chain's last flop, lane port 5's FIFO ``word[19]`` in the east,
-reaches the port in the west through seven long-wire repeaters, 600 ps of
-wire and buffers) and -3.5 ps on ``m_axis_tvalid``; hold +10.0 ps; five
+reaches the port in the west through a setup buffer and six long-wire
+repeaters, 601 ps from its output to the port) and -3.5 ps on ``m_axis_tvalid``; hold +10.0 ps; five
 pins over slew, worst 357.2 ps at lane port 0's FIFO ``word[22]`` inputs.
 Not routed.
