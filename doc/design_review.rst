@@ -549,8 +549,9 @@ Timing closure
        80 um, and setup fell from +4.1 ps to -89.6 ps over three rounds.
      - high
      - Up to four rounds after the legalization (``flow/global_route.tcl``):
-       ``repair_design`` in the first round only, setup on the global
-       routes, and hold on placement estimates with each missing
+       ``repair_design`` and setup on the global routes in the first round
+       only, and in every round hold on placement estimates, keeping 20 ps
+       of setup slack (``GRT_FINAL_SETUP_MARGIN``), with each missing
        endpoint's clock pin given the gap between the two estimates as
        hold uncertainty, so that the repair sees the routed slack; then
        legalization and the incremental route again. On the lane's

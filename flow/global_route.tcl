@@ -124,9 +124,9 @@ estimate_parasitics -global_routing
 # by default). The repairs above read placement estimates for hold, and the
 # legalizer then moves their buffers: on the top, run 48's repairs ended at
 # +3.3 ps of setup and +15.0 ps of hold, and this point read -39.7 ps and
-# -21.2 ps, where nothing repaired them. Each round mends slew and setup on
-# the global routes, with the changed nets routed incrementally, then hold,
-# then legalizes again.
+# -21.2 ps, where nothing repaired them. The first round mends slew and
+# setup on the global routes, with the changed nets routed incrementally;
+# every round mends hold, then legalizes again.
 #
 # Hold is repaired on placement estimates, calibrated by the global routes:
 # repaired on the routes themselves, every hold buffer sends the router
@@ -135,8 +135,9 @@ estimate_parasitics -global_routing
 # timed on both estimates, and its register's clock pin gets the hold
 # uncertainty of the constraints (GRT_BASE_HOLD_UNCERTAINTY, ps, 10) plus
 # the slack that the placement estimate gives above the routes. The repair
-# then sees each such endpoint at its routed slack, and the pins are set
-# back to the constraints' uncertainty after it.
+# then sees each such endpoint at its routed slack, and the pins' own
+# uncertainty is removed after it, which leaves the constraints' clock
+# uncertainty in force again.
 proc hold_endpoints { limit } {
   set found [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
@@ -226,7 +227,7 @@ for { set round 1 } { $round <= $final_rounds } { incr round } {
     $round [dict size $routed] $final_hold_margin [dict size $gaps] $largest]
   repair_timing -hold -hold_margin $final_hold_margin -setup_margin $final_setup_margin
   dict for { pin gap } $gaps {
-    set_clock_uncertainty -hold $base_uncertainty $pin
+    unset_clock_uncertainty -hold $pin
   }
 
   detailed_placement {*}$dpl_args

@@ -96,10 +96,10 @@ proc scan_windows { run limit } {
 # of their flops' mean place in the window, keeping the window's first and
 # last flop and so the links between windows. Neighbours on one leaf share
 # their clock path, so a scan hold check between them needs no buffer. The
-# windows (SCAN_REORDER_WINDOW um, 60 by default) bound each new link: run
-# 48 ordered whole runs, which turned one scan link over 400 um long into
-# 17, and their repeaters, legalized out of the lanes, broke the slew limit
-# (run 49).
+# windows (SCAN_REORDER_WINDOW um, 60 by default) bound each new link:
+# ordered as whole runs (up to run 48), the top's one scan link over 400 um
+# after the stitch became 17, and their repeaters, legalized out of the
+# lanes, broke the slew limit (run 49's trials).
 set window_limit 60
 if { [info exists ::env(SCAN_REORDER_WINDOW)] } {
   set window_limit $::env(SCAN_REORDER_WINDOW)

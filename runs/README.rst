@@ -513,10 +513,10 @@ lanes' outlines included at the top.
 
    * - 49
      - both
-     - ``make signoff`` from a clean checkout of ``127dd12`` (the top on the routed lane's views): the lane's part whole; the top stopped at its floorplan; the top's global route trials a to f on the lane's global-route views, and ``fcbcfaa``'s top on run 49's routed lane views to its global route in a development build
-     - lane +29.7 (sign-off); top global route end +1.8 (trial f)
+     - ``make signoff`` from a clean checkout of ``127dd12`` (the top on the routed lane's views): the lane's part whole; the top stopped at its floorplan; the top's global route trials a to f on the lane's global-route views, and the top on run 49's routed lane views to its global route in a development build (``fcbcfaa`` stopped with ``GRT-0229``; ``fd6b463`` ended)
+     - lane +29.7 (sign-off); top global route end +1.8 (trial f), -30.2 (routed lane views, ``fd6b463``)
      - lane 0.0
-     - lane +1.6 (sign-off); top global route end +10.1 (trial f)
+     - lane +1.6 (sign-off); top global route end +10.1 (trial f), +10.0 (routed lane views)
      - 0
      - lane: one router marker, sign-off ``drc`` passes
      - lane 15,314

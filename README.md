@@ -107,7 +107,7 @@ before routing use estimated wires.
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048) | 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst |
+| Top after its clock tree and at global route | 0 ps | run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463): open | 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -15.2 ps at SS (3 endpoints, `m_axis_tready` into the egress); hold -24.4 ps at FF, -3.3 ps at TT (167 lane-output endpoints); removal -1.8 ps at FF in the test modes: open. Run 45: hold -20.3 ps; run 33: setup -41.7 ps | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top DRC, LVS, routing | clean | pass: router 0 violations (57 min at 7 threads), sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top clock tree | port registers near their mean arrival | clk registers 534.2 / 582.9 / 682.8 ps at SS, port registers 568.4 ps mean; sign-off `clocks` passes (port skew 43.8 ps against 50 ps). Hold buffers 3,140 after the tree, 8,535 after the global route (run 33: 14,060) | 2f2863e, run 48, runs/make_signoff_48.rst |
@@ -124,7 +124,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass; top: SIGNOFF OPEN, 27 checks pass, `slack` and `electrical` open (second sign-off of run 48's databases with `--record`, after the stale pending rows were removed; the first read SIGNOFF FAIL with 25 passing) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (again in run 49 at 127dd12, `record` within 2% of run 48's figures, runs/make_signoff_49.rst); top: SIGNOFF OPEN, 27 checks pass, `slack` and `electrical` open (second sign-off of run 48's databases with `--record`, after the stale pending rows were removed; the first read SIGNOFF FAIL with 25 passing) | 2f2863e, run 48, runs/make_signoff_48.rst |
 
 ## Tests
 
