@@ -14,6 +14,7 @@ THREADS ?= $(THREADS_$(LEVEL))
 endif
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -no_init -no_splash -threads $(THREADS) -python
 
 # The platform sets DONT_USE_CELLS itself, so the full list must come from
 # the command line. DFFHQx4 is left out because it has no scan twin.
@@ -136,7 +137,9 @@ route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
 # The top's ECO times the lanes by the routed lane's views, as sign-off does,
 # where the stages before it use the views of the lane's global route.
 # A level's ECO settings, where it has them, are in flow/LEVEL/eco.mk, an
-# input of the stage: the top's runs the Vt-swap step (ECO = vt, run 50).
+# input of the stage: the top runs the whole ECO (ECO = 1). Its edits are
+# written as 5_2_eco_edit.odb, and flow/eco_route.py routes the changed nets
+# around the kept wires into 5_2_eco.odb.
 ECO_scx_lane := 0
 ECO_scx_top := 0
 ECO_MK := $(wildcard flow/$(LEVEL)/eco.mk)
@@ -145,7 +148,7 @@ include $(ECO_MK)
 endif
 ECO ?= $(ECO_$(LEVEL))
 ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
-eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl $(ECO_MK)
+eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.py $(ECO_MK)
 ECO_ENV :=
 ifeq ($(LEVEL),scx_top)
 ECO_VIEWS := $(foreach c,ss tt ff,build/scx_lane/abstract/scx_lane_$(c).lib)
@@ -276,7 +279,10 @@ $(OUT)/5_route.odb: $(OUT)/stamps/route
 eco: $(OUT)/5_2_eco.odb
 # The hold step reads the guard step's database and its extraction
 $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco_vt.odb
-	$(call openroad_stage,eco,5_2_eco,SDC_FILE=$(abspath $(ECO_SDC)) $(ECO_ENV))
+	$(call openroad_stage,eco,5_2_eco_edit,SDC_FILE=$(abspath $(ECO_SDC)) $(ECO_ENV))
+	@echo "$$(date '+%F %T') $(LEVEL) 5_2_eco_route start" | tee -a build/flow_status.txt
+	THREADS=$(THREADS) $(OPENROAD_PYTHON) flow/eco_route.py > $(OUT)/logs/5_2_eco_route.log 2>&1 || (tail -20 $(OUT)/logs/5_2_eco_route.log; exit 1)
+	@echo "$$(date '+%F %T') $(LEVEL) 5_2_eco_route done" | tee -a build/flow_status.txt
 
 eco-vt: $(OUT)/5_2_eco_vt.odb
 $(OUT)/5_2_eco_vt.odb: $(OUT)/stamps/eco

@@ -13,25 +13,28 @@
 #   mode by default). There the reset synchronizers are bypassed, so the
 #   resets' removal checks are timed, and every functional register-to-
 #   register hold check is timed as well.
-# - repair_design mends slew, capacitance and fanout on the extracted wires
-#   (ECO_REPAIR_DESIGN = 0 leaves it out).
+# - Port registers' leaves that the route left far ahead of the port
+#   registers' mean clock arrival get a delay buffer (ECO_PORT_EARLY).
+# - repair_design mends slew, capacitance and fanout on the extracted wires,
+#   and a load still over its slew limit gets a repeater halfway along its
+#   wire (ECO_REPAIR_DESIGN = 0 leaves both out).
 # - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
 #   1 by default) at a loaded corner gets a buffer in front of it. On run
 #   45's extracted route, with the constraints read as below, the stage's
 #   hold slack equalled sign-off's to 0.01 ps and its removal slack read
-#   2.7 ps worse; any buffer costs the top a detailed route of an hour or
-#   more, so the margin only covers rounding. The
-#   failing pins of one net share the buffer, which stands at their
+#   2.7 ps worse, so the margin only covers rounding. The failing pins of one net share the buffer, which stands at their
 #   centroid. It repeats until every such endpoint has its margin, or until
 #   ECO_MAX_ROUNDS (6 by default) buffers stand in front of a pin.
 # - Only new and resized cells are legalized: every other cell is locked
 #   while the legalizer runs. The wires of the nets whose pins changed are
 #   destroyed (with ECO_NEIGHBOUR_HALO, those of the cells beside them as
-#   well), and the global and detailed routers route those nets again
-#   around the wires that stay.
+#   well), the global router routes those nets again, and the database is
+#   written as 5_2_eco_edit.odb with their names in eco_reroute.txt.
+#   flow/eco_route.py then routes them in detail around every kept wire and
+#   writes 5_2_eco.odb.
 #
-# A database without such endpoints is saved unchanged, so that the stage
-# costs a level with nothing to mend one extraction.
+# A database without such endpoints is written unchanged, with no net to
+# route, so that the stage costs a level with nothing to mend one extraction.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -285,17 +288,38 @@ puts "eco setup guard: [dict size $guarded] endpoints read from $guard_file"
 
 # Endpoints below the margin at any loaded corner: a dict from the net that
 # drives each such pin to its pins, and each pin's worst slack
+# An endpoint whose worst hold path starts in a hardened level below is
+# held to ECO_LEVEL_HOLD_MARGIN (ps; the plain margin where unset): the
+# level's timing model reads that path a few ps better than flat timing of
+# both netlists does (run 50: lane 0's credit_out into the row bus, -7.2 ps
+# at FF in flat timing, clean at sign-off).
+set level_margin $margin
+if { [info exists ::env(ECO_LEVEL_HOLD_MARGIN)] } {
+  set level_margin [expr { max($margin, $::env(ECO_LEVEL_HOLD_MARGIN)) }]
+}
+proc starts_in_level { path_end } {
+  set start [get_property $path_end startpoint]
+  set cell [get_cells -quiet -of_objects $start]
+  if { $cell == "" } {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  return [[$inst getMaster] isBlock]
+}
 proc short_endpoints { margin } {
-  global corners guarded
+  global corners guarded level_margin
   set short [dict create]
   foreach corner $corners {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner \
                         -group_path_count 100000 -endpoint_path_count 1 \
-                        -slack_max $margin] {
+                        -slack_max [expr { max($margin, $level_margin) }]] {
       set pin [get_property $path_end endpoint]
       set slack [get_property $path_end slack]
       set name [get_full_name $pin]
       if { [dict exists $guarded $name] } {
+        continue
+      }
+      if { $slack >= $margin && ![starts_in_level $path_end] } {
         continue
       }
       if { ![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1] } {
@@ -336,11 +360,157 @@ foreach inst [[block] getInsts] {
 
 global_route -start_incremental
 
+# Port registers' clock spread on the extracted route (ECO_PORT_EARLY, ps;
+# off where unset). Sign-off holds the clock arrival of every register on
+# a path to or from a port within 50 ps of those registers' mean. The tree
+# balances the AXI stream ports' leaves on placement estimates, and routed
+# leaves drift by up to 30 ps from them (run 50: one egress leaf of 9
+# registers 54.8 ps ahead of the mean at SS). The registers of each leaf net
+# whose mean late arrival lies more than ECO_PORT_EARLY ahead of the port
+# registers' mean get a delay buffer (ECO_PORT_BUFFER, the tree's delay
+# element by default) between the leaf net and their clock pins. The
+# arrivals are the late ones of the first loaded corner (SS), as in
+# flow/cts_top.tcl.
+set port_skew_added 0
+if { [info exists ::env(ECO_PORT_EARLY)] } {
+  set port_early $::env(ECO_PORT_EARLY)
+  set port_buffer BUFx4_ASAP7_75t_L
+  if { [info exists ::env(ECO_PORT_BUFFER)] } {
+    set port_buffer $::env(ECO_PORT_BUFFER)
+  }
+  proc port_register_clocks { } {
+    # The registers by name first: an arrival query retimes the design and
+    # leaves the found paths stale (a crash in getProperty otherwise)
+    set names {}
+    foreach { direction ports side } { -from {s_axis_t* m_axis_tready} endpoint -to {m_axis_t* s_axis_tready} startpoint } {
+      foreach path [find_timing_paths $direction [get_ports $ports] -group_path_count 100000 -endpoint_path_count 1] {
+        lappend names [get_full_name [get_property $path $side]]
+      }
+    }
+    set clocks [dict create]
+    foreach name [lsort -unique $names] {
+      set slash [string last / $name]
+      if { $slash < 0 } {
+        continue
+      }
+      set clock_pin [get_pins -quiet [string range $name 0 [expr { $slash - 1 }]]/CLK]
+      if { $clock_pin != "" } {
+        dict set clocks [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    return $clocks
+  }
+  set clocks [port_register_clocks]
+  if { [dict size $clocks] == 0 } {
+    utl::error FLW 41 "eco port skew: no port register found"
+  }
+  set total 0.0
+  dict for { name value } $clocks {
+    set total [expr { $total + $value }]
+  }
+  set port_mean [expr { $total / [dict size $clocks] }]
+  set leaves [dict create]
+  dict for { name value } $clocks {
+    dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name]]] [list $name $value]
+  }
+  set spread_before [expr { max([tcl::mathfunc::max {*}[dict values $clocks]] - $port_mean,
+                               $port_mean - [tcl::mathfunc::min {*}[dict values $clocks]]) }]
+  puts [format "eco port skew: %d port registers on %d leaf nets, mean %.1f ps, farthest %.1f ps from it" \
+    [dict size $clocks] [dict size $leaves] $port_mean $spread_before]
+  dict for { net entries } $leaves {
+    set values [lmap entry $entries { lindex $entry 1 }]
+    set leaf_mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    if { $leaf_mean - $port_mean >= -$port_early } {
+      continue
+    }
+    set pins [lmap entry $entries { lindex $entry 0 }]
+    set x 0
+    set y 0
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] ok px py
+      set x [expr { $x + $px }]
+      set y [expr { $y + $py }]
+    }
+    set units [[block] getDbUnitsPerMicron]
+    set x [expr { double($x) / [llength $pins] / $units }]
+    set y [expr { double($y) / [llength $pins] / $units }]
+    set name eco_skew_$port_skew_added
+    insert_buffer -buffer_cell $port_buffer -net [get_nets $net] -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr port_skew_added
+    puts [format "eco port skew: %s ahead of %d port registers of %s, %.1f ps ahead of the mean" \
+      $name [llength $pins] $net [expr { $port_mean - $leaf_mean }]]
+  }
+  set clocks [port_register_clocks]
+  set total 0.0
+  dict for { name value } $clocks {
+    set total [expr { $total + $value }]
+  }
+  set port_mean [expr { $total / [dict size $clocks] }]
+  set spread_after [expr { max([tcl::mathfunc::max {*}[dict values $clocks]] - $port_mean,
+                              $port_mean - [tcl::mathfunc::min {*}[dict values $clocks]]) }]
+  puts [format "eco port skew: %d delay buffers; mean %.1f ps, farthest %.1f ps from it" \
+    $port_skew_added $port_mean $spread_after]
+}
+
 # Electrical limits on the extracted wires: slew, capacitance and fanout
 # (ECO_REPAIR_DESIGN, 1 by default)
 if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   repair_design
+  # repair_design buffers a net by its placement (the extracted wires are
+  # not its estimate), so a long wire that the router laid on a thin layer
+  # keeps its slew: on run 50 a 166 um net on M2 along the die's lower edge
+  # read 432 ps at a repeater's input after it. Each load still over its
+  # slew limit gets a repeater (ECO_REPEATER_CELL) halfway between its
+  # driver and it, which splits the wire for the router.
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::teeStringEnd]
+  set repeater_cell BUFx12f_ASAP7_75t_R
+  if { [info exists ::env(ECO_REPEATER_CELL)] } {
+    set repeater_cell $::env(ECO_REPEATER_CELL)
+  }
+  set repeaters 0
+  foreach line [split $slew_report "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match load] } {
+      continue
+    }
+    set load_pin [get_pins -quiet $load]
+    if { $load_pin == "" } {
+      puts "eco slew: $load is no cell pin, left as it is"
+      continue
+    }
+    set net [get_nets -of_objects $load_pin]
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+      if { [get_property $pin direction] == "output" } {
+        set driver $pin
+      }
+    }
+    if { $driver == "" } {
+      lassign [[sta::sta_to_db_net $net] getBTerms] bterm
+      if { $bterm == "" } {
+        puts "eco slew: no driver found for $load, left as it is"
+        continue
+      }
+      set box [$bterm getBBox]
+      set dx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set dy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    }
+    lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] ok lx ly
+    set units [[block] getDbUnitsPerMicron]
+    set x [expr { ($dx + $lx) / 2.0 / $units }]
+    set y [expr { ($dy + $ly) / 2.0 / $units }]
+    set name eco_slew_$repeaters
+    insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $load_pin \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    incr repeaters
+    puts [format "eco slew: %s at (%.2f, %.2f), halfway along %s to %s" $name $x $y [get_full_name $net] $load]
+  }
+  puts "eco slew repeaters: $repeaters"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -539,66 +709,33 @@ if { [llength $changed_insts] > 0 } {
   puts "eco nets to route again: [dict size $reroute] ($destroyed had wires)"
   global_route -end_incremental
 
-  # The routed database keeps every net's guides, and the detailed router
-  # routes every net that has guides: with them, run 50's ECO route of 22
-  # nets swept the whole top (677,231 violations at 40% of its first pass
-  # after 17 minutes). Only the nets to route again keep theirs; every
-  # other net's wires stay as they are.
-  set cleared 0
-  foreach net [[block] getNets] {
-    if { [$net isSpecial] || [dict exists $reroute [$net getName]] } {
-      continue
-    }
-    if { [llength [$net getGuides]] > 0 } {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "eco guides cleared on $cleared nets that keep their wires"
-  set reports $build/reports
-
-  # A kept pin can still lose its access points to a new cell, and the
-  # router then stops (DRT-1231). The router's messages are kept: the wires
-  # of the nets on the named pins are destroyed too, and the route starts
-  # again, at most ECO_ROUTE_TRIES times (3 by default).
-  set tries 3
-  if { [info exists ::env(ECO_ROUTE_TRIES)] } {
-    set tries $::env(ECO_ROUTE_TRIES)
-  }
-  for { set try 1 } { 1 } { incr try } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 } message]
-    set route_log [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { $try >= $tries || [llength $pins] == 0 } {
-      error "eco detailed route, try $try: $message"
-    }
-    set cleared 0
-    foreach { match pin } $pins {
-      set slash [string last / $pin]
-      set name [string range $pin 0 [expr { $slash - 1 }]]
-      set inst [[block] findInst $name]
-      if { $inst == "NULL" } {
-        set inst [[block] findInst [string map { "\\" "" } $name]]
-      }
-      if { $inst == "NULL" } {
-        error "eco detailed route: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      if { $net != "NULL" && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "eco detailed route, try $try: [expr { [llength $pins] / 2 }] pins without access, $cleared nets' wires destroyed, routing again"
-  }
-  check_antennas -report_file $reports/eco_antenna.txt
   global_connect
+  # The changed nets are routed by flow/eco_route.py, around every kept
+  # wire, in a copy of this database in which the kept nets are special
+  # (see there). The in-session detailed route worked over the kept wires
+  # as well: on run 50's top route, 22 changed nets counted about 200,000
+  # violations in its first pass, with and without the kept nets' guides.
+  set channel [open $build/eco_reroute.txt w]
+  foreach name [lsort [dict keys $reroute]] {
+    if { [[block] findNet $name] != "NULL" } {
+      puts $channel $name
+    }
+  }
+  close $channel
+  set channel [open $build/eco_cells.txt w]
+  foreach inst $changed_insts {
+    puts $channel [$inst getName]
+  }
+  close $channel
+  write_db $build/5_2_eco_edit.odb
+  puts "eco edit written: [dict size $reroute] nets to route in 5_2_eco_edit.odb"
 } else {
   global_route -end_incremental
+  set channel [open $build/eco_reroute.txt w]
+  close $channel
+  set channel [open $build/eco_cells.txt w]
+  close $channel
+  write_db $build/5_2_eco_edit.odb
+  puts "eco edit written: no net to route"
 }
 
-save_stage 5_2_eco

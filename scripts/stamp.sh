@@ -19,7 +19,9 @@ for file in "$@"; do
         exit 1
     fi
 done
-sha256sum "$@" >> "$new"
+# Files are named relative to the checkout, so that a build folder serves
+# any checkout of the same content
+sha256sum "$@" | sed "s|  $(pwd -P)/|  |; s|  $PWD/|  |" >> "$new"
 
 # Replace the stamp only on a change
 if [ -f "$stamp" ] && cmp -s "$new" "$stamp"; then

@@ -1,21 +1,30 @@
-# Timing ECO on the top's routed database (flow/eco.tcl)
+# Timing ECO on the top's routed database (flow/eco.tcl, flow/eco_route.py)
 #
 # Run 50's sign-off timing of the routed top (before any ECO) left setup
 # 9.1 ps short at SS on 3 endpoints (u_merge.beat_taken[2] into lane port
 # 2's beat registers), hold and removal up to 7.0 ps short on 5 endpoints
 # (scan_in[18] and scan_in[19] into their chains' first flops, one scan
-# neighbour in the egress, ring_rst_n into u_ring_reset_sync), and 4 pins
-# over their slew limits. Every one of the hold and removal endpoints is
-# timed in the shift mode, which the ECO therefore repairs in; setup is
-# mended by Vt swaps that keep the routes (ECO_SETUP_VT).
+# neighbour in the egress, ring_rst_n into u_ring_reset_sync), 4 pins over
+# their slew limits, and one egress leaf's port registers 54.8 ps ahead of
+# the port registers' mean against sign-off's 50 ps. Every one of the hold
+# and removal endpoints is timed in the shift mode, which the ECO therefore
+# repairs in; setup is mended by Vt swaps that keep the routes
+# (ECO_SETUP_VT).
 #
-# Only the Vt-swap step is in the chain (ECO = vt). The hold and removal
-# repair with its route (ECO = 1) is left out: on run 50's route its
-# detailed route of 22 changed nets counted about 200,000 violations over
-# the kept wires in its first pass, with and without the kept nets' guides,
-# and was stopped twice.
-ECO := vt
+# The whole ECO is in the chain (ECO = 1): the Vt-swap step, then the port
+# leaves' delay buffers, slew repeaters and hold buffers, whose changed nets
+# flow/eco_route.py routes around the kept wires.
+ECO := 1
 ECO_SDC := constraints/scx_top/shift.sdc
 export ECO_SETUP_VT = 1
 # The ECO's removal slack read 2.7 ps worse than sign-off's on run 45
 export ECO_HOLD_MARGIN = 3
+# Port registers' leaves more than 25 ps ahead of their mean at SS, as the
+# ECO reads the late arrivals, get a delay buffer: run 50's three earliest
+# egress leaves read 26.0 to 34.9 ps ahead here, and the earliest of them
+# 54.8 ps ahead at sign-off
+export ECO_PORT_EARLY = 25
+# Endpoints whose worst hold path starts in a lane are held to 10 ps: flat
+# timing of both netlists read run 50's lane 0 credit_out into the row bus
+# at -7.2 ps at FF, where the top on the lane's view read it clean
+export ECO_LEVEL_HOLD_MARGIN = 10

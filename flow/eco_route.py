@@ -1,0 +1,445 @@
+# Detailed route of the timing ECO's changed nets around every kept wire
+#
+# Run by `openroad -python` after flow/eco.tcl has edited the routed
+# database and written it, with the changed nets' wires destroyed and their
+# global routes as guides, as 5_2_eco_edit.odb, and their names, one a line,
+# as eco_reroute.txt.
+#
+# The detailed router, given a routed database, works over the kept nets'
+# wires too: on the top's run 50 route, 22 changed nets counted about
+# 200,000 violations in its first pass, with and without the kept nets'
+# guides, and it moves neighbours' wires. So the route is made in a scratch
+# copy of the database, in which every kept net is special, its wires turned
+# into special wires of the same shapes: the router keeps those as they are
+# and routes only the changed nets, which keep their guides. The scratch
+# copy is written as DEF with a guide file and routed by a session of its
+# own (see below). The changed nets' wires are then copied, opcode by
+# opcode, into the edited database, which is written as 5_2_eco.odb. Kept
+# nets keep their wiring, but for those whose M1 or M2 wires pass over a
+# new or resized cell, which are routed again with the changed nets.
+#
+# Environment: BUILD_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, THREADS; ECO_ROUTE_SELFTEST
+# (a count n) copies the first n routed nets of 5_route.odb into a copy with
+# their wires destroyed, compares the shapes and stops, as a check of the copy.
+
+import os
+import shutil
+import subprocess
+import sys
+
+import odb
+import openroad
+
+build = os.environ["BUILD_DIR"]
+reports = os.environ.get("ECO_ROUTE_REPORTS", os.path.join(build, "reports"))
+os.makedirs(reports, exist_ok=True)
+
+
+# Set by the self-test alone, to show that the comparison sees a lost patch
+skip_rect = False
+
+
+def fail(message):
+    print(f"eco route: error: {message}", flush=True)
+    sys.stdout.flush()
+    os._exit(1)
+
+
+def finish():
+    # sys.exit(0) ends `openroad -python` with status 1
+    sys.stdout.flush()
+    os._exit(0)
+
+
+def wire_shapes(wire):
+    """The wire's segments and vias as (layer or via name, box) tuples."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            box = shape.getBox()
+            if shape.isVia():
+                via = shape.getTechVia()
+                if via is None:
+                    via = shape.getVia()
+                x, y = shape.getViaXY()
+                shapes.append(("via", via, x, y, box))
+            else:
+                shapes.append(("seg", shape.getTechLayer(), box))
+    return shapes
+
+
+def shape_key(entry):
+    if entry[0] == "via":
+        return ("via", entry[1].getName(), entry[2], entry[3])
+    box = entry[2]
+    return ("seg", entry[1].getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def hold_as_special(net, shapes):
+    """Turn a kept net's wire into special wires of the same shapes."""
+    wire = net.getWire()
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for entry in shapes:
+        if entry[0] == "via":
+            odb.dbSBox_create(swire, entry[1], entry[2], entry[3], "NONE")
+        else:
+            box = entry[2]
+            odb.dbSBox_create(swire, entry[1], box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return len(shapes)
+
+
+def copy_wire(src_net, dst_net):
+    """Copy src_net's wire into dst_net (another database), opcode by opcode."""
+    dst_block = dst_net.getBlock()
+    dst_tech = dst_block.getDb().getTech()
+    if dst_net.getWire() is not None:
+        odb.dbWire_destroy(dst_net.getWire())
+    src_wire = src_net.getWire()
+    if src_wire is None:
+        fail(f"net {src_net.getName()} has no wire after the route")
+    dst_wire = odb.dbWire_create(dst_net)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(src_wire)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(dst_wire)
+    junctions = {}
+
+    def layer(src_layer):
+        found = dst_tech.findLayer(src_layer.getName())
+        if found is None:
+            fail(f"no layer {src_layer.getName()}")
+        return found
+
+    def rule_after():
+        # A path's non-default rule follows it as an opcode of its own
+        if decoder.peek() != odb.dbWireDecoder.RULE:
+            return None
+        decoder.next()
+        src_rule = decoder.getRule()
+        ndr = dst_block.findNonDefaultRule(src_rule.getNonDefaultRule().getName())
+        if ndr is None:
+            fail(f"no rule {src_rule.getNonDefaultRule().getName()}")
+        return ndr.getLayerRule(layer(src_rule.getLayer()))
+
+    def jct():
+        value = decoder.getJunctionValue()
+        if value not in junctions:
+            fail(f"net {src_net.getName()}: junction {value} not seen")
+        return junctions[value]
+
+    count = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        count += 1
+        if op == odb.dbWireDecoder.PATH:
+            lay, kind = layer(decoder.getLayer()), decoder.getWireType()
+            rule = rule_after()
+            if rule is None:
+                encoder.newPath(lay, kind)
+            else:
+                encoder.newPath(lay, kind, rule)
+        elif op == odb.dbWireDecoder.JUNCTION:
+            j, kind = jct(), decoder.getWireType()
+            rule = rule_after()
+            if rule is None:
+                encoder.newPath(j, kind)
+            else:
+                encoder.newPath(j, kind, rule)
+        elif op == odb.dbWireDecoder.SHORT:
+            j, lay, kind = jct(), layer(decoder.getLayer()), decoder.getWireType()
+            rule = rule_after()
+            if rule is None:
+                encoder.newPathShort(j, lay, kind)
+            else:
+                encoder.newPathShort(j, lay, kind, rule)
+        elif op == odb.dbWireDecoder.VWIRE:
+            j, lay, kind = jct(), layer(decoder.getLayer()), decoder.getWireType()
+            rule = rule_after()
+            if rule is None:
+                encoder.newPathVirtualWire(j, lay, kind)
+            else:
+                encoder.newPathVirtualWire(j, lay, kind, rule)
+        elif op == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, ext)
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            via = dst_tech.findVia(decoder.getTechVia().getName())
+            if via is None:
+                fail(f"no via {decoder.getTechVia().getName()}")
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif op == odb.dbWireDecoder.VIA:
+            via = dst_block.findVia(decoder.getVia().getName())
+            if via is None:
+                fail(f"no block via {decoder.getVia().getName()} in the edited database")
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif op == odb.dbWireDecoder.RECT and skip_rect:
+            continue
+        elif op == odb.dbWireDecoder.RECT:
+            # The decoder's getRect has no Python form: the four offsets
+            # from the path's last point are the opcode's data and its
+            # three operands'
+            at = decoder.getJunctionId()
+            encoder.addRect(*[src_wire.getData(at + k) for k in range(4)])
+        elif op == odb.dbWireDecoder.ITERM:
+            src_iterm = decoder.getITerm()
+            inst = dst_block.findInst(src_iterm.getInst().getName())
+            iterm = inst.findITerm(src_iterm.getMTerm().getName()) if inst else None
+            if iterm is None:
+                fail(f"no pin {src_iterm.getInst().getName()}/{src_iterm.getMTerm().getName()}")
+            encoder.addITerm(iterm)
+        elif op == odb.dbWireDecoder.BTERM:
+            bterm = dst_block.findBTerm(decoder.getBTerm().getName())
+            if bterm is None:
+                fail(f"no port {decoder.getBTerm().getName()}")
+            encoder.addBTerm(bterm)
+        elif op == odb.dbWireDecoder.RULE:
+            fail(f"net {src_net.getName()}: a rule without a path")
+        else:
+            fail(f"net {src_net.getName()}: opcode {op} not handled")
+    encoder.end()
+    return count
+
+
+def raw(wire):
+    return [(wire.getOpcode(k), wire.getData(k)) for k in range(wire.length())]
+
+
+def compare(src_net, dst_net):
+    """Equal shapes, and equal encodings (opcodes and data, RECT offsets too)"""
+    a = sorted(shape_key(e) for e in wire_shapes(src_net.getWire()))
+    b = sorted(shape_key(e) for e in wire_shapes(dst_net.getWire()))
+    return a == b and raw(src_net.getWire()) == raw(dst_net.getWire()), len(a)
+
+
+def has_rect(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return False
+        if op == odb.dbWireDecoder.RECT:
+            return True
+
+
+def selftest(count):
+    src_db = odb.dbDatabase.create()
+    odb.read_db(src_db, os.path.join(build, "5_route.odb"))
+    dst_db = odb.dbDatabase.create()
+    odb.read_db(dst_db, os.path.join(build, "5_route.odb"))
+    src_block = src_db.getChip().getBlock()
+    dst_block = dst_db.getChip().getBlock()
+    done = 0
+    for net in src_block.getNets():
+        if done >= count:
+            break
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        dst_net = dst_block.findNet(net.getName())
+        odb.dbWire_destroy(dst_net.getWire())
+        copy_wire(net, dst_net)
+        same, shapes = compare(net, dst_net)
+        if not same:
+            fail(f"self-test: net {net.getName()} differs after the copy ({shapes} shapes)")
+        done += 1
+    # The comparison itself must see a difference: a net's copy set against
+    # another net's wire, and a copy with one RECT patch left out
+    nets = [n for n in dst_block.getNets() if not n.isSpecial() and n.getWire() is not None]
+    same, _ = compare(src_block.findNet(nets[0].getName()), nets[1])
+    if same:
+        fail("self-test: two different nets compare equal")
+    dropped = None
+    for net in nets:
+        if has_rect(net.getWire()):
+            dropped = net
+            break
+    if dropped is None:
+        fail("self-test: no wire with a RECT patch to leave out")
+    global skip_rect
+    skip_rect = True
+    copy_wire(src_block.findNet(dropped.getName()), dropped)
+    skip_rect = False
+    same, _ = compare(src_block.findNet(dropped.getName()), dropped)
+    if same:
+        fail(f"self-test: a copy of {dropped.getName()} without its RECT patch compares equal")
+    print(f"eco route self-test: {done} nets copied with equal shapes; "
+          "two different nets and a copy without a RECT patch compare unequal", flush=True)
+
+
+if "ECO_ROUTE_SELFTEST" in os.environ:
+    selftest(int(os.environ["ECO_ROUTE_SELFTEST"]))
+    finish()
+
+edit_odb = os.path.join(build, "5_2_eco_edit.odb")
+names = [line.strip() for line in open(os.path.join(build, "eco_reroute.txt")) if line.strip()]
+reroute = set(names)
+print(f"eco route: {len(reroute)} nets to route", flush=True)
+if not names:
+    shutil.copyfile(edit_odb, os.path.join(build, "5_2_eco.odb"))
+    print("eco route: nothing to route, 5_2_eco.odb is the edited database", flush=True)
+    finish()
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(edit_odb)
+block = design.getBlock()
+
+# A kept wire on M1 or M2 over a new or resized cell can cover every access
+# point of the cell's pins; held, it leaves the router a short it cannot
+# mend (the first form of this route on run 50's top: two shorts on M2
+# between a new cell's output net and a kept net over the cell, left after
+# 64 passes). Such nets are released: their wires are destroyed here and
+# routed again on their own guides (from the global route), and copied back
+# with the changed nets. ECO_RELEASE_HALO (um, 0.1 by default) widens each
+# cell's outline for the test.
+cell_names = [line.strip() for line in open(os.path.join(build, "eco_cells.txt")) if line.strip()]
+halo = int(float(os.environ.get("ECO_RELEASE_HALO", "0.1")) * block.getDbUnitsPerMicron())
+cell_boxes = []
+for name in cell_names:
+    inst = block.findInst(name)
+    if inst is None:
+        fail(f"changed cell {name} is not in the database")
+    box = inst.getBBox()
+    cell_boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+low_layers = {"M1", "M2"}
+
+
+def over_cells(shapes):
+    for entry in shapes:
+        if entry[0] == "via":
+            if entry[1].getBottomLayer().getName() not in low_layers:
+                continue
+            box = entry[4]
+        else:
+            if entry[1].getName() not in low_layers:
+                continue
+            box = entry[2]
+        for b in cell_boxes:
+            if box.xMin() <= b[2] and box.xMax() >= b[0] and box.yMin() <= b[3] and box.yMax() >= b[1]:
+                return True
+    return False
+
+
+released = []
+held = 0
+held_shapes = 0
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getName() in reroute:
+        if len(net.getGuides()) == 0:
+            fail(f"net {net.getName()} to route has no guides")
+        continue
+    if net.getWire() is None:
+        net.clearGuides()
+        continue
+    shapes = wire_shapes(net.getWire())
+    if cell_boxes and over_cells(shapes):
+        if len(net.getGuides()) == 0:
+            fail(f"net {net.getName()} over a changed cell has no guides to route on")
+        odb.dbWire_destroy(net.getWire())
+        released.append(net.getName())
+        continue
+    net.clearGuides()
+    held_shapes += hold_as_special(net, shapes)
+    held += 1
+print(f"eco route: {len(released)} kept nets over the {len(cell_names)} changed cells released: "
+      f"{' '.join(sorted(released))}", flush=True)
+names = names + sorted(released)
+for name in names:
+    if block.findNet(name) is None:
+        fail(f"net {name} to route is not in the database")
+print(f"eco route: {held} kept nets held as special wires ({held_shapes} shapes)", flush=True)
+
+# The scratch copy is routed in a session of its own, read from DEF: routed
+# in the session that made the special wires, the router finished clean and
+# then stopped with "double free or corruption" (signal 6) before anything
+# could be written. The changed and released nets keep their guides, which
+# DEF does not carry, so they go in a guide file beside it.
+scratch_def = os.path.join(build, "eco_scratch.def")
+scratch_guides = os.path.join(build, "eco_scratch.guide")
+scratch_odb = os.path.join(build, "eco_scratch_routed.odb")
+for stale in (scratch_def, scratch_guides, scratch_odb):
+    if os.path.exists(stale):
+        os.remove(stale)
+design.evalTclString(f"write_def {scratch_def}")
+guided = 0
+with open(scratch_guides, "w") as channel:
+    for name in names:
+        net = block.findNet(name)
+        channel.write(f"{name}\n(\n")
+        for guide in net.getGuides():
+            box = guide.getBox()
+            channel.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
+        channel.write(")\n")
+        guided += 1
+print(f"eco route: scratch DEF and guides of {guided} nets written", flush=True)
+
+drc = os.path.join(reports, "eco_drc.rpt")
+if os.path.exists(drc):
+    os.remove(drc)
+end_iter = ""
+if "ECO_ROUTE_END_ITER" in os.environ:
+    end_iter = f"-droute_end_iter {int(os.environ['ECO_ROUTE_END_ITER'])}"
+low, high = os.environ["MIN_ROUTING_LAYER"], os.environ["MAX_ROUTING_LAYER"]
+flow = os.path.dirname(os.path.abspath(__file__))
+script = os.path.join(build, "eco_scratch_route.tcl")
+with open(script, "w") as channel:
+    channel.write(f"""# Written by flow/eco_route.py: the ECO's scratch route
+source {flow}/setup.tcl
+read_lefs
+read_def {scratch_def}
+read_guides {scratch_guides}
+set_routing_layers -signal {low}-{high} -clock M4-{high}
+detailed_route -output_drc {drc} {end_iter} -verbose 1
+check_antennas -report_file {os.path.join(reports, 'eco_antenna.txt')}
+write_db {scratch_odb}
+""")
+threads = int(os.environ.get("THREADS", "1"))
+log = os.path.join(reports, "eco_scratch_route.log")
+with open(log, "w") as channel:
+    status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), script],
+                            stdout=channel, stderr=subprocess.STDOUT).returncode
+print(f"eco route: scratch route ended with status {status} (log {log})", flush=True)
+if status != 0 or not os.path.exists(scratch_odb):
+    fail(f"the scratch route failed (status {status}, see {log})")
+
+# The router's last violations: its report lists each one
+if not os.path.exists(drc):
+    fail(f"the scratch route wrote no violation report {drc}")
+violations = sum(1 for line in open(drc) if line.startswith("violation type"))
+print(f"eco route: {violations} violations left by the detailed route", flush=True)
+if violations:
+    fail(f"{violations} violations after the ECO route (see {drc})")
+
+routed = odb.dbDatabase.create()
+odb.read_db(routed, scratch_odb)
+routed_block = routed.getChip().getBlock()
+result = odb.dbDatabase.create()
+odb.read_db(result, edit_odb)
+result_block = result.getChip().getBlock()
+opcodes = 0
+for name in names:
+    source = routed_block.findNet(name)
+    if source is None:
+        fail(f"net {name} is not in the scratch route")
+    opcodes += copy_wire(source, result_block.findNet(name))
+    same, shapes = compare(source, result_block.findNet(name))
+    if not same:
+        fail(f"net {name}: shapes differ after the copy")
+print(f"eco route: {len(names)} routed nets copied ({opcodes} opcodes)", flush=True)
+odb.write_db(result, os.path.join(build, "5_2_eco.odb"))
+print("eco route: 5_2_eco.odb written", flush=True)
+finish()
