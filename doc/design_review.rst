@@ -619,21 +619,30 @@ Timing closure
        route, 11 hold buffers and 2 repeaters changed 22 nets, and the
        detailed router counted 198,542 violations at 20% of its first pass
        and 677,231 at 40% after 17 minutes, where the top's whole route
-       had 950 at 20% of its first pass. Track assignment took in every
-       wire of the top (213,751 vertical), since the routed database keeps
-       every net's guides. With the guides of every other net cleared,
-       track assignment took in only the changed nets (61 vertical, 45
-       horizontal wires), but the first pass again counted 198,538
-       violations at 20%. The cause is not found. Run 46 saw the same sweep.
+       had 950 at 20% of its first pass. With the guides of every other net
+       cleared it again counted 198,538 violations at 20%. A route of the
+       unchanged run 50 database with one net's wire destroyed and every
+       other net's guides cleared counted 0 at 10% and 33 at 20% of its
+       first pass (3.5 minutes for each tenth, 10.7 GB): in a fresh
+       session the router works over every kept wire, and the ECO's edits
+       make that sweep fail. The cause inside the router is not found.
      - high
-     - The chain keeps only the ECO's Vt-swap step (``ECO = vt`` in
-       ``flow/scx_top/eco.mk``): every endpoint under 2 ps of setup slack
-       has the logic cells of its worst path swapped to their SLVT twins,
-       which have the same outline and pins, so no wire changes; a swap is
-       undone where it takes a hold path below 5 ps. On run 50's route 21
-       swaps took the functional setup from -9.1 ps to +9.2 ps in the
-       step's own timing. Hold and removal still need the routed repair.
-     - run 50, ``runs/make_signoff_50.rst``. Open
+     - The changed nets are routed in a scratch copy in which every kept
+       net is special, its wires turned into special wires of the same
+       shapes (``flow/eco_route.py``): the router keeps those and routes
+       only the changed nets on their guides. Kept nets whose M1 or M2
+       wires pass over a new or resized cell are routed again with them
+       (the first form left two M2 shorts between a new cell's net and a
+       kept net over it through 64 passes). The copy is written as DEF and
+       routed by a session of its own, since routed in the session that
+       made the special wires the router ended clean and then stopped on
+       "double free or corruption". The routed nets' wires are copied
+       opcode by opcode into the edited database; a self-test copies every
+       net of run 50's route (50,997) with equal shapes and encodings and
+       sees two different nets and a copy without a RECT patch compare
+       unequal. On run 50's route the first full ECO (17 new cells, 80
+       nets) routed with 0 violations in three passes, 55 after the first.
+     - run 51, ``runs/make_signoff_51.rst``
    * - T23
      - The top's tree sets the leaves of the AXI stream ports' registers
        25 ps ahead of the other registers at SS (``port_early_ps`` in
@@ -641,9 +650,53 @@ Timing closure
        egress output registers came out 54.8 ps ahead of the mean of the
        533 registers on port paths, against sign-off's 50 ps (run 50,
        ``clocks``; run 48 passed at 43.8 ps, run 45 read 52.4 ps at 30 ps
-       early).
+       early). All port registers share the lead, so the lead alone does not
+       move them from their mean: the spread is the routed drift of single
+       leaves (on run 50's route three egress leaves of 6 to 9 registers
+       read 26.0 to 34.9 ps ahead of the mean of the late arrivals at SS).
      - medium
-     - None run yet. The lead, or the drift of 20 to 30 ps between the
-       placement estimate and the routed leaves, has to be counted against
-       the 50 ps together; either needs the top rebuilt from its tree.
-     - run 50, ``runs/make_signoff_50.rst``. Open
+     - The ECO puts a delay buffer (the tree's ``BUFx4_ASAP7_75t_L``)
+       between each port leaf more than 25 ps ahead of the port registers'
+       mean and its registers (``ECO_PORT_EARLY``): three buffers on run
+       50's route. Run 51's first ECO passed sign-off's port skew. The
+       tree itself is not changed; a tree that counts the routed drift
+       needs the top rebuilt from its tree, which this session did not run.
+     - run 51, ``runs/make_signoff_51.rst``
+   * - T24
+     - A level's timing view holds one delay for each clock-to-output arc,
+       that of the output's longest path, and the level above times hold
+       with it too. Lane 0's ``row_credit`` comes from its credit flop
+       (207 ps from ``clk`` at FF) and from the reset synchronizer
+       (371 ps): run 50's FF view gave 367 ps, so the top read the hold of
+       ``u_row_bus.gen_tap[0].credit`` at +140.7 ps where flat timing of
+       both netlists read -7.2 ps. Writing the view without the
+       reference-pin budgets gave the same 367 ps, so the budgets are not
+       the cause.
+     - high
+     - The TT and FF views are hold views (``flow/abstract.tcl``): each
+       clock-to-output delay table is moved by the difference between the
+       output's shortest and longest path from that clock and edge, both
+       without derates. On the lane of run 49, 164 tables moved at FF
+       (``row_credit`` by -164.2 and -161.0 ps, ``ring_out_valid`` by -45
+       ps, most ``tok_data`` bits by about -9 ps, since each comes from one
+       of several registers). The SS view keeps the longest path, so hold
+       at SS across a lane's outputs rests on flat timing, and setup at TT
+       and FF on lane outputs is read optimistically by the top (SS, the
+       setup corner, is not).
+     - run 51, ``runs/make_signoff_51.rst``
+   * - T25
+     - The global router laid a 166 um net between two long-wire repeaters
+       on M2 along the die's lower edge (``net25568``, 5.06 kOhm and
+       37 fF once extracted), and its load read 432 ps of slew at SS
+       against 320 ps (run 50). The repeater rule (``MAX_WIRE_LENGTH``
+       180 um) and the global route's slew repair read placement and
+       global-route estimates, which did not see the layer; repair_design
+       in the ECO, on placement estimates, left the pin as it was, and one
+       repeater halfway along the wire still left 330 ps (run 51's first
+       ECO).
+     - medium
+     - The ECO gives each load above 90% of its slew limit on a net of one
+       load repeaters evenly along the line from its driver, one piece for
+       every 60% of the limit that its slew reaches (three pieces for the
+       432 ps pin). The layer choice itself is not changed.
+     - run 51, ``runs/make_signoff_51.rst``

@@ -461,25 +461,44 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
   # repair_design buffers a net by its placement (the extracted wires are
   # not its estimate), so a long wire that the router laid on a thin layer
   # keeps its slew: on run 50 a 166 um net on M2 along the die's lower edge
-  # read 432 ps at a repeater's input after it. Each load still over its
-  # slew limit gets a repeater (ECO_REPEATER_CELL) halfway between its
-  # driver and it, which splits the wire for the router.
+  # read 432 ps at a repeater's input after it. Each load whose slew is
+  # above ECO_SLEW_FRACTION of its limit (0.9 by default), on a net with no
+  # other load, gets repeaters
+  # (ECO_REPEATER_CELL) evenly along the line from its driver, one piece of
+  # wire for every 60% of the limit that its slew reaches: on run 51's first
+  # ECO one repeater halfway along that net still left 330 ps at its input.
+  set slew_fraction 0.9
+  if { [info exists ::env(ECO_SLEW_FRACTION)] } {
+    set slew_fraction $::env(ECO_SLEW_FRACTION)
+  }
+  set_max_transition [expr { 320.0 * $slew_fraction }] [current_design]
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set slew_report [utl::teeStringEnd]
+  # The design's limit back above every cell's own
+  set_max_transition 1.0e6 [current_design]
   set repeater_cell BUFx12f_ASAP7_75t_R
   if { [info exists ::env(ECO_REPEATER_CELL)] } {
     set repeater_cell $::env(ECO_REPEATER_CELL)
   }
   set repeaters 0
   foreach line [split $slew_report "\n"] {
-    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match load] } {
+    if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line match load limit slew] } {
       continue
     }
     set load_pin [get_pins -quiet $load]
-    if { $load_pin == "" } {
-      puts "eco slew: $load is no cell pin, left as it is"
+    if { $load_pin == "" || [get_property $load_pin direction] != "input" } {
+      puts "eco slew: $load is no cell input, left to repair_design"
       continue
+    }
+    if { [llength [get_pins -of_objects [get_nets -of_objects $load_pin]]] != 2 } {
+      puts "eco slew: the net into $load has more than one load, left to repair_design"
+      continue
+    }
+    # The pin's own limit: the report shows the tighter of it and the one set above
+    set lib_limit [expr { $limit / $slew_fraction }]
+    if { [[[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster] isBlock] } {
+      set lib_limit $limit
     }
     set net [get_nets -of_objects $load_pin]
     set driver ""
@@ -501,14 +520,33 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
     }
     lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] ok lx ly
+    set pieces [expr { max(2, int(ceil($slew / (0.6 * $lib_limit)))) }]
     set units [[block] getDbUnitsPerMicron]
-    set x [expr { ($dx + $lx) / 2.0 / $units }]
-    set y [expr { ($dy + $ly) / 2.0 / $units }]
-    set name eco_slew_$repeaters
-    insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $load_pin \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    incr repeaters
-    puts [format "eco slew: %s at (%.2f, %.2f), halfway along %s to %s" $name $x $y [get_full_name $net] $load]
+    # From the load back to the driver: each repeater drives the one after it
+    set target $load_pin
+    for { set k [expr { $pieces - 1 }] } { $k >= 1 } { incr k -1 } {
+      set x [expr { ($dx + ($lx - $dx) * $k / double($pieces)) / $units }]
+      set y [expr { ($dy + ($ly - $dy) * $k / double($pieces)) / $units }]
+      set name eco_slew_$repeaters
+      insert_buffer -buffer_cell $repeater_cell -load_pins $target \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      # The new repeater drives the pin now; insert_buffer may add a number
+      # to the name given, so it is found through the pin's net
+      set repeater ""
+      foreach pin [get_pins -of_objects [get_nets -of_objects $target]] {
+        if { [get_property $pin direction] == "output" } {
+          set repeater [get_cells -of_objects $pin]
+        }
+      }
+      if { $repeater == "" } {
+        utl::error FLW 42 "eco slew: no repeater found in front of [get_full_name $target]"
+      }
+      set name [get_full_name $repeater]
+      set target [get_pins $name/A]
+      incr repeaters
+      puts [format "eco slew: %s at (%.2f, %.2f), %d of %d along %s to %s (%.1f ps)" \
+        $name $x $y $k $pieces [get_full_name $net] $load $slew]
+    }
   }
   puts "eco slew repeaters: $repeaters"
   report_check_types -max_slew -max_capacitance -max_fanout -violators

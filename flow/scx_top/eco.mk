@@ -17,8 +17,10 @@
 ECO := 1
 ECO_SDC := constraints/scx_top/shift.sdc
 export ECO_SETUP_VT = 1
-# The ECO's removal slack read 2.7 ps worse than sign-off's on run 45
-export ECO_HOLD_MARGIN = 3
+# The ECO's removal slack read 2.7 ps worse than sign-off's on run 45; on
+# run 51's first ECO an egress register behind a port-leaf delay buffer
+# read clean at the 3 ps margin and -0.002 ps at sign-off
+export ECO_HOLD_MARGIN = 6
 # Port registers' leaves more than 25 ps ahead of their mean at SS, as the
 # ECO reads the late arrivals, get a delay buffer: run 50's three earliest
 # egress leaves read 26.0 to 34.9 ps ahead here, and the earliest of them
