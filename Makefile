@@ -148,7 +148,7 @@ include $(ECO_MK)
 endif
 ECO ?= $(ECO_$(LEVEL))
 ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
-eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.py $(ECO_MK)
+eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.py flow/eco_vt_apply.py $(ECO_MK)
 ECO_ENV :=
 ifeq ($(LEVEL),scx_top)
 ECO_VIEWS := $(foreach c,ss tt ff,build/scx_lane/abstract/scx_lane_$(c).lib)
@@ -287,6 +287,7 @@ $(OUT)/5_2_eco.odb: $(OUT)/5_2_eco_vt.odb
 eco-vt: $(OUT)/5_2_eco_vt.odb
 $(OUT)/5_2_eco_vt.odb: $(OUT)/stamps/eco
 	$(call openroad_stage,eco,5_2_eco_guard,ECO_STEP=guard $(ECO_ENV))
+	$(OPENROAD_PYTHON) flow/eco_vt_apply.py > $(OUT)/logs/5_2_eco_vt_apply.log 2>&1 || (tail -20 $(OUT)/logs/5_2_eco_vt_apply.log; exit 1)
 
 final: $(OUT)/6_final.odb
 $(OUT)/6_final.odb: $(OUT)/stamps/final

@@ -700,3 +700,27 @@ Timing closure
        every 60% of the limit that its slew reaches (three pieces for the
        432 ps pin). The layer choice itself is not changed.
      - run 51, ``runs/make_signoff_51.rst``
+   * - T26
+     - Run 51's sign-off ``lvs`` fails on ``gds/wires``: 10 short M2
+       pieces of the database are missing from the GDS (at 621.294,
+       27.657 um and nine other places), on nets that the ECO did not
+       route (``net16072``, ``net12479``, ``_10537_``, ``net22743``,
+       ``net24544`` among them). Their wires' encoding differs between
+       ``5_route.odb`` and the guard step's ``5_2_eco_vt.odb`` (read for
+       those five nets), and the final DEF writes them as chains of vias
+       ending in a 3 nm piece with no extension (``( 621297 * 0 )``),
+       which the GDS does not carry. The guard step extracts the route
+       before it writes its database, and the extraction orders every
+       net's wire; that this is the step that re-encodes them is the
+       likely cause, not isolated by a run. Run 50 signed off
+       ``5_route.odb``'s final database (``lvs`` passed) and never ran
+       ``lvs`` on the guard step's.
+     - high
+     - The guard step now writes only its list of swaps, and
+       ``flow/eco_vt_apply.py`` applies them to ``5_route.odb`` as the
+       router wrote it. Run in pieces on run 51's build: the guard step
+       listed the same 21 swaps, and the applied database has the guard
+       database's masters (0 of the instances differ) and ``5_route.odb``'s
+       wires (0 of the nets differ). Not run through the edit step, the
+       final stage, the GDS and sign-off.
+     - run 51, ``runs/make_signoff_51.rst``. Open until a sign-off

@@ -360,7 +360,12 @@ fails on any file that is missing or empty.
        propagated clocks and extracted parasitics. ``clk`` carries its
        insertion delay as ``min_clock_tree_path`` and
        ``max_clock_tree_path``, and every data input a 150 ps
-       ``max_transition``.
+       ``max_transition``. An arc from a clock to an output holds one
+       delay: in the SS view (for setup) that of the output's longest
+       path, in the TT and FF views (for hold) that of its shortest
+       (``flow/abstract.tcl``, from ``c9f37fc``; design review T24). Hold
+       at SS and setup at TT and FF on a level's outputs are therefore
+       read too well from the views: flat timing covers them.
    * - Netlist
      - ``6_final.v``, ``6_final_pg.v`` (with supply pins)
      - the top instantiates ``scx_lane`` by name, so you read the lane's

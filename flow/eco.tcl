@@ -6,7 +6,8 @@
 #
 # - A first step in the functional mode (ECO_STEP = guard) extracts the
 #   route, mends setup by Vt swaps that keep every wire where ECO_SETUP_VT
-#   is 1 (see below), writes 5_2_eco_vt.odb, and lists the endpoints with
+#   is 1 (see below), lists the swaps, which flow/eco_vt_apply.py applies
+#   to the route's database as 5_2_eco_vt.odb, and lists the endpoints with
 #   little setup slack left, which get no buffer. With the Makefile's
 #   ECO = vt the stage ends there.
 # - It times the extracted route in the mode of ECO_SDC (the scan capture
@@ -238,8 +239,10 @@ proc setup_vt_swaps { margin hold_floor } {
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  return $swapped
 }
 if { $is_guard } {
+  set swaps {}
   if { [info exists ::env(ECO_SETUP_VT)] && $::env(ECO_SETUP_VT) } {
     set vt_margin 2
     if { [info exists ::env(ECO_SETUP_VT_MARGIN)] } {
@@ -249,9 +252,17 @@ if { $is_guard } {
     if { [info exists ::env(ECO_SETUP_VT_HOLD)] } {
       set vt_hold $::env(ECO_SETUP_VT_HOLD)
     }
-    setup_vt_swaps $vt_margin $vt_hold
+    set swaps [setup_vt_swaps $vt_margin $vt_hold]
   }
-  write_db $build/5_2_eco_vt.odb
+  # The swaps are written as a list, which flow/eco_vt_apply.py applies to
+  # the route's own database: this one's wires were re-encoded by the
+  # extraction above, and written so they lost 10 short M2 pieces on the
+  # way to the GDS (run 51, design review T26)
+  set channel [open $build/eco_vt_swaps.txt w]
+  foreach entry $swaps {
+    puts $channel [join $entry " "]
+  }
+  close $channel
   set guarded [dict create]
   foreach corner $corners {
     foreach path_end [find_timing_paths -path_delay max -scenes $corner \

@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Routed top of run 50 (8146e23): six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
+![Routed top of run 50 (8146e23), before run 51's ECO: six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -29,20 +29,24 @@ trees built.
   (four-state, scan shift, IR 0.408% VDD and 0.389% VSS at 1.25 times peak,
   floorplan, SLVT 3.4%, clock report). Record:
   [runs/make_signoff_49.rst](runs/make_signoff_49.rst).
-- Top: not signed off. Run 50 built the top of `8146e23` from synthesis to
-  GDS on run 49's routed lane and signed it off
-  ([runs/make_signoff_50.rst](runs/make_signoff_50.rst)): `slack` is open
-  (setup -9.1 ps at SS on 3 endpoints; hold and removal -7.0 ps at most on
-  5 endpoints, where run 48 missed hold by 24.4 ps on 167), `electrical` is
-  open (4 pins over slew, worst 432 ps against 320 ps) and `clocks` fails
-  (port skew 54.8 ps against 50 ps; run 48 passed at 43.8 ps). The other
-  checks pass, `equiv`, `rtl`, `lvs`, `drc` and `routing` among them.
-  Own checks of the top's part: scan shift through all 21 chains, BIST
-  through the ring on the final netlists, IR (0.903% VDD and 0.937% VSS at
-  1.25 times peak, estimate; with the lane 1.311% and 1.326% per rail,
-  under 3%), floorplan, SLVT 7.9% and clock report pass; flat timing fails
-  (setup -9.1 ps, hold -13.0 ps at SS in shift and -7.2 ps at FF across a
-  lane edge, against run 48's -51.7, -64.9 and -54.0 ps).
+- Top: not signed off. Run 51 ([runs/make_signoff_51.rst](runs/make_signoff_51.rst))
+  took run 50's routed top of `8146e23` through the whole timing ECO of
+  `c9f37fc` (30 new cells, 133 nets routed again with 0 violations) on
+  lane views whose TT and FF arcs carry each output's shortest path, and
+  signed it off. Its `lvs` fails: 10 short M2 pieces of the database are
+  missing from the GDS, on nets that the ECO did not route; the ECO's
+  first step extracts the route, which rewrites every net's wire encoding,
+  and writes that database, whose stubs the GDS does not carry (design
+  review T26). The flow now applies the swaps to the route's own database
+  (`flow/eco_vt_apply.py`), checked in pieces but not yet signed off. `equiv` and `rtl` pass; the sign-off's
+  timing, electrical, clock and DRC results are in the record where they
+  ended within the session. Own checks of the top's part: scan shift
+  through all 21 chains and BIST through the ring on the final netlists
+  pass, floorplan, SLVT 7.9% and clock report pass; flat timing reads
+  setup +17.7 ps and hold -1.9 ps at FF across a lane edge (run 50: -9.1
+  and -7.2 ps). Run 50 ([runs/make_signoff_50.rst](runs/make_signoff_50.rst))
+  signed off the same top before the ECO: `slack` open, `electrical` open,
+  `clocks` failing on port skew, `lvs` passing.
 
 `make signoff` has still not run in one piece: on this machine its serial
 chain takes longer than a session (run 49's lane part alone took 3 h 04
@@ -53,15 +57,17 @@ built again from a clean checkout of `8146e23` to its global route gave a
 database identical to run 49's (its DEF byte for byte); its route was not
 repeated.
 
-The timing ECO on the routed top (`flow/eco.tcl`, settings in
-`flow/scx_top/eco.mk`) is in the chain as its Vt-swap step alone: on run
-50's route it took the functional setup from -9.1 ps to +9.2 ps in its own
-timing on the extracted wires, with 21 cells swapped to SLVT twins, which
-keep every wire; no sign-off has yet run on its database. Its hold repair (11
-buffers, 2 repeaters, 22 nets to route again) is left out, since its
-detailed route counted about 200,000 violations over the kept wires in the
-first pass, twice, and was stopped (run 46's ECO route swept the whole top
-as well).
+The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
+settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
+swaps for setup that keep every wire, a delay buffer on each port leaf far
+ahead of the port registers' mean, repeaters on long wires over slew, and
+hold buffers, with a lane-edge margin. Its changed nets are routed in a
+scratch copy in which every kept net is special, so that the router keeps
+those wires (design review T22); kept nets whose M1 or M2 wires cross a new
+cell are routed again with them. On run 50's route, run 51 routed 133 nets
+with 0 violations in four passes. The lane's TT and FF views now carry each
+output's shortest clock-to-output path, which the top times hold with
+(T24); the SS view keeps the longest.
 
 Open items stand in [signoff/pending](signoff/pending).
 
@@ -154,7 +160,8 @@ The project needs the installed tools below and no others:
 | `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top is built on the routed lane's views, so its floorplan onwards waits for the lane's GDS and views |
 | `bash scripts/bist_netlist.sh` | the top bench's BIST runs through the ring on the top's final netlist with every lane from the lane's final netlist |
 | `make LEVEL=scx_lane eco`, then `make gds-lane views-lane ECO=1` | the timing ECO on the routed lane (hold and removal buffers, then an incremental route), and the final stage from its database; not part of `make signoff` for the lane |
-| `make LEVEL=scx_top eco-vt` | the top's ECO step that mends setup by Vt swaps alone, keeping every wire; part of `make signoff` through `flow/scx_top/eco.mk` (`ECO = vt`), with the final stage started from its database |
+| `make LEVEL=scx_top eco` | the top's timing ECO on its routed database: the Vt-swap step (`5_2_eco_vt.odb`, also `make LEVEL=scx_top eco-vt`), the edits (`5_2_eco_edit.odb`) and the route of the changed nets around the kept wires (`flow/eco_route.py`, `5_2_eco.odb`); part of `make signoff` through `flow/scx_top/eco.mk` (`ECO = 1`), with the final stage started from its database |
+| `BUILD_DIR=build/scx_top ECO_ROUTE_SELFTEST=100000 openroad -python flow/eco_route.py` | the ECO route's wire copy, checked on every net of a routed database: shapes and encodings equal, and unequal for two different nets and for a copy without a RECT patch |
 | `make place` | both levels from synthesis to placement, in `build/` |
 | `make place-lane`, `make place-top` | one level |
 | `python3 model/gen_cases.py` | writes the bench's cases in `tests/cases/` |
