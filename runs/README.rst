@@ -532,7 +532,18 @@ lanes' outlines included at the top.
      - top 139,265
      - :doc:`make_signoff_50`
 
-Runs 49 (the lane, SIGNOFF PASS) and 50 (the top, not signed off) are the current state of both levels; before them, run 48. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+   * - 51
+     - top
+     - run 50's routed top through the whole timing ECO (Vt swaps, port-leaf delay buffers, slew repeaters, hold buffers; the changed nets routed around the kept wires), on lane views whose TT and FF arcs carry each output's shortest path; signed off without a verdict in the session (``lvs``, ``slack``, ``electrical`` fail)
+     - setup passes at every corner (sign-off); +17.7 (flat, SS)
+     - 0
+     - -5.6 (sign-off, FF, 11 endpoints); -1.9 (flat, FF)
+     - 0
+     - 0 (ECO route, 133 nets)
+     - top 139,265
+     - :doc:`make_signoff_51`
+
+Runs 49 (the lane, SIGNOFF PASS) and 51 (the top after its ECO, not signed off) are the current state of both levels; before them, run 48. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

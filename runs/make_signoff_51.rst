@@ -83,5 +83,81 @@ Run 51b (``c9f37fc``, hold views of the lane)
 Sign-off of run 51b
 -------------------
 
-Not ended when this record was written; see the README's status and the
-closing figures below, where they were added.
+``signoff run -j 11 signoff/scx_top.toml --record`` on the final database
+of ``c9f37fc`` (run 49's lane views rewritten as hold views), started
+12:58 with the pending rows for the top's ``slack``, ``electrical`` and
+``clocks`` taken out. Results by 13:58, when this record was written
+(``drc``, ``clocks`` and the checks that wait for them had not ended; the
+run's verdict and ``runs/signoff.csv`` are not in this record):
+
+.. code-block:: text
+
+    PASS  lock, size, design, structure, equiv, bench, coverage, gatesim,
+          grid, placement, macros, rtl, crossings, mutants, parasitics, corners
+    FAIL  lvs          6 of 7 items passed, 1827 s
+          fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS:
+               on M2 at 621.294 27.657 um, on M2 at 621.294 55.575 um, on M2 at 46.734 71.163 um,
+               on M2 at 74.676 101.637 um, on M2 at 56.994 117.297 um and 5 more
+    FAIL  electrical   10 of 19 items passed, 3445 s
+          fail slew/func/SS: 4 pins over; worst eco_slew_025705/A 0.347 ns (at most 0.32),
+               wire19877/A 0.333 ns (at most 0.32)
+    FAIL  slack        57 of 60 items passed, 3449 s
+          fail hold/func/FF: -0.005558 ns, gen_lane[4].u_lane/tok_data[39] to
+               gen_port[4].u_lane_port.gen_fifo[0].word[39]$_DFF_P_/D; 11 of 20343 endpoints miss,
+               by 0.02375 ns in all
+
+- ``lvs``: the missing pieces lie on nets that the ECO did not route. Their
+  wires in ``5_2_eco_vt.odb`` are encoded otherwise than in
+  ``5_route.odb`` (read for five of them), and the final DEF writes them
+  as chains of vias that end in a 3 nm piece without extension. The guard
+  step extracts the route before it writes its database (design review
+  T26). ``169fba4`` applies the swaps to ``5_route.odb`` instead; checked in
+  pieces on this build (the same 21 swaps, 0 masters differing from the
+  guard's database, 0 wires differing from the route's), not signed off.
+- ``slack``: setup passes at every corner. The hold misses are lane
+  outputs into the lane ports' FIFOs at FF, whose FF arcs moved about 9 ps
+  to their shortest path in the new views; the ECO held paths that start
+  in a lane to 10 ps and still left them, and the difference between its
+  reading and sign-off's was not looked into.
+- ``electrical``: the 166 um net on M2 got two repeaters; the first one's
+  input still reads 347 ps.
+
+Own checks of the top's part
+----------------------------
+
+``scripts/signoff_all.sh --part top --skip-signoff --jobs 3`` beside the
+sign-off: scan shift through the 21 chains (717 s, pass), BIST through the
+ring on the final netlists (314 s, BIST NETLIST PASS), floorplan 13 of 13,
+SLVT 7.9% of 51,193 cells, clock report: pass. ``ir_top`` failed at once:
+it reads the sign-off's power run, which had not ended (not run again).
+Flat timing (997 s, FLAT TIMING FAIL):
+
+.. code-block:: text
+
+    mode     corner   setup_ps    hold_ps    cross_setup     cross_hold    slews
+    func     ss        17.7       18.5           53.0           51.5        4
+    func     ff       156.0       -1.9          337.4           -1.9        4
+    shift    ss       725.3       27.4         1122.6           73.2        4
+    shift    ff       869.4        6.7         1629.2           23.0        4
+    capture  ss       725.3       18.5         1122.6           51.5        4
+    capture  ff       869.4       -1.9         1629.2           -1.9        4
+
+The worst hold is lane 4's ``u_token_tx.tok_data[25]`` into lane port 4's
+FIFO (``word[25]``) at FF; run 50's -7.2 ps (lane 0's ``row_credit``) is
+gone, as is ``scan_in[19]``'s -13.0 ps.
+
+The ECO route's wire copy
+-------------------------
+
+``ECO_ROUTE_SELFTEST=100000`` on run 50's ``5_route.odb``: all 50,997
+nets copied with equal shapes and equal encodings, and the comparison found
+two different nets and a copy without its RECT patch unequal.
+
+CI
+--
+
+``.ci/run`` with an empty HOME at 3 threads on a clean checkout of
+``c9f37fc``, beside the sign-off: 14 passed, 0 failed (13:02 to about
+13:58). ``169fba4`` and the record commit after it change the Makefile
+only in the ECO's rules; ``make -n ci-place`` and ``make -n LEVEL=scx_top
+eco`` parse it.

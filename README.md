@@ -90,9 +90,9 @@ before routing use estimated wires.
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 50 (8146e23, on run 49's routed lane views): hold buffers 7,035 at the tree (3,544 on scan inputs, 943 on port paths, 345 at the lane edge, 2,203 others; run 49's development build 5,973); global route end +1.3 ps setup, +10.0 ps hold, no endpoint below zero. Run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | setup -9.1 ps at SS (3 endpoints, `u_merge.beat_taken[2]` into lane port 2's beat registers); hold -6.5 ps at TT and -5.9 ps at FF (`scan_in[19]` into its chain's first flop; 3 endpoints in all); removal -7.0 ps at FF in the test modes (`ring_rst_n`): open. Run 48: setup -15.2 ps, hold -24.4 ps on 167 endpoints; run 45: hold -20.3 ps; run 33: setup -41.7 ps. The ECO's Vt-swap step reads +9.2 ps of setup on run 50's route in its own timing, not signed off | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
-| Top DRC, LVS, routing | clean | pass: router 0 violations (2 h 19 min at 7 threads, the first 1 h 45 min beside a lane route), sign-off `drc`, `lvs`, `routing` (run 48: 57 min) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48 |
-| Top clock tree | port registers near their mean arrival | run 50: sign-off `clocks` fails, port skew 54.8 ps at SS against 50 ps (9 of 533 port registers, the egress outputs' registers, which the tree sets 25 ps early). Run 48: clk registers 534.2 / 582.9 / 682.8 ps at SS, port registers 568.4 ps mean; sign-off `clocks` passes (port skew 43.8 ps against 50 ps). Hold buffers 3,140 after the tree, 8,535 after the global route (run 33: 14,060) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 51 (run 50's route after the whole timing ECO, on lane views whose TT and FF arcs carry each output's shortest path): setup passes at every corner; hold -5.6 ps at FF on 11 endpoints (lane 4's `tok_data[39]` into lane port 4's FIFO the worst): open. Run 51a (the same ECO on the old lane views, `--only slack,electrical,clocks`): setup +17.7 ps, hold -0.002 ps on 1 endpoint. Run 50 before the ECO: setup -9.1 ps, hold and removal -7.0 ps on 5 endpoints; run 48: setup -15.2 ps, hold -24.4 ps on 167 | c9f37fc, run 51, runs/make_signoff_51.rst; 88b70a6, run 51a; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top DRC, LVS, routing | clean | run 51: ECO route 0 violations (133 nets, 4 passes); sign-off `lvs` fails, 10 M2 pieces missing from the GDS on wires that the ECO's guard step re-encoded (design review T26; mend in `169fba4`, not yet signed off); `drc` and `routing` as the record gives them. Run 50: router 0 violations (2 h 19 min at 7 threads), `drc`, `lvs`, `routing` pass | c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top clock tree | port registers near their mean arrival | run 51a: sign-off `clocks` port skew passes after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (the check then failed only on the stale pending row); run 51's `clocks` as the record gives it. Run 50: port skew 54.8 ps at SS against 50 ps (9 of 533 port registers). Run 48: 43.8 ps, pass | 88b70a6, run 51a and c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50 |
 | Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
@@ -100,13 +100,13 @@ before routing use estimated wires.
 | SLVT share | at most 25% | lane 3.4% (run 49), top 7.9% of 51,163 cells (run 50), routed | 127dd12, run 49; 8146e23, run 50, `scripts/check_vt.tcl`, runs/make_signoff_50.rst |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views); sign-off `ir` 0.488% at 1.0 times: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | 0.903% VDD, 0.937% VSS (estimate); with the lane (run 49) 1.311% VDD and 1.326% VSS: pass; sign-off `ir` passes (run 48: 1.228% and 1.007%) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48 |
-| Flat timing, top with six lanes, extracted | no negative slack | setup -9.1 ps at SS (the endpoint that sign-off reads, at the same figure); hold -13.0 ps at SS in shift (`scan_in[19]` into its chain's first flop; sign-off -5.0 ps), -7.2 ps at FF across a lane edge (lane 0's credit into the row bus); 2 to 3 pins over slew: open. Run 48: setup -51.7 ps, hold -64.9 ps, -54.0 ps across a lane edge | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | run 51: setup +17.7 ps at SS; hold -1.9 ps at FF across a lane edge (lane 4's `tok_data[25]` into lane port 4's FIFO); 4 pins over slew: open. Run 50: setup -9.1 ps, hold -13.0 ps at SS in shift, -7.2 ps at FF across a lane edge; run 48: -51.7, -64.9 and -54.0 ps | c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains (run 49) and top 21 chains (run 50, the top with chain models for the lanes) pass | 127dd12, run 49; 8146e23, run 50, runs/make_signoff_50.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes; BIST NETLIST PASS again on run 50's final top | 2f2863e, run 48, runs/make_signoff_48.rst; 8146e23, run 50 |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (again in run 49 at 127dd12, `record` within 2% of run 48's figures, runs/make_signoff_49.rst); top: SIGNOFF OPEN, 27 checks pass, `slack` and `electrical` open (second sign-off of run 48's databases with `--record`, after the stale pending rows were removed; the first read SIGNOFF FAIL with 25 passing) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 49, 127dd12, runs/make_signoff_49.rst); top: not signed off. Run 51 at `c9f37fc`: `lvs` fails (T26), `slack` fails on hold at FF (11 endpoints), `electrical` fails (4 slew pins); their pending rows had been taken out before the run and stand again after it; `equiv`, `rtl`, `corners`, `parasitics` and 14 more pass (runs/make_signoff_51.rst). Run 50 at `8146e23`: SIGNOFF FAIL, 26 passed, `clocks` failed, `slack` and `electrical` open | c9f37fc, run 51; 8146e23, run 50 |
 
 ## Tests
 
@@ -116,7 +116,7 @@ step's log in `build/ci/`, and closes with `N passed, N failed`. It took
 31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
 routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
 and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
-top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs); set `THREADS` to use another count.
+top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
