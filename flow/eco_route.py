@@ -134,40 +134,30 @@ def copy_wire(src_net, dst_net):
             fail(f"net {src_net.getName()}: junction {value} not seen")
         return junctions[value]
 
+    # Opcode: the encoder's call, whether it starts at a junction, whether
+    # it names a layer
+    path_starts = {
+        odb.dbWireDecoder.PATH: (encoder.newPath, False, True),
+        odb.dbWireDecoder.JUNCTION: (encoder.newPath, True, False),
+        odb.dbWireDecoder.SHORT: (encoder.newPathShort, True, True),
+        odb.dbWireDecoder.VWIRE: (encoder.newPathVirtualWire, True, True),
+    }
     count = 0
     while True:
         op = decoder.next()
         if op == odb.dbWireDecoder.END_DECODE:
             break
         count += 1
-        if op == odb.dbWireDecoder.PATH:
-            lay, kind = layer(decoder.getLayer()), decoder.getWireType()
+        if op in path_starts:
+            # A path from a layer or a junction; its rule, where it has
+            # one, follows as an opcode of its own
+            start, from_junction, on_layer = path_starts[op]
+            head = [jct()] if from_junction else []
+            if on_layer:
+                head.append(layer(decoder.getLayer()))
+            head.append(decoder.getWireType())
             rule = rule_after()
-            if rule is None:
-                encoder.newPath(lay, kind)
-            else:
-                encoder.newPath(lay, kind, rule)
-        elif op == odb.dbWireDecoder.JUNCTION:
-            j, kind = jct(), decoder.getWireType()
-            rule = rule_after()
-            if rule is None:
-                encoder.newPath(j, kind)
-            else:
-                encoder.newPath(j, kind, rule)
-        elif op == odb.dbWireDecoder.SHORT:
-            j, lay, kind = jct(), layer(decoder.getLayer()), decoder.getWireType()
-            rule = rule_after()
-            if rule is None:
-                encoder.newPathShort(j, lay, kind)
-            else:
-                encoder.newPathShort(j, lay, kind, rule)
-        elif op == odb.dbWireDecoder.VWIRE:
-            j, lay, kind = jct(), layer(decoder.getLayer()), decoder.getWireType()
-            rule = rule_after()
-            if rule is None:
-                encoder.newPathVirtualWire(j, lay, kind)
-            else:
-                encoder.newPathVirtualWire(j, lay, kind, rule)
+            start(*head, *([rule] if rule is not None else []))
         elif op == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
