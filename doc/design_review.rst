@@ -714,7 +714,11 @@ Timing closure
        net's wire; that this is the step that re-encodes them is the
        likely cause, not isolated by a run. Run 50 signed off
        ``5_route.odb``'s final database (``lvs`` passed) and never ran
-       ``lvs`` on the guard step's.
+       ``lvs`` on the guard step's. Run 51's ``drc`` and ``routing`` fail as
+       well, with markers of the kinds that wire ends without their
+       extensions make, all over the die on kept nets (``V1.M2.EN.2``
+       35,154, ``Min_Area`` on M2 25,592), where run 50's route passed
+       both.
      - high
      - The guard step now writes only its list of swaps, and
        ``flow/eco_vt_apply.py`` applies them to ``5_route.odb`` as the

@@ -84,20 +84,19 @@ Sign-off of run 51b
 -------------------
 
 ``signoff run -j 11 signoff/scx_top.toml --record`` on the final database
-of ``c9f37fc`` (run 49's lane views rewritten as hold views), started
-12:58 with the pending rows for the top's ``slack``, ``electrical`` and
-``clocks`` taken out. Results by 13:58, when this record was written
-(``drc``, ``clocks`` and the checks that wait for them had not ended; the
-run's verdict and ``runs/signoff.csv`` are not in this record):
+of ``c9f37fc`` (run 49's lane views rewritten as hold views), 12:58 to
+about 14:55, with the pending rows for the top's ``slack``, ``electrical``
+and ``clocks`` taken out. It ended after the work was first landed; its
+verdict:
 
 .. code-block:: text
 
-    PASS  lock, size, design, structure, equiv, bench, coverage, gatesim,
-          grid, placement, macros, rtl, crossings, mutants, parasitics, corners
+    SIGNOFF FAIL scx_top (not signed off): 24 passed; failed: routing, drc, lvs,
+    slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
     FAIL  lvs          6 of 7 items passed, 1827 s
           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS:
-               on M2 at 621.294 27.657 um, on M2 at 621.294 55.575 um, on M2 at 46.734 71.163 um,
-               on M2 at 74.676 101.637 um, on M2 at 56.994 117.297 um and 5 more
+               on M2 at 621.294 27.657 um, on M2 at 621.294 55.575 um and 8 more
     FAIL  electrical   10 of 19 items passed, 3445 s
           fail slew/func/SS: 4 pins over; worst eco_slew_025705/A 0.347 ns (at most 0.32),
                wire19877/A 0.333 ns (at most 0.32)
@@ -105,7 +104,29 @@ run's verdict and ``runs/signoff.csv`` are not in this record):
           fail hold/func/FF: -0.005558 ns, gen_lane[4].u_lane/tok_data[39] to
                gen_port[4].u_lane_port.gen_fifo[0].word[39]$_DFF_P_/D; 11 of 20343 endpoints miss,
                by 0.02375 ns in all
+    FAIL  drc          2 of 7 items passed, 4983 s
+          fail gds/wires: the same 10 pieces
+          fail rule/M2.S.6: 203; rule/M3.S.6: 1515; rule/V1.M2.EN.2: 35154;
+               rule/V1.S.3: 9 (the deck on 290 of the die's 1449 windows)
+    FAIL  routing      5 of 18 items passed, 6996 s
+          fail rules/Min_Area/M2: 25592, Min_Area/M3: 1747, Min_Area/M4: 1163,
+               Min_Area/M5: 192, Corner_Spacing/M2 to M6: 229, 1912, 515, 7, 1,
+               and a few end-of-line and spacing markers on M3
+    PASS  clocks       24 of 24 items passed (port skew among them), 5200 s
+    PASS  ir, sdc, constrained, exceptions, power, corners, parasitics, levels, goals,
+          equiv, rtl, structure, gatesim, bench, coverage, mutants, crossings, grid,
+          placement, macros, size, design, lock
 
+Cell area 7,398 um2, wire 585,370 um, 337.3 mW; setup +17.7 ps, hold
+-5.6 ps. It rewrote ``runs/signoff.csv`` in the run's worktree; that file
+is not committed from this run.
+
+- ``drc`` and ``routing``: run 50's route passed both. The markers lie all
+  over the die, on kept nets, and are of the kinds that wire ends without
+  their extensions make (minimum area, via enclosure, corner spacing): the
+  same re-encoding of every wire as below, which the final DEF writes with
+  ends of no extension. Not isolated by a run; the mend of ``169fba4``
+  covers it if that is the cause.
 - ``lvs``: the missing pieces lie on nets that the ECO did not route. Their
   wires in ``5_2_eco_vt.odb`` are encoded otherwise than in
   ``5_route.odb`` (read for five of them), and the final DEF writes them

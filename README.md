@@ -33,14 +33,16 @@ trees built.
   took run 50's routed top of `8146e23` through the whole timing ECO of
   `c9f37fc` (30 new cells, 133 nets routed again with 0 violations) on
   lane views whose TT and FF arcs carry each output's shortest path, and
-  signed it off. Its `lvs` fails: 10 short M2 pieces of the database are
-  missing from the GDS, on nets that the ECO did not route; the ECO's
+  signed it off: SIGNOFF FAIL, 24 checks pass (`clocks`, port skew among
+  them, `equiv`, `rtl`, `ir`), and `lvs`, `drc`, `routing`, `slack` and
+  `electrical` fail. `lvs` misses 10 short M2 pieces of the database in the
+  GDS, on nets that the ECO did not route, and `drc` and `routing` count
+  tens of thousands of wire-end markers (minimum area, via enclosure) over
+  the die where run 50's route passed both; the ECO's
   first step extracts the route, which rewrites every net's wire encoding,
   and writes that database, whose stubs the GDS does not carry (design
-  review T26). The flow now applies the swaps to the route's own database
-  (`flow/eco_vt_apply.py`), checked in pieces but not yet signed off. `equiv` and `rtl` pass; the sign-off's
-  timing, electrical, clock and DRC results are in the record where they
-  ended within the session. Own checks of the top's part: scan shift
+  review T26, the likely cause of all three). The flow now applies the swaps to the route's own database
+  (`flow/eco_vt_apply.py`), checked in pieces but not yet signed off. Own checks of the top's part: scan shift
   through all 21 chains and BIST through the ring on the final netlists
   pass, floorplan, SLVT 7.9% and clock report pass; flat timing reads
   setup +17.7 ps and hold -1.9 ps at FF across a lane edge (run 50: -9.1
@@ -91,8 +93,8 @@ before routing use estimated wires.
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 50 (8146e23, on run 49's routed lane views): hold buffers 7,035 at the tree (3,544 on scan inputs, 943 on port paths, 345 at the lane edge, 2,203 others; run 49's development build 5,973); global route end +1.3 ps setup, +10.0 ps hold, no endpoint below zero. Run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 51 (run 50's route after the whole timing ECO, on lane views whose TT and FF arcs carry each output's shortest path): setup passes at every corner; hold -5.6 ps at FF on 11 endpoints (lane 4's `tok_data[39]` into lane port 4's FIFO the worst): open. Run 51a (the same ECO on the old lane views, `--only slack,electrical,clocks`): setup +17.7 ps, hold -0.002 ps on 1 endpoint. Run 50 before the ECO: setup -9.1 ps, hold and removal -7.0 ps on 5 endpoints; run 48: setup -15.2 ps, hold -24.4 ps on 167 | c9f37fc, run 51, runs/make_signoff_51.rst; 88b70a6, run 51a; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top DRC, LVS, routing | clean | run 51: ECO route 0 violations (133 nets, 4 passes); sign-off `lvs` fails, 10 M2 pieces missing from the GDS on wires that the ECO's guard step re-encoded (design review T26; mend in `169fba4`, not yet signed off); `drc` and `routing` as the record gives them. Run 50: router 0 violations (2 h 19 min at 7 threads), `drc`, `lvs`, `routing` pass | c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top clock tree | port registers near their mean arrival | run 51a: sign-off `clocks` port skew passes after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (the check then failed only on the stale pending row); run 51's `clocks` as the record gives it. Run 50: port skew 54.8 ps at SS against 50 ps (9 of 533 port registers). Run 48: 43.8 ps, pass | 88b70a6, run 51a and c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50 |
+| Top DRC, LVS, routing | clean | run 51: ECO route 0 violations (133 nets, 4 passes); sign-off `lvs` fails, 10 M2 pieces missing from the GDS on wires that the ECO's guard step re-encoded, and `drc` (V1.M2.EN.2 35,154, M3.S.6 1,515 markers) and `routing` (Min_Area on M2 25,592) fail over the die (design review T26; mend in `169fba4`, not yet signed off). Run 50: router 0 violations (2 h 19 min at 7 threads), `drc`, `lvs`, `routing` pass | c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top clock tree | port registers near their mean arrival | run 51: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (run 51a passed it too, the check then failing only on the stale pending row). Run 50: port skew 54.8 ps at SS against 50 ps (9 of 533 port registers). Run 48: 43.8 ps, pass | 88b70a6, run 51a and c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50 |
 | Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
@@ -106,7 +108,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 49, 127dd12, runs/make_signoff_49.rst); top: not signed off. Run 51 at `c9f37fc`: `lvs` fails (T26), `slack` fails on hold at FF (11 endpoints), `electrical` fails (4 slew pins); their pending rows had been taken out before the run and stand again after it; `equiv`, `rtl`, `corners`, `parasitics` and 14 more pass (runs/make_signoff_51.rst). Run 50 at `8146e23`: SIGNOFF FAIL, 26 passed, `clocks` failed, `slack` and `electrical` open | c9f37fc, run 51; 8146e23, run 50 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 49, 127dd12, runs/make_signoff_49.rst); top: not signed off. Run 51 at `c9f37fc`: SIGNOFF FAIL, 24 passed; `lvs`, `drc` and `routing` fail (T26), `slack` fails on hold at FF (11 endpoints), `electrical` fails (4 slew pins); the pending rows for slack and electrical had been taken out before the run and stand again after it, with rows for lvs, drc and routing (runs/make_signoff_51.rst). Run 50 at `8146e23`: SIGNOFF FAIL, 26 passed, `clocks` failed, `slack` and `electrical` open | c9f37fc, run 51; 8146e23, run 50 |
 
 ## Tests
 
