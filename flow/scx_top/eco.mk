@@ -12,7 +12,7 @@
 # (ECO_SETUP_VT).
 #
 # The whole ECO is in the chain (ECO = 1): the Vt-swap step, then the port
-# leaves' delay buffers, slew repeaters and hold buffers, whose changed nets
+# leaves' delay buffers, long nets over slew promoted to M4 and above, and hold buffers, whose changed nets
 # flow/eco_route.py routes around the kept wires.
 ECO := 1
 ECO_SDC := constraints/scx_top/shift.sdc
@@ -30,3 +30,9 @@ export ECO_PORT_EARLY = 25
 # timing of both netlists read run 50's lane 0 credit_out into the row bus
 # at -7.2 ps at FF, where the top on the lane's view read it clean
 export ECO_LEVEL_HOLD_MARGIN = 10
+# Hold is mended a second time with test_mode and scan_en at 0: in the
+# shift mode, scan flops' data pins and the registers behind clock gates
+# have no hold check in OpenSTA, and run 51's sign-off read lane 4's
+# tok_data into lane port 4's FIFO words at -5.6 ps at FF in the functional
+# mode
+export ECO_FUNC_CASE = test_mode scan_en
