@@ -695,11 +695,37 @@ Timing closure
        repeater halfway along the wire still left 330 ps (run 51's first
        ECO).
      - medium
-     - The ECO gives each load above 90% of its slew limit on a net of one
+     - Run 51 gave each load above 90% of its slew limit on a net of one
        load repeaters evenly along the line from its driver, one piece for
-       every 60% of the limit that its slew reaches (three pieces for the
-       432 ps pin). The layer choice itself is not changed.
-     - run 51, ``runs/make_signoff_51.rst``
+       every 60% of the limit that its slew reaches. The legalizer moved
+       them to the span's ends (``eco_slew_025705`` from 510.8 to 565.9 um),
+       since the span runs in the die's 1.08 um margin under lane 2, where
+       no row lies, and sign-off read 347 ps at one of them. The cause is
+       the placement: lane port 0's FIFO words stand in the channel east of
+       lane 2 (x 567 um), about 500 um from lane 0, so lane 0's
+       ``tok_data`` bits run along the spine, down the channel at x 400 um
+       and along the die's lower edge. Run 52's ECO gives each net whose
+       loads read above 75% of the limit and whose pins span at least
+       50 um the clock nets' layers (M4 to M7) for its global route, by
+       marking it a clock net until it is routed: on run 50's route 41
+       nets, of which 27 were laid mostly on M3 to M7 and 14, those along
+       the lower edge among them, kept M2 guides along their whole span
+       (the guides by layer are in the edit step's log). Sign-off read the
+       same four pins over slew as before, to 0.01 ps: ``wire19881/A``
+       432 ps (M2 along the edge), ``place12061/A`` 337 ps (already on M4
+       in run 50's route, 3.39 kOhm before and after, behind a ``BUFx3``),
+       ``wire19887/A`` 327 ps and lane 1's ``scan_in[2]`` 191 ps against
+       150 ps. With the promoted nets kept from ``repair_design``, the
+       last two, which run 51's ``repair_design`` had mended, were back.
+       The promotion is a third attempt that failed, and the flow returns
+       to run 51's ``repair_design`` and repeaters (its edit step, run
+       again on run 50's route after run 52, gives the same 4 repeaters and
+       2 ``repair_design`` buffers as run 51; not routed or signed off in
+       that form). What is left is a stronger driver where the wire is on
+       M4 already, and the placement for the edge nets, which needs the top
+       rebuilt from its placement.
+     - run 51 and run 52, ``runs/make_signoff_51.rst``,
+       ``runs/make_signoff_52.rst``
    * - T26
      - Run 51's sign-off ``lvs`` fails on ``gds/wires``: 10 short M2
        pieces of the database are missing from the GDS (at 621.294,
@@ -728,3 +754,26 @@ Timing closure
        wires (0 of the nets differ). Not run through the edit step, the
        final stage, the GDS and sign-off.
      - run 51, ``runs/make_signoff_51.rst``. Open until a sign-off
+   * - T27
+     - The timing ECO mends hold in the mode of ``ECO_SDC``, the shift mode
+       at the top, and there OpenSTA times neither the scan flops' data
+       pins (``scan_en`` is held at 1) nor any register behind a clock gate
+       whose test enable is held at 1: it passes no clock edge through such
+       a gate, so those registers neither launch nor capture. Run 51's ECO
+       held paths that start in a lane to a 10 ps margin and still left 11
+       endpoints at -5.6 ps at FF in sign-off's functional mode (lane 4's
+       ``tok_data[39]`` into ``gen_port[4].u_lane_port.gen_fifo[0]``'s
+       words, behind the FIFO's word gate). The ECO read them as
+       unconstrained, not as met. The functional guard step on run 50's
+       route listed 183 endpoints below their margin (``u_row_bus``
+       credit at -12.3 ps, lane port 4's FIFO words at -5.6 ps).
+     - high
+     - After the rounds in the shift mode, the ECO sets ``test_mode`` and
+       ``scan_en`` to 0 (``ECO_FUNC_CASE``) and mends hold again. The test
+       constraints then time every register-to-register hold check as the
+       functional constraints do: both give the clocks 10 ps of hold
+       uncertainty, source the same derates and crossings, and give every
+       port a minimum delay of 0 (``constraints/common/test.sdc``,
+       ``constraints/scx_top/func.sdc``). On run 50's route it found 176
+       endpoints and met them all in five rounds with 152 buffers (21 more stood before them from the shift mode's rounds).
+     - run 52, ``runs/make_signoff_52.rst``

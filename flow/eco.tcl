@@ -16,10 +16,12 @@
 #   mended once more with the test ports at 0, as in the functional mode.
 # - Port registers' leaves that the route left far ahead of the port
 #   registers' mean clock arrival get a delay buffer (ECO_PORT_EARLY).
-# - Long nets whose loads come near their slew limit on the extracted wires
-#   are routed again on M4 and above (ECO_PROMOTE_FRACTION), and
-#   repair_design mends slew, capacitance and fanout on the other nets
-#   (ECO_REPAIR_DESIGN = 0 leaves both out).
+# - repair_design mends slew, capacitance and fanout on the extracted wires,
+#   and a load still over its slew limit gets repeaters along its wire
+#   (ECO_REPAIR_DESIGN = 0 leaves both out). Run 52 gave such nets the
+#   clock nets' layers instead (M4 up, design review T25): the 4 pins stayed
+#   over at sign-off, and the two that repair_design had mended in run 51
+#   were back, so the flow is run 51's here.
 # - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
 #   1 by default) at a loaded corner gets a buffer in front of it. On run
 #   45's extracted route, with the constraints read as below, the stage's
@@ -370,102 +372,7 @@ foreach inst [[block] getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Long wires over slew are routed again on M4 and above (ECO_PROMOTE_FRACTION
-# of the slew limit, 0.75 by default, on nets whose pins span at least
-# ECO_PROMOTE_LENGTH um in half perimeter, 50 by default). The router lays some long nets
-# on M2, whose resistance is 2.3 times M4's and 3.9 times M6's: on runs 50
-# and 51, lane 0's tok_data bits ran 166 um on M2 along the die's lower edge,
-# under lane 2, where no row can take a repeater (the legalizer moved run
-# 51's repeaters to the ends of the span and sign-off read 347 ps at one of
-# them). Such a net is marked a clock net for the global router, which then
-# gives it the clock nets' layers (M4 up, flow/setup.tcl), and its signal
-# type is set back once it is routed. repair_design leaves it alone.
-set promote_fraction 0.75
-if { [info exists ::env(ECO_PROMOTE_FRACTION)] } {
-  set promote_fraction $::env(ECO_PROMOTE_FRACTION)
-}
-set promote_length 50
-if { [info exists ::env(ECO_PROMOTE_LENGTH)] } {
-  set promote_length $::env(ECO_PROMOTE_LENGTH)
-}
-set promoted [dict create]
-if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
-  set_max_transition [expr { 320.0 * $promote_fraction }] [current_design]
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set slew_report [utl::teeStringEnd]
-  # The design's limit back above every cell's own
-  set_max_transition 1.0e6 [current_design]
-  set units [[block] getDbUnitsPerMicron]
-  set parsed 0
-  foreach line [split $slew_report "\n"] {
-    if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line match load limit slew] } {
-      continue
-    }
-    incr parsed
-    set load_pin [get_pins -quiet $load]
-    if { $load_pin == "" } {
-      puts "eco promote: $load is no cell pin, left to repair_design"
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $load_pin]]
-    if { [$net isSpecial] || [$net getSigType] != "SIGNAL" || [dict exists $promoted [$net getName]] } {
-      continue
-    }
-    # The net's span: the half perimeter of its pins' box
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok px py
-      if { $ok } {
-        lappend xs $px
-        lappend ys $py
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
-      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    }
-    set length 0.0
-    if { [llength $xs] > 1 } {
-      set length [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units) }]
-    }
-    if { $length < $promote_length } {
-      puts [format "eco promote: %s at %.1f ps on a net of %.1f um, left to repair_design" $load $slew $length]
-      continue
-    }
-    dict set promoted [$net getName] [list $load $slew $length]
-    $net setSigType CLOCK
-    puts [format "eco promote: %s (%.1f um) to M4 and above, %s at %.1f ps against %.1f ps" \
-      [$net getName] $length $load $slew $limit]
-  }
-  if { $parsed != [regexp -all {\(VIOLATED\)} $slew_report] } {
-    utl::error FLW 45 "eco promote: [regexp -all {\(VIOLATED\)} $slew_report] slew lines, $parsed parsed"
-  }
-  puts "eco promote: [dict size $promoted] nets"
-}
-
 global_route -start_incremental
-# A promoted net is made new for the incremental router: its first load is
-# taken off the net and put back, which the router sees as a change
-dict for { name entry } $promoted {
-  set net [[block] findNet $name]
-  set iterm ""
-  foreach candidate [$net getITerms] {
-    if { [$candidate isInputSignal] } {
-      set iterm $candidate
-      break
-    }
-  }
-  if { $iterm == "" } {
-    utl::error FLW 46 "eco promote: net $name has no load"
-  }
-  $iterm disconnect
-  $iterm connect $net
-  set_dont_touch [get_nets $name]
-}
 
 # Port registers' clock spread on the extracted route (ECO_PORT_EARLY, ps;
 # off where unset). Sign-off holds the clock arrival of every register on
@@ -561,13 +468,101 @@ if { [info exists ::env(ECO_PORT_EARLY)] } {
 }
 
 # Electrical limits on the extracted wires: slew, capacitance and fanout
-# (ECO_REPAIR_DESIGN, 1 by default). The promoted nets (above) are left out.
+# (ECO_REPAIR_DESIGN, 1 by default)
 if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   repair_design
-  dict for { name entry } $promoted {
-    unset_dont_touch [get_nets $name]
+  # repair_design buffers a net by its placement (the extracted wires are
+  # not its estimate), so a long wire that the router laid on a thin layer
+  # keeps its slew: on run 50 a 166 um net on M2 along the die's lower edge
+  # read 432 ps at a repeater's input after it. Each load whose slew is
+  # above ECO_SLEW_FRACTION of its limit (0.9 by default), on a net with no
+  # other load, gets repeaters
+  # (ECO_REPEATER_CELL) evenly along the line from its driver, one piece of
+  # wire for every 60% of the limit that its slew reaches: on run 51's first
+  # ECO one repeater halfway along that net still left 330 ps at its input.
+  set slew_fraction 0.9
+  if { [info exists ::env(ECO_SLEW_FRACTION)] } {
+    set slew_fraction $::env(ECO_SLEW_FRACTION)
   }
+  set_max_transition [expr { 320.0 * $slew_fraction }] [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::teeStringEnd]
+  # The design's limit back above every cell's own
+  set_max_transition 1.0e6 [current_design]
+  set repeater_cell BUFx12f_ASAP7_75t_R
+  if { [info exists ::env(ECO_REPEATER_CELL)] } {
+    set repeater_cell $::env(ECO_REPEATER_CELL)
+  }
+  set repeaters 0
+  foreach line [split $slew_report "\n"] {
+    if { ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line match load limit slew] } {
+      continue
+    }
+    set load_pin [get_pins -quiet $load]
+    if { $load_pin == "" || [get_property $load_pin direction] != "input" } {
+      puts "eco slew: $load is no cell input, left to repair_design"
+      continue
+    }
+    if { [llength [get_pins -of_objects [get_nets -of_objects $load_pin]]] != 2 } {
+      puts "eco slew: the net into $load has more than one load, left to repair_design"
+      continue
+    }
+    # The pin's own limit: the report shows the tighter of it and the one set above
+    set lib_limit [expr { $limit / $slew_fraction }]
+    if { [[[sta::sta_to_db_inst [get_cells -of_objects $load_pin]] getMaster] isBlock] } {
+      set lib_limit $limit
+    }
+    set net [get_nets -of_objects $load_pin]
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+      if { [get_property $pin direction] == "output" } {
+        set driver $pin
+      }
+    }
+    if { $driver == "" } {
+      lassign [[sta::sta_to_db_net $net] getBTerms] bterm
+      if { $bterm == "" } {
+        puts "eco slew: no driver found for $load, left as it is"
+        continue
+      }
+      set box [$bterm getBBox]
+      set dx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set dy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    }
+    lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] ok lx ly
+    set pieces [expr { max(2, int(ceil($slew / (0.6 * $lib_limit)))) }]
+    set units [[block] getDbUnitsPerMicron]
+    # From the load back to the driver: each repeater drives the one after it
+    set target $load_pin
+    for { set k [expr { $pieces - 1 }] } { $k >= 1 } { incr k -1 } {
+      set x [expr { ($dx + ($lx - $dx) * $k / double($pieces)) / $units }]
+      set y [expr { ($dy + ($ly - $dy) * $k / double($pieces)) / $units }]
+      set name eco_slew_$repeaters
+      insert_buffer -buffer_cell $repeater_cell -load_pins $target \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      # The new repeater drives the pin now; insert_buffer may add a number
+      # to the name given, so it is found through the pin's net
+      set repeater ""
+      foreach pin [get_pins -of_objects [get_nets -of_objects $target]] {
+        if { [get_property $pin direction] == "output" } {
+          set repeater [get_cells -of_objects $pin]
+        }
+      }
+      if { $repeater == "" } {
+        utl::error FLW 42 "eco slew: no repeater found in front of [get_full_name $target]"
+      }
+      set name [get_full_name $repeater]
+      set target [get_pins $name/A]
+      incr repeaters
+      puts [format "eco slew: %s at (%.2f, %.2f), %d of %d along %s to %s (%.1f ps)" \
+        $name $x $y $k $pieces [get_full_name $net] $load $slew]
+    }
+  }
+  puts "eco slew repeaters: $repeaters"
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -671,7 +666,7 @@ foreach inst [[block] getInsts] {
 }
 puts "eco cells new or resized: [llength $changed_insts]"
 
-if { [llength $changed_insts] > 0 || [dict size $promoted] > 0 } {
+if { [llength $changed_insts] > 0 } {
   foreach inst [[block] getInsts] {
     if { ![dict exists $changed_names [$inst getName]] && [$inst isPlaced] && ![$inst isFixed] } {
       $inst setPlacementStatus LOCKED
@@ -719,9 +714,6 @@ if { [llength $changed_insts] > 0 || [dict size $promoted] > 0 } {
         dict set reroute [$net getName] 1
       }
     }
-  }
-  dict for { name entry } $promoted {
-    dict set reroute $name 1
   }
   # The router fixes each pin's access points before it routes, so a new
   # cell beside an untouched one can leave that cell's pins with no access
@@ -791,21 +783,6 @@ if { [llength $changed_insts] > 0 || [dict size $promoted] > 0 } {
   }
   puts "eco nets to route again: [dict size $reroute] ($destroyed had wires)"
   global_route -end_incremental
-  # The promoted nets are signal nets again, and their guides are listed by
-  # layer: the router follows them
-  dict for { name entry } $promoted {
-    set net [[block] findNet $name]
-    $net setSigType SIGNAL
-    set lengths [dict create]
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      dict incr lengths [[$guide getLayer] getName] [expr { max([$box dx], [$box dy]) }]
-    }
-    set units [[block] getDbUnitsPerMicron]
-    set text [lmap layer [lsort [dict keys $lengths]] {
-      format "%s %.1f" $layer [expr { [dict get $lengths $layer] / double($units) }] }]
-    puts "eco promote: $name guides (um by layer): [join $text {, }]"
-  }
 
   global_connect
   # The changed nets are routed by flow/eco_route.py, around every kept

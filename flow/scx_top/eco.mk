@@ -12,7 +12,7 @@
 # (ECO_SETUP_VT).
 #
 # The whole ECO is in the chain (ECO = 1): the Vt-swap step, then the port
-# leaves' delay buffers, long nets over slew promoted to M4 and above, and hold buffers, whose changed nets
+# leaves' delay buffers, slew repeaters and hold buffers, whose changed nets
 # flow/eco_route.py routes around the kept wires.
 ECO := 1
 ECO_SDC := constraints/scx_top/shift.sdc

@@ -62,8 +62,11 @@ repeated.
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
 swaps for setup that keep every wire, a delay buffer on each port leaf far
-ahead of the port registers' mean, repeaters on long wires over slew, and
-hold buffers, with a lane-edge margin. Its changed nets are routed in a
+ahead of the port registers' mean, long nets near their slew limit given
+the layers M4 to M7 for their route, and hold buffers, with a lane-edge
+margin, mended in the shift mode and then once more with `test_mode` and
+`scan_en` at 0, where OpenSTA times the functional hold checks that the
+test modes hide (design review T27). Its changed nets are routed in a
 scratch copy in which every kept net is special, so that the router keeps
 those wires (design review T22); kept nets whose M1 or M2 wires cross a new
 cell are routed again with them. On run 50's route, run 51 routed 133 nets
