@@ -751,9 +751,13 @@ Timing closure
        router wrote it. Run in pieces on run 51's build: the guard step
        listed the same 21 swaps, and the applied database has the guard
        database's masters (0 of the instances differ) and ``5_route.odb``'s
-       wires (0 of the nets differ). Not run through the edit step, the
-       final stage, the GDS and sign-off.
-     - run 51, ``runs/make_signoff_51.rst``. Open until a sign-off
+       wires (0 of the nets differ). Run 52 ran it through the whole ECO,
+       the final stage, the GDS and sign-off.
+     - run 51, ``runs/make_signoff_51.rst``; run 52,
+       ``runs/make_signoff_52.rst``: with the swaps applied to
+       ``5_route.odb``, sign-off ``lvs`` passes and the wire-end markers are
+       gone from ``drc`` and ``routing`` (no ``V1.M2.EN.2``, no
+       ``Min_Area``).
    * - T27
      - The timing ECO mends hold in the mode of ``ECO_SDC``, the shift mode
        at the top, and there OpenSTA times neither the scan flops' data
@@ -776,4 +780,21 @@ Timing closure
        port a minimum delay of 0 (``constraints/common/test.sdc``,
        ``constraints/scx_top/func.sdc``). On run 50's route it found 176
        endpoints and met them all in five rounds with 152 buffers (21 more stood before them from the shift mode's rounds).
+     - run 52, ``runs/make_signoff_52.rst``
+   * - T28
+     - Run 52's sign-off ``drc`` and ``routing`` fail on 65 corner-to-corner
+       spacings on M2 and M3 (``M2.S.6`` 9, ``M3.S.6`` 36 in the deck's
+       windows; ``Corner_Spacing`` 22 and 43 over the die) and one spacing
+       cluster on M4 at 590.44, 132.59 um, each between a net that the ECO
+       routed (a changed net or a kept net released over a new cell, such
+       as ``_03435_``, ``_00130_``, ``_01514_``, ``_01616_``) and a kept net
+       beside it, where the scratch route reported 0 violations after five
+       passes. The scratch copy holds every kept net as special wires, and
+       the router does not count these spacings against special wires.
+     - high
+     - Not mended in this session. The next form of ``flow/eco_route.py``
+       should release the kept nets whose wires run within a few pitches of
+       the changed nets' guides on the same layers, so that the router
+       routes both sides of each such spacing, and then judge the route by
+       a check that sees every net, as sign-off's ``routing`` does.
      - run 52, ``runs/make_signoff_52.rst``

@@ -542,8 +542,18 @@ lanes' outlines included at the top.
      - 0 (ECO route, 133 nets)
      - top 139,265
      - :doc:`make_signoff_51`
+   * - 52
+     - top
+     - run 50's routed top through the whole timing ECO of ``48dae27`` (the Vt swaps applied to the route's own database; hold mended in the shift mode and with the test ports at 0; long nets over slew given M4 to M7), signed off at ``c121ddf``: SIGNOFF FAIL, 26 passed, ``drc`` and ``routing`` on ECO-routed corner spacings (T28), ``electrical`` open
+     - +20.2 (sign-off, SS); +20.2 (flat, SS)
+     - 0
+     - +1.3 (sign-off, FF); +1.6 (flat, FF)
+     - 0
+     - 0 (ECO route, 663 nets); sign-off ``routing`` 65 corner spacings and one M4 cluster
+     - top 139,265
+     - :doc:`make_signoff_52`
 
-Runs 49 (the lane, SIGNOFF PASS) and 51 (the top after its ECO, not signed off) are the current state of both levels; before them, run 48. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Runs 49 (the lane, SIGNOFF PASS) and 52 (the top after its ECO, not signed off) are the current state of both levels; before them, runs 51 and 48. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

@@ -67,3 +67,84 @@ The ECO
   6, and 0 after the fifth.
 - Final stage, GDS and views, 17:52 to 18:01; ``make handoff``: HANDOFF
   PASS.
+
+Sign-off
+--------
+
+``signoff run -j 11 signoff/scx_top.toml --record`` on the final database
+of ``c121ddf`` (by ``scripts/signoff_all.sh --part top --jobs 11
+--record``), 18:01 to 19:11, beside the own checks at 3 threads:
+
+.. code-block:: text
+
+    SIGNOFF FAIL scx_top (not signed off): 26 passed; failed: routing, drc;
+    open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+    PASS  lvs          7 of 7 items passed, 1326 s
+    PASS  slack        60 of 60 items passed, 1706 s
+    PASS  clocks       24 of 24 items passed, 2541 s
+    PASS  ir           2 of 2 items passed, 2894 s
+    OPEN  electrical   10 of 19 items passed, 1704 s
+          fail slew/func/SS: 4 pins over; worst wire19881/A 0.4323 ns (at most 0.32),
+               gen_lane[1].u_lane/scan_in[2] 0.1906 ns (at most 0.15)
+    FAIL  drc          3 of 6 items passed, 3973 s
+          fail rule/M2.S.6: 9 (corner-to-corner spacing), rule/M3.S.6: 36,
+               rule/M4.S.2: 2 at (590.43, 132.59)
+    FAIL  routing      5 of 11 items passed, 4170 s
+          fail rules/Corner_Spacing/M2: 22, M3: 43, M4: 1; Lef58EolKeepOut/M4: 3,
+               Lef58SpacingEndOfLine/M4: 1, Metal_Spacing/M4: 1 (_01473_ and
+               _01616_ at 590.444 132.588 um)
+    PASS  lock, size, structure, design, equiv, bench, coverage, gatesim, rtl,
+          mutants, grid, crossings, placement, parasitics, corners, macros,
+          power, exceptions, constrained, sdc, levels, goals
+
+Setup +20.2 ps (SS), hold +1.3 ps (FF), cell area 7,407.9 um2, wire
+585,551 um, 337.3 mW. Its ``runs/signoff.csv`` is committed with this
+record.
+
+- ``lvs`` passes, and the wire-end markers of run 51 are gone (no
+  ``V1.M2.EN.2``, no ``Min_Area``): applying the Vt swaps to the route's
+  own database was the mend of T26.
+- ``slack`` passes in every mode and corner: the functional-mode hold
+  rounds (T27) took the 11 lane-output endpoints of run 51 from -5.6 ps to
+  above zero; the worst hold is +1.3 ps at FF.
+- ``drc`` and ``routing``: 65 corner-spacing markers on M2 and M3 and one
+  spacing cluster on M4, each between a net that the ECO routed (a changed
+  net, or a kept net released over a new cell: ``_03435_``, ``_00130_``,
+  ``_01514_``, ``_01616_``) and a kept net beside it. The scratch route
+  reported 0 violations: it holds the kept nets as special wires, and it
+  does not count these spacings against them (design review T28).
+- ``electrical``: the same 4 pins as in run 51's ECO before its repeaters,
+  to 0.01 ps (T25); the pending row stood.
+
+Own checks of the top's part
+----------------------------
+
+``scripts/signoff_all.sh --part top --skip-signoff --jobs 3`` beside the
+sign-off (18:02 to 18:31): scan shift through the 21 chains (pass), BIST
+through the ring on the final netlists (258 s, BIST NETLIST PASS),
+floorplan 13 of 13, SLVT 7.9% of 51,339 cells, clock report: pass. Flat
+timing (647 s, FLAT TIMING PASS):
+
+.. code-block:: text
+
+    mode     corner   setup_ps    hold_ps    cross_setup     cross_hold    slews
+    func     ss        20.2       18.5           54.7           56.7        3
+    func     ff       150.2        1.6          331.7            4.8        2
+    shift    ss       725.3       27.4         1122.6           88.1        3
+    shift    ff       869.4        6.6         1629.2           32.0        2
+    capture  ss       725.3       18.5         1122.6           56.7        3
+    capture  ff       869.4        1.6         1629.2            4.8        2
+
+``ir_top`` first failed at once (the sign-off's power run had not ended)
+and was run again by hand with the same command once
+``power/instances.tsv`` was written: PASS, VDD 0.904% and VSS 0.937% of
+0.7 V at 1.25 times peak against 2.38% (estimate, typical-only SRAM
+views); with the lane's 0.408% and 0.389% (run 49) the rails sum to
+1.312% and 1.326%, under 3%.
+
+CI
+--
+
+``.ci/run`` with an empty HOME at 3 threads on a clean checkout of
+``48dae27``, beside the ECO: 14 passed, 0 failed (17:12 to about 17:52).

@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Routed top of run 50 (8146e23), before run 51's ECO: six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
+![Routed top of run 52 (c121ddf): run 50's route after the whole timing ECO, six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -29,26 +29,26 @@ trees built.
   (four-state, scan shift, IR 0.408% VDD and 0.389% VSS at 1.25 times peak,
   floorplan, SLVT 3.4%, clock report). Record:
   [runs/make_signoff_49.rst](runs/make_signoff_49.rst).
-- Top: not signed off. Run 51 ([runs/make_signoff_51.rst](runs/make_signoff_51.rst))
+- Top: not signed off. Run 52 ([runs/make_signoff_52.rst](runs/make_signoff_52.rst))
   took run 50's routed top of `8146e23` through the whole timing ECO of
-  `c9f37fc` (30 new cells, 133 nets routed again with 0 violations) on
-  lane views whose TT and FF arcs carry each output's shortest path, and
-  signed it off: SIGNOFF FAIL, 24 checks pass (`clocks`, port skew among
-  them, `equiv`, `rtl`, `ir`), and `lvs`, `drc`, `routing`, `slack` and
-  `electrical` fail. `lvs` misses 10 short M2 pieces of the database in the
-  GDS, on nets that the ECO did not route, and `drc` and `routing` count
-  tens of thousands of wire-end markers (minimum area, via enclosure) over
-  the die where run 50's route passed both; the ECO's
-  first step extracts the route, which rewrites every net's wire encoding,
-  and writes that database, whose stubs the GDS does not carry (design
-  review T26, the likely cause of all three). The flow now applies the swaps to the route's own database
-  (`flow/eco_vt_apply.py`), checked in pieces but not yet signed off. Own checks of the top's part: scan shift
-  through all 21 chains and BIST through the ring on the final netlists
-  pass, floorplan, SLVT 7.9% and clock report pass; flat timing reads
-  setup +17.7 ps and hold -1.9 ps at FF across a lane edge (run 50: -9.1
-  and -7.2 ps). Run 50 ([runs/make_signoff_50.rst](runs/make_signoff_50.rst))
-  signed off the same top before the ECO: `slack` open, `electrical` open,
-  `clocks` failing on port skew, `lvs` passing.
+  `48dae27` (176 new cells, 663 nets routed again with 0 violations) and
+  signed it off at `c121ddf`: SIGNOFF FAIL, 26 checks pass, `slack` (setup
+  +20.2 ps at SS, hold +1.3 ps at FF, every mode), `lvs`, `clocks` (port
+  skew), `ir`, `equiv` and `rtl` among them; `drc` and `routing` fail on 65
+  corner spacings on M2 and M3 and one spacing cluster on M4 between nets
+  that the ECO routed and kept nets beside them, which the ECO's scratch
+  route does not see (design review T28); `electrical` stays open on 4
+  pins over slew (worst 432 ps against 320 ps on a 166 um M2 net along the
+  die's lower edge, T25). Own checks of the top's part all pass: flat
+  timing in every mode at SS and FF (setup +20.2 ps, hold +1.6 ps), scan
+  shift through all 21 chains and BIST through the ring on the final
+  netlists, IR 0.904% VDD and 0.937% VSS at 1.25 times peak (with the lane
+  1.312% and 1.326%, under 3%), floorplan, SLVT 7.9% and clock report.
+  Runs 50 and 51 ([runs/make_signoff_50.rst](runs/make_signoff_50.rst),
+  [runs/make_signoff_51.rst](runs/make_signoff_51.rst)) signed off the same
+  top before the ECO and after run 51's ECO. After run 52 the ECO's slew
+  repair went back to run 51's repeaters (`bdccc64`), which run 52's layer
+  promotion had not bettered; that form is not signed off.
 
 `make signoff` has still not run in one piece: on this machine its serial
 chain takes longer than a session (run 49's lane part alone took 3 h 04
@@ -95,23 +95,23 @@ before routing use estimated wires.
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 50 (8146e23, on run 49's routed lane views): hold buffers 7,035 at the tree (3,544 on scan inputs, 943 on port paths, 345 at the lane edge, 2,203 others; run 49's development build 5,973); global route end +1.3 ps setup, +10.0 ps hold, no endpoint below zero. Run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 51 (run 50's route after the whole timing ECO, on lane views whose TT and FF arcs carry each output's shortest path): setup passes at every corner; hold -5.6 ps at FF on 11 endpoints (lane 4's `tok_data[39]` into lane port 4's FIFO the worst): open. Run 51a (the same ECO on the old lane views, `--only slack,electrical,clocks`): setup +17.7 ps, hold -0.002 ps on 1 endpoint. Run 50 before the ECO: setup -9.1 ps, hold and removal -7.0 ps on 5 endpoints; run 48: setup -15.2 ps, hold -24.4 ps on 167 | c9f37fc, run 51, runs/make_signoff_51.rst; 88b70a6, run 51a; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top DRC, LVS, routing | clean | run 51: ECO route 0 violations (133 nets, 4 passes); sign-off `lvs` fails, 10 M2 pieces missing from the GDS on wires that the ECO's guard step re-encoded, and `drc` (V1.M2.EN.2 35,154, M3.S.6 1,515 markers) and `routing` (Min_Area on M2 25,592) fail over the die (design review T26; mend in `169fba4`, not yet signed off). Run 50: router 0 violations (2 h 19 min at 7 threads), `drc`, `lvs`, `routing` pass | c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top clock tree | port registers near their mean arrival | run 51: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (run 51a passed it too, the check then failing only on the stale pending row). Run 50: port skew 54.8 ps at SS against 50 ps (9 of 533 port registers). Run 48: 43.8 ps, pass | 88b70a6, run 51a and c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50 |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 52 (run 50's route after the whole timing ECO, hold mended in the shift mode and with the test ports at 0): setup +20.2 ps at SS, hold +1.3 ps at FF, every mode and corner: pass. Run 51: hold -5.6 ps at FF on 11 lane-output endpoints; run 50 (no ECO): setup -9.1 ps, hold -7.0 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst |
+| Top DRC, LVS, routing | clean | run 52: ECO route 0 violations (663 nets, 5 passes); sign-off `lvs` passes; `drc` fails on M2.S.6 9, M3.S.6 36 and M4.S.2 2 markers, `routing` on Corner_Spacing M2 22, M3 43, M4 1 and one M4 spacing cluster, each between an ECO-routed net and a kept net (design review T28): open. Run 51: `lvs`, `drc`, `routing` failing on re-encoded wire ends (T26, mended). Run 50 (no ECO): router 0 violations, all three pass | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top clock tree | port registers near their mean arrival | run 52: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (run 51 passed it too). Run 50: port skew 54.8 ps at SS against 50 ps. Run 48: 43.8 ps, pass | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50 |
 | Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
 | Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
-| SLVT share | at most 25% | lane 3.4% (run 49), top 7.9% of 51,163 cells (run 50), routed | 127dd12, run 49; 8146e23, run 50, `scripts/check_vt.tcl`, runs/make_signoff_50.rst |
+| SLVT share | at most 25% | lane 3.4% (run 49), top 7.9% of 51,339 cells (run 52), routed | 127dd12, run 49; c121ddf, run 52, `scripts/check_vt.tcl`, runs/make_signoff_52.rst |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views); sign-off `ir` 0.488% at 1.0 times: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | 0.903% VDD, 0.937% VSS (estimate); with the lane (run 49) 1.311% VDD and 1.326% VSS: pass; sign-off `ir` passes (run 48: 1.228% and 1.007%) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48 |
-| Flat timing, top with six lanes, extracted | no negative slack | run 51: setup +17.7 ps at SS; hold -1.9 ps at FF across a lane edge (lane 4's `tok_data[25]` into lane port 4's FIFO); 4 pins over slew: open. Run 50: setup -9.1 ps, hold -13.0 ps at SS in shift, -7.2 ps at FF across a lane edge; run 48: -51.7, -64.9 and -54.0 ps | c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains (run 49) and top 21 chains (run 50, the top with chain models for the lanes) pass | 127dd12, run 49; 8146e23, run 50, runs/make_signoff_50.rst |
-| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes; BIST NETLIST PASS again on run 50's final top | 2f2863e, run 48, runs/make_signoff_48.rst; 8146e23, run 50 |
+| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 52: 0.904% VDD, 0.937% VSS (estimate); with the lane (run 49) 1.312% VDD and 1.326% VSS: pass; sign-off `ir` passes. Run 50: 0.903% and 0.937% | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | run 52: setup +20.2 ps at SS, hold +1.6 ps at FF, every mode: FLAT TIMING PASS. Run 51: setup +17.7 ps, hold -1.9 ps at FF across a lane edge; run 50: -9.1 and -7.2 ps; run 48: -51.7 and -64.9 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains (run 49) and top 21 chains (runs 50, 51 and 52, the top with chain models for the lanes) pass | 127dd12, run 49; c121ddf, run 52, runs/make_signoff_52.rst |
+| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes; BIST NETLIST PASS again on the final tops of runs 50, 51 and 52 | 2f2863e, run 48, runs/make_signoff_48.rst; c121ddf, run 52, runs/make_signoff_52.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 49, 127dd12, runs/make_signoff_49.rst); top: not signed off. Run 51 at `c9f37fc`: SIGNOFF FAIL, 24 passed; `lvs`, `drc` and `routing` fail (T26), `slack` fails on hold at FF (11 endpoints), `electrical` fails (4 slew pins); the pending rows for slack and electrical had been taken out before the run and stand again after it, with rows for lvs, drc and routing (runs/make_signoff_51.rst). Run 50 at `8146e23`: SIGNOFF FAIL, 26 passed, `clocks` failed, `slack` and `electrical` open | c9f37fc, run 51; 8146e23, run 50 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 49, 127dd12, runs/make_signoff_49.rst); top: not signed off. Run 52 at `c121ddf`: SIGNOFF FAIL, 26 passed; `drc` and `routing` fail (T28), `electrical` open (4 slew pins, pending row) | c121ddf, run 52, runs/make_signoff_52.rst; 127dd12, run 49 |
 
 ## Tests
 
