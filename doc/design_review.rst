@@ -719,9 +719,9 @@ Timing closure
        last two, which run 51's ``repair_design`` had mended, were back.
        The promotion is a third attempt that failed, and the flow returns
        to run 51's ``repair_design`` and repeaters (its edit step, run
-       again on run 50's route after run 52, gives the same 4 repeaters and
-       2 ``repair_design`` buffers as run 51; not routed or signed off in
-       that form). What is left is a stronger driver where the wire is on
+       again on run 50's route as run 53, gives the same 4 repeaters and
+       2 ``repair_design`` buffers as run 51, and sign-off's ``electrical``
+       read 4 pins over, worst 347 ps, as in run 51; ``slack`` passed). What is left is a stronger driver where the wire is on
        M4 already, and the placement for the edge nets, which needs the top
        rebuilt from its placement.
      - run 51 and run 52, ``runs/make_signoff_51.rst``,
@@ -778,7 +778,9 @@ Timing closure
        functional constraints do: both give the clocks 10 ps of hold
        uncertainty, source the same derates and crossings, and give every
        port a minimum delay of 0 (``constraints/common/test.sdc``,
-       ``constraints/scx_top/func.sdc``). On run 50's route it found 176
+       ``constraints/scx_top/func.sdc``); the functional constraints also
+       take the resets' hold out, which the ECO keeps, so it is the stricter
+       there. On run 50's route it found 176
        endpoints and met them all in five rounds with 152 buffers (21 more stood before them from the shift mode's rounds).
      - run 52, ``runs/make_signoff_52.rst``
    * - T28

@@ -552,6 +552,16 @@ lanes' outlines included at the top.
      - 0 (ECO route, 663 nets); sign-off ``routing`` 65 corner spacings and one M4 cluster
      - top 139,265
      - :doc:`make_signoff_52`
+   * - 53
+     - top
+     - run 50's routed top through the ECO of ``bdccc64`` (run 51's slew repair with both hold passes), to GDS; ``signoff run --only slack,electrical,clocks``: ``slack`` and ``clocks`` pass, ``electrical`` open (4 pins, 347 ps); not signed off whole
+     - +18.4 (sign-off, SS)
+     - 0
+     - +1.3 (sign-off, FF)
+     - 0
+     - 0 (ECO route, 629 nets); sign-off ``routing`` not run
+     - top 139,265
+     - :doc:`make_signoff_52`
 
 Runs 49 (the lane, SIGNOFF PASS) and 52 (the top after its ECO, not signed off) are the current state of both levels; before them, runs 51 and 48. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,

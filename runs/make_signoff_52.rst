@@ -148,3 +148,26 @@ CI
 
 ``.ci/run`` with an empty HOME at 3 threads on a clean checkout of
 ``48dae27``, beside the ECO: 14 passed, 0 failed (17:12 to about 17:52).
+
+Run 53: the ECO of ``bdccc64`` (run 51's slew repair, both hold passes)
+-----------------------------------------------------------------------
+
+After run 52, the ECO's slew repair went back to run 51's form
+(``repair_design`` and repeaters), with both hold passes kept. A copy of
+run 52's build (before its ECO's outputs were used) in a worktree at
+``bdccc64`` ran ``make LEVEL=scx_top eco`` (from the guard step) and
+``make LEVEL=scx_top gds``, at the top's 7 threads under ``nice`` beside
+run 52's own checks, 18:57 to 19:38, and then ``signoff run -j 4 --only
+slack,electrical,clocks`` (19:38 to 20:08). Not signed off whole: ``drc``,
+``routing``, ``lvs`` and the rest were not run on it.
+
+- Edit step: ``repair_design`` 2 buffers in 4 nets, 4 slew repeaters,
+  21 hold buffers in the shift mode and 147 with the test ports at 0;
+  177 new cells, 271 nets to route. Scratch route: 358 kept nets released,
+  629 nets routed, violations 577, 76, 42, 5, 5 and 0 after the sixth pass.
+- ``slack`` PASS, 60 of 60: setup +18.4 ps at SS, hold +1.3 ps at FF.
+- ``clocks`` PASS, 24 of 24.
+- ``electrical`` OPEN (the pending row of ``bdccc64`` stood): 4 pins over
+  slew in every mode, ``eco_slew_025705/A`` 347 ps, ``wire19877/A``
+  333 ps, ``eco_slew_325708/A`` 332 ps, ``eco_slew_225707/A`` 329 ps
+  against 320 ps, as in run 51.

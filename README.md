@@ -48,7 +48,10 @@ trees built.
   [runs/make_signoff_51.rst](runs/make_signoff_51.rst)) signed off the same
   top before the ECO and after run 51's ECO. After run 52 the ECO's slew
   repair went back to run 51's repeaters (`bdccc64`), which run 52's layer
-  promotion had not bettered; that form is not signed off.
+  promotion had not bettered; run 53 ran that form through the ECO and the
+  GDS and `signoff run --only slack,electrical,clocks`: `slack` and
+  `clocks` pass (setup +18.4 ps, hold +1.3 ps), `electrical` reads 4 pins
+  over (worst 347 ps); it is not signed off whole.
 
 `make signoff` has still not run in one piece: on this machine its serial
 chain takes longer than a session (run 49's lane part alone took 3 h 04
