@@ -154,12 +154,16 @@ Run 53: the ECO of ``bdccc64`` (run 51's slew repair, both hold passes)
 
 After run 52, the ECO's slew repair went back to run 51's form
 (``repair_design`` and repeaters), with both hold passes kept. A copy of
-run 52's build (before its ECO's outputs were used) in a worktree at
-``bdccc64`` ran ``make LEVEL=scx_top eco`` (from the guard step) and
+run 52's build (without its sign-off folder) in a worktree at ``bdccc64``
+ran ``make LEVEL=scx_top eco``, which began at the guard step, and
 ``make LEVEL=scx_top gds``, at the top's 7 threads under ``nice`` beside
 run 52's own checks, 18:57 to 19:38, and then ``signoff run -j 4 --only
 slack,electrical,clocks`` (19:38 to 20:08). Not signed off whole: ``drc``,
-``routing``, ``lvs`` and the rest were not run on it.
+``routing``, ``lvs`` and the rest were not run on it. A first start at 4
+threads was stopped after a minute: the thread count is part of every
+stage's stamp, so make had begun synthesis again and emptied the ORFS
+synthesis folder; the synthesis stamp was copied back from run 52's build
+(``1_synth.v`` was untouched) and the run started again at 7 threads.
 
 - Edit step: ``repair_design`` 2 buffers in 4 nets, 4 slew repeaters,
   21 hold buffers in the shift mode and 147 with the test ports at 0;
