@@ -794,7 +794,7 @@ Timing closure
        passes. The scratch copy holds every kept net as special wires, and
        the router does not count these spacings against special wires.
      - high
-     - Not mended in this session. The next form of ``flow/eco_route.py``
+     - Not mended yet. The next form of ``flow/eco_route.py``
        should release the kept nets whose wires run within a few pitches of
        the changed nets' guides on the same layers, so that the router
        routes both sides of each such spacing, and then judge the route by
