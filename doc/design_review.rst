@@ -768,8 +768,9 @@ Timing closure
        endpoints at -5.6 ps at FF in sign-off's functional mode (lane 4's
        ``tok_data[39]`` into ``gen_port[4].u_lane_port.gen_fifo[0]``'s
        words, behind the FIFO's word gate). The ECO read them as
-       unconstrained, not as met. The functional guard step on run 50's
-       route listed 183 endpoints below their margin (``u_row_bus``
+       unconstrained, not as met. A first form of the change, since
+       dropped, had the functional guard step on run 50's route list 183
+       endpoints below their margin (``u_row_bus``
        credit at -12.3 ps, lane port 4's FIFO words at -5.6 ps).
      - high
      - After the rounds in the shift mode, the ECO sets ``test_mode`` and

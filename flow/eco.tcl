@@ -18,10 +18,8 @@
 #   registers' mean clock arrival get a delay buffer (ECO_PORT_EARLY).
 # - repair_design mends slew, capacitance and fanout on the extracted wires,
 #   and a load still over its slew limit gets repeaters along its wire
-#   (ECO_REPAIR_DESIGN = 0 leaves both out). Run 52 gave such nets the
-#   clock nets' layers instead (M4 up, design review T25): the 4 pins stayed
-#   over at sign-off, and the two that repair_design had mended in run 51
-#   were back, so the flow is run 51's here.
+#   (ECO_REPAIR_DESIGN = 0 leaves both out; design review T25 for what
+#   this leaves and what was tried).
 # - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
 #   1 by default) at a loaded corner gets a buffer in front of it. On run
 #   45's extracted route, with the constraints read as below, the stage's
@@ -570,7 +568,7 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
 proc hold_rounds { mode } {
   global margin max_rounds buffer_cell added corners guarded
   set short [short_endpoints $margin]
-  puts "$mode: endpoints below the margin before the ECO: [dict size $short]"
+  puts "$mode: endpoints below the margin before these rounds: [dict size $short]"
   report_short $short
   set round 0
   while { [dict size $short] > 0 && $round < $max_rounds } {

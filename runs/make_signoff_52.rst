@@ -34,7 +34,10 @@ endpoints in the guard step and counted, in the shift mode, what each
 one's earliest arrival gained; it stopped on scan inputs whose launching
 register sits behind a clock gate, which have no arrival at all in the
 shift mode. That is the same blindness, so the form was dropped for the
-case-analysis one.
+case-analysis one. The other tries stopped on errors in the new code: a
+wire length read through ``dbWire getLength``, which returns a pointer in
+Tcl (replaced by the pins' half perimeter), and a load taken off a
+``dont_touch`` net (ODB-0372; the mark was moved after it).
 
 The ECO
 -------

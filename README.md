@@ -92,15 +92,15 @@ before routing use estimated wires.
 | --- | --- | --- | --- |
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48, runs/make_signoff_48.rst |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48 |
-| Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst, runs/signoff.csv |
+| Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass (run 39 at 09205c6: +25.5 ps, +4.0 ps) | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 50 (8146e23, on run 49's routed lane views): hold buffers 7,035 at the tree (3,544 on scan inputs, 943 on port paths, 345 at the lane edge, 2,203 others; run 49's development build 5,973); global route end +1.3 ps setup, +10.0 ps hold, no endpoint below zero. Run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst; run 45, runs/top_east_fence.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 52 (run 50's route after the whole timing ECO, hold mended in the shift mode and with the test ports at 0): setup +20.2 ps at SS, hold +1.3 ps at FF, every mode and corner: pass. Run 51: hold -5.6 ps at FF on 11 lane-output endpoints; run 50 (no ECO): setup -9.1 ps, hold -7.0 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst |
-| Top DRC, LVS, routing | clean | run 52: ECO route 0 violations (663 nets, 5 passes); sign-off `lvs` passes; `drc` fails on M2.S.6 9, M3.S.6 36 and M4.S.2 2 markers, `routing` on Corner_Spacing M2 22, M3 43, M4 1 and one M4 spacing cluster, each between an ECO-routed net and a kept net (design review T28): open. Run 51: `lvs`, `drc`, `routing` failing on re-encoded wire ends (T26, mended). Run 50 (no ECO): router 0 violations, all three pass | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top clock tree | port registers near their mean arrival | run 52: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (run 51 passed it too). Run 50: port skew 54.8 ps at SS against 50 ps. Run 48: 43.8 ps, pass | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50 |
+| Top after its clock tree and at global route | 0 ps | run 50 (8146e23, on run 49's routed lane views): hold buffers 7,035 at the tree (3,544 on scan inputs, 943 on port paths, 345 at the lane edge, 2,203 others; run 49's development build 5,973); global route end +1.3 ps setup, +10.0 ps hold, no endpoint below zero. Run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst; a7270f6, run 45, runs/top_east_fence.rst; c7de003, run 40, runs/top_spine_density.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 52 (run 50's route after the whole timing ECO, hold mended in the shift mode and with the test ports at 0): setup +20.2 ps at SS, hold +1.3 ps at FF, every mode and corner: pass. Run 51: hold -5.6 ps at FF on 11 lane-output endpoints; run 50 (no ECO): setup -9.1 ps, hold -7.0 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top DRC, LVS, routing | clean | run 52: ECO route 0 violations (663 nets, 5 passes); sign-off `lvs` passes; `drc` fails on M2.S.6 9, M3.S.6 36 and M4.S.2 2 markers, `routing` on Corner_Spacing M2 22, M3 43, M4 1 and one M4 spacing cluster, each between an ECO-routed net and a kept net (design review T28): open. Run 51: `lvs`, `drc`, `routing` failing on re-encoded wire ends (T26, mended). Run 50 (no ECO): router 0 violations, all three pass | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top clock tree | port registers near their mean arrival | run 52: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (run 51 passed it too). Run 50: port skew 54.8 ps at SS against 50 ps. Run 48: 43.8 ps, pass | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
@@ -108,9 +108,9 @@ before routing use estimated wires.
 | SLVT share | at most 25% | lane 3.4% (run 49), top 7.9% of 51,339 cells (run 52), routed | 127dd12, run 49; c121ddf, run 52, `scripts/check_vt.tcl`, runs/make_signoff_52.rst |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views); sign-off `ir` 0.488% at 1.0 times: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 52: 0.904% VDD, 0.937% VSS (estimate); with the lane (run 49) 1.312% VDD and 1.326% VSS: pass; sign-off `ir` passes. Run 50: 0.903% and 0.937% | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | run 52: setup +20.2 ps at SS, hold +1.6 ps at FF, every mode: FLAT TIMING PASS. Run 51: setup +17.7 ps, hold -1.9 ps at FF across a lane edge; run 50: -9.1 and -7.2 ps; run 48: -51.7 and -64.9 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains (run 49) and top 21 chains (runs 50, 51 and 52, the top with chain models for the lanes) pass | 127dd12, run 49; c121ddf, run 52, runs/make_signoff_52.rst |
-| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes; BIST NETLIST PASS again on the final tops of runs 50, 51 and 52 | 2f2863e, run 48, runs/make_signoff_48.rst; c121ddf, run 52, runs/make_signoff_52.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | run 52: setup +20.2 ps at SS, hold +1.6 ps at FF, every mode: FLAT TIMING PASS. Run 51: setup +17.7 ps, hold -1.9 ps at FF across a lane edge; run 50: -9.1 and -7.2 ps; run 48: -51.7 and -64.9 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains (run 49) and top 21 chains (runs 50, 51 and 52, the top with chain models for the lanes) pass | 127dd12, run 49, runs/make_signoff_49.rst; 8146e23, run 50; c9f37fc, run 51; c121ddf, run 52, runs/make_signoff_52.rst |
+| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes; BIST NETLIST PASS again on the final tops of runs 50, 51 and 52 | 2f2863e, run 48, runs/make_signoff_48.rst; 8146e23, run 50; c9f37fc, run 51; c121ddf, run 52, runs/make_signoff_52.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
