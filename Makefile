@@ -128,7 +128,13 @@ abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(COMMON_TCL
 # test mode (TEST_SDCS)
 TEST_SDCS := constraints/$(LEVEL)/capture.sdc constraints/$(LEVEL)/shift.sdc
 cts_inputs := $(OUT)/3_place.odb $(SDC) $(TEST_SDCS) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl flow/scan_reorder.tcl flow/hold_modes.tcl flow/open_estimated.tcl
-global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl flow/open_estimated.tcl
+# The top's global route runs flow/global_route.tcl through
+# flow/global_route_top.tcl, which routes every net again where an
+# incremental route's end stops on GRT-0229 (design review T29)
+GRT_SCRIPT_scx_lane := global_route
+GRT_SCRIPT_scx_top := global_route_top
+GRT_SCRIPT := $(GRT_SCRIPT_$(LEVEL))
+global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl flow/open_estimated.tcl $(if $(filter scx_top,$(LEVEL)),flow/global_route_top.tcl)
 early-views_inputs := $(OUT)/5_1_grt.odb $(OUT)/abstract.sdc $(COMMON_TCL) flow/abstract.tcl
 route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
 # The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl). The final
@@ -260,7 +266,7 @@ $(OUT)/4_cts.odb: $(OUT)/stamps/cts
 
 global-route: $(OUT)/5_1_grt.odb
 $(OUT)/5_1_grt.odb: $(OUT)/stamps/global-route
-	$(call openroad_stage,global_route,5_1_grt)
+	$(call openroad_stage,$(GRT_SCRIPT),5_1_grt)
 
 # Views of the globally routed level, with its clock tree, for the level
 # above to be built on while this one is routed in detail

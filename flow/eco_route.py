@@ -18,11 +18,19 @@
 # nets keep their wiring, but for those whose M1 or M2 wires pass over a
 # new or resized cell, which are routed again with the changed nets.
 #
-# Environment: BUILD_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, THREADS; ECO_ROUTE_SELFTEST
+# The result is then checked whole by the detailed router's checker and
+# routed again, with the kept nets beside each new marker released, until
+# the check finds no marker that the ECO's input lacks (see driver below).
+# Each round runs this file again as a session of its own (ECO_ROUTE_ROUND).
+#
+# Environment: BUILD_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, THREADS, ECO_ROUTE_ROUNDS; ECO_ROUTE_SELFTEST
 # (a count n) copies the first n routed nets of 5_route.odb into a copy with
-# their wires destroyed, compares the shapes and stops, as a check of the copy.
+# their wires destroyed, compares the shapes and stops, as a check of the copy;
+# ECO_ROUTE_COMPARE (two reports of the checker) prints the markers of the
+# second that the first lacks and stops (tests/cases/eco_check_bad).
 
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -272,164 +280,347 @@ if "ECO_ROUTE_SELFTEST" in os.environ:
     selftest(int(os.environ["ECO_ROUTE_SELFTEST"]))
     finish()
 
-edit_odb = os.path.join(build, "5_2_eco_edit.odb")
-names = [line.strip() for line in open(os.path.join(build, "eco_reroute.txt")) if line.strip()]
-reroute = set(names)
-print(f"eco route: {len(reroute)} nets to route", flush=True)
-if not names:
-    shutil.copyfile(edit_odb, os.path.join(build, "5_2_eco.odb"))
-    print("eco route: nothing to route, 5_2_eco.odb is the edited database", flush=True)
+
+ROUND = os.environ.get("ECO_ROUTE_ROUND", "")
+
+
+def route_round(extra):
+    """Route the changed nets, the kept nets over changed cells and the
+    nets of extra, around every other kept wire, into 5_2_eco.odb."""
+    edit_odb = os.path.join(build, "5_2_eco_edit.odb")
+    names = [line.strip() for line in open(os.path.join(build, "eco_reroute.txt")) if line.strip()]
+    reroute = set(names)
+    print(f"eco route: {len(reroute)} nets to route", flush=True)
+    if not names:
+        shutil.copyfile(edit_odb, os.path.join(build, "5_2_eco.odb"))
+        print("eco route: nothing to route, 5_2_eco.odb is the edited database", flush=True)
+        finish()
+
+    tech = openroad.Tech()
+    design = openroad.Design(tech)
+    design.readDb(edit_odb)
+    block = design.getBlock()
+
+    # A kept wire on M1 or M2 over a new or resized cell can cover every access
+    # point of the cell's pins; held, it leaves the router a short it cannot
+    # mend (the first form of this route on run 50's top: two shorts on M2
+    # between a new cell's output net and a kept net over the cell, left after
+    # 64 passes). Such nets are released: their wires are destroyed here and
+    # routed again on their own guides (from the global route), and copied back
+    # with the changed nets. ECO_RELEASE_HALO (um, 0.1 by default) widens each
+    # cell's outline for the test.
+    cell_names = [line.strip() for line in open(os.path.join(build, "eco_cells.txt")) if line.strip()]
+    halo = int(float(os.environ.get("ECO_RELEASE_HALO", "0.1")) * block.getDbUnitsPerMicron())
+    cell_boxes = []
+    for name in cell_names:
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"changed cell {name} is not in the database")
+        box = inst.getBBox()
+        cell_boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+    low_layers = {"M1", "M2"}
+
+
+    def over_cells(shapes):
+        for entry in shapes:
+            if entry[0] == "via":
+                if entry[1].getBottomLayer().getName() not in low_layers:
+                    continue
+                box = entry[4]
+            else:
+                if entry[1].getName() not in low_layers:
+                    continue
+                box = entry[2]
+            for b in cell_boxes:
+                if box.xMin() <= b[2] and box.xMax() >= b[0] and box.yMin() <= b[3] and box.yMax() >= b[1]:
+                    return True
+        return False
+
+
+    released = []
+    beside = []
+    held = 0
+    held_shapes = 0
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        if net.getName() in reroute:
+            if len(net.getGuides()) == 0:
+                fail(f"net {net.getName()} to route has no guides")
+            continue
+        if net.getWire() is None:
+            net.clearGuides()
+            continue
+        shapes = wire_shapes(net.getWire())
+        if net.getName() in extra:
+            if len(net.getGuides()) == 0:
+                fail(f"net {net.getName()} named by the check has no guides to route on")
+            odb.dbWire_destroy(net.getWire())
+            beside.append(net.getName())
+            continue
+        if cell_boxes and over_cells(shapes):
+            if len(net.getGuides()) == 0:
+                fail(f"net {net.getName()} over a changed cell has no guides to route on")
+            odb.dbWire_destroy(net.getWire())
+            released.append(net.getName())
+            continue
+        net.clearGuides()
+        held_shapes += hold_as_special(net, shapes)
+        held += 1
+    print(f"eco route: {len(released)} kept nets over the {len(cell_names)} changed cells released: "
+          f"{' '.join(sorted(released))}", flush=True)
+    print(f"eco route: {len(beside)} kept nets named by the check of an earlier round released: "
+          f"{' '.join(sorted(beside))}", flush=True)
+    missing = extra - set(beside) - reroute - set(released)
+    if missing:
+        fail(f"nets named by the check are not kept routed nets here: {' '.join(sorted(missing))}")
+    names = names + sorted(released) + sorted(beside)
+    for name in names:
+        if block.findNet(name) is None:
+            fail(f"net {name} to route is not in the database")
+    print(f"eco route: {held} kept nets held as special wires ({held_shapes} shapes)", flush=True)
+
+    # The scratch copy is routed in a session of its own, read from DEF: routed
+    # in the session that made the special wires, the router finished clean and
+    # then stopped with "double free or corruption" (signal 6) before anything
+    # could be written. The changed and released nets keep their guides, which
+    # DEF does not carry, so they go in a guide file beside it.
+    scratch_def = os.path.join(build, "eco_scratch.def")
+    scratch_guides = os.path.join(build, "eco_scratch.guide")
+    scratch_odb = os.path.join(build, "eco_scratch_routed.odb")
+    for stale in (scratch_def, scratch_guides, scratch_odb):
+        if os.path.exists(stale):
+            os.remove(stale)
+    design.evalTclString(f"write_def {scratch_def}")
+    guided = 0
+    with open(scratch_guides, "w") as channel:
+        for name in names:
+            net = block.findNet(name)
+            channel.write(f"{name}\n(\n")
+            for guide in net.getGuides():
+                box = guide.getBox()
+                channel.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
+            channel.write(")\n")
+            guided += 1
+    print(f"eco route: scratch DEF and guides of {guided} nets written", flush=True)
+
+    drc = os.path.join(reports, f"eco_drc_{ROUND}.rpt")
+    if os.path.exists(drc):
+        os.remove(drc)
+    end_iter = ""
+    if "ECO_ROUTE_END_ITER" in os.environ:
+        end_iter = f"-droute_end_iter {int(os.environ['ECO_ROUTE_END_ITER'])}"
+    low, high = os.environ["MIN_ROUTING_LAYER"], os.environ["MAX_ROUTING_LAYER"]
+    flow = os.path.dirname(os.path.abspath(__file__))
+    script = os.path.join(build, "eco_scratch_route.tcl")
+    with open(script, "w") as channel:
+        channel.write(f"""# Written by flow/eco_route.py: the ECO's scratch route
+    source {flow}/setup.tcl
+    read_lefs
+    read_def {scratch_def}
+    read_guides {scratch_guides}
+    set_routing_layers -signal {low}-{high} -clock M4-{high}
+    detailed_route -output_drc {drc} {end_iter} -verbose 1
+    check_antennas -report_file {os.path.join(reports, 'eco_antenna.txt')}
+    write_db {scratch_odb}
+    """)
+    threads = int(os.environ.get("THREADS", "1"))
+    log = os.path.join(reports, f"eco_scratch_route_{ROUND}.log")
+    with open(log, "w") as channel:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), script],
+                                stdout=channel, stderr=subprocess.STDOUT).returncode
+    print(f"eco route: scratch route ended with status {status} (log {log})", flush=True)
+    if status != 0 or not os.path.exists(scratch_odb):
+        fail(f"the scratch route failed (status {status}, see {log})")
+
+    # The router's last violations: its report lists each one
+    if not os.path.exists(drc):
+        fail(f"the scratch route wrote no violation report {drc}")
+    violations = sum(1 for line in open(drc) if line.startswith("violation type"))
+    print(f"eco route: {violations} violations left by the detailed route", flush=True)
+    if violations:
+        fail(f"{violations} violations after the ECO route (see {drc})")
+
+    routed = odb.dbDatabase.create()
+    odb.read_db(routed, scratch_odb)
+    routed_block = routed.getChip().getBlock()
+    result = odb.dbDatabase.create()
+    odb.read_db(result, edit_odb)
+    result_block = result.getChip().getBlock()
+    opcodes = 0
+    for name in names:
+        source = routed_block.findNet(name)
+        if source is None:
+            fail(f"net {name} is not in the scratch route")
+        opcodes += copy_wire(source, result_block.findNet(name))
+        same, shapes = compare(source, result_block.findNet(name))
+        if not same:
+            fail(f"net {name}: shapes differ after the copy")
+    print(f"eco route: {len(names)} routed nets copied ({opcodes} opcodes)", flush=True)
+    odb.write_db(result, os.path.join(build, "5_2_eco.odb"))
+    print("eco route: 5_2_eco.odb written", flush=True)
     finish()
 
-tech = openroad.Tech()
-design = openroad.Design(tech)
-design.readDb(edit_odb)
-block = design.getBlock()
 
-# A kept wire on M1 or M2 over a new or resized cell can cover every access
-# point of the cell's pins; held, it leaves the router a short it cannot
-# mend (the first form of this route on run 50's top: two shorts on M2
-# between a new cell's output net and a kept net over the cell, left after
-# 64 passes). Such nets are released: their wires are destroyed here and
-# routed again on their own guides (from the global route), and copied back
-# with the changed nets. ECO_RELEASE_HALO (um, 0.1 by default) widens each
-# cell's outline for the test.
-cell_names = [line.strip() for line in open(os.path.join(build, "eco_cells.txt")) if line.strip()]
-halo = int(float(os.environ.get("ECO_RELEASE_HALO", "0.1")) * block.getDbUnitsPerMicron())
-cell_boxes = []
-for name in cell_names:
-    inst = block.findInst(name)
-    if inst is None:
-        fail(f"changed cell {name} is not in the database")
-    box = inst.getBBox()
-    cell_boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
-low_layers = {"M1", "M2"}
+# The route is judged by the detailed router's own checker run on the whole
+# result, in which every net is an ordinary routed net again: the scratch
+# route holds kept nets as special wires, and the router does not count
+# every spacing against those (run 52: 0 violations in the scratch route,
+# and sign-off's routing check then found 65 corner spacings on M2 and M3
+# and one spacing cluster on M4, each between an ECO-routed net and a kept
+# net; design review T28). The checker is run once on the ECO's input, the
+# Vt-swap step's database with every wire as routed, and each round's
+# result is compared with it by marker (type, layer and box): a marker
+# that the input had too is not the ECO's. The kept nets that a new marker
+# names are released in the next round and routed again with the changed
+# nets, so that the router moves either side of the spacing. ECO_ROUTE_ROUNDS
+# (3) rounds at most; a new marker after the last, a marker that names no
+# kept net to release, or a report line that is not understood stops the
+# stage.
+MARKER_TYPE = re.compile(r"^violation type: (.+)$")
+MARKER_SRCS = re.compile(r"^\s+srcs:(.*)$")
+MARKER_BOX = re.compile(r"^\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
 
 
-def over_cells(shapes):
-    for entry in shapes:
-        if entry[0] == "via":
-            if entry[1].getBottomLayer().getName() not in low_layers:
-                continue
-            box = entry[4]
-        else:
-            if entry[1].getName() not in low_layers:
-                continue
-            box = entry[2]
-        for b in cell_boxes:
-            if box.xMin() <= b[2] and box.xMax() >= b[0] and box.yMin() <= b[3] and box.yMax() >= b[1]:
-                return True
-    return False
+def read_markers(path):
+    """The checker's markers as (type, layer, box, sources) tuples."""
+    if not os.path.exists(path):
+        fail(f"the checker wrote no report {path}")
+    lines = open(path).read().splitlines()
+    markers = []
+    at = 0
+    while at < len(lines):
+        if not lines[at].strip():
+            at += 1
+            continue
+        kind = MARKER_TYPE.match(lines[at])
+        srcs = MARKER_SRCS.match(lines[at + 1]) if at + 1 < len(lines) else None
+        box = MARKER_BOX.match(lines[at + 2]) if at + 2 < len(lines) else None
+        if not (kind and srcs and box):
+            fail(f"{path}: line {at + 1} is not understood: {lines[at]!r}")
+        markers.append((kind.group(1), box.group(5),
+                        tuple(round(float(box.group(k)), 4) for k in range(1, 5)),
+                        tuple(srcs.group(1).split())))
+        at += 3
+    return markers
 
 
-released = []
-held = 0
-held_shapes = 0
-for net in block.getNets():
-    if net.isSpecial():
-        continue
-    if net.getName() in reroute:
-        if len(net.getGuides()) == 0:
-            fail(f"net {net.getName()} to route has no guides")
-        continue
-    if net.getWire() is None:
-        net.clearGuides()
-        continue
-    shapes = wire_shapes(net.getWire())
-    if cell_boxes and over_cells(shapes):
-        if len(net.getGuides()) == 0:
-            fail(f"net {net.getName()} over a changed cell has no guides to route on")
-        odb.dbWire_destroy(net.getWire())
-        released.append(net.getName())
-        continue
-    net.clearGuides()
-    held_shapes += hold_as_special(net, shapes)
-    held += 1
-print(f"eco route: {len(released)} kept nets over the {len(cell_names)} changed cells released: "
-      f"{' '.join(sorted(released))}", flush=True)
-names = names + sorted(released)
-for name in names:
-    if block.findNet(name) is None:
-        fail(f"net {name} to route is not in the database")
-print(f"eco route: {held} kept nets held as special wires ({held_shapes} shapes)", flush=True)
+def marker_key(marker):
+    return marker[:3]
 
-# The scratch copy is routed in a session of its own, read from DEF: routed
-# in the session that made the special wires, the router finished clean and
-# then stopped with "double free or corruption" (signal 6) before anything
-# could be written. The changed and released nets keep their guides, which
-# DEF does not carry, so they go in a guide file beside it.
-scratch_def = os.path.join(build, "eco_scratch.def")
-scratch_guides = os.path.join(build, "eco_scratch.guide")
-scratch_odb = os.path.join(build, "eco_scratch_routed.odb")
-for stale in (scratch_def, scratch_guides, scratch_odb):
-    if os.path.exists(stale):
-        os.remove(stale)
-design.evalTclString(f"write_def {scratch_def}")
-guided = 0
-with open(scratch_guides, "w") as channel:
-    for name in names:
-        net = block.findNet(name)
-        channel.write(f"{name}\n(\n")
-        for guide in net.getGuides():
-            box = guide.getBox()
-            channel.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
-        channel.write(")\n")
-        guided += 1
-print(f"eco route: scratch DEF and guides of {guided} nets written", flush=True)
 
-drc = os.path.join(reports, "eco_drc.rpt")
-if os.path.exists(drc):
-    os.remove(drc)
-end_iter = ""
-if "ECO_ROUTE_END_ITER" in os.environ:
-    end_iter = f"-droute_end_iter {int(os.environ['ECO_ROUTE_END_ITER'])}"
-low, high = os.environ["MIN_ROUTING_LAYER"], os.environ["MAX_ROUTING_LAYER"]
-flow = os.path.dirname(os.path.abspath(__file__))
-script = os.path.join(build, "eco_scratch_route.tcl")
-with open(script, "w") as channel:
-    channel.write(f"""# Written by flow/eco_route.py: the ECO's scratch route
-source {flow}/setup.tcl
-read_lefs
-read_def {scratch_def}
-read_guides {scratch_guides}
-set_routing_layers -signal {low}-{high} -clock M4-{high}
-detailed_route -output_drc {drc} {end_iter} -verbose 1
-check_antennas -report_file {os.path.join(reports, 'eco_antenna.txt')}
-write_db {scratch_odb}
-""")
-threads = int(os.environ.get("THREADS", "1"))
-log = os.path.join(reports, "eco_scratch_route.log")
-with open(log, "w") as channel:
-    status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), script],
-                            stdout=channel, stderr=subprocess.STDOUT).returncode
-print(f"eco route: scratch route ended with status {status} (log {log})", flush=True)
-if status != 0 or not os.path.exists(scratch_odb):
-    fail(f"the scratch route failed (status {status}, see {log})")
+def marker_nets(marker):
+    """The net names among a marker's sources, with the report's escapes undone."""
+    nets = []
+    for source in marker[3]:
+        if source.startswith("net:"):
+            nets.append(re.sub(r"\\(.)", r"\1", source[4:]))
+    return nets
 
-# The router's last violations: its report lists each one
-if not os.path.exists(drc):
-    fail(f"the scratch route wrote no violation report {drc}")
-violations = sum(1 for line in open(drc) if line.startswith("violation type"))
-print(f"eco route: {violations} violations left by the detailed route", flush=True)
-if violations:
-    fail(f"{violations} violations after the ECO route (see {drc})")
 
-routed = odb.dbDatabase.create()
-odb.read_db(routed, scratch_odb)
-routed_block = routed.getChip().getBlock()
-result = odb.dbDatabase.create()
-odb.read_db(result, edit_odb)
-result_block = result.getChip().getBlock()
-opcodes = 0
-for name in names:
-    source = routed_block.findNet(name)
-    if source is None:
-        fail(f"net {name} is not in the scratch route")
-    opcodes += copy_wire(source, result_block.findNet(name))
-    same, shapes = compare(source, result_block.findNet(name))
-    if not same:
-        fail(f"net {name}: shapes differ after the copy")
-print(f"eco route: {len(names)} routed nets copied ({opcodes} opcodes)", flush=True)
-odb.write_db(result, os.path.join(build, "5_2_eco.odb"))
-print("eco route: 5_2_eco.odb written", flush=True)
-finish()
+def run_check(odb_path, report):
+    """The detailed router's checker on the whole of odb_path."""
+    if os.path.exists(report):
+        os.remove(report)
+    script = report + ".tcl"
+    with open(script, "w") as channel:
+        channel.write(f"# Written by flow/eco_route.py: the check of the ECO's route\n"
+                      f"read_db {odb_path}\n"
+                      f"drt::check_drc -output_file {report}\n")
+    log = report + ".log"
+    threads = int(os.environ.get("THREADS", "1"))
+    with open(log, "w") as channel:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), script],
+                                stdout=channel, stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        fail(f"the check of {odb_path} failed (status {status}, see {log})")
+    return read_markers(report)
+
+
+def summary(markers):
+    counts = {}
+    for marker in markers:
+        counts[(marker[0], marker[1])] = counts.get((marker[0], marker[1]), 0) + 1
+    return ", ".join(f"{kind} {layer} {count}" for (kind, layer), count in sorted(counts.items())) or "none"
+
+
+def driver():
+    names = [line.strip() for line in open(os.path.join(build, "eco_reroute.txt")) if line.strip()]
+    rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "3"))
+    result_odb = os.path.join(build, "5_2_eco.odb")
+    if not names:
+        route_round(set())
+    base = run_check(os.path.join(build, "5_2_eco_vt.odb"), os.path.join(reports, "eco_check_input.rpt"))
+    print(f"eco route: the ECO's input has {len(base)} markers ({summary(base)})", flush=True)
+    base_keys = set(marker_key(m) for m in base)
+    extra = set()
+    extra_file = os.path.join(build, "eco_release_checked.txt")
+    for number in range(1, rounds + 1):
+        with open(extra_file, "w") as channel:
+            channel.write("".join(f"{name}\n" for name in sorted(extra)))
+        if os.path.exists(result_odb):
+            os.remove(result_odb)
+        env = dict(os.environ, ECO_ROUTE_ROUND=str(number), ECO_ROUTE_EXTRA=extra_file)
+        log = os.path.join(reports, f"eco_route_round_{number}.log")
+        threads = int(os.environ.get("THREADS", "1"))
+        with open(log, "w") as channel:
+            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-python",
+                                     os.path.abspath(__file__)], env=env,
+                                    stdout=channel, stderr=subprocess.STDOUT).returncode
+        for line in open(log):
+            if line.startswith("eco route"):
+                print(f"  round {number}: {line.rstrip()}", flush=True)
+        if status != 0 or not os.path.exists(result_odb):
+            fail(f"round {number} of the route failed (status {status}, see {log})")
+        markers = run_check(result_odb, os.path.join(reports, f"eco_check_{number}.rpt"))
+        new = [m for m in markers if marker_key(m) not in base_keys]
+        print(f"eco route: round {number}: {len(markers)} markers, {len(new)} not in the input "
+              f"({summary(new)})", flush=True)
+        if not new:
+            print(f"eco route: the check of round {number} finds no marker that the input lacks", flush=True)
+            finish()
+        db = odb.dbDatabase.create()
+        odb.read_db(db, result_odb)
+        block = db.getChip().getBlock()
+        add = set()
+        for marker in new:
+            for name in marker_nets(marker):
+                net = block.findNet(name)
+                if net is None:
+                    fail(f"a marker names the net {name}, which the result lacks")
+                if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if name not in extra and name not in names:
+                    add.add(name)
+        print(f"eco route: round {number}: {len(add)} kept nets beside the markers to release: "
+              f"{' '.join(sorted(add))}", flush=True)
+        if number == rounds:
+            fail(f"{len(new)} markers that the input lacks after {rounds} rounds (see {reports}/eco_check_{number}.rpt)")
+        if not add:
+            fail(f"round {number}: the {len(new)} new markers name no kept net to release")
+        extra |= add
+
+
+def compare_reports(spec):
+    """ECO_ROUTE_COMPARE=INPUT,RESULT: the driver's comparison of two of the
+    checker's reports alone, for the project's own test of it."""
+    input_report, result_report = spec.split(",")
+    base_keys = set(marker_key(m) for m in read_markers(input_report))
+    markers = read_markers(result_report)
+    new = [m for m in markers if marker_key(m) not in base_keys]
+    nets = sorted(set(name for m in new for name in marker_nets(m)))
+    print(f"eco route compare: {len(markers)} markers, {len(new)} not in the input ({summary(new)}); "
+          f"nets {' '.join(nets) or 'none'}", flush=True)
+
+
+if "ECO_ROUTE_COMPARE" in os.environ:
+    compare_reports(os.environ["ECO_ROUTE_COMPARE"])
+    finish()
+elif ROUND:
+    extra = set()
+    if os.environ.get("ECO_ROUTE_EXTRA"):
+        extra = set(line.strip() for line in open(os.environ["ECO_ROUTE_EXTRA"]) if line.strip())
+    route_round(extra)
+else:
+    driver()
+    finish()

@@ -140,11 +140,65 @@ set_io_pin_constraint -group -order -pin_names [concat [bus ring_in*] [bus ring_
   -region bottom:[expr { $margin + 2 }]-[expr { $margin + $west - 2 }]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
 
+# Routing blockages in the die's margin beside the lanes' outer edges
+# (EDGE_BLOCK_LAYERS, none by default). The lanes block M1 to M6, and the
+# margin outside the core beside them has no rows, so no repeater can stand
+# there; the global router still took it as a free channel and laid 166 um
+# nets on M2 and M4 along it under lane 2, which read up to 432 ps of slew
+# against 320 ps once extracted (run 50, design review T25). With the
+# listed layers blocked there, such nets take M6 in the margin or the
+# spine. Each strip spans a lane's width, from the die's edge to
+# EDGE_BLOCK_GAP um (0.1) short of the core's, clear of the rows' rails; the
+# pins are placed before, and no top pin stands beside a lane. The
+# blockages stay in the database for every later route, the timing ECO's
+# too.
+set edge_strips 0
+if { [info exists ::env(EDGE_BLOCK_LAYERS)] && $::env(EDGE_BLOCK_LAYERS) != "" } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap 0.1
+  if { [info exists ::env(EDGE_BLOCK_GAP)] } {
+    set gap $::env(EDGE_BLOCK_GAP)
+  }
+  set gap [expr { round($gap * $dbu) }]
+  set die_box [[ord::get_db_block] getDieArea]
+  set core_box [[ord::get_db_block] getCoreArea]
+  foreach entry $lanes {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    set spans {}
+    if { [$box yMin] <= [$core_box yMin] } {
+      lappend spans [list [$die_box yMin] [expr { [$core_box yMin] - $gap }]]
+    }
+    if { [$box yMax] >= [$core_box yMax] } {
+      lappend spans [list [expr { [$core_box yMax] + $gap }] [$die_box yMax]]
+    }
+    foreach span $spans {
+      lassign $span y0 y1
+      if { $y1 <= $y0 } {
+        utl::error FLW 60 "no room for an edge blockage beside [$inst getName]"
+      }
+      foreach name $::env(EDGE_BLOCK_LAYERS) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if { $layer == "NULL" } {
+          utl::error FLW 61 "EDGE_BLOCK_LAYERS: no layer $name"
+        }
+        odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] $y0 [$box xMax] $y1
+        incr edge_strips
+      }
+      puts [format "edge blockage beside %s: x %.3f to %.3f um, y %.3f to %.3f um on %s" \
+        [$inst getName] [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] \
+        [expr { $y0 / double($dbu) }] [expr { $y1 / double($dbu) }] $::env(EDGE_BLOCK_LAYERS)]
+    }
+  }
+}
+puts "edge blockages: $edge_strips"
+
 set report [open $build/reports/floorplan.txt w]
 puts $report [format "lane_um %.3f %.3f" $lane_width $lane_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "aspect %.2f" [expr { $die_width / $die_height }]]
 puts $report [format "spine_um %.2f" $spine]
+puts $report [format "edge_blockages %d" $edge_strips]
 close $report
 
 save_stage 2_1_floorplan
