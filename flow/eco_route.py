@@ -471,12 +471,14 @@ def route_round(extra):
 # net; design review T28). The checker is run once on the ECO's input, the
 # Vt-swap step's database with every wire as routed, and each round's
 # result is compared with it by marker (type, layer and box): a marker
-# that the input had too is not the ECO's. The kept nets that a new marker
-# names are released in the next round and routed again with the changed
-# nets, so that the router moves either side of the spacing. ECO_ROUTE_ROUNDS
-# (3) rounds at most; a new marker after the last, a marker that names no
-# kept net to release, or a report line that is not understood stops the
-# stage.
+# that the input had too is not the ECO's. A new marker between two signal
+# nets is the ECO's to mend; new markers on one signal net alone are
+# counted, printed and left to sign-off (see new_markers). The kept nets
+# that a new marker between two nets names are released in the next round
+# and routed again with the changed nets, so that the router moves either
+# side of the spacing. ECO_ROUTE_ROUNDS (3) rounds at most; a new marker
+# between two signal nets after the last, one that names no kept net to
+# release, or a report line that is not understood stops the stage.
 MARKER_TYPE = re.compile(r"^violation type: (.+)$")
 MARKER_SRCS = re.compile(r"^\s+srcs:(.*)$")
 MARKER_BOX = re.compile(r"^\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
@@ -573,32 +575,59 @@ def driver():
         if status != 0 or not os.path.exists(result_odb):
             fail(f"round {number} of the route failed (status {status}, see {log})")
         markers = run_check(result_odb, os.path.join(reports, f"eco_check_{number}.rpt"))
-        new = [m for m in markers if marker_key(m) not in base_keys]
-        print(f"eco route: round {number}: {len(markers)} markers, {len(new)} not in the input "
-              f"({summary(new)})", flush=True)
-        if not new:
-            print(f"eco route: the check of round {number} finds no marker that the input lacks", flush=True)
-            finish()
         db = odb.dbDatabase.create()
         odb.read_db(db, result_odb)
         block = db.getChip().getBlock()
+
+        def is_signal(name):
+            net = block.findNet(name)
+            if net is None:
+                fail(f"a marker names the net {name}, which the result lacks")
+            return not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
+
+        new, single = new_markers(base_keys, markers, is_signal)
+        print(f"eco route: round {number}: {len(markers)} markers; not in the input: {len(new)} between "
+              f"two signal nets ({summary(new)}), {len(single)} on one signal net ({summary(single)})", flush=True)
+        if not new:
+            print(f"eco route: the check of round {number} finds no marker between two signal nets "
+                  "that the input lacks", flush=True)
+            finish()
         add = set()
         for marker in new:
             for name in marker_nets(marker):
-                net = block.findNet(name)
-                if net is None:
-                    fail(f"a marker names the net {name}, which the result lacks")
-                if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-                    continue
-                if name not in extra and name not in names:
+                if is_signal(name) and name not in extra and name not in names:
                     add.add(name)
         print(f"eco route: round {number}: {len(add)} kept nets beside the markers to release: "
               f"{' '.join(sorted(add))}", flush=True)
         if number == rounds:
-            fail(f"{len(new)} markers that the input lacks after {rounds} rounds (see {reports}/eco_check_{number}.rpt)")
+            fail(f"{len(new)} markers between two signal nets that the input lacks after {rounds} rounds "
+                 f"(see {reports}/eco_check_{number}.rpt)")
         if not add:
             fail(f"round {number}: the {len(new)} new markers name no kept net to release")
         extra |= add
+
+
+def new_markers(base_keys, markers, is_signal):
+    """The markers that the input lacks: those between two signal nets,
+    which the ECO must mend, and those on one signal net alone.
+
+    Markers on one signal net (against a rail, a cell's own shapes or
+    nothing named) stand in the router's checker by the hundred on a route
+    that the router itself reports clean and that sign-off's routing check
+    passes (368 on run 54's routed lane, whose router left one), so they
+    are counted and printed, and left to sign-off. The scratch route's
+    blind spot is the spacing between a net it routes and a kept net held
+    as special wires, and both of those are signal nets in the result."""
+    new = []
+    single = []
+    for marker in markers:
+        if marker_key(marker) in base_keys:
+            continue
+        if len(set(name for name in marker_nets(marker) if is_signal(name))) >= 2:
+            new.append(marker)
+        else:
+            single.append(marker)
+    return new, single
 
 
 def compare_reports(spec):
@@ -607,10 +636,11 @@ def compare_reports(spec):
     input_report, result_report = spec.split(",")
     base_keys = set(marker_key(m) for m in read_markers(input_report))
     markers = read_markers(result_report)
-    new = [m for m in markers if marker_key(m) not in base_keys]
+    new, single = new_markers(base_keys, markers, lambda name: True)
     nets = sorted(set(name for m in new for name in marker_nets(m)))
-    print(f"eco route compare: {len(markers)} markers, {len(new)} not in the input ({summary(new)}); "
-          f"nets {' '.join(nets) or 'none'}", flush=True)
+    print(f"eco route compare: {len(markers)} markers, not in the input: {len(new)} between two nets "
+          f"({summary(new)}), {len(single)} on one net ({summary(single)}); nets {' '.join(nets) or 'none'}",
+          flush=True)
 
 
 if "ECO_ROUTE_COMPARE" in os.environ:

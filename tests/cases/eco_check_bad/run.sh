@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Cases for the timing ECO's route check (flow/eco_route.py): the comparison
 # of the router checker's reports before and after the ECO must name the
-# new marker and its nets, and must fail on a report line it does not
-# understand and on a missing report. The report files here are written by
+# new marker between two nets and its nets, count a new marker on one net
+# apart, and fail on a report line it does not understand and on a missing
+# report. The report files here are written by
 # hand in the checker's format (drt::check_drc).
 set -euo pipefail
 
@@ -16,14 +17,14 @@ result=0
 
 out=$(compare "$case_dir/input.rpt" "$case_dir/result.rpt") || { echo "$out"; echo "eco_check_bad: FAIL, the good pair did not compare"; exit 1; }
 echo "$out"
-expected='eco route compare: 2 markers, 1 not in the input (Corner Spacing M2 1); nets _126_ u_egress.out_beat[12]'
+expected='eco route compare: 3 markers, not in the input: 1 between two nets (Corner Spacing M2 1), 1 on one net (Metal Spacing M2 1); nets _126_ u_egress.out_beat[12]'
 if ! grep -qxF "$expected" <<< "$out"; then
     echo "eco_check_bad: FAIL, the new marker or its nets were not found"
     result=1
 fi
 out=$(compare "$case_dir/input.rpt" "$case_dir/input.rpt") || { echo "$out"; exit 1; }
 echo "$out"
-if ! grep -qxF 'eco route compare: 1 markers, 0 not in the input (none); nets none' <<< "$out"; then
+if ! grep -qxF 'eco route compare: 1 markers, not in the input: 0 between two nets (none), 0 on one net (none); nets none' <<< "$out"; then
     echo "eco_check_bad: FAIL, a report compared with itself shows a new marker"
     result=1
 fi
