@@ -140,54 +140,69 @@ set_io_pin_constraint -group -order -pin_names [concat [bus ring_in*] [bus ring_
   -region bottom:[expr { $margin + 2 }]-[expr { $margin + $west - 2 }]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 1 -min_distance_in_tracks
 
-# Routing blockages in the die's margin beside the lanes' outer edges
-# (EDGE_BLOCK_LAYERS, none by default). The lanes block M1 to M6, and the
-# margin outside the core beside them has no rows, so no repeater can stand
-# there; the global router still took it as a free channel and laid 166 um
-# nets on M2 and M4 along it under lane 2, which read up to 432 ps of slew
-# against 320 ps once extracted (run 50, design review T25). With the
-# listed layers blocked there, such nets take M6 in the margin or the
-# spine. Each strip spans a lane's width, from the die's edge to
-# EDGE_BLOCK_GAP um (0.1) short of the core's, clear of the rows' rails; the
-# pins are placed before, and no top pin stands beside a lane. The
-# blockages stay in the database for every later route, the timing ECO's
-# too.
+# Routing blockages along the lanes' outer edges (EDGE_BLOCK_LAYERS, none
+# by default). The lanes block M1 to M6 over their outlines but for a band
+# along their outer edge, about 1.06 um deep, which their views leave open
+# on every layer, and the die's 1.08 um margin outside the core lies beside
+# it. Neither has rows, so no repeater can stand there, and the global
+# router took the two together as a free channel: run 50 laid 166 um nets
+# on M2 and M4 along the die's lower edge under lane 2, which read up to
+# 432 ps of slew against 320 ps once extracted, and run 54, with the margin
+# alone blocked, laid net19933 on M2 for 169 um in the lane's open band
+# (353 ps at lane port 0's FIFO words at the global route; design review
+# T25). With the listed layers blocked from the die's edge to the depth of
+# the lane's own blockage on that layer, such nets take M6 in the margin or
+# the spine. The strips span each lane's width only, where no row lies; the
+# pins are placed before, and no pin of the top or of a lane stands there.
+# The blockages stay in the database for every later route, the timing
+# ECO's too.
+proc open_band { master layer } {
+  # Depth of the band along the master's upper edge that its blockages on
+  # the layer leave open (the lanes face the die's edges with that edge)
+  set top 0
+  foreach obs [$master getObstructions] {
+    if { [$obs getTechLayer] == $layer && [$obs yMax] > $top } {
+      set top [$obs yMax]
+    }
+  }
+  if { $top == 0 } {
+    utl::error FLW 62 "[$master getName] has no blockage on [$layer getName]"
+  }
+  return [expr { [$master getHeight] - $top }]
+}
 set edge_strips 0
 if { [info exists ::env(EDGE_BLOCK_LAYERS)] && $::env(EDGE_BLOCK_LAYERS) != "" } {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set gap 0.1
-  if { [info exists ::env(EDGE_BLOCK_GAP)] } {
-    set gap $::env(EDGE_BLOCK_GAP)
-  }
-  set gap [expr { round($gap * $dbu) }]
   set die_box [[ord::get_db_block] getDieArea]
   set core_box [[ord::get_db_block] getCoreArea]
-  foreach entry $lanes {
-    set inst [lindex $entry 1]
-    set box [$inst getBBox]
-    set spans {}
-    if { [$box yMin] <= [$core_box yMin] } {
-      lappend spans [list [$die_box yMin] [expr { [$core_box yMin] - $gap }]]
+  foreach name $::env(EDGE_BLOCK_LAYERS) {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if { $layer == "NULL" } {
+      utl::error FLW 61 "EDGE_BLOCK_LAYERS: no layer $name"
     }
-    if { [$box yMax] >= [$core_box yMax] } {
-      lappend spans [list [expr { [$core_box yMax] + $gap }] [$die_box yMax]]
-    }
-    foreach span $spans {
-      lassign $span y0 y1
-      if { $y1 <= $y0 } {
-        utl::error FLW 60 "no room for an edge blockage beside [$inst getName]"
+    set band [open_band $lane_master $layer]
+    foreach entry $lanes {
+      set inst [lindex $entry 1]
+      set box [$inst getBBox]
+      # Each lane stands on the core's lower or upper edge, within the
+      # placement grid's rounding (the upper row's top is 24 nm above the
+      # core's)
+      set below [expr { abs([$box yMin] - [$core_box yMin]) }]
+      set above [expr { abs([$core_box yMax] - [$box yMax]) }]
+      if { min($below, $above) > $band } {
+        utl::error FLW 60 "[$inst getName] stands on neither edge of the core"
       }
-      foreach name $::env(EDGE_BLOCK_LAYERS) {
-        set layer [[ord::get_db_tech] findLayer $name]
-        if { $layer == "NULL" } {
-          utl::error FLW 61 "EDGE_BLOCK_LAYERS: no layer $name"
-        }
-        odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] $y0 [$box xMax] $y1
-        incr edge_strips
+      if { $below <= $above } {
+        set y0 [$die_box yMin]
+        set y1 [expr { [$box yMin] + $band }]
+      } else {
+        set y0 [expr { [$box yMax] - $band }]
+        set y1 [$die_box yMax]
       }
-      puts [format "edge blockage beside %s: x %.3f to %.3f um, y %.3f to %.3f um on %s" \
-        [$inst getName] [expr { [$box xMin] / double($dbu) }] [expr { [$box xMax] / double($dbu) }] \
-        [expr { $y0 / double($dbu) }] [expr { $y1 / double($dbu) }] $::env(EDGE_BLOCK_LAYERS)]
+      odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] $y0 [$box xMax] $y1
+      incr edge_strips
+      puts [format "edge blockage beside %s on %s: x %.3f to %.3f um, y %.3f to %.3f um (band %.3f um)" \
+        [$inst getName] $name [microns [$box xMin]] [microns [$box xMax]] [microns $y0] [microns $y1] \
+        [microns $band]]
     }
   }
 }

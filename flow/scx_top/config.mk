@@ -122,7 +122,7 @@ export TEST_HOLD_MARGIN = 5
 # up to 408.7 ps (run 49, trials b and e); at 180 um none (trial f).
 export MAX_WIRE_LENGTH = 180
 
-# The die's margin outside the core beside the lanes' outer edges is closed
+# The die's margin and the lanes' open band along their outer edges are closed
 # to M2, M3 and M4 for routing (flow/floorplan_top.tcl): run 50 laid 166 um
 # nets on M2 and M4 there, under lane 2, where no row can take a repeater,
 # and they read 327 to 432 ps of slew against 320 ps once extracted (design
