@@ -512,12 +512,21 @@ def marker_key(marker):
 
 
 def marker_nets(marker):
-    """The net names among a marker's sources, with the report's escapes undone."""
-    nets = []
-    for source in marker[3]:
-        if source.startswith("net:"):
-            nets.append(re.sub(r"\\(.)", r"\1", source[4:]))
-    return nets
+    """The net names among a marker's sources, as the report writes them."""
+    return [source[4:] for source in marker[3] if source.startswith("net:")]
+
+
+def find_net(block, name):
+    """The net that a marker names. The report writes a net's name as the
+    database holds it, escapes and all (``clknet_3_4__leaf_gen_port\\[5\\]...``
+    on the top, ``scan_in[15]`` beside it), so the name is looked up as
+    written first and with its escapes undone second."""
+    net = block.findNet(name)
+    if net is None:
+        net = block.findNet(re.sub(r"\\(.)", r"\1", name))
+    if net is None:
+        fail(f"a marker names the net {name}, which the result lacks")
+    return net
 
 
 def run_check(odb_path, report):
@@ -580,9 +589,7 @@ def driver():
         block = db.getChip().getBlock()
 
         def is_signal(name):
-            net = block.findNet(name)
-            if net is None:
-                fail(f"a marker names the net {name}, which the result lacks")
+            net = find_net(block, name)
             return not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")
 
         new, single = new_markers(base_keys, markers, is_signal)
@@ -595,8 +602,10 @@ def driver():
         add = set()
         for marker in new:
             for name in marker_nets(marker):
-                if is_signal(name) and name not in extra and name not in names:
-                    add.add(name)
+                if is_signal(name):
+                    net_name = find_net(block, name).getName()
+                    if net_name not in extra and net_name not in names:
+                        add.add(net_name)
         print(f"eco route: round {number}: {len(add)} kept nets beside the markers to release: "
               f"{' '.join(sorted(add))}", flush=True)
         if number == rounds:

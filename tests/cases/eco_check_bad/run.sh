@@ -17,7 +17,7 @@ result=0
 
 out=$(compare "$case_dir/input.rpt" "$case_dir/result.rpt") || { echo "$out"; echo "eco_check_bad: FAIL, the good pair did not compare"; exit 1; }
 echo "$out"
-expected='eco route compare: 3 markers, not in the input: 1 between two nets (Corner Spacing M2 1), 1 on one net (Metal Spacing M2 1); nets _126_ u_egress.out_beat[12]'
+expected='eco route compare: 3 markers, not in the input: 1 between two nets (Corner Spacing M2 1), 1 on one net (Metal Spacing M2 1); nets _126_ u_egress.out_beat\[12\]'
 if ! grep -qxF "$expected" <<< "$out"; then
     echo "eco_check_bad: FAIL, the new marker or its nets were not found"
     result=1
