@@ -36,3 +36,9 @@ export ECO_LEVEL_HOLD_MARGIN = 10
 # tok_data into lane port 4's FIFO words at -5.6 ps at FF in the functional
 # mode
 export ECO_FUNC_CASE = test_mode scan_en
+# The ECO's route is checked whole after each round, and the kept nets
+# beside each new marker between two nets are released into the next
+# (flow/eco_route.py). On run 55 the markers fell from 32 to 14 and 5 over
+# three rounds, each round's released nets meeting new held neighbours
+# (53, 11 and 3 nets to release), and a fourth round left none
+export ECO_ROUTE_ROUNDS = 6
