@@ -724,8 +724,21 @@ Timing closure
        read 4 pins over, worst 347 ps, as in run 51; ``slack`` passed). What is left is a stronger driver where the wire is on
        M4 already, and the placement for the edge nets, which needs the top
        rebuilt from its placement.
+       The top was then rebuilt from its floorplan with routing blockages
+       on M2, M3 and M4 along the lanes' outer edges
+       (``flow/floorplan_top.tcl``, ``EDGE_BLOCK_LAYERS``). The first form
+       (``d9db4d5``, run 54) blocked the die's margin alone, and the global
+       route laid ``net19933`` on M2 for 169 um one band further in,
+       inside lane 2's outline: the lane's view leaves a band 1.057 um deep
+       along its outer edge open on every layer (its blockages end at
+       93.983 of its 95.04 um), and four of lane port 0's FIFO word inputs
+       read 353 ps at the global route. The second form (``6f40b0d``, run
+       55) blocks from the die's edge to the depth of the lane's own
+       blockage: no pin over its slew, capacitance or fanout limit at the
+       global route, nor in the final stage's extracted report.
      - run 51 and run 52, ``runs/make_signoff_51.rst``,
-       ``runs/make_signoff_52.rst``
+       ``runs/make_signoff_52.rst``; runs 54 and 55,
+       ``runs/make_signoff_54.rst``
    * - T26
      - Run 51's sign-off ``lvs`` fails on ``gds/wires``: 10 short M2
        pieces of the database are missing from the GDS (at 621.294,
@@ -795,9 +808,69 @@ Timing closure
        passes. The scratch copy holds every kept net as special wires, and
        the router does not count these spacings against special wires.
      - high
-     - Not mended yet. The next form of ``flow/eco_route.py``
-       should release the kept nets whose wires run within a few pitches of
-       the changed nets' guides on the same layers, so that the router
-       routes both sides of each such spacing, and then judge the route by
-       a check that sees every net, as sign-off's ``routing`` does.
-     - run 52, ``runs/make_signoff_52.rst``
+     - ``flow/eco_route.py`` (``d9db4d5``, ``9a46706``) judges each
+       round of its route by the detailed router's own checker
+       (``drt::check_drc``) on the whole result, where every net is an
+       ordinary routed net again, against the same check of the ECO's
+       input. A new marker between two signal nets is the ECO's: the kept
+       nets that it names are released into the next round and routed
+       again with the changed nets, so that the router can move either
+       side. A marker between two signal nets left after three rounds stops
+       the stage. New markers on one net alone are counted and left to
+       sign-off, since the checker lists hundreds of them on a route that
+       the router reports clean and sign-off passes (368 on run 54's
+       routed lane). A trial on the flow's own small example design,
+       routed here, with the wires of 70 of its 431 signal nets destroyed
+       and routed again by the ECO's route: the scratch route reported 0
+       violations, the check found 3 corner spacings on M2 and M3 between
+       a routed net and a kept one, and the second round, with the 3 kept
+       nets released, left none (``runs/make_signoff_54.rst``).
+       ``tests/cases/eco_check_bad`` shows the comparison find a planted
+       marker and fail on an unparsed line and on a missing report.
+     - run 52, ``runs/make_signoff_52.rst``; run 55,
+       ``runs/make_signoff_54.rst``: the checks of its rounds found 32, 14
+       and 5 new markers between two nets (53, 11 and 3 kept nets
+       released), and a fourth round, run by hand with the driver's command
+       and release list since ``487aef3`` allowed three, found none; the
+       flow now allows six (``15dfb5b``)
+   * - T29
+     - The top's global-route stage stopped with ``GRT-0229`` ("Vertical
+       edge usage exceeds the maximum allowed", usage 65535 against a limit
+       of 3,400 at the global-route cell (715, 170), inside lane 1) at the
+       end of the incremental route that follows the first repairs, once
+       they had put 5,772 hold buffers in on placement estimates and the
+       legalizer had moved them: the router's count of an edge's usage went
+       below zero. Development build of ``d9db4d5`` on the lane's
+       global-route views; the same database without the margin blockages
+       of T25 stopped at the same cell. Run 49 had met the same stop in a
+       later round of the same stage.
+     - medium
+     - The top's stage runs ``flow/global_route.tcl`` through
+       ``flow/global_route_top.tcl``, which routes every net again from
+       scratch where an incremental route's end stops on ``GRT-0229`` and
+       stops the stage on any other error. The whole top's global route
+       takes under a minute here. The lane's stage and its inputs are
+       unchanged.
+     - development build: one incremental end routed again in full, the
+       stage's final rounds then ended at setup +0.1 ps and hold +10.1 ps.
+       Runs 54 and 55 on the routed lane's views: no stop, 0 ends routed
+       again (``runs/make_signoff_54.rst``)
+   * - T30
+     - The final stage's report read hold -3.4 ps at FF in the functional
+       mode on 10 ``s_axis_tdata`` inputs of run 55's top, where the same
+       database with the constraints read after the extracted parasitics
+       reads +15.3 ps on the worst of them and +5.4 ps over the top. The
+       stage opens its database and reads the constraints before it
+       extracts, so ``at_mean_arrival`` chooses the port budgets' reference
+       register on unextracted delays (298.9 ps of clock latency at FF,
+       against 317.6 ps for the register chosen with the parasitics). The
+       timing ECO reads the constraints after the route's parasitics, as
+       sign-off does.
+     - low
+     - Not mended: ``flow/final.tcl`` should read the constraints again
+       once the parasitics are in, so that its report and summary agree
+       with sign-off on port paths. The database that the stage writes does
+       not depend on it; whether the views' sessions read their
+       constraints in the same order was not checked.
+     - run 55, ``runs/make_signoff_54.rst`` (read by hand with
+       ``flow/setup.tcl`` on run 55's final database)

@@ -6,9 +6,11 @@ that contains six copies of the hard macro ``scx_lane`` (161.136 x 95.04
 um). You place ``scx_top`` whole. This page gives what you need to place it,
 time it, feed it and test it. Each figure names the run and commit that
 made it. The runs are recorded in ``runs/``. A figure marked pending will
-come from the next full ``make signoff`` run. The design is not signed off,
-and its open items are listed in ``signoff/pending`` and in the release
-notes.
+come from the next full ``make signoff`` run. Both levels pass sign-off,
+each from its own build (the lane in run 54, the top in run 55, recorded in
+``runs/make_signoff_54.rst``), but release 1.0 has not been made, since
+``make signoff`` has not yet run in one piece; the release notes list what
+is open.
 
 Pins
 ----

@@ -880,6 +880,13 @@ margin, the die is 625.97 x 222.48 um, 2.81:1. Taller lanes and a 3:1 top cannot
 would have to grow to about 80 um with no logic to fill them, so the top is
 kept at 2.8:1.
 
+The margin outside the core has no rows, and the lane's view leaves a band
+1.057 um deep along its outer edge open on every layer. Beside each lane's
+outer edge the top closes both to M2, M3 and M4 for routing (2.137 um from
+the die's edge, ``EDGE_BLOCK_LAYERS``), so that no long net runs there on
+the thin layers where no repeater can stand; M6 stays open (design review
+T25).
+
 RTL freeze
 ----------
 

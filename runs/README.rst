@@ -562,8 +562,38 @@ lanes' outlines included at the top.
      - 0 (ECO route, 629 nets); sign-off ``routing`` not run
      - top 139,265
      - :doc:`make_signoff_52`
+   * - 54
+     - lane
+     - ``make signoff`` from an empty build on a new machine (``7922bf8`` to its views, signed off at ``d9db4d5``): ``SIGNOFF PASS``, 29 checks, own checks pass; route 1 h 04 min with one router marker (T20)
+     - +29.7 (sign-off, SS)
+     - 0
+     - +1.6 (sign-off, FF)
+     - 0
+     - 1 (router); sign-off ``drc``, ``routing`` pass
+     - lane 15,314
+     - :doc:`make_signoff_54`
+   * - 54
+     - top
+     - same chain, margin blocked (``d9db4d5``): routed with 0 violations; the ECO stopped on a coding error in its new check after round 1 (22 new corner spacings found)
+     - -0.4 (global route)
+     - -0.4
+     - +7.8 (global route)
+     - 0
+     - 0 (router)
+     - top 139,265
+     - :doc:`make_signoff_54`
+   * - 55
+     - top
+     - ``6f40b0d`` (edge band blocked) on run 54's lane, ECO of ``487aef3`` in four rounds, final, GDS, views; ``SIGNOFF PASS scx_top``, 29 checks, at ``ab925d1``
+     - +26.6 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0; sign-off ``drc``, ``lvs``, ``routing`` pass
+     - top 139,265
+     - :doc:`make_signoff_54`
 
-Runs 49 (the lane, SIGNOFF PASS) and 52 (the top after its ECO, not signed off) are the current state of both levels; before them, runs 51 and 48. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) are the current state of both levels, each from its own build; before them, runs 49 and 52. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Routed top of run 52 (c121ddf): run 50's route after the whole timing ECO, six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
+![Routed top of run 55 (6f40b0d, ECO of 487aef3): six lanes in two mirrored rows about the spine, M2 to M7, signed off](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,65 +19,63 @@ the notes for release 1.0, not yet made, in
 
 ## Status
 
-The design is not signed off: the lane is, the top is not. Both levels are
-built from RTL to GDS at full size with six lanes, scan stitched and clock
-trees built.
+Both levels pass sign-off, each from its own build on this machine, but
+`make signoff` has not yet run in one piece, so the design is not released.
 
-- Lane: SIGNOFF PASS, 29 checks pass (run 49, `127dd12`, `make signoff`
-  from a clean checkout: setup +29.7 ps at SS, hold +1.6 ps at FF in every
-  mode; die 15,314 um2 against the 15,320 um2 goal) and its own checks pass
-  (four-state, scan shift, IR 0.408% VDD and 0.389% VSS at 1.25 times peak,
+- Lane: SIGNOFF PASS, 29 checks pass (run 54, `7922bf8` built from an empty
+  build, signed off at `d9db4d5`, whose lane inputs are the same: setup
+  +29.7 ps at SS, hold +1.6 ps at FF in every mode; die 15,314 um2 against
+  the 15,320 um2 goal), as in run 49 (`127dd12`) to the digit, and its own
+  checks pass (four-state, scan shift, IR 0.408% VDD at 1.25 times peak,
   floorplan, SLVT 3.4%, clock report). Record:
-  [runs/make_signoff_49.rst](runs/make_signoff_49.rst).
-- Top: not signed off. Run 52 ([runs/make_signoff_52.rst](runs/make_signoff_52.rst))
-  took run 50's routed top of `8146e23` through the whole timing ECO of
-  `48dae27` (176 new cells, 663 nets routed again with 0 violations) and
-  signed it off at `c121ddf`: SIGNOFF FAIL, 26 checks pass, `slack` (setup
-  +20.2 ps at SS, hold +1.3 ps at FF, every mode), `lvs`, `clocks` (port
-  skew), `ir`, `equiv` and `rtl` among them; `drc` and `routing` fail on 65
-  corner spacings on M2 and M3 and one spacing cluster on M4 between nets
-  that the ECO routed and kept nets beside them, which the ECO's scratch
-  route does not see (design review T28); `electrical` stays open on 4
-  pins over slew (worst 432 ps against 320 ps on a 166 um M2 net along the
-  die's lower edge, T25). Own checks of the top's part all pass: flat
-  timing in every mode at SS and FF (setup +20.2 ps, hold +1.6 ps), scan
-  shift through all 21 chains and BIST through the ring on the final
-  netlists, IR 0.904% VDD and 0.937% VSS at 1.25 times peak (with the lane
-  1.312% and 1.326%, under 3%), floorplan, SLVT 7.9% and clock report.
-  Runs 50 and 51 ([runs/make_signoff_50.rst](runs/make_signoff_50.rst),
-  [runs/make_signoff_51.rst](runs/make_signoff_51.rst)) signed off the same
-  top before the ECO and after run 51's ECO. After run 52 the ECO's slew
-  repair went back to run 51's repeaters (`bdccc64`), which run 52's layer
-  promotion had not bettered; run 53 ran that form through the ECO and the
-  GDS and `signoff run --only slack,electrical,clocks`: `slack` and
-  `clocks` pass (setup +18.4 ps, hold +1.3 ps), `electrical` reads 4 pins
-  over (worst 347 ps); it is not signed off whole.
+  [runs/make_signoff_54.rst](runs/make_signoff_54.rst).
+- Top: SIGNOFF PASS, 29 checks pass (run 55, built at `6f40b0d` with the
+  ECO route of `487aef3` on run 54's lane, signed off at `ab925d1`): setup
+  +26.6 ps at SS and hold +5.4 ps at FF in every mode, `drc`, `lvs`,
+  `routing`, `electrical`, `clocks` (port skew), `ir`, `equiv`, `rtl`,
+  `gatesim` and `goals` (die 139,265 um2 against the 139,300 um2 goal)
+  among them. The fixes that took it there: routing blockages on M2 to M4
+  along the lanes' outer edges, through the die's margin and the band that
+  the lane's view leaves open, where run 50 had laid 166 um nets with no
+  row for a repeater (design review T25), and the timing ECO's route judged
+  by the router's own checker on the whole result, with the kept nets
+  beside each new marker routed again in the next round (T28; four rounds
+  on run 55, the fourth run by hand with the driver's command, since the
+  commit it was built with allowed three; the flow now allows six,
+  `15dfb5b`). Record: [runs/make_signoff_54.rst](runs/make_signoff_54.rst).
 
-`make signoff` has still not run in one piece: on this machine its serial
-chain takes longer than a session (run 49's lane part alone took 3 h 04
-min, and run 50's top route 2 h 19 min), so run 50 ran the top's part of
-the chain on run 49's lane. The lane's stages at `8146e23` differ from
-run 49's `127dd12` only in code that the lane does not run, and the lane
-built again from a clean checkout of `8146e23` to its global route gave a
-database identical to run 49's (its DEF byte for byte); its route was not
-repeated.
+`make signoff` from a clean checkout has not run in one piece. Run 54
+began it from an empty build: the lane took 77 minutes to its views, its
+sign-off and own checks about 15 minutes beside the top's build, the top
+67 minutes to its detailed route, and the ECO stopped on a coding error in
+its new check (mended in `487aef3`). Run 55 ran the top's part of the
+chain from synthesis on run 54's lane: 64 minutes to the detailed route, 55
+minutes of ECO (three rounds and the stop, then the fourth), 5 minutes of
+final stage, GDS, views and hand-off, 34 minutes of sign-off. Added up,
+the chain's stages come to about four hours on this machine, against the
+five-hour goal; that is a sum of parts, not a run.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
 swaps for setup that keep every wire, a delay buffer on each port leaf far
-ahead of the port registers' mean, long nets near their slew limit given
-the layers M4 to M7 for their route, and hold buffers, with a lane-edge
-margin, mended in the shift mode and then once more with `test_mode` and
-`scan_en` at 0, where OpenSTA times the functional hold checks that the
-test modes hide (design review T27). Its changed nets are routed in a
-scratch copy in which every kept net is special, so that the router keeps
-those wires (design review T22); kept nets whose M1 or M2 wires cross a new
-cell are routed again with them. On run 50's route, run 51 routed 133 nets
-with 0 violations in four passes. The lane's TT and FF views now carry each
-output's shortest clock-to-output path, which the top times hold with
-(T24); the SS view keeps the longest.
+ahead of the port registers' mean, slew repeaters, and hold buffers, with a
+lane-edge margin, mended in the shift mode and then once more with
+`test_mode` and `scan_en` at 0, where OpenSTA times the functional hold
+checks that the test modes hide (design review T27). Its changed nets are
+routed in a scratch copy in which every kept net is special, so that the
+router keeps those wires (design review T22); kept nets whose M1 or M2
+wires cross a new cell are routed again with them, and so are, round by
+round, the kept nets beside each marker between two nets that the router's
+checker finds in the result and not in the ECO's input (T28). The lane's
+TT and FF views carry each output's shortest clock-to-output path, which
+the top times hold with (T24); the SS view keeps the longest.
 
-Open items stand in [signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending) is empty: no check of either level is
+open. What stays open: `make signoff` in one piece (above); the deeper
+forms of design review T27 (the ECO's functional hold pass on the
+functional constraints themselves) and T30 (the final stage's report reads
+the constraints before its parasitics); and the redesign of the top's
+clock tree that design review T2 leaves open.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
@@ -93,14 +91,14 @@ before routing use estimated wires.
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48, runs/make_signoff_48.rst |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48 |
 | Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass (run 39 at 09205c6: +25.5 ps, +4.0 ps) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass, equal to runs 48 and 49 (run 39 at 09205c6: +25.5 ps, +4.0 ps) | 7922bf8 built, d9db4d5 signed off, run 54, runs/make_signoff_54.rst; 2f2863e, run 48 |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 50 (8146e23, on run 49's routed lane views): hold buffers 7,035 at the tree (3,544 on scan inputs, 943 on port paths, 345 at the lane edge, 2,203 others; run 49's development build 5,973); global route end +1.3 ps setup, +10.0 ps hold, no endpoint below zero. Run 48: placement -9.0 ps setup; clock tree -32.6 ps setup, +7.4 ps hold; global route repair to +3.3 ps setup and +15.0 ps hold, then the stage's last report after legalization and the incremental route's end -39.7 ps setup and -21.2 ps hold: open. Hold buffers 3,140 at the tree (run 45: 4,022; run 40: 13,048). Run 49, global route only, not routed: on the lane's global-route views the stage's end +1.8 ps setup, +10.1 ps hold, no pin over slew (trial f, 71fd641); on run 49's routed lane views -30.2 ps setup (`scan_out[19]`), +10.0 ps hold, 5 pins over slew (fd6b463) | 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst; a7270f6, run 45, runs/top_east_fence.rst; c7de003, run 40, runs/top_spine_density.rst; 71fd641 and fd6b463, run 49, runs/make_signoff_49.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 52 (run 50's route after the whole timing ECO, hold mended in the shift mode and with the test ports at 0): setup +20.2 ps at SS, hold +1.3 ps at FF, every mode and corner: pass. Run 51: hold -5.6 ps at FF on 11 lane-output endpoints; run 50 (no ECO): setup -9.1 ps, hold -7.0 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top DRC, LVS, routing | clean | run 52: ECO route 0 violations (663 nets, 5 passes); sign-off `lvs` passes; `drc` fails on M2.S.6 9, M3.S.6 36 and M4.S.2 2 markers, `routing` on Corner_Spacing M2 22, M3 43, M4 1 and one M4 spacing cluster, each between an ECO-routed net and a kept net (design review T28): open. Run 51: `lvs`, `drc`, `routing` failing on re-encoded wire ends (T26, mended). Run 50 (no ECO): router 0 violations, all three pass | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top clock tree | port registers near their mean arrival | run 52: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's three delay buffers on egress leaves 26.0 to 34.9 ps ahead of the mean (run 51 passed it too). Run 50: port skew 54.8 ps at SS against 50 ps. Run 48: 43.8 ps, pass | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
+| Top after its clock tree and at global route | 0 ps | run 55 (6f40b0d, on run 54's routed lane views): hold buffers 7,115 at the tree (3,544 on scan inputs, 943 on port paths, 370 at the lane edge, 2,258 others; 541 reach more than one class), 3 and 3 more in the test modes; global route end -0.4 ps setup, +7.8 ps hold, no pin over its slew, capacitance or fanout limit. Run 54 (d9db4d5, margin alone blocked): the same timing, 5 pins over slew (353 ps, T25). Run 50: 7,035 hold buffers, +1.3 ps and +10.0 ps | 6f40b0d, run 55, and d9db4d5, run 54, runs/make_signoff_54.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 55: setup +26.6 ps at SS, hold +5.4 ps at FF, every mode and corner: pass. Run 52 (run 50's route after the ECO): +20.2 ps and +1.3 ps; run 51: hold -5.6 ps; run 50 (no ECO): -9.1 ps and -7.0 ps | ab925d1 (built at 6f40b0d, ECO of 487aef3), run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51; 8146e23, run 50 |
+| Top DRC, LVS, routing | clean | run 55: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in four rounds, the router's checker finding 32, 14, 5 and 0 new markers between two nets. Run 52: `drc` and `routing` failed on 65 corner spacings and one M4 cluster between ECO-routed and kept nets (T28); run 51: wire ends (T26); run 50 (no ECO): pass | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst |
+| Top clock tree | port registers near their mean arrival | run 55: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's two delay buffers on port leaves 32.2 and 26.8 ps ahead of the mean of 529 port registers. Runs 51 and 52 passed it; run 50: 54.8 ps against 50 ps | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52; 8146e23, run 50 |
 | Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
@@ -114,7 +112,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 49, 127dd12, runs/make_signoff_49.rst); top: not signed off. Run 52 at `c121ddf`: SIGNOFF FAIL, 26 passed; `drc` and `routing` fail (T28), `electrical` open (4 slew pins, pending row) | c121ddf, run 52, runs/make_signoff_52.rst; 127dd12, run 49 |
+| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 54, d9db4d5, and run 49, 127dd12); top: SIGNOFF PASS, 29 checks pass (run 55, ab925d1). Not yet from one `make signoff` in one piece | ab925d1, run 55, and d9db4d5, run 54, runs/make_signoff_54.rst; 127dd12, run 49 |
 
 ## Tests
 
@@ -124,7 +122,7 @@ step's log in `build/ci/`, and closes with `N passed, N failed`. It took
 31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
 routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
 and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
-top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53); set `THREADS` to use another count.
+top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
@@ -138,6 +136,7 @@ top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 mi
 | `python3 model/selftest.py`, `python3 model/gen_cases.py --check` | the reference model's self-test, and that the committed cases are the generator's |
 | `bash scripts/fourstate.sh` | four-state Icarus run: no control output unknown after reset |
 | `openroad -exit -no_init -db build/scx_lane/3_1_place_gp.odb scripts/check_vt.tcl`, `bash tests/cases/vt_bad/run.sh` | SLVT share at most 25%, and the check fails on an SLVT-swapped lane |
+| `bash tests/cases/eco_check_bad/run.sh` | the timing ECO route's comparison of the router checker's reports: it names a planted new marker between two nets and its nets, counts one on one net apart, and fails on an unparsed line and on a missing report |
 
 The floorplan check takes a floorplan or placed database of either level,
 reads `flow/LEVEL/config.mk` (or `FLOORPLAN_SETTINGS`), and shows a miss
@@ -168,7 +167,7 @@ The project needs the installed tools below and no others:
 | `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top is built on the routed lane's views, so its floorplan onwards waits for the lane's GDS and views |
 | `bash scripts/bist_netlist.sh` | the top bench's BIST runs through the ring on the top's final netlist with every lane from the lane's final netlist |
 | `make LEVEL=scx_lane eco`, then `make gds-lane views-lane ECO=1` | the timing ECO on the routed lane (hold and removal buffers, then an incremental route), and the final stage from its database; not part of `make signoff` for the lane |
-| `make LEVEL=scx_top eco` | the top's timing ECO on its routed database: the Vt-swap step (`5_2_eco_vt.odb`, also `make LEVEL=scx_top eco-vt`), the edits (`5_2_eco_edit.odb`) and the route of the changed nets around the kept wires (`flow/eco_route.py`, `5_2_eco.odb`); part of `make signoff` through `flow/scx_top/eco.mk` (`ECO = 1`), with the final stage started from its database |
+| `make LEVEL=scx_top eco` | the top's timing ECO on its routed database: the Vt-swap step (`5_2_eco_vt.odb`, also `make LEVEL=scx_top eco-vt`), the edits (`5_2_eco_edit.odb`) and the route of the changed nets around the kept wires (`flow/eco_route.py`, `5_2_eco.odb`), each round judged by the router's checker on the whole result against the ECO's input, with the kept nets beside a new marker between two nets routed again in the next round (up to `ECO_ROUTE_ROUNDS`, 6 at the top); part of `make signoff` through `flow/scx_top/eco.mk` (`ECO = 1`), with the final stage started from its database |
 | `BUILD_DIR=build/scx_top ECO_ROUTE_SELFTEST=100000 openroad -python flow/eco_route.py` | the ECO route's wire copy, checked on every net of a routed database: shapes and encodings equal, and unequal for two different nets and for a copy without a RECT patch |
 | `make place` | both levels from synthesis to placement, in `build/` |
 | `make place-lane`, `make place-top` | one level |
