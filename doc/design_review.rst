@@ -397,7 +397,11 @@ Timing closure
        The top's sign-off reads the routed lane's views. The views of the
        lane's global route read 14 ps more clock insertion than the routed
        lane's (318.0 against 304.1 ps at SS).
-     - runs 39 to 41 as separate targets; not yet run in one piece
+     - runs 39 to 41 as separate targets; runs 54 and 55 on a faster
+       15-core machine, in parts: the lane 77 minutes to its views, the top
+       67 minutes to its detailed route, the ECO about 55 minutes, the
+       final stage to hand-off 5 minutes, the top's sign-off 34 minutes;
+       not yet run in one piece (``runs/make_signoff_54.rst``)
    * - T8
      - Several statements in the documents no longer matched the latest
        figures (the IR record said that the two levels together came under

@@ -48,10 +48,13 @@ described in :doc:`integration`.
 Sign-off state
 --------------
 
-Release 1.0 has not been made: the top is not signed off. The last
-figures are those of run 48, a ``make signoff`` from a clean checkout of
-``2f2863e`` whose lane steps after the detailed route were rerun with the
-Makefile of ``a16d714`` (see ``runs/make_signoff_48.rst``).
+Release 1.0 has not been made: both levels pass sign-off, each from its
+own build, but ``make signoff`` has not yet run from a clean checkout in
+one piece. The last figures are those of runs 54 and 55
+(``runs/make_signoff_54.rst``): the lane built from an empty build at
+``7922bf8`` and signed off at ``d9db4d5``, whose lane inputs are the same;
+the top built at ``6f40b0d`` with the ECO route of ``487aef3`` on that
+lane, and signed off at ``ab925d1``.
 
 .. list-table::
    :header-rows: 1
@@ -59,13 +62,14 @@ Makefile of ``a16d714`` (see ``runs/make_signoff_48.rst``).
    * - Level
      - Last whole sign-off
    * - ``scx_lane``
-     - SIGNOFF PASS: 29 checks pass (run 48, ``2f2863e``)
+     - SIGNOFF PASS: 29 checks pass, setup +29.7 ps at SS, hold +1.6 ps
+       at FF (run 54)
    * - ``scx_top``
-     - SIGNOFF OPEN: 27 checks pass; ``slack`` (setup -15.2 ps at SS,
-       hold -24.4 ps at FF, removal -1.8 ps at FF) and ``electrical``
-       (7 pins over slew) open (run 48, ``2f2863e``)
+     - SIGNOFF PASS: 29 checks pass, setup +26.6 ps at SS, hold +5.4 ps
+       at FF, ``drc``, ``lvs``, ``routing``, ``electrical`` and ``clocks``
+       among them (run 55)
 
-.. list-table:: The project's own checks, run 48
+.. list-table:: The project's own checks, runs 54 and 55
    :header-rows: 1
 
    * - Check
@@ -77,25 +81,27 @@ Makefile of ``a16d714`` (see ``runs/make_signoff_48.rst``).
    * - BIST through the ring, final netlists
      - pass: every lane, and the planted fault reported by lane 5
    * - Flat timing, extracted
-     - fail: setup -51.7 ps at SS, hold -64.9 ps at SS and -54.0 ps at FF
-       across a lane edge, 2 to 3 pins over slew
+     - pass: setup +26.6 ps at SS, hold +1.6 ps at FF, every mode, no pin
+       over slew
    * - IR drop at 1.25 times peak, lane (0.63%)
      - pass: 0.408% VDD, 0.389% VSS (estimate)
    * - IR drop at 1.25 times peak, top (2.38%)
-     - pass: 1.228% VDD, 1.007% VSS (estimate)
+     - pass: 0.903% VDD, 0.934% VSS (estimate)
    * - Floorplan and Vt
-     - pass at both levels (SLVT 3.4% in the lane, 8.6% in the top)
+     - pass at both levels (SLVT 3.4% in the lane, 7.9% in the top)
    * - Hand-off views
      - HANDOFF PASS: both levels gathered by ``make handoff``
 
-Added, the two levels' worst drops come to 0.408% + 1.228% = 1.636% on
-VDD and 0.389% + 1.007% = 1.396% on VSS, against the 3% limit. The design
-is signed off only when one release run gives SIGNOFF PASS at both levels
+Added, the two levels' worst drops come to 0.408% + 0.903% = 1.311% on
+VDD and 0.389% + 0.934% = 1.323% on VSS, against the 3% limit. The design
+is released only when one release run gives SIGNOFF PASS at both levels
 and the checks above pass.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its full figure, cause and
-attempts: ``flat_timing``, ``scx_top:slack:*`` and
-``scx_top:electrical:*``.
+``signoff/pending`` is empty. Open: ``make signoff`` in one piece from a
+clean checkout (its stages add up to about four hours on the machine of
+runs 54 and 55, measured in parts); the timing ECO's functional hold pass
+on the functional constraints themselves (design review T27); the final
+stage's report, which reads the constraints before its parasitics (T30).

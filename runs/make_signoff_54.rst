@@ -169,3 +169,55 @@ whose lane part is run 54's, copied.
 - 01:18: sign-off started at ``15dfb5b`` with a pending row for that hold
   miss, stopped at 01:24 once the row was found wrong, and started again
   at ``ab925d1`` (no pending row for the top).
+
+Run 55's sign-off and own checks
+--------------------------------
+
+``scripts/signoff_all.sh --part top --jobs 12 --record`` at ``ab925d1``,
+01:24 to 02:18, with run 54's lane part copied into the build:
+
+- ``signoff run -j 12 signoff/scx_top.toml --record``, 2,058 s:
+  ``SIGNOFF PASS scx_top: 29 passed; not applicable: frozen, antenna,
+  rebuilt, faults, record``. ``slack`` 60 of 60 (setup +26.6 ps at SS, hold
+  +5.4 ps at FF), ``electrical`` 19 of 19, ``clocks`` 24 of 24, ``lvs`` 7
+  of 7, ``drc`` 3 of 3 (1,979 s into the run, the longest check),
+  ``routing`` 6 of 6, ``ir`` 2 of 2, ``equiv`` 6 of 6, ``rtl`` 7 of 7,
+  ``gatesim`` 24 of 24, ``goals`` 2 of 2 (die 139,265 um2). Figures:
+  337.32 mW, 584,386 um of wire, 62,069 timed endpoints, 7,405 um2 of cell
+  area; ``runs/signoff.csv`` holds them.
+- Own checks, ``SIGNOFF ALL PASS: 15 steps`` with the lane's seven:
+
+  - scan shift through all 21 chains of the top's final netlist (the lanes
+    as chain models), SCAN SHIFT PASS, 322 s;
+  - BIST through the ring on the top's final netlist with the lane's final
+    netlist in all six places: every lane passes, and the planted
+    hash-table fault is reported by lane 5 alone (BIST NETLIST PASS);
+  - flat timing of both netlists, extracted, every mode at SS and FF:
+    setup +26.6 ps at SS and hold +1.6 ps at FF (functional and capture),
+    +5.4 ps in the shift mode, no pin over slew (FLAT TIMING PASS);
+  - IR at 1.25 times peak (154.8 mW: 28.4 mW of cells from the workload,
+    126.5 mW of lanes): VDD 0.903% at ``clkbuf_delay_516`` (4.89, 108.27
+    um), VSS 0.934% at ``clkbuf_3_2_0_clk`` (84.24, 103.68 um), against
+    2.38% (estimate); with the lane's 0.408% and 0.389% the rails sum to
+    1.311% and 1.323%, under 3%. The map is ``scx_top_ir_55.png`` (VSS);
+  - floorplan 13 of 13, SLVT 7.9% of 51,310 cells, clock report.
+
+.. image:: scx_top_ir_55.png
+
+The routed top of this run is ``scx_top_routed.png`` (the README's
+picture, drawn from its GDS by ``flow/gds_image.py``).
+
+CI at ``487aef3``: 15 passed, 0 failed, in 23 minutes at 3 threads with an
+empty HOME, beside run 55's ECO.
+
+What was not run
+----------------
+
+- ``make signoff`` in one piece: the chain above is run 54's lane and run
+  55's top, made by the recipe's lines in two clones.
+- The fixes of design review T27 (the ECO's functional hold pass on the
+  functional constraints) and T30 (the final stage's report): the first
+  did not matter here, since the ECO and sign-off agree on the functional
+  hold (+9.1 ps read in the shift mode with the test ports at 0 on the
+  worst ``s_axis_tdata`` path, +15.3 ps with the functional constraints).
+- ``signoff run --release`` at either level, since no release was made.

@@ -103,12 +103,12 @@ before routing use estimated wires.
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
 | Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
-| SLVT share | at most 25% | lane 3.4% (run 49), top 7.9% of 51,339 cells (run 52), routed | 127dd12, run 49; c121ddf, run 52, `scripts/check_vt.tcl`, runs/make_signoff_52.rst |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views); sign-off `ir` 0.488% at 1.0 times: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 52: 0.904% VDD, 0.937% VSS (estimate); with the lane (run 49) 1.312% VDD and 1.326% VSS: pass; sign-off `ir` passes. Run 50: 0.903% and 0.937% | c121ddf, run 52, runs/make_signoff_52.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | run 52: setup +20.2 ps at SS, hold +1.6 ps at FF, every mode: FLAT TIMING PASS. Run 51: setup +17.7 ps, hold -1.9 ps at FF across a lane edge; run 50: -9.1 and -7.2 ps; run 48: -51.7 and -64.9 ps | c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51, runs/make_signoff_51.rst; 8146e23, run 50, runs/make_signoff_50.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains (run 49) and top 21 chains (runs 50, 51 and 52, the top with chain models for the lanes) pass | 127dd12, run 49, runs/make_signoff_49.rst; 8146e23, run 50; c9f37fc, run 51; c121ddf, run 52, runs/make_signoff_52.rst |
-| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS); lane sign-off `gatesim` passes; BIST NETLIST PASS again on the final tops of runs 50, 51 and 52 | 2f2863e, run 48, runs/make_signoff_48.rst; 8146e23, run 50; c9f37fc, run 51; c121ddf, run 52, runs/make_signoff_52.rst |
+| SLVT share | at most 25% | lane 3.4% of 39,438 cells (run 54), top 7.9% of 51,310 cells (run 55), routed | d9db4d5, run 54; ab925d1, run 55, `scripts/check_vt.tcl`, runs/make_signoff_54.rst |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views), as in runs 48 and 49; sign-off `ir` passes | d9db4d5, run 54, runs/make_signoff_54.rst; 2f2863e, run 48 |
+| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 55: 0.903% VDD, 0.934% VSS (estimate); with the lane (run 54) 1.311% VDD and 1.323% VSS: pass; sign-off `ir` passes. Run 52: 0.904% and 0.937% | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | run 55: setup +26.6 ps at SS, hold +1.6 ps at FF (functional and capture), every mode, no pin over slew: FLAT TIMING PASS. Run 52: +20.2 ps and +1.6 ps; run 51: hold -1.9 ps; run 50: -9.1 and -7.2 ps; run 48: -51.7 and -64.9 ps | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51; 8146e23, run 50; 2f2863e, run 48 |
+| Scan chains, final netlists | every chain shifts | lane 4 chains (run 54) and top 21 chains (run 55, the top with chain models for the lanes; before it runs 50 to 52) pass | d9db4d5, run 54; ab925d1, run 55, runs/make_signoff_54.rst |
+| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS, run 55; before it runs 48 and 50 to 52); lane sign-off `gatesim` passes | ab925d1, run 55, runs/make_signoff_54.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
