@@ -69,10 +69,11 @@ Cloned into ``/work/ms54`` with ``build/`` linked to an empty folder under
   ``SIGNOFF PASS scx_lane: 29 passed`` with the same figures).
 
 So ``make signoff`` did not run in one piece. Its stages as measured here:
-the lane 77 minutes to its views, its sign-off and own checks about 15
+the lane 77 minutes to its views, its sign-off and own checks about 17
 minutes beside the top's build, the top 67 minutes to its detailed route,
-the ECO about 40 minutes (run 55, below), the final stage, GDS, views and
-hand-off about 10 minutes, and the top's sign-off (run 55, below).
+the ECO 55 minutes in run 55 (three rounds, the stop, and the fourth
+round by hand), the final stage, GDS, views and hand-off 5 minutes, and
+the top's sign-off 34 minutes (run 55, below): about four hours added up.
 
 Trials
 ------

@@ -19,7 +19,7 @@ the notes for release 1.0, not yet made, in
 
 ## Status
 
-Both levels pass sign-off, each from its own build on this machine, but
+Both levels pass sign-off, each from its own build on a 15-core machine, but
 `make signoff` has not yet run in one piece, so the design is not released.
 
 - Lane: SIGNOFF PASS, 29 checks pass (run 54, `7922bf8` built from an empty
@@ -46,7 +46,7 @@ Both levels pass sign-off, each from its own build on this machine, but
 
 `make signoff` from a clean checkout has not run in one piece. Run 54
 began it from an empty build: the lane took 77 minutes to its views, its
-sign-off and own checks about 15 minutes beside the top's build, the top
+sign-off and own checks about 17 minutes beside the top's build, the top
 67 minutes to its detailed route, and the ECO stopped on a coding error in
 its new check (mended in `487aef3`). Run 55 ran the top's part of the
 chain from synthesis on run 54's lane: 64 minutes to the detailed route, 55
