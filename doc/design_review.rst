@@ -812,16 +812,16 @@ Timing closure
        passes. The scratch copy holds every kept net as special wires, and
        the router does not count these spacings against special wires.
      - high
-     - ``flow/eco_route.py`` (``d9db4d5``, ``9a46706``) judges each
+     - ``flow/eco_route.py`` (``d9db4d5``, ``9a46706``, ``487aef3``) judges each
        round of its route by the detailed router's own checker
        (``drt::check_drc``) on the whole result, where every net is an
        ordinary routed net again, against the same check of the ECO's
        input. A new marker between two signal nets is the ECO's: the kept
        nets that it names are released into the next round and routed
        again with the changed nets, so that the router can move either
-       side. A marker between two signal nets left after three rounds stops
-       the stage. New markers on one net alone are counted and left to
-       sign-off, since the checker lists hundreds of them on a route that
+       side. A marker between two signal nets left after the last round
+       (``ECO_ROUTE_ROUNDS``, 6 at the top) stops the stage. New markers
+       on one net alone are counted and left to sign-off, since the checker lists hundreds of them on a route that
        the router reports clean and sign-off passes (368 on run 54's
        routed lane). A trial on the flow's own small example design,
        routed here, with the wires of 70 of its 431 signal nets destroyed
@@ -836,7 +836,8 @@ Timing closure
        and 5 new markers between two nets (53, 11 and 3 kept nets
        released), and a fourth round, run by hand with the driver's command
        and release list since ``487aef3`` allowed three, found none; the
-       flow now allows six (``15dfb5b``)
+       flow now allows six (``15dfb5b``). Sign-off ``drc`` and ``routing``
+       pass on run 55 (``ab925d1``)
    * - T29
      - The top's global-route stage stopped with ``GRT-0229`` ("Vertical
        edge usage exceeds the maximum allowed", usage 65535 against a limit
