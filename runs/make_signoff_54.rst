@@ -209,7 +209,9 @@ The routed top of this run is ``scx_top_routed.png`` (the README's
 picture, drawn from its GDS by ``flow/gds_image.py``).
 
 CI at ``487aef3``: 15 passed, 0 failed, in 23 minutes at 3 threads with an
-empty HOME, beside run 55's ECO.
+empty HOME, beside run 55's ECO; at ``213c329`` (the records of runs 54 and
+55, the pending file emptied): 15 passed, 0 failed, in 17 minutes at 6
+threads with an empty HOME.
 
 What was not run
 ----------------
