@@ -872,10 +872,13 @@ Timing closure
        timing ECO reads the constraints after the route's parasitics, as
        sign-off does.
      - low
-     - Not mended: ``flow/final.tcl`` should read the constraints again
-       once the parasitics are in, so that its report and summary agree
-       with sign-off on port paths. The database that the stage writes does
-       not depend on it; whether the views' sessions read their
-       constraints in the same order was not checked.
-     - run 55, ``runs/make_signoff_54.rst`` (read by hand with
-       ``flow/setup.tcl`` on run 55's final database)
+     - ``flow/final.tcl`` reads the constraints again once the parasitics
+       are in, so that its report and summary agree with sign-off on port
+       paths. The stage saves its database before it extracts. Whether
+       the views' sessions read their constraints in the same order was
+       not checked.
+     - run 55's ECO database through the final stage of the mended script
+       in a scratch build: summary setup +28.9 ps, hold +5.4 ps (sign-off
+       +26.6 ps and +5.4 ps); ``6_final.odb``, ``6_final.def`` and
+       ``6_final.v`` byte for byte those of run 55
+       (``runs/make_signoff_54.rst``)

@@ -103,5 +103,4 @@ Open items
 ``signoff/pending`` is empty. Open: ``make signoff`` in one piece from a
 clean checkout (its stages add up to about four hours on the machine of
 runs 54 and 55, measured in parts); the timing ECO's functional hold pass
-on the functional constraints themselves (design review T27); the final
-stage's report, which reads the constraints before its parasitics (T30).
+on the functional constraints themselves (design review T27).

@@ -46,4 +46,13 @@ foreach corner $corners {
   read_spef -corner $corner $build/6_final.spef
 }
 
+# Read the constraints again now that the parasitics are in: the port
+# budgets count from the register that at_mean_arrival chooses when the
+# constraints are read, and read before the extraction it chose on
+# unextracted delays (run 55: hold -3.4 ps on s_axis_tdata inputs in this
+# report, +5.4 ps at sign-off and with the constraints read after the
+# parasitics; design review T30). The database above is saved before.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 report_stage final

@@ -218,9 +218,16 @@ What was not run
 
 - ``make signoff`` in one piece: the chain above is run 54's lane and run
   55's top, made by the recipe's lines in two clones.
-- The fixes of design review T27 (the ECO's functional hold pass on the
-  functional constraints) and T30 (the final stage's report): the first
-  did not matter here, since the ECO and sign-off agree on the functional
-  hold (+9.1 ps read in the shift mode with the test ports at 0 on the
-  worst ``s_axis_tdata`` path, +15.3 ps with the functional constraints).
+- The fix of design review T27 (the ECO's functional hold pass on the
+  functional constraints): it did not matter here, since the ECO and
+  sign-off agree that the functional hold is met (+9.1 ps read in the
+  shift mode with the test ports at 0 on the worst ``s_axis_tdata`` path,
+  +15.3 ps with the functional constraints).
+- T30's fix (``flow/final.tcl`` reads the constraints again after the
+  parasitics) was made after run 55 and run only on run 55's ECO database
+  in a scratch build (``make LEVEL=scx_top`` with the final stage alone):
+  summary setup +28.9 ps and hold +5.4 ps, with ``6_final.odb``,
+  ``6_final.def`` and ``6_final.v`` equal byte for byte to run 55's. The
+  stage's inputs have changed, so the next build runs the final stage of
+  both levels again.
 - ``signoff run --release`` at either level, since no release was made.

@@ -72,10 +72,11 @@ the top times hold with (T24); the SS view keeps the longest.
 
 [signoff/pending](signoff/pending) is empty: no check of either level is
 open. What stays open: `make signoff` in one piece (above); the deeper
-forms of design review T27 (the ECO's functional hold pass on the
-functional constraints themselves) and T30 (the final stage's report reads
-the constraints before its parasitics); and the redesign of the top's
-clock tree that design review T2 leaves open.
+form of design review T27 (the ECO's functional hold pass on the
+functional constraints themselves); and the redesign of the top's clock
+tree that design review T2 leaves open. The final stage's report now reads
+the constraints after its parasitics (T30), checked on run 55's database
+in a scratch build, not in a whole run.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
