@@ -874,9 +874,15 @@ Timing closure
      - low
      - ``flow/final.tcl`` reads the constraints again once the parasitics
        are in, so that its report and summary agree with sign-off on port
-       paths. The stage saves its database before it extracts. Whether
-       the views' sessions read their constraints in the same order was
-       not checked.
+       paths. The stage saves its database before it extracts. Read
+       after the change: the repair stages read their constraints after
+       their estimates (``flow/open_estimated.tcl``, ``flow/cts.tcl``),
+       and flat timing names the reference registers that
+       ``scripts/flat_reference.tcl`` finds with the parasitics read
+       first; ``flow/abstract.tcl`` reads the constraints before the
+       extracted parasitics when it writes a routed level's views, as the
+       final stage did. Whether a view's arcs depend on the port budgets'
+       reference was not checked.
      - run 55's ECO database through the final stage of the mended script
        in a scratch build: summary setup +28.9 ps, hold +5.4 ps (sign-off
        +26.6 ps and +5.4 ps); ``6_final.odb``, ``6_final.def`` and
