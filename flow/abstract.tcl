@@ -7,13 +7,16 @@ read_db $build/$stage.odb
 
 # The views are written without set_driving_cell, which write_timing_model
 # would add to every arc. A routed level is timed with its clock tree and
-# its extracted parasitics.
+# its extracted parasitics. The parasitics are read before the constraints,
+# whose port budgets time the level when they are read (design review T31):
+# read after them, on run 54's lane, 164 clock-to-output tables of each
+# view came out up to 7.1 ps shorter.
 source $platform/setRC.tcl
 if { $stage == "6_final" } {
   set ::clock_tree_built 1
+  read_spef $build/6_final.spef
   read_sdc $build/abstract.sdc
   set_propagated_clock [all_clocks]
-  read_spef $build/6_final.spef
 } elseif { $stage == "5_1_grt" } {
   set ::clock_tree_built 1
   read_sdc $build/abstract.sdc
