@@ -881,10 +881,35 @@ Timing closure
        ``scripts/flat_reference.tcl`` finds with the parasitics read
        first; ``flow/abstract.tcl`` reads the constraints before the
        extracted parasitics when it writes a routed level's views, as the
-       final stage did. Whether a view's arcs depend on the port budgets'
-       reference was not checked.
+       final stage did; its arcs do depend on that reference (T31).
      - run 55's ECO database through the final stage of the mended script
        in a scratch build: summary setup +28.9 ps, hold +5.4 ps (sign-off
        +26.6 ps and +5.4 ps); ``6_final.odb``, ``6_final.def`` and
        ``6_final.v`` byte for byte those of run 55
        (``runs/make_signoff_54.rst``)
+   * - T31
+     - ``flow/abstract.tcl`` read a routed level's constraints before its
+       extracted parasitics, so the port budgets' reference registers were
+       chosen on unextracted delays, and ``write_timing_model`` writes each
+       output's clock-to-output tables against that reference. On run 54's
+       routed lane, views written with the parasitics read first differ
+       from run 54's in every clock-to-output table and nowhere else: 82
+       outputs, 164 tables a corner, longer by 10.6 to 15.7 ps at SS, 7.6
+       to 10.6 ps at TT and 5.8 to 8.6 ps at FF. The LEF and every input's
+       setup and hold tables are the same. Reading the constraints a
+       second time after the parasitics gives the first-read views byte
+       for byte, so the difference is the reference choice alone. The top
+       of run 55 was built and signed off on the shorter tables: against
+       views with the parasitics read first, as sign-off reads them, its
+       setup from the lane's outputs was read up to 15.7 ps better and its
+       hold up to 8.6 ps worse. Flat timing of both netlists, which reads
+       no view, gave run 55 +26.6 ps of setup, as sign-off did.
+     - medium
+     - The 6_final branch of ``flow/abstract.tcl`` reads the SPEF before
+       the constraints (``50024bb``). The branches that write views from
+       placement and global route still estimate their parasitics after
+       the constraints; the top is built on the routed views only, so they
+       serve no sign-off figure, and they were not changed.
+     - the three orders on run 54's lane database in a scratch build (SS,
+       TT and FF views each in a session of their own); run 56 builds both
+       levels with ``50024bb``
