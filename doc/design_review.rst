@@ -911,5 +911,27 @@ Timing closure
        the constraints; the top is built on the routed views only, so they
        serve no sign-off figure, and they were not changed.
      - the three orders on run 54's lane database in a scratch build (SS,
-       TT and FF views each in a session of their own); run 56 builds both
-       levels with ``50024bb``
+       TT and FF views each in a session of their own); run 56
+       (``runs/make_signoff_56.rst``) built both levels with ``50024bb``:
+       lane views written in that order, the top's final stage setup
+       +14.2 ps (run 55: +28.9 ps), sign-off ``slack`` +12.4 ps at SS and
+       +4.7 ps at FF
+   * - T32
+     - Run 56's top failed sign-off ``clocks`` on one clock pin over the
+       60 ps slew limit at TT in every mode:
+       ``gen_port[0].u_lane_port.local_rst_n$_DFF_P_/CLK`` at 74.955 ps, 1
+       of 9,327 pins. Its net ``clknet_clkbuf_delay_234`` runs about 125 um
+       (Manhattan) from the BUFx16f ``clkbuf_delay_234`` at (526.3, 97.5)
+       um to the flop at (574.1, 20.3) um. ``delay_group`` in
+       ``flow/cts_top.tcl`` puts a leaf group's delay chain at the leaf
+       driver's place when that driver also feeds other branches, so the
+       chain's last buffer drives the group's pins over whatever distance
+       lies between the driver and them. Runs 50 to 55 passed ``clocks``
+       with the same script on other placements.
+     - medium
+     - Not mended. What is due: the chain's last buffer placed at the
+       centre of its group's pins, and a bound on the wire of each leaf
+       net that the tree script makes, checked at the tree stage. Listed
+       in ``signoff/pending`` as ``scx_top:clocks:slew/*/TT``.
+     - run 56, ``runs/make_signoff_56.rst``; the release run of the top
+       failed on the same pin
