@@ -48,28 +48,27 @@ described in :doc:`integration`.
 Sign-off state
 --------------
 
-Release 1.0 has not been made: both levels pass sign-off, each from its
-own build, but ``make signoff`` has not yet run from a clean checkout in
-one piece. The last figures are those of runs 54 and 55
-(``runs/make_signoff_54.rst``): the lane built from an empty build at
-``7922bf8`` and signed off at ``d9db4d5``, whose lane inputs are the same;
-the top built at ``6f40b0d`` with the ECO route of ``487aef3`` on that
-lane, and signed off at ``ab925d1``.
+Release 1.0 has not been made. Run 56 (``runs/make_signoff_56.rst``) was
+the first ``make signoff`` in one piece, from a clean checkout of
+``50024bb``: the lane is signed off, and the top fails one check.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Last whole sign-off
+     - Run 56's sign-off
    * - ``scx_lane``
      - SIGNOFF PASS: 29 checks pass, setup +29.7 ps at SS, hold +1.6 ps
-       at FF (run 54)
+       at FF; ``signoff run --release`` passes on the same build
    * - ``scx_top``
-     - SIGNOFF PASS: 29 checks pass, setup +26.6 ps at SS, hold +5.4 ps
-       at FF, ``drc``, ``lvs``, ``routing``, ``electrical`` and ``clocks``
-       among them (run 55)
+     - SIGNOFF FAIL: 29 checks pass (setup +12.4 ps at SS, hold +4.7 ps
+       at FF, ``drc``, ``lvs``, ``routing``, ``electrical``, ``ir``,
+       ``equiv``, ``rtl``, ``gatesim`` and ``goals`` among them) and
+       ``clocks`` fails: one clock pin at 74.955 ps of slew at TT against
+       60 ps (design review T32); ``signoff run --release`` fails the same
+       way
 
-.. list-table:: The project's own checks, runs 54 and 55
+.. list-table:: The project's own checks, run 56
    :header-rows: 1
 
    * - Check
@@ -79,28 +78,31 @@ lane, and signed off at ``ab925d1``.
    * - Scan shift, final netlists
      - pass: lane 4 chains, top 21 chains (lanes as chain models)
    * - BIST through the ring, final netlists
-     - pass: every lane, and the planted fault reported by lane 5
+     - pass (BIST NETLIST PASS)
    * - Flat timing, extracted
-     - pass: setup +26.6 ps at SS, hold +1.6 ps at FF, every mode, no pin
+     - pass: setup +12.4 ps at SS, hold +1.6 ps at FF, every mode, no pin
        over slew
    * - IR drop at 1.25 times peak, lane (0.63%)
      - pass: 0.408% VDD, 0.389% VSS (estimate)
    * - IR drop at 1.25 times peak, top (2.38%)
-     - pass: 0.903% VDD, 0.934% VSS (estimate)
+     - pass: 1.105% VDD, 0.941% VSS (estimate)
    * - Floorplan and Vt
-     - pass at both levels (SLVT 3.4% in the lane, 7.9% in the top)
+     - pass at both levels (SLVT 3.4% in the lane, 8.0% in the top)
    * - Hand-off views
      - HANDOFF PASS: both levels gathered by ``make handoff``
 
-Added, the two levels' worst drops come to 0.408% + 0.903% = 1.311% on
-VDD and 0.389% + 0.934% = 1.323% on VSS, against the 3% limit. The design
+Added, the two levels' worst drops come to 0.408% + 1.105% = 1.513% on
+VDD and 0.389% + 0.941% = 1.330% on VSS, against the 3% limit. The design
 is released only when one release run gives SIGNOFF PASS at both levels
 and the checks above pass.
 
 Open items
 ----------
 
-``signoff/pending`` is empty. Open: ``make signoff`` in one piece from a
-clean checkout (its stages add up to about four hours on the machine of
-runs 54 and 55, measured in parts); the timing ECO's functional hold pass
-on the functional constraints themselves (design review T27).
+``signoff/pending`` holds one row, ``scx_top:clocks:slew/*/TT`` (T32: a
+leaf group's delay chain placed at its leaf driver, 125 um from its one
+flop). Also open: ``make signoff`` within five hours (run 56: 5 h 21 min,
+on a machine that ran CI and both release runs beside it); the timing
+ECO's functional hold pass on the functional constraints themselves
+(design review T27); the ECO route's cost, six rounds that each route
+every released net again; the top's clock-tree redesign (T2).

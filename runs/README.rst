@@ -592,8 +592,28 @@ lanes' outlines included at the top.
      - 0; sign-off ``drc``, ``lvs``, ``routing`` pass
      - top 139,265
      - :doc:`make_signoff_54`
+   * - 56
+     - lane
+     - ``make signoff`` in one piece from a clean checkout of ``50024bb``: ``SIGNOFF PASS``, 29 checks, own checks pass, ``--release`` passes; route 61 min with one router marker (T20)
+     - +29.7 (sign-off, SS)
+     - 0
+     - +1.6 (sign-off, FF)
+     - 0
+     - 1 (router); sign-off ``drc``, ``routing`` pass
+     - lane 15,314
+     - :doc:`make_signoff_56`
+   * - 56
+     - top
+     - same chain: ECO in six route rounds, final, GDS, views, hand-off; ``SIGNOFF FAIL scx_top``, 29 checks pass, ``clocks`` fails on one clock pin at 74.955 ps against 60 ps at TT (T32); own checks 14 of 15 steps pass; the chain 5 h 21 min
+     - +12.4 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0; sign-off ``drc``, ``lvs``, ``routing`` pass
+     - top 139,265
+     - :doc:`make_signoff_56`
 
-Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) are the current state of both levels, each from its own build; before them, runs 49 and 52. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Run 56 (:doc:`make_signoff_56`) is the current state of both levels: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

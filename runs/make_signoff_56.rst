@@ -66,10 +66,19 @@ machine.
   (design review T32). Runs 50 to 55 passed the check with the same script
   on other placements. The miss is now a row of ``signoff/pending``; no
   sign-off has run with that row.
-- The top's own checks: scan shift through all 21 chains (328 s), BIST
-  NETLIST PASS (153 s); flat timing, IR, floorplan, SLVT and clock report
-  had not ended when this record was written, and the chain's last line
-  had not been printed.
+- The top's own checks, 08:07:57 to 08:28:05: scan shift through all 21
+  chains (the lanes as chain models, 328 s); BIST NETLIST PASS (153 s);
+  flat timing of both netlists, extracted, FLAT TIMING PASS: setup
+  +12.4 ps at SS and hold +1.6 ps at FF (functional and capture), +4.7 ps
+  in the shift mode, no pin over slew; IR at 1.25 times peak (193 mW in
+  the solver, each lane drawing 21.075 mW) VDD 1.105% at
+  ``FILLER_191_10471`` (566.57, 52.65 um), VSS 0.941% at
+  ``clkbuf_3_2_0_clk`` (84.56, 103.68 um), against 2.38% (estimate); with
+  the lane's 0.408% and 0.389% the rails sum to 1.513% and 1.330%, under
+  3%; floorplan 13 of 13; SLVT 8.0% of 50,555 cells; clock report. The
+  chain's last line: ``SIGNOFF ALL FAIL: 1 of 15 steps failed`` (the top's
+  sign-off), at 08:28:05, 5 h 21 min after the start; ``make`` exited
+  with status 2.
 
 Release runs
 ------------
@@ -91,8 +100,8 @@ to the end of its detailed route (64 in run 55, unloaded), the ECO 89
 minutes (55 in run 55, which allowed three rounds and had a fourth run by
 hand), the final stage to the hand-off 6 minutes, and the top's sign-off
 run 50 minutes (34 in run 55 at 12 threads). The chain reached the top's
-own checks at 08:07:57, 5 h 01 min after it started, against the five-hour
-goal for the whole chain. What
+own checks at 08:07:57, 5 h 01 min after it started, and ended at
+08:28:05, 5 h 21 min, against the five-hour goal. What
 took the time: the ECO route's six rounds, each routing every released net
 again from scratch and checking the ECO's input again (about 6 minutes a
 round), and the release runs beside the chain.

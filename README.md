@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Routed top of run 55 (6f40b0d, ECO of 487aef3): six lanes in two mirrored rows about the spine, M2 to M7, signed off](runs/scx_top_routed.png)
+![Routed top of run 56 (make signoff from a clean checkout of 50024bb): six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -19,41 +19,35 @@ the notes for release 1.0, not yet made, in
 
 ## Status
 
-Both levels pass sign-off, each from its own build on a 15-core machine, but
-`make signoff` has not yet run in one piece, so the design is not released.
+`make signoff` has run in one piece from a clean checkout (run 56, cloned
+at `50024bb`, record [runs/make_signoff_56.rst](runs/make_signoff_56.rst)).
+The lane is signed off; the top is not, so the design is not released.
 
-- Lane: SIGNOFF PASS, 29 checks pass (run 54, `7922bf8` built from an empty
-  build, signed off at `d9db4d5`, whose lane inputs are the same: setup
-  +29.7 ps at SS, hold +1.6 ps at FF in every mode; die 15,314 um2 against
-  the 15,320 um2 goal), as in run 49 (`127dd12`) to the digit, and its own
+- Lane: SIGNOFF PASS, 29 checks pass (run 56, `50024bb`): setup +29.7 ps
+  at SS, hold +1.6 ps at FF in every mode, die 15,314 um2 against the
+  15,320 um2 goal, the figures of runs 49 and 54 to the digit. Its own
   checks pass (four-state, scan shift, IR 0.408% VDD at 1.25 times peak,
-  floorplan, SLVT 3.4%, clock report). Record:
-  [runs/make_signoff_54.rst](runs/make_signoff_54.rst).
-- Top: SIGNOFF PASS, 29 checks pass (run 55, built at `6f40b0d` with the
-  ECO route of `487aef3` on run 54's lane, signed off at `ab925d1`): setup
-  +26.6 ps at SS and hold +5.4 ps at FF in every mode, `drc`, `lvs`,
-  `routing`, `electrical`, `clocks` (port skew), `ir`, `equiv`, `rtl`,
-  `gatesim` and `goals` (die 139,265 um2 against the 139,300 um2 goal)
-  among them. The fixes that took it there: routing blockages on M2 to M4
-  along the lanes' outer edges, through the die's margin and the band that
-  the lane's view leaves open, where run 50 had laid 166 um nets with no
-  row for a repeater (design review T25), and the timing ECO's route judged
-  by the router's own checker on the whole result, with the kept nets
-  beside each new marker routed again in the next round (T28; four rounds
-  on run 55, the fourth run by hand with the driver's command, since the
-  commit it was built with allowed three; the flow now allows six,
-  `15dfb5b`). Record: [runs/make_signoff_54.rst](runs/make_signoff_54.rst).
-
-`make signoff` from a clean checkout has not run in one piece. Run 54
-began it from an empty build: the lane took 77 minutes to its views, its
-sign-off and own checks about 17 minutes beside the top's build, the top
-67 minutes to its detailed route, and the ECO stopped on a coding error in
-its new check (mended in `487aef3`). Run 55 ran the top's part of the
-chain from synthesis on run 54's lane: 64 minutes to the detailed route, 55
-minutes of ECO (three rounds and the stop, then the fourth), 5 minutes of
-final stage, GDS, views and hand-off, 34 minutes of sign-off. Added up,
-the chain's stages come to about four hours on this machine, against the
-five-hour goal; that is a sum of parts, not a run.
+  floorplan, SLVT 3.4%, clock report). `signoff run --release` passes at
+  the lane on the same build.
+- Top: SIGNOFF FAIL, 29 checks pass and `clocks` fails (run 56,
+  `50024bb`): one clock pin of 9,327, `gen_port[0].u_lane_port.local_rst_n$_DFF_P_/CLK`,
+  reads 74.955 ps of slew at TT against 60 ps. A leaf group's delay chain
+  from the top's tree script was placed at its leaf driver, 125 um from
+  its one flop (design review T32, a row of
+  [signoff/pending](signoff/pending), not mended). Everything else passes:
+  setup +12.4 ps at SS and hold +4.7 ps at FF in every mode, `drc`, `lvs`,
+  `routing`, `electrical`, `ir`, `equiv`, `rtl`, `gatesim`, `goals`. The
+  top's release run fails on the same pin. Run 55 (`ab925d1`, built in
+  parts) had passed all 29 checks.
+- Own checks of run 56: 14 of 15 steps pass (the 15th is the top's
+  sign-off): flat timing +12.4 ps setup at SS and +1.6 ps hold at FF,
+  scan through every chain, BIST NETLIST PASS, IR 1.513% VDD and 1.330%
+  VSS summed over both levels against 3% (estimate).
+- Time: the chain ended 5 h 21 min after it started (the top's own checks
+  began at 5 h 01 min), against the five-hour goal, on a machine
+  that also ran CI and both release runs beside it. The timing ECO took
+  89 minutes in six route rounds (28, 15, 7, 5, 2 and 0 new markers
+  between two nets), each routing every released net again.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
@@ -70,13 +64,15 @@ checker finds in the result and not in the ECO's input (T28). The lane's
 TT and FF views carry each output's shortest clock-to-output path, which
 the top times hold with (T24); the SS view keeps the longest.
 
-[signoff/pending](signoff/pending) is empty: no check of either level is
-open. What stays open: `make signoff` in one piece (above); the deeper
-form of design review T27 (the ECO's functional hold pass on the
-functional constraints themselves); and the redesign of the top's clock
-tree that design review T2 leaves open. The final stage's report now reads
-the constraints after its parasitics (T30), checked on run 55's database
-in a scratch build, not in a whole run.
+[signoff/pending](signoff/pending) holds one row: the top's clock slew
+miss above (T32). What else stays open: the five-hour goal for `make
+signoff` (run 56: 5 h 21 min); the deeper form
+of design review T27 (the ECO's functional hold pass on the functional
+constraints themselves); the ECO route's cost (every round routes all
+released nets again, and run 56 needed the last of its six rounds); and
+the redesign of the top's clock tree that design review T2 leaves open.
+The final stage's report reads the constraints after its parasitics
+(T30), and so do the level views (T31); both ran in run 56.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
@@ -92,28 +88,28 @@ before routing use estimated wires.
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 208.6 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48, runs/make_signoff_48.rst |
 | Mixed literal and match rows (bench `mixed`) | at least 200 Gb/s | 250.8 Gb/s | e35d565, runs/bench_six_lanes.rst; again in both levels' sign-off of 2f2863e, run 48 |
 | Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass, equal to runs 48 and 49 (run 39 at 09205c6: +25.5 ps, +4.0 ps) | 7922bf8 built, d9db4d5 signed off, run 54, runs/make_signoff_54.rst; 2f2863e, run 48 |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | setup +29.7 ps at SS, hold +1.6 ps at FF, every mode and corner: pass, equal to runs 48, 49 and 54 | 50024bb, run 56, runs/make_signoff_56.rst; 2f2863e, run 48 |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 55 (6f40b0d, on run 54's routed lane views): hold buffers 7,115 at the tree (3,544 on scan inputs, 943 on port paths, 370 at the lane edge, 2,258 others; 541 reach more than one class), 3 and 3 more in the test modes; global route end -0.4 ps setup, +7.8 ps hold, no pin over its slew, capacitance or fanout limit. Run 54 (d9db4d5, margin alone blocked): the same timing, 5 pins over slew (353 ps, T25). Run 50: 7,035 hold buffers, +1.3 ps and +10.0 ps | 6f40b0d, run 55, and d9db4d5, run 54, runs/make_signoff_54.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 55: setup +26.6 ps at SS, hold +5.4 ps at FF, every mode and corner: pass. Run 52 (run 50's route after the ECO): +20.2 ps and +1.3 ps; run 51: hold -5.6 ps; run 50 (no ECO): -9.1 ps and -7.0 ps | ab925d1 (built at 6f40b0d, ECO of 487aef3), run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51; 8146e23, run 50 |
-| Top DRC, LVS, routing | clean | run 55: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in four rounds, the router's checker finding 32, 14, 5 and 0 new markers between two nets. Run 52: `drc` and `routing` failed on 65 corner spacings and one M4 cluster between ECO-routed and kept nets (T28); run 51: wire ends (T26); run 50 (no ECO): pass | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst |
-| Top clock tree | port registers near their mean arrival | run 55: sign-off `clocks` passes, 24 of 24 items, port skew among them, after the ECO's two delay buffers on port leaves 32.2 and 26.8 ps ahead of the mean of 529 port registers. Runs 51 and 52 passed it; run 50: 54.8 ps against 50 ps | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52; 8146e23, run 50 |
+| Top after its clock tree and at global route | 0 ps | run 56 (50024bb): hold buffers 6,442 at the tree (3,314 on scan inputs, 984 on port paths, 336 at the lane edge, 1,808 others; 464 reach more than one class), 2 more in the capture mode; global route end +0.2 ps setup, +9.7 ps hold. Run 55 (6f40b0d): 7,115 at the tree (3,544, 943, 370, 2,258), -0.4 ps and +7.8 ps. Run 50: 7,035 hold buffers, +1.3 ps and +10.0 ps | 50024bb, run 56, runs/make_signoff_56.rst; 6f40b0d, run 55, runs/make_signoff_54.rst; 8146e23, run 50, runs/make_signoff_50.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 56: setup +12.4 ps at SS, hold +4.7 ps at FF, every mode and corner: pass (lane views with the parasitics read first, T31). Run 55: +26.6 ps and +5.4 ps; run 52: +20.2 ps and +1.3 ps; run 50 (no ECO): -9.1 ps and -7.0 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52; 8146e23, run 50 |
+| Top DRC, LVS, routing | clean | run 56: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 28, 15, 7, 5, 2 and 0 new markers between two nets. Run 55: pass, four rounds (the fourth by hand). Run 52: `drc` and `routing` failed on corner spacings between ECO-routed and kept nets (T28) | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52 |
+| Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 56: sign-off `clocks` fails, 21 of 24 items: port skew passes, and one clock pin reads 74.955 ps of slew at TT in each mode (T32, in signoff/pending). Run 55: pass, 24 of 24; run 50: port skew 54.8 ps against 50 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
 | Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
 | Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
-| SLVT share | at most 25% | lane 3.4% of 39,438 cells (run 54), top 7.9% of 51,310 cells (run 55), routed | d9db4d5, run 54; ab925d1, run 55, `scripts/check_vt.tcl`, runs/make_signoff_54.rst |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views), as in runs 48 and 49; sign-off `ir` passes | d9db4d5, run 54, runs/make_signoff_54.rst; 2f2863e, run 48 |
-| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 55: 0.903% VDD, 0.934% VSS (estimate); with the lane (run 54) 1.311% VDD and 1.323% VSS: pass; sign-off `ir` passes. Run 52: 0.904% and 0.937% | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | run 55: setup +26.6 ps at SS, hold +1.6 ps at FF (functional and capture), every mode, no pin over slew: FLAT TIMING PASS. Run 52: +20.2 ps and +1.6 ps; run 51: hold -1.9 ps; run 50: -9.1 and -7.2 ps; run 48: -51.7 and -64.9 ps | ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52, runs/make_signoff_52.rst; c9f37fc, run 51; 8146e23, run 50; 2f2863e, run 48 |
-| Scan chains, final netlists | every chain shifts | lane 4 chains (run 54) and top 21 chains (run 55, the top with chain models for the lanes; before it runs 50 to 52) pass | d9db4d5, run 54; ab925d1, run 55, runs/make_signoff_54.rst |
-| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: every lane passes, and the planted hash-table fault is reported by lane 5 alone, which holds it (BIST NETLIST PASS, run 55; before it runs 48 and 50 to 52); lane sign-off `gatesim` passes | ab925d1, run 55, runs/make_signoff_54.rst; 2f2863e, run 48, runs/make_signoff_48.rst |
+| SLVT share | at most 25% | lane 3.4% of 39,438 cells, top 8.0% of 50,555 cells, routed | 50024bb, run 56, `scripts/check_vt.tcl`, runs/make_signoff_56.rst |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views), as in runs 48, 49 and 54; sign-off `ir` passes | 50024bb, run 56, runs/make_signoff_56.rst |
+| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 56: 1.105% VDD, 0.941% VSS (estimate); with the lane 1.513% VDD and 1.330% VSS: pass; sign-off `ir` passes. Run 55: 0.903% and 0.934% | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | run 56: setup +12.4 ps at SS, hold +1.6 ps at FF (functional and capture), every mode, no pin over slew: FLAT TIMING PASS. Run 55: +26.6 ps and +1.6 ps; run 50: -9.1 and -7.2 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
+| Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 50024bb, run 56, runs/make_signoff_56.rst |
+| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS (run 56; before it runs 48 and 50 to 55); sign-off `gatesim` passes at both levels | 50024bb, run 56, runs/make_signoff_56.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS, 29 checks pass (run 54, d9db4d5, and run 49, 127dd12); top: SIGNOFF PASS, 29 checks pass (run 55, ab925d1). Not yet from one `make signoff` in one piece | ab925d1, run 55, and d9db4d5, run 54, runs/make_signoff_54.rst; 127dd12, run 49 |
+| Sign-off | SIGNOFF PASS at every level | run 56, one `make signoff` from a clean checkout: lane SIGNOFF PASS, 29 checks, and its `--release` run passes; top SIGNOFF FAIL, 29 checks pass and `clocks` fails on one pin (T32), and its `--release` run fails the same way. Run 55 (built in parts): top SIGNOFF PASS | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
@@ -123,7 +119,7 @@ step's log in `build/ci/`, and closes with `N passed, N failed`. It took
 31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
 routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
 and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
-top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads); set `THREADS` to use another count.
+top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
