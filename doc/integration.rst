@@ -6,11 +6,12 @@ that contains six copies of the hard macro ``scx_lane`` (161.136 x 95.04
 um). You place ``scx_top`` whole. This page gives what you need to place it,
 time it, feed it and test it. Each figure names the run and commit that
 made it. The runs are recorded in ``runs/``. A figure marked pending will
-come from the next full ``make signoff`` run. Both levels pass sign-off,
-each from its own build (the lane in run 54, the top in run 55, recorded in
-``runs/make_signoff_54.rst``), but release 1.0 has not been made, since
-``make signoff`` has not yet run in one piece; the release notes list what
-is open.
+come from the next full ``make signoff`` run. Run 56, the first ``make
+signoff`` in one piece (``50024bb``, ``runs/make_signoff_56.rst``), signed
+off the lane; the top passed 29 checks and failed ``clocks`` on one clock
+pin's slew (design review T32), so release 1.0 has not been made. Run 55
+(``ab925d1``, built in parts) had signed off the top. The release notes list
+what is open.
 
 Pins
 ----
@@ -268,16 +269,16 @@ must budget it yourself.
      - 0.63
      - 0.408
      - 0.389
-     - run 48 (``2f2863e``), own checks
+     - run 56 (``50024bb``), own checks
    * - ``scx_top``
      - 2.38
-     - 1.228
-     - 1.007
-     - run 48 (``2f2863e``), own checks
+     - 1.105
+     - 0.941
+     - run 56 (``50024bb``), own checks
    * - both
      - 3.0
-     - 1.636
-     - 1.396
+     - 1.513
+     - 1.330
      - sum of the two rows
 
 Both maps are estimates: the SRAMs have typical views only, and their
@@ -285,7 +286,8 @@ power is taken at 1.5 mW per 128x64 and 2.5 mW per 256x128 macro.
 The worst pins of the two levels lie in different places, so the sum
 bounds the block's drop from above. The block's own figure has not been
 computed. The sign-off's own IR check, at its own power and limits, passes
-at both levels (run 48: lane 0.488%, top 1.254%).
+at both levels (run 48: lane 0.488%, top 1.254%; run 56: ``ir`` passes at
+both levels, its figures not copied here).
 
 Test access
 -----------
