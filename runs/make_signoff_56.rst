@@ -64,8 +64,10 @@ machine.
   97.5) um to the flop at (574.1, 20.3) um: a leaf group's delay chain
   that ``flow/cts_top.tcl`` placed at the leaf driver, not at the group
   (design review T32). Runs 50 to 55 passed the check with the same script
-  on other placements. The miss is now a row of ``signoff/pending``; no
-  sign-off has run with that row.
+  on other placements. The miss is now a row of ``signoff/pending``; with
+  it, ``signoff run --only clocks`` on run 56's top (08:30 to 08:47) gives
+  ``SIGNOFF PARTIAL scx_top (not signed off): 0 passed; open: clocks``. No
+  whole sign-off has run with the row.
 - The top's own checks, 08:07:57 to 08:28:05: scan shift through all 21
   chains (the lanes as chain models, 328 s); BIST NETLIST PASS (153 s);
   flat timing of both netlists, extracted, FLAT TIMING PASS: setup
