@@ -922,12 +922,17 @@ Timing closure
        ``gen_port[0].u_lane_port.local_rst_n$_DFF_P_/CLK`` at 74.955 ps, 1
        of 9,327 pins. Its net ``clknet_clkbuf_delay_234`` runs about 125 um
        (Manhattan) from the BUFx16f ``clkbuf_delay_234`` at (526.3, 97.5)
-       um to the flop at (574.1, 20.3) um. ``delay_group`` in
-       ``flow/cts_top.tcl`` puts a leaf group's delay chain at the leaf
-       driver's place when that driver also feeds other branches, so the
-       chain's last buffer drives the group's pins over whatever distance
-       lies between the driver and them. Runs 50 to 55 passed ``clocks``
-       with the same script on other placements.
+       um to the flop at (574.1, 20.3) um. Read in the clock-tree database
+       (``4_cts.odb``): the three buffers ``clkbuf_delay_1346``, ``1345``
+       and ``234`` stand within 1 um of each other at that place, and the
+       flop already stood where it stands at the end. ``flow/cts_top.tcl``
+       places a delay buffer at the box of the instance it serves:
+       ``delay_group`` at the leaf driver's place when that driver also
+       feeds other branches, and ``delay_ahead`` at the instance whose
+       clock input it precedes, so a chain started at a driver stays
+       there, however far its pins lie. Which call made
+       ``clkbuf_delay_234`` was not traced. Runs 50 to 55 passed
+       ``clocks`` with the same script on other placements.
      - medium
      - Not mended. What is due: the chain's last buffer placed at the
        centre of its group's pins, and a bound on the wire of each leaf

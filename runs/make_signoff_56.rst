@@ -61,9 +61,9 @@ machine.
   60 ps slew limit at TT in each mode, ``gen_port[0].u_lane_port.local_rst_n$_DFF_P_/CLK``
   at 74.955 ps (1 of 9,327 pins). Its net, ``clknet_clkbuf_delay_234``,
   runs about 125 um from the BUFx16f ``clkbuf_delay_234`` at (526.3,
-  97.5) um to the flop at (574.1, 20.3) um: a leaf group's delay chain
-  that ``flow/cts_top.tcl`` placed at the leaf driver, not at the group
-  (design review T32). Runs 50 to 55 passed the check with the same script
+  97.5) um to the flop at (574.1, 20.3) um; in the clock-tree database
+  the chain ``clkbuf_delay_1346``, ``1345``, ``234`` already stood at that
+  place, away from its one flop (design review T32). Runs 50 to 55 passed the check with the same script
   on other placements. The miss is now a row of ``signoff/pending``; with
   it, ``signoff run --only clocks`` on run 56's top (08:30 to 08:47) gives
   ``SIGNOFF PARTIAL scx_top (not signed off): 0 passed; open: clocks``. No
@@ -107,3 +107,25 @@ own checks at 08:07:57, 5 h 01 min after it started, and ended at
 took the time: the ECO route's six rounds, each routing every released net
 again from scratch and checking the ECO's input again (about 6 minutes a
 round), and the release runs beside the chain.
+
+Trial: the order of parasitics and constraints in the level views
+-----------------------------------------------------------------
+
+Before run 56, in a scratch worktree with a copy of run 54's routed lane
+(``6_final.odb``, ``6_final.spef``, ``abstract.sdc``), ``flow/abstract.tcl``
+was run for SS, TT and FF, each corner in a session of its own, three
+ways: the constraints before the SPEF (the script as it was), the SPEF
+before the constraints, and the constraints read again after the SPEF.
+The first gave SS views byte for byte equal to run 54's. The second and
+third were equal to each other, and differed from the first in the 164
+clock-to-output tables of each corner (82 outputs), longer by 10.6 to
+15.7 ps at SS, 7.6 to 10.6 ps at TT and 5.8 to 8.6 ps at FF; the LEF and
+every input table were the same. ``50024bb`` took the second order
+(design review T31).
+
+Cut
+---
+
+A CI run at ``a9f6087`` (1 thread, empty HOME), started at 08:32 beside
+the clocks check above, had passed its first five steps when the session
+stopped, and was cut there.
