@@ -112,31 +112,34 @@ ABSTRACT_STAGE ?= 3_place
 ABSTRACT_DIR ?= abstract
 export ABSTRACT_STAGE ABSTRACT_DIR
 export SDC_FILE := $(abspath $(SDC))
+# Every mode's constraints source these, so they are inputs wherever the
+# constraints are
+SDC_SOURCES := constraints/common/derates.sdc constraints/common/crossings.sdc constraints/common/test.sdc /opt/signoff/sdc.tcl
 export BUILD_DIR := $(abspath $(OUT))
 
 # Stage inputs hashed into each stamp, so a stage reruns when their content changes
 COMMON_TCL := flow/setup.tcl flow/$(LEVEL)/config.mk
-synth_inputs := $(VERILOG_FILES) $(SDC) flow/$(LEVEL)/config.mk $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
-floorplan_inputs := $(OUT)/1_synth.v $(SDC) $(COMMON_TCL) flow/floorplan_$(SHORT).tcl $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
-pdn_inputs := $(OUT)/2_1_floorplan.odb $(SDC) $(COMMON_TCL) flow/pdn_$(SHORT).tcl
-scan_inputs := $(OUT)/2_2_pdn.odb $(SDC) $(COMMON_TCL) flow/scan.tcl
-global-place_inputs := $(OUT)/2_3_scan.odb $(SDC) $(COMMON_TCL) flow/place_global.tcl flow/place_fence.tcl
+synth_inputs := $(VERILOG_FILES) $(SDC) $(SDC_SOURCES) flow/$(LEVEL)/config.mk $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+floorplan_inputs := $(OUT)/1_synth.v $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/floorplan_$(SHORT).tcl $(MACRO_LEFS) $(MACRO_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(MACRO_LIBS_TT)
+pdn_inputs := $(OUT)/2_1_floorplan.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/pdn_$(SHORT).tcl
+scan_inputs := $(OUT)/2_2_pdn.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/scan.tcl
+global-place_inputs := $(OUT)/2_3_scan.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/place_global.tcl flow/place_fence.tcl
 stitch_inputs := $(OUT)/3_1_place_gp.odb $(COMMON_TCL) flow/scan_stitch.tcl
-place_inputs := $(OUT)/3_2_scan_stitch.odb $(SDC) $(COMMON_TCL) flow/place.tcl flow/image.tcl
-abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(COMMON_TCL) flow/abstract.tcl
+place_inputs := $(OUT)/3_2_scan_stitch.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/place.tcl flow/image.tcl
+abstract_inputs := $(OUT)/$(ABSTRACT_STAGE).odb $(OUT)/abstract.sdc $(SDC_SOURCES) $(COMMON_TCL) flow/abstract.tcl
 # The clock tree stage repairs hold in the functional mode, then in each
 # test mode (TEST_SDCS)
 TEST_SDCS := constraints/$(LEVEL)/capture.sdc constraints/$(LEVEL)/shift.sdc
-cts_inputs := $(OUT)/3_place.odb $(SDC) $(TEST_SDCS) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl flow/scan_reorder.tcl flow/hold_modes.tcl flow/open_estimated.tcl
+cts_inputs := $(OUT)/3_place.odb $(SDC) $(SDC_SOURCES) $(TEST_SDCS) $(COMMON_TCL) flow/cts.tcl flow/cts_top.tcl flow/scan_reorder.tcl flow/hold_modes.tcl flow/open_estimated.tcl
 # The top's global route runs flow/global_route.tcl through
 # flow/global_route_top.tcl, which routes every net again where an
 # incremental route's end stops on GRT-0229 (design review T29)
 GRT_SCRIPT_scx_lane := global_route
 GRT_SCRIPT_scx_top := global_route_top
 GRT_SCRIPT := $(GRT_SCRIPT_$(LEVEL))
-global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(COMMON_TCL) flow/global_route.tcl flow/open_estimated.tcl $(if $(filter scx_top,$(LEVEL)),flow/global_route_top.tcl)
-early-views_inputs := $(OUT)/5_1_grt.odb $(OUT)/abstract.sdc $(COMMON_TCL) flow/abstract.tcl
-route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(COMMON_TCL) flow/route.tcl
+global-route_inputs := $(OUT)/4_cts.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/global_route.tcl flow/open_estimated.tcl $(if $(filter scx_top,$(LEVEL)),flow/global_route_top.tcl)
+early-views_inputs := $(OUT)/5_1_grt.odb $(OUT)/abstract.sdc $(SDC_SOURCES) $(COMMON_TCL) flow/abstract.tcl
+route_inputs := $(OUT)/5_1_grt.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/route.tcl
 # The timing ECO runs in the mode of ECO_SDC (see flow/eco.tcl). The final
 # stage starts from its last database where ECO is 1, from its Vt-swap
 # step's where ECO is vt, else from the detailed route.
@@ -154,7 +157,7 @@ include $(ECO_MK)
 endif
 ECO ?= $(ECO_$(LEVEL))
 ECO_SDC ?= constraints/$(LEVEL)/capture.sdc
-eco_inputs := $(OUT)/5_route.odb $(SDC) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.py flow/eco_vt_apply.py $(ECO_MK)
+eco_inputs := $(OUT)/5_route.odb $(SDC) $(SDC_SOURCES) $(ECO_SDC) $(COMMON_TCL) flow/eco.tcl flow/eco_route.py flow/eco_vt_apply.py $(ECO_MK)
 ECO_ENV :=
 ifeq ($(LEVEL),scx_top)
 ECO_VIEWS := $(foreach c,ss tt ff,build/scx_lane/abstract/scx_lane_$(c).lib)
@@ -165,8 +168,8 @@ endif
 # every wire, with no new cell and so no route
 FINAL_INPUT := $(if $(filter 1,$(ECO)),5_2_eco,$(if $(filter vt,$(ECO)),5_2_eco_vt,5_route))
 export FINAL_INPUT
-final_inputs := $(OUT)/$(FINAL_INPUT).odb $(SDC) $(COMMON_TCL) flow/final.tcl
-ci-checks_inputs := $(OUT)/3_1_place_gp.odb $(SDC) $(COMMON_TCL) flow/ci_checks.tcl
+final_inputs := $(OUT)/$(FINAL_INPUT).odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/final.tcl
+ci-checks_inputs := $(OUT)/3_1_place_gp.odb $(SDC) $(SDC_SOURCES) $(COMMON_TCL) flow/ci_checks.tcl
 
 # Inputs with rules of their own are made first
 .SECONDEXPANSION:
@@ -234,7 +237,7 @@ $(OUT)/3_place.odb: $(OUT)/stamps/place
 
 # Views of a level for the one above, each corner in its own session
 abstract: $(OUT)/abstract/$(LEVEL).lef
-$(OUT)/abstract.sdc: $(SDC)
+$(OUT)/abstract.sdc: $(SDC) $(SDC_SOURCES)
 	grep -v 'set_driving_cell' $< > $@
 $(OUT)/abstract/$(LEVEL).lef: $(OUT)/stamps/abstract
 	@mkdir -p $(@D)
