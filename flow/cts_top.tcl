@@ -79,9 +79,26 @@ proc delay_group { net pins count } {
   if { ![string match BUF* [$master getName]] } {
     set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   }
+  # Lay the chain from the driver towards the group's registers, its last
+  # buffer at their centroid. Left at the driver, a chain's last buffer
+  # drove its one flop over 125 um and reached 75 ps of slew at TT.
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set start_x [$box xMin]
+  set start_y [$box yMin]
+  set end_x [mean $xs]
+  set end_y [mean $ys]
   set input $net
   for { set index 0 } { $index < $count } { incr index } {
-    set buffer [clock_buffer $master clkbuf_delay_$delay_count $input [$box xMin] [$box yMin]]
+    set fraction [expr { double($index + 1) / $count }]
+    set buffer [clock_buffer $master clkbuf_delay_$delay_count $input \
+      [expr { $start_x + ($end_x - $start_x) * $fraction }] \
+      [expr { $start_y + ($end_y - $start_y) * $fraction }]]
     set input [[$buffer findITerm Y] getNet]
     incr delay_count
   }
@@ -649,3 +666,48 @@ if { abs($offset) >= 30.0 } {
   utl::warn FLW 33 [format "lane clock offset left at %+.1f ps" $offset]
 }
 puts "clock delay buffers added: $delay_count"
+
+# Move each delay buffer whose registers see more than CLOCK_LEAF_SLEW to
+# the centroid of its loads, so that no leaf net keeps a long wire
+proc slow_leaves { } {
+  global leaf_slew
+  set nets {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if { $slew > $leaf_slew && (![dict exists $nets $net] || [dict get $nets $net] < $slew) } {
+      dict set nets $net $slew
+    }
+  }
+  return $nets
+}
+estimate_parasitics -placement
+set slow [slow_leaves]
+set moved_buffers 0
+dict for { net slew } $slow {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  [$driver getInst] setLocation [expr { int([mean $xs]) }] [expr { int([mean $ys]) }]
+  incr moved_buffers
+}
+estimate_parasitics -placement
+set left [slow_leaves]
+puts [format "leaf nets over %s ps: %d, delay buffers moved to their loads: %d, left over: %d" \
+  $leaf_slew [dict size $slow] $moved_buffers [dict size $left]]
+dict for { net slew } $left {
+  puts [format "  leaf %s: %.1f ps at SS" [$net getName] $slew]
+}
