@@ -63,13 +63,13 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset pin clears its own two-flop reset synchronizer"
+reason = "each reset pin clears its own domain's two-flop reset synchronizer, and rst_n also clears one in ring_clk so that the ring node refuses a BIST start as soon as rst_n asserts"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives each reset as a timed input"
+reason = "test_mode bypasses the reset synchronizers and gives the clear of the ring node's rst_n synchronizer to ring_rst_n, and the tester drives each reset as a timed input"
 
 # BIST start and status between the ring node and the clk domain
 [[crossing]]

@@ -5,6 +5,9 @@ module scx_lane_ring (
     input        ring_rst_n,
     input        clk,
     input        rst_n,
+    input        rst_in_n,
+    input        ring_rst_in_n,
+    input        test_mode,
     input  [2:0] lane_id,
     input  [7:0] ring_in_data,
     input        ring_in_valid,
@@ -33,8 +36,10 @@ module scx_lane_ring (
     reg        report_ack;
     reg  [8:0] report_ring;
     wire       clk_ready_sync;
+    wire       clk_reset_ring_n;
     wire       report_toggle_sync;
 
+    reg        local_rst_n;
     reg        clk_ready;
     reg        lane_idle_q;
     reg        start_ack;
@@ -47,7 +52,7 @@ module scx_lane_ring (
     wire [6:0] ring_bist_status = report_ring[6:0];
     wire       ring_start_ack = report_ring[7];
     wire       ring_lane_idle = report_ring[8];
-    wire       ring_clk_in_reset = !clk_ready_sync;
+    wire       ring_clk_in_reset = !clk_reset_ring_n || !clk_ready_sync;
     wire       ring_bist_running = report_ring[0];
 
     scx_ring_frame u_frame (
@@ -130,6 +135,19 @@ module scx_lane_ring (
         end
     end
 
+    // Follow the clk reset pin in ring_clk
+    // The rst_n pin clears this synchronizer so that a start is refused from
+    // the moment rst_n asserts, and ring_rst_n clears it in test_mode so that
+    // the clear stays in the ring_clk domain.
+    wire clk_reset_clear_n = test_mode ? ring_rst_in_n : rst_in_n;
+
+    scx_reset_sync u_clk_reset_sync (
+        .clk       (ring_clk),
+        .rst_in_n  (clk_reset_clear_n),
+        .test_mode (test_mode),
+        .rst_out_n (clk_reset_ring_n)
+    );
+
     // Synchronizers run without a clear, so their second stage can be a scan
     // flop and each output follows its source through the other domain's
     // reset.
@@ -161,9 +179,17 @@ module scx_lane_ring (
         .q     (report_ack_sync)
     );
 
+    // Copy the clk reset for the registers that ring_clk samples
+    // The synchronizer output falls asynchronously and can reach these
+    // registers on different edges, so they take it from this register
+    // instead and enter reset on one edge.
+    always @(posedge clk) begin
+        local_rst_n <= rst_n;
+    end
+
     // Mark the domain out of reset and register idle
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             clk_ready <= 1'b0;
             lane_idle_q <= 1'b0;
         end else begin
@@ -191,7 +217,7 @@ module scx_lane_ring (
     wire report_free = (report_ack_sync == report_toggle);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             report_toggle <= 1'b0;
             report_clk <= {1'b0, 1'b1, 7'd0};
         end else if (report_free) begin

@@ -53,9 +53,19 @@ module scx_config #(
 
     wire any_write = key_write | bucket_write;
 
+    // Copy the ring reset for the registers that clk samples
+    // The synchronizer output falls asynchronously and can reach these
+    // registers on different edges, so they take it from this register
+    // instead and enter reset on one edge.
+    reg local_ring_rst_n;
+
+    always @(posedge ring_clk) begin
+        local_ring_rst_n <= ring_rst_n;
+    end
+
     // Write the key offset
     always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
+        if (!local_ring_rst_n) begin
             key_offset_ring <= 5'd0;
         end else if (key_write) begin
             key_offset_ring <= write_data;
@@ -69,7 +79,7 @@ module scx_config #(
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : gen_entry
             always @(posedge ring_clk) begin
-                if (!ring_rst_n) begin
+                if (!local_ring_rst_n) begin
                     bucket_map_ring[5 * entry +: 5] <= default_map[5 * entry +: 5];
                 end else if (bucket_write && bucket_index == entry) begin
                     bucket_map_ring[5 * entry +: 5] <= write_data;
@@ -87,7 +97,7 @@ module scx_config #(
     wire flip_now = ring_ready && !any_write && (flip_due || retry_due);
 
     always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
+        if (!local_ring_rst_n) begin
             ring_ready <= 1'b0;
             flip_due <= 1'b1;
             cfg_toggle <= 1'b0;
