@@ -137,7 +137,7 @@ to 1 ns and time no hold. The reset of each domain acts alone:
        copy of the configuration.
      - A frame whose byte 0 is sampled at the third ring edge after
        release or later is served. The reset values take effect at a row
-       boundary and are in force 1 us after release.
+       boundary and are in force 100 ring cycles (1 us) after release.
 
 In the scan modes ``test_mode`` bypasses the synchronizers, so the resets
 are timed like data there (2.5 ns maximum, 0 ns minimum). The lane meets

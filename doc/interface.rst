@@ -211,7 +211,8 @@ least one idle cycle must separate two frames.
      - Sent by the host
      - Returned
    * - 0
-     - ``{op[1:0], 2'b00, node[3:0]}``; op 1 read, 2 write, 0 and 3 none
+     - ``{op[1:0], 2'b00, node[3:0]}``; op 1 read, 2 write; a frame with op
+       0 or 3 is taken by no node and returns with status 0
      - unchanged
    * - 1
      - register address
@@ -252,13 +253,14 @@ nothing they address is done. Writes to a read-only register are refused
 (status 2). After ``ring_rst_n`` rises between two ring edges ``e0`` and
 ``e1``, a frame whose byte 0 is sampled at ``e3`` or later is served.
 
-The ``clk`` domain's state reaches the ring 2 to 3 ring cycles late (reset)
-and up to about 100 ns late (lane idle, BIST status), so read ``STATUS``
+The top's ``STATUS`` bit 0 reaches the ring 2 to 3 ring cycles after
+``rst_n`` asserts, and a lane's idle and BIST status up to 10 ring cycles
+late, so read ``STATUS``
 before you rely on it: a lane reads idle (``STATUS`` 0x02) only once it has
 drained, and a ``BIST_CTRL`` write made before that is refused. A
-configuration write is in force for rows accepted 100 ns after its status
-byte returns, and the reset values are in force 1 us after ``ring_rst_n``
-rises.
+configuration write is in force for rows accepted 10 ring cycles (100 ns at
+100 MHz) after its status byte returns, and the reset values are in force
+100 ring cycles (1 us) after ``ring_rst_n`` rises.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +293,8 @@ Top registers (node 0)
      - RO
      -
      - bit 0 ``clk`` domain in reset; bit 1 ``clk`` copy of the
-       configuration loaded
+       configuration loaded, 0 from ``rst_n`` until the copy is reloaded
+       after its release
    * - 0x40 to 0x7F
      - ``BUCKET_MAP[0..63]``
      - RW
@@ -326,7 +329,7 @@ Lane registers (node ``lane_id + 1``)
      - ``BIST_CTRL``
      - W
      - 0
-     - writing 1 in bit 0 starts BIST; reads 0
+     - writing 1 in bit 0 starts BIST, bits 7:1 are ignored; reads 0
    * - 0x03
      - ``BIST_STATUS``
      - RO
@@ -338,7 +341,8 @@ Lane registers (node ``lane_id + 1``)
      - ``STATUS``
      - RO
      -
-     - bit 0 ``clk`` domain in reset; bit 1 lane idle
+     - bit 0 ``clk`` domain in reset, 1 from the moment ``rst_n`` asserts;
+       bit 1 lane idle
 
 Where requests meet
 -------------------
@@ -353,9 +357,10 @@ Where requests meet
        about 15 ns of the frame's status byte. A row is mapped with the copy
        in force when it reaches the key-select stage, a few cycles after it
        is accepted, or later while output backpressure holds it in the
-       ingress. So a row accepted 100 ns or more after the status byte
-       returns uses the new values, a row accepted earlier may use either,
-       and every row uses one consistent copy.
+       ingress. So a row accepted 10 ring cycles (100 ns at 100 MHz) or
+       more after the status byte returns uses the new values, a row
+       accepted earlier may use either, and every row uses one consistent
+       copy.
    * - Bucket-map change while rows flow
      - As above. Rows of the remapped bucket go to the new destination from
        the change on. Blocks already open stay open on both destinations.

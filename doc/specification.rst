@@ -355,7 +355,7 @@ arrives, which keeps the link's credit loop at four cycles.
 The command word of a run is written when the run opens and rewritten on
 every chunk that changes it. A close or flush with no open run does nothing.
 
-One destination alone reaches about 0.26 words a cycle on incompressible
+One destination alone reaches at least 0.25 words a cycle on incompressible
 data, because each staged word keeps four words reserved through the
 pipeline and the 16-word queue also holds the open run. Evenly hashed
 traffic spreads each lane's load over its four destinations (0.82 words a
@@ -540,12 +540,15 @@ Register ring
 
 A node ignores bits 5:4 of byte 0, and bytes of a valid run past the fourth
 pass unchanged. Range checks use the whole data byte. A ``BIST_CTRL`` write
-with bit 0 clear is done (status 1) and changes nothing, and a write is
-refused while an earlier start is still crossing into ``clk``. The ``clk``
-reset state reaches the ring 2 to 3 ring cycles late, so a write in that
-window is judged on the old state. A start that was accepted but not yet
-taken in ``clk`` when ``rst_n`` asserts is dropped, and ``BIST_STATUS`` then
-reads 0.
+with bit 0 clear changes nothing and gets the status that a start would get
+at that moment. A write is refused while an earlier start is still crossing
+into ``clk``. The lane's node follows the ``rst_n`` pin through a reset
+synchronizer of its own in ``ring_clk``, which ``rst_n`` clears
+asynchronously, so a start is refused from the moment ``rst_n`` asserts. A
+start that was accepted but not yet taken in ``clk`` when ``rst_n`` asserts
+is dropped. ``rst_n`` during a run stops it. In both cases ``BIST_STATUS``
+reads 0 once ``rst_n`` is released, and while ``rst_n`` is held it can still
+show the last report.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -558,7 +561,7 @@ released, so the copy never changes during a ring reset. After ``rst_n`` the
 ``clk`` side asks for a reload by holding its loaded level low, and the ring
 side flips its toggle every 4 ring cycles until it sees the copy loaded.
 While the ring is in reset, an unloaded copy counts as loaded, with the reset
-values. The ring period must be more than about 6 ``clk`` periods.
+values. The ring period must be more than 6 ``clk`` periods.
 
 The synchronizers of the crossings have their clear tied high, so their
 second stage is an ordinary scan flop. The ingress keeps its own copy of the
@@ -607,8 +610,10 @@ since a block holds at most 144 token words.
 
 The merge is round-robin, with the grant registered one cycle ahead of the
 data move. A lane is not granted in two cycles in a row. Words beyond a
-beat's count are zero, and the ``m_axis`` data outputs are zero while
-``m_axis_tvalid`` is low.
+beat's count are zero. ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tdest``
+and ``m_axis_tlast`` are zero while ``m_axis_tvalid`` is low, except that
+they can keep the last beat loaded until the third ``clk`` edge after
+``rst_n`` asserts.
 
 Scan connections
 ~~~~~~~~~~~~~~~~
