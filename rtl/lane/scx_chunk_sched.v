@@ -64,8 +64,8 @@ module scx_chunk_sched (
     wire grant_flush = flush_pending[grant];
 
     // Issue at most every other cycle, so a word's two chunks never meet the next item.
-    // A word also needs the staging port, which a write takes first.
-    wire take = (rotated != 4'd0) && !issued && !hold && (grant_flush || !write_active);
+    // The staging port serves this read ahead of any write.
+    wire take = (rotated != 4'd0) && !issued && !hold;
     wire take_word = take && !grant_flush;
     wire take_flush = take && grant_flush;
 

@@ -30,18 +30,19 @@ module scx_staging (
     output [127:0] sram_rdata
 );
 
-    // Write the head row in two consecutive cycles
-    reg second_write;
-    wire first_write = head_valid && region_room[head_dest] && !hold && !second_write;
+    // Write the head row's two words in cycles without a read
+    // The scheduler reads at most every other cycle, so the writes always get
+    // the cycles between its reads.
+    reg upper_word;
 
-    assign write_active = first_write || second_write;
-    assign row_written = second_write;
+    assign write_active = head_valid && !hold && !read_valid && (upper_word || region_room[head_dest]);
+    assign row_written = write_active && upper_word;
 
     always @(posedge clk) begin
         if (!rst_n)
-            second_write <= 1'b0;
-        else
-            second_write <= first_write;
+            upper_word <= 1'b0;
+        else if (write_active)
+            upper_word <= !upper_word;
     end
 
     // Advance the write row
@@ -52,17 +53,16 @@ module scx_staging (
         if (!rst_n) begin
             for (n = 0; n < 4; n = n + 1)
                 write_row[n] <= 5'd0;
-        end else if (second_write) begin
+        end else if (row_written) begin
             write_row[head_dest] <= write_row[head_dest] + 5'd1;
         end
     end
 
-    // Give the port to writes first.
-    // The scheduler reads only in a cycle without a write, so write_active alone selects the address.
-    wire [7:0] write_addr = {head_dest, write_row[head_dest], second_write};
-    wire [127:0] write_data = second_write ? head_data[255:128] : head_data[127:0];
+    // Give the port to reads first
+    wire [7:0] write_addr = {head_dest, write_row[head_dest], upper_word};
+    wire [127:0] write_data = upper_word ? head_data[255:128] : head_data[127:0];
     wire sram_ce = write_active || read_valid;
-    wire [7:0] sram_addr = write_active ? write_addr : {read_dest, read_slot};
+    wire [7:0] sram_addr = read_valid ? {read_dest, read_slot} : write_addr;
 
     scx_sram_sp256x128 u_sram (
         .clk(clk),
@@ -85,7 +85,7 @@ module scx_staging (
     integer m;
 
     always @(posedge clk) begin
-        if (second_write)
+        if (row_written)
             marks[{head_dest, write_row[head_dest]}] <= head_close;
         for (m = 0; m < 4; m = m + 1) begin
             if (close_staged[m])

@@ -106,22 +106,29 @@ module scx_token_tx (
   wire [1:0] offset = rotated[0] ? 2'd0 : (rotated[1] ? 2'd1 : (rotated[2] ? 2'd2 : 2'd3));
   wire [1:0] grant = last_grant + 2'd1 + offset;
 
-  wire active = (words_left != 3'd0);
-  // Spend a returning credit in the cycle it arrives
-  // This keeps the credit loop at four cycles, so four credits carry a word every cycle.
+  // Send the word in the read stage when a credit is there
+  // A returning credit is spent in the cycle it arrives. The credit is
+  // checked here rather than at the pick, which keeps the credit loop at four
+  // cycles, so four credits carry a word every cycle.
   wire have_credit = (credit != 3'd0) || tok_credit;
-  wire start = !active && have_credit && (request != 4'd0);
+  wire fire = out_valid && have_credit;
 
-  // Send one word a cycle while credits last
-  assign send_valid = (active && have_credit) || start;
-  assign send_dest = active ? group_dest : grant;
+  // Pick the next word whenever the read stage frees up
+  wire advance = !out_valid || fire;
+  wire active = (words_left != 3'd0);
+  wire start = advance && !active && (request != 4'd0);
+  wire pick = (advance && active) || start;
+  wire [1:0] pick_dest = active ? group_dest : grant;
 
-  wire [4:0] send_head = head[send_dest];
+  wire [4:0] pick_head = head[pick_dest];
   wire [2:0] group_words = active ? words_left : length[grant];
   wire [2:0] words_after = group_words - 3'd1;
   wire last_ends = active ? group_ends : ends[grant];
 
-  assign send_index = {send_dest, send_head[3:0]};
+  // Free the queue entry as it is read
+  assign send_valid = fire;
+  assign send_dest = out_dest;
+  assign send_index = {out_dest, out_slot};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -149,32 +156,34 @@ module scx_token_tx (
         first_group[grant] <= ends[grant];
       end
 
-      if (send_valid) begin
-        head[send_dest] <= send_head + 5'd1;
+      if (pick) begin
+        head[pick_dest] <= pick_head + 5'd1;
         words_left <= words_after;
       end
 
       // Count credits, four at most
-      if (tok_credit && !send_valid && (credit != 3'd4))
+      if (tok_credit && !fire && (credit != 3'd4))
         credit <= credit + 3'd1;
-      else if (!tok_credit && send_valid)
+      else if (!tok_credit && fire)
         credit <= credit - 3'd1;
     end
   end
 
-  // Read the queue a cycle after the send decision
+  // Hold the picked word in the read stage until it is sent
   always @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= send_valid;
+      out_valid <= pick || (out_valid && !fire);
     end
   end
 
   always @(posedge clk) begin
-    out_dest <= send_dest;
-    out_slot <= send_head[3:0];
-    out_end <= last_ends && (words_after == 3'd0);
+    if (pick) begin
+      out_dest <= pick_dest;
+      out_slot <= pick_head[3:0];
+      out_end <= last_ends && (words_after == 3'd0);
+    end
   end
 
   assign read_index = {out_dest, out_slot};
@@ -184,7 +193,7 @@ module scx_token_tx (
 
   scx_clock_gate u_data_gate (
     .clk (clk),
-    .enable (out_valid),
+    .enable (fire),
     .test_enable (scan_en),
     .gated_clk (data_clk)
   );
@@ -199,9 +208,9 @@ module scx_token_tx (
       tok_dest <= 2'd0;
       tok_end <= 1'b0;
     end else begin
-      tok_valid <= out_valid;
+      tok_valid <= fire;
       tok_dest <= out_dest;
-      tok_end <= out_valid && out_end;
+      tok_end <= fire && out_end;
     end
   end
 
