@@ -48,11 +48,11 @@
       "+test=workload",
       "+test=mixed",
       "+test=burst",
-      "+test=lane",
+      "+test=lane,lane_rate_compressible,lane_rate_random",
       "+test=records",
       "+test=batch",
       "+test=backpressure",
-      "+test=reset",
+      "+test=reset,bist_reset",
       "+test=ring_reset",
       "+test=config",
       "+test=bist",

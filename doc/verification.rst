@@ -27,8 +27,12 @@ cycle in which ``rst_n`` is asserted.
 Runs
 ----
 
-The runs are chosen by ``+test=NAME``. The sign-off tool adds
-``+period_ns=1``, and ``ring_clk`` runs at 10 ns with an odd phase.
+The tests are chosen by ``+test=NAME``. A run can name several tests,
+separated by commas, and they then run one after the other, each from its own
+start-up. The sign-off tool takes at most twelve runs, so in
+``designs/scx_top.json`` the two lane-rate tests follow ``lane`` and
+``bist_reset`` follows ``reset``. The sign-off tool adds ``+period_ns=1``, and
+``ring_clk`` runs at 10 ns with an odd phase.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +44,8 @@ The runs are chosen by ``+test=NAME``. The sign-off tool adds
        high; prints ``FIGURE row_gbps`` over a steady window (the sustained
        workload, and the activity for power)
    * - ``mixed``
-     - rows of alternating literal and matching columns; fails below 200 Gb/s
+     - rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3
+       hold two fixed 8-byte values; fails below 200 Gb/s
        (``FIGURE mixed_gbps``)
    * - ``burst``
      - bursts to destinations of the farthest lane column
@@ -73,6 +78,24 @@ The runs are chosen by ``+test=NAME``. The sign-off tool adds
    * - ``bist_fault``
      - ``+sram_stuck_rf=4133`` plants a stuck-at-0 bit in every 128x64
        model; BIST must report a failure on every lane
+   * - ``lane_rate_compressible``
+     - every bucket ``b`` mapped to ``4*L + b mod 4`` for each lane ``L`` in
+       turn, a new row offered in every cycle with bytes 0 to 7 random and
+       the rest zero; fails a lane that takes less than 0.25 rows a cycle
+       over 3,000 cycles after 1,000 cycles of warm-up, with one row allowed
+       for the ends of the window
+   * - ``lane_rate_random``
+     - the same with random rows; fails a lane that sends less than 0.82
+       token words a cycle (the words of the ``m_axis`` beats less headers
+       and trailers) over 20,000 cycles after 3,000 cycles of warm-up, with
+       one beat allowed for the ends of the window
+   * - ``bist_reset``
+     - 16 BIST starts on lanes 0 to 5 in turn, each with ``rst_n`` asserted
+       1 to 25 ns before the ``ring_clk`` edge at which the lane's node takes
+       byte 2 of the frame and released 1 to 40 ns after it; every start
+       must be refused (status 2), ``BIST_STATUS`` must read 0 after the
+       release and again a BIST run's time later, and eight rows sent to the
+       lane must come out
 
 Results
 -------

@@ -84,9 +84,11 @@ if [ $skip_signoff -eq 0 ]; then
     [ $top -eq 1 ] && step signoff_top signoff run -j "$jobs" signoff/scx_top.toml "${record[@]}" --out "$out/scx_top"
 fi
 
-# Four-state run and scan shift through every chain of the final netlists
+# Four-state run, the ring reset skew bench and scan shift through every
+# chain of the final netlists
 if [ $lane -eq 1 ]; then
     step fourstate bash scripts/fourstate.sh
+    step config_reset bash scripts/config_reset.sh --out build/own/config_reset
     step scan_lane bash scripts/scan_shift.sh --level lane --db build/scx_lane/6_final.odb --out build/own/scan_lane
 fi
 # The top's lanes run as shift registers of the lengths walked in the final

@@ -52,6 +52,7 @@ module scx_out_checker
     longint unsigned accepted_rows = 0;
     longint unsigned blocks_checked = 0;
     longint unsigned token_words = 0;
+    longint unsigned beat_token_words = 0;
     longint unsigned beats = 0;
     longint unsigned match_chunks = 0;
     longint unsigned literal_chunks = 0;
@@ -327,6 +328,7 @@ module scx_out_checker
         end
         for (int index = first; index < count - (m_axis_tlast ? 1 : 0); index++)
             tokens[dest].push_back(m_axis_tdata[64 * index +: 64]);
+        beat_token_words += longint'(count - first - (m_axis_tlast ? 1 : 0));
         if (m_axis_tlast) begin
             if (first == 1 && count == 1)
                 bench_fail($sformatf("cycle %0d: destination %0d header beat of one word with tlast", cycle, dest));

@@ -26,6 +26,10 @@ module scx_ring_host
     logic [7:0] result_status [$];
     bit checking = 1'b0;
 
+    // Edge after which the latest frame's byte 0 is driven
+    realtime frame_edge = 0.0;
+    event frame_started;
+
     logic [7:0] collected [4];
     int collected_count = 0;
 
@@ -91,6 +95,8 @@ module scx_ring_host
         frame[3] = 8'd0;
         checking = 1'b1;
         @(posedge ring_clk);
+        frame_edge = $realtime;
+        -> frame_started;
         id = sent;
         sent_bytes.push_back({frame[0], frame[1], frame[2]});
         sent_cycle.push_back(cycle);

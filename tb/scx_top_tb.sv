@@ -167,6 +167,7 @@ module scx_top_tb;
                     row = random_row();
                 while (int'(dest_under(row, key_offset, bucket_map)) / 4 != row_lane);
             end
+            4: row = {192'd0, next_random()};
             default: row = random_row();
         endcase
         return row;
@@ -252,6 +253,14 @@ module scx_top_tb;
 
     // Resets
     task automatic start_up();
+        // Return the bench's own state to the reset values, for a test that follows another in one run
+        key_offset = 0;
+        bucket_map = default_map;
+        scoreboard.set_config(key_offset, bucket_map);
+        row_mode = 0;
+        traffic_stop = 1'b0;
+        traffic_gaps = 1'b0;
+        m_axis_tready = 1'b1;
         #0.1;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
@@ -810,6 +819,167 @@ module scx_top_tb;
         expect_lanes_idle("bist");
     endtask
 
+    // Lane rate with every bucket on one lane
+    localparam int ROWS_WARM_CYCLES = 1000;
+    localparam int ROWS_WINDOW_CYCLES = 3000;
+
+    // Average the token rate over many more cycles, since random keys load the four destinations unevenly
+    localparam int WORDS_WARM_CYCLES = 3000;
+    localparam int WORDS_WINDOW_CYCLES = 20000;
+
+    task automatic run_lane_rate(input bit compressible);
+        string what;
+        logic [4:0] map [BUCKETS];
+        longint unsigned first_rows;
+        longint unsigned first_words;
+        real rows;
+        real words;
+        real rate;
+        real least;
+        string slow;
+        string unit;
+        string bound;
+        int warm;
+        int window;
+        if (compressible) begin
+            what = "lane rate, compressible rows";
+            unit = "rows";
+            bound = "0.25 rows";
+            warm = ROWS_WARM_CYCLES;
+            window = ROWS_WINDOW_CYCLES;
+        end else begin
+            what = "lane rate, random rows";
+            unit = "token words";
+            bound = "0.82 token words";
+            warm = WORDS_WARM_CYCLES;
+            window = WORDS_WINDOW_CYCLES;
+        end
+        least = 1.0e9;
+        slow = "";
+        start_up();
+        row_mode = compressible ? 4 : 0;
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+            for (int bucket = 0; bucket < BUCKETS; bucket++)
+                map[bucket] = 5'(4 * lane + bucket % 4);
+            write_map(map, $sformatf("%s: lane %0d", what, lane));
+
+            // Measure with a new row offered in every cycle
+            traffic_stop = 1'b0;
+            fork
+                traffic();
+            join_none
+            cycles(warm);
+            first_rows = scoreboard.accepted_rows;
+            first_words = scoreboard.beat_token_words;
+            cycles(window);
+            rows = real'(scoreboard.accepted_rows - first_rows);
+            words = real'(scoreboard.beat_token_words - first_words);
+            stop_traffic();
+            end_batch_and_drain($sformatf("%s: lane %0d", what, lane));
+            $display("%s: lane %0d took %0.0f rows and sent %0.0f token words in %0d cycles, %0.3f rows and %0.3f words a cycle",
+                     what, lane, rows, words, window, rows / window, words / window);
+
+            // Allow one row or one beat for the window's ends
+            rate = (compressible ? rows : words) / window;
+            if (compressible ? rows + 1.0 < 0.25 * window : words + 4.0 < 0.82 * window)
+                slow = {slow, $sformatf(" lane %0d at %0.3f", lane, rate)};
+            if (rate < least)
+                least = rate;
+        end
+        row_mode = 0;
+        $display("%s: lowest lane %0.3f %s a cycle", what, least, unit);
+        if (slow != "")
+            bench_fail($sformatf("%s: below %s a cycle:%s", what, bound, slow));
+        expect_lanes_idle(what);
+    endtask
+
+    // Write the bucket map without a read back
+    task automatic write_map(input logic [4:0] map [BUCKETS], input string what);
+        int unsigned first;
+        int unsigned id;
+        first = ring.sent;
+        for (int bucket = 0; bucket < BUCKETS; bucket++)
+            if (map[bucket] != bucket_map[bucket])
+                ring.send(OP_WRITE, 0, TOP_BUCKET_MAP + 8'(bucket), {3'b000, map[bucket]}, id);
+        for (int unsigned number = first; number < ring.sent; number++)
+            ring.expect_result(number, STATUS_DONE, ring.sent_bytes[number][7:0], what);
+        bucket_map = map;
+        #100.0;
+        scoreboard.set_config(key_offset, bucket_map);
+    endtask
+
+    // BIST start met by rst_n
+    localparam int BIST_RESET_TRIALS = 16;
+    localparam int BIST_RUN_CYCLES = 2566;
+
+    task automatic run_bist_reset();
+        logic [7:0] value;
+        int refused;
+        start_up();
+        refused = 0;
+        for (int trial = 0; trial < BIST_RESET_TRIALS; trial++) begin
+            int lane;
+            int unsigned id;
+            realtime byte_edge;
+            realtime lead;
+            realtime hold;
+            realtime answered;
+            lane = trial % NUM_LANES;
+            lead = 1.0 + real'(next_random() % 241) / 10.0;
+            hold = 1.0 + real'(next_random() % 391) / 10.0;
+
+            // Wait for the lane to show idle and out of reset
+            for (int polls = 0; ; polls++) begin
+                read_register(lane + 1, LANE_STATUS, value);
+                if (value === 8'h02)
+                    break;
+                if (polls > 20)
+                    bench_fail($sformatf("bist reset: trial %0d lane %0d STATUS %h never showed idle", trial, lane, value));
+            end
+
+            // Pulse rst_n around the edge at which the lane's node takes byte 2
+            fork
+                ring.send(OP_WRITE, lane + 1, LANE_BIST_CTRL, 8'h01, id);
+                begin
+                    @(ring.frame_started);
+                    byte_edge = ring.frame_edge + (3 + lane + 1) * RING_PERIOD;
+                    #(byte_edge - lead - $realtime) rst_n = 1'b0;
+                    #(lead + hold) rst_n = 1'b1;
+                end
+            join
+            ring.wait_for(id);
+            answered = $realtime;
+            $display("bist reset: trial %0d lane %0d, rst_n low %0.1f ns before the byte 2 edge at %0.1f ns to %0.1f ns after, status %0d",
+                     trial, lane, lead, byte_edge, hold, ring.result_status[id]);
+            if (ring.result_data[id] !== 8'h01)
+                bench_fail($sformatf("bist reset: trial %0d lane %0d BIST start returned data %h", trial, lane, ring.result_data[id]));
+            if (ring.result_status[id] === STATUS_REFUSED)
+                refused++;
+
+            // Nothing may run, now or a run's time later
+            wait_ready($sformatf("bist reset: trial %0d", trial));
+            read_register(lane + 1, LANE_BIST_STATUS, value);
+            if (value !== 8'h00)
+                bench_fail($sformatf("bist reset: trial %0d lane %0d BIST_STATUS %h after release, expected 00", trial, lane, value));
+            row_mode = 3;
+            row_lane = lane;
+            for (int count = 0; count < 8; count++)
+                send_row(make_row(), count == 7, 1'b0);
+            stop_rows();
+            row_mode = 0;
+            wait_drained($sformatf("bist reset: trial %0d lane %0d rows", trial, lane));
+            while ($realtime < answered + BIST_RUN_CYCLES * period + 200.0)
+                cycles(50);
+            read_register(lane + 1, LANE_BIST_STATUS, value);
+            if (value !== 8'h00)
+                bench_fail($sformatf("bist reset: trial %0d lane %0d BIST_STATUS %h a run's time later, expected 00", trial, lane, value));
+        end
+        $display("bist reset: %0d of %0d starts refused, none ran", refused, BIST_RESET_TRIALS);
+        if (refused != BIST_RESET_TRIALS)
+            bench_fail($sformatf("bist reset: %0d of %0d starts were not refused", BIST_RESET_TRIALS - refused, BIST_RESET_TRIALS));
+        expect_lanes_idle("bist reset");
+    endtask
+
     // Send one row to each lane and end the batch on the last, so no block stays open
     task automatic hold_row_per_lane();
         row_mode = 3;
@@ -819,17 +989,31 @@ module scx_top_tb;
         end
         stop_rows();
         row_mode = 0;
-        cycles(10);
+
+        // Wait out the 10 ring cycles that a lane's idle state may take to reach the ring
+        cycles(10 + int'(10.0 * RING_PERIOD / period));
     endtask
 
     // Watchdog and run selection
+    // A run may name several tests, separated by commas, which run one after the other.
+    string tests [$];
+
     initial begin
         real limit_ns;
+        string name;
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
         if (seed == 0)
             seed = 64'd1;
-        limit_ns = 100000.0;
+        name = "";
+        for (int index = 0; index <= test.len(); index++)
+            if (index == test.len() || test.getc(index) == ",") begin
+                tests.push_back(name);
+                name = "";
+            end else begin
+                name = {name, test.substr(index, index)};
+            end
+        limit_ns = 200000.0 * tests.size();
         fork
             begin
                 #(limit_ns);
@@ -837,7 +1021,17 @@ module scx_top_tb;
             end
         join_none
         $display("test %s, clk period %0.3f ns, seed %0d", test, period, seed);
-        case (test)
+        foreach (tests[number])
+            run_test(tests[number]);
+        cycles(20);
+        $display("test %s: %0d rows, %0d blocks checked, %0.1f ns", test, scoreboard.accepted_rows, scoreboard.blocks_checked, $realtime);
+        $display("BENCH PASS");
+        $finish;
+    end
+
+    task automatic run_test(input string name);
+        $display("%s: starting at %0.1f ns", name, $realtime);
+        case (name)
             "workload": run_workload();
             "mixed": run_mixed();
             "burst": run_case_alone("burst");
@@ -854,13 +1048,12 @@ module scx_top_tb;
             "config": run_config();
             "bist": run_bist(1'b0);
             "bist_fault": run_bist(1'b1);
-            default: bench_fail($sformatf("unknown test %s", test));
+            "lane_rate_compressible": run_lane_rate(1'b1);
+            "lane_rate_random": run_lane_rate(1'b0);
+            "bist_reset": run_bist_reset();
+            default: bench_fail($sformatf("unknown test %s", name));
         endcase
-        cycles(20);
-        $display("test %s: %0d rows, %0d blocks checked, %0.1f ns", test, scoreboard.accepted_rows, scoreboard.blocks_checked, $realtime);
-        $display("BENCH PASS");
-        $finish;
-    end
+    endtask
 
     task automatic run_case_alone(input string name);
         start_up();
