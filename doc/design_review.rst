@@ -6,7 +6,9 @@ and who were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan and the requirements added the cases numbered S1 to S4, and writing
 the specification added those numbered P1 to P5. The top's timing sign-off
-added T1, which changed the RTL after its freeze. Each row gives the failing
+added T1, which changed the RTL after its freeze. T33 to T35 are faults of
+the function against the requirements that were found after the freeze,
+and each changed the RTL. Each row gives the failing
 case, its severity, the fix that the specification now carries (or the
 reason for none), and the testbench run or flow run that covers it.
 
@@ -234,9 +236,12 @@ Specification
        credit loop is five cycles, so four credits carry at most 0.8 words a
        cycle and a busy lane falls behind its share.
      - high
-     - The lane spends a returning credit in the cycle it arrives, which
-       makes the loop four cycles. The sustained run then gave 208.6 Gb/s.
-     - ``workload``, ``burst``
+     - The lane spends a returning credit in the cycle it arrives. The
+       sustained run then gave 208.6 Gb/s. That fix left the sender's
+       queue-read stage inside the loop, so it still passed five registers
+       (T33). The sender now holds the picked word in its read stage until a
+       credit is there, and the loop passes four registers.
+     - ``workload``, ``burst``; ``lane_rate_random``
 
    * - P9
      - With history written at C3 and read at C5, a short block followed at
@@ -248,8 +253,9 @@ Specification
      - ``batch``; the compressor's scratch run of one- and two-row blocks
        whose last chunk repeats the first
    * - P10
-     - A stream that hashes to one destination gets about 0.26 words a
-       cycle, because each staged word keeps four queue words reserved
+     - A stream that hashes to one destination gets about 0.25 words a
+       cycle (0.252 at ``e1fa26e``, scratch run with every bucket on one
+       destination), because each staged word keeps four queue words reserved
        through the ten-stage pipeline.
      - low
      - None: the target is evenly hashed traffic, where a lane's four
@@ -940,3 +946,65 @@ Timing closure
        in ``signoff/pending`` as ``scx_top:clocks:slew/*/TT``.
      - run 56, ``runs/make_signoff_56.rst``; the release run of the top
        failed on the same pin
+   * - T33
+     - With its four destinations busy and every bucket on it, a lane took
+       0.175 rows a cycle of compressible rows (0.25 expected) and sent
+       0.668 token words a cycle of random rows (0.82 expected). Two lanes
+       busy gave twice that, so the limit was inside the lane. The staging
+       port wrote a row's two words in consecutive cycles ahead of any read,
+       and the scheduler issued only in a cycle without a write and never
+       in two cycles in a row, so a row cost 5 to 6 port cycles for its 4
+       accesses. The token link's credit loop passed five registers (the
+       sender's queue-read stage, ``tok_valid``, the lane port's FIFO slot
+       and credit register, and the lane's ``tok_credit`` register), so four
+       credits carried at most 0.8 words a cycle.
+     - high
+     - The scheduler's read takes the staging port first, and a row's two
+       writes use the cycles between reads. The sender holds the picked
+       word in its read stage until a credit is there and spends a
+       returning credit in the cycle it arrives, so the loop passes four
+       registers (``b95529a``). A destination alone now gets 0.252 words a
+       cycle, against 0.256 before, since its queue entry is freed one
+       cycle later (P10).
+     - ``lane_rate_compressible`` (at least 0.25 rows a cycle) and
+       ``lane_rate_random`` (at least 0.82 words a cycle), every lane index:
+       0.168 to 0.178 and 0.670 to 0.686 on the earlier RTL, 0.250 to 0.251
+       and 0.851 to 0.873 at ``e1fa26e``
+   * - T34
+     - A ``BIST_CTRL`` start written while ``rst_n`` was low was done
+       (status 1) and never ran: ``BIST_STATUS`` read 0 a run's time later,
+       so software that waits for the done bit waits for ever. The ring node
+       judged a start on a ``clk`` register brought into ``ring_clk``
+       through a two-flop synchronizer, so it learnt of the reset 2 to 3
+       ring cycles after ``rst_n`` asserted.
+     - high
+     - The ring node follows the ``rst_n`` pin through a reset synchronizer
+       of its own in ``ring_clk``, which the pin clears asynchronously, and
+       refuses a start (status 2) from the moment ``rst_n`` asserts. In
+       ``test_mode`` ``ring_rst_n`` clears it (``d79e902``).
+     - ``bist_reset``: 16 starts with ``rst_n`` falling 1 to 25 ns before
+       the edge that takes byte 2 and rising 1 to 40 ns after it. Status 1
+       in 12 of 16 on the earlier RTL, status 2 in 16 of 16 at ``e1fa26e``
+   * - T35
+     - A ring reset whose synchronizer output fell within the skew of its
+       net before a ring edge could reach the configuration toggle and part
+       of the bucket map on that edge and the rest of the registers on the
+       next. The ``clk`` side then saw the toggle flip while ``ring_ready``
+       was still high and loaded a mixed map, which it held for the whole
+       ring reset. With six lanes, bucket 3 written to 16 read 28 (lane 7),
+       whose credit is tied low, so ``s_axis_tready`` stayed low until
+       ``rst_n``. The ring-side registers took the synchronizer output,
+       which falls asynchronously, as a synchronous reset. The lane's
+       ``clk`` report registers, which the ring side samples, took the
+       ``clk`` reset the same way.
+     - high
+     - Both groups take their reset from a register of the synchronizer
+       output and enter reset on one edge (``d79e902``), as the ``clk``
+       copy of the configuration already did. The reset values now reach
+       the ``clk`` copy 43 to 53 ns after ``ring_rst_n`` rises, one ring
+       cycle later than before.
+     - ``scripts/config_reset.sh``: ``scx_config`` synthesized to generic
+       gates with a random delay of 0 to 0.3 ns on every flop's D and 300
+       ring resets asserted within that skew of a ring edge. The earlier
+       ``scx_config`` (``tests/cases/config_reset_bad``) held a mixed map
+       at trial 26, the mended one passes 300 of 300

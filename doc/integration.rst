@@ -113,7 +113,9 @@ Both resets are active low, asserted asynchronously and released
 synchronously. Each pin goes only to the clear pins of two-flop reset
 synchronizers, the top's and each lane's own, so in the functional mode
 the pins need no timing relation to the clocks. The constraints bound them
-to 1 ns and time no hold. The reset of each domain acts alone:
+to 1 ns and time no hold. ``rst_n`` also clears one synchronizer on
+``ring_clk`` in each lane's ring node, so that the node refuses a BIST start
+as soon as ``rst_n`` asserts. The reset of each domain acts alone:
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +326,10 @@ The top's equivalence check passes (run 48).
 Each lane runs March C- on its six SRAMs at ``clk`` through its ring node.
 Write 1 to ``BIST_CTRL`` (0x02) of the lane's node while the lane is idle,
 for example before traffic starts or after a batch has drained. A start on
-a busy lane is refused with status 2. Poll ``BIST_STATUS`` (0x03) until bit
-1 (done) is set, then check bit 2 (fail) and bits 6:4 (the first failing
-macro: 0 staging, 1 hash table, 2 to 5 history banks). One run takes 2,566
+a busy lane or while ``rst_n`` is asserted is refused with status 2. Poll
+``BIST_STATUS`` (0x03) until bit 1 (done) is set, then check bit 2 (fail)
+and bits 6:4 (the first failing macro: 0 staging, 1 hash table, 2 to 5
+history banks). One run takes 2,566
 ``clk`` cycles. Rows sent to a lane in BIST wait in its row buffer. The
 ``bist`` and ``bist_fault`` runs passed in the lane's sign-off (run 48),
 and ``scripts/bist_netlist.sh`` ran BIST through the ring on the top's

@@ -380,7 +380,8 @@ Where requests meet
      - The read returns the old entry; the chunk in C4 of the cycle before
        is bypassed, so the lookup sees that write.
    * - Staging writes and reads in one cycle
-     - Writes go first. A row's two writes are never split by a read.
+     - The scheduler's read goes first. A row's two writes take the cycles
+       between reads.
    * - Beats of two lanes ready in one cycle
      - The merge takes them one after the other in round-robin order; the
        order between destinations is free.

@@ -216,7 +216,8 @@ The target is 200 Gb/s of row payload on evenly hashed random-byte rows,
    * - Row input
      - 1.00 rows per cycle
    * - Dispatch, four credits per lane
-     - 0.97 rows per cycle (queueing model of the credit loops of 5 to 9 cycles)
+     - 0.92 rows per cycle on compressible rows with the reset map
+       (scratch bench at ``e1fa26e``; credit loops of 5 to 11 cycles)
    * - Compressors, 6 lanes at one chunk per cycle
      - 1.50 rows per cycle (2.00 with 8 lanes)
    * - Output, 4 words a beat
@@ -227,6 +228,14 @@ The target is 200 Gb/s of row payload on evenly hashed random-byte rows,
        share of the output is 0.67 words per cycle with 6 lanes, against
        0.61 needed by a lane with 11 of the 64 buckets (0.50 against 0.45
        with 8 lanes)
+
+A lane with every bucket mapped to its four destinations takes at least
+0.25 rows a cycle of compressible rows (bytes 0 to 7 random and the rest
+zero), where neither its token link nor the output binds, and sends at
+least 0.82 token words a cycle of random rows. The testbench's
+``lane_rate_compressible`` and ``lane_rate_random`` runs hold every lane
+index to these minimums. At ``e1fa26e`` they measured 0.250 to 0.251 rows
+and 0.851 to 0.873 words a cycle.
 
 The testbench prints ``FIGURE row_gbps N`` from its sustained run.
 
@@ -345,12 +354,16 @@ groups. So each group fills exactly one output beat at the lane port.
 The queue room of a destination is registered. With ``committed`` the words
 occupied plus reserved at the start of a cycle, the room is
 ``committed <= 8`` when the destination issues in that cycle and
-``committed <= 12`` otherwise, so a release shows one cycle late. A word
-stops counting as occupied once the sender decides to send it. The sender
-decides in one stage and reads the queue in the next, so ``tok_*`` follows
-the decision by two cycles. A destination granted in one cycle is not
-granted in the next. A returning credit can be spent in the cycle it
-arrives, which keeps the link's credit loop at four cycles.
+``committed <= 12`` otherwise, so a release shows one cycle late. The
+sender picks a word into a read stage, which holds it until a credit is
+there. A word stops counting as occupied when it leaves the read stage, and
+``tok_*`` follows it one cycle later, so two cycles after the pick at the
+earliest. A destination granted in one cycle is not granted in the next.
+The credit is checked at the read stage, and a returning credit can be
+spent in the cycle it arrives. The link's credit loop therefore passes four
+registers (``tok_valid``, the lane port's FIFO slot and credit register,
+and the lane's ``tok_credit`` register), so four credits carry a word every
+cycle.
 
 The command word of a run is written when the run opens and rewritten on
 every chunk that changes it. A close or flush with no open run does nothing.
@@ -442,6 +455,20 @@ or offers a transfer (``s_axis_tready``, ``m_axis_tvalid``, the lanes'
 ``ring_out_valid``) is ANDed with the synchronizer's output, so it stops in
 the same cycle as the reset pin falls.
 
+The ``ring_clk`` registers of ``scx_config`` and the ``clk`` report
+registers of ``scx_lane_ring`` are sampled by the other domain as one set.
+They take their reset from a register of their domain's synchronizer
+output, because the output falls asynchronously and could reach them on
+different edges. They enter and leave reset one cycle after their
+synchronizer, and in ``test_mode`` the reset pin reaches them through that
+register.
+
+The lane's ring node also follows ``rst_n`` in ``ring_clk`` through a
+synchronizer of its own, which the ``rst_n`` pin clears asynchronously, so
+the node sees the ``clk`` reset from the moment ``rst_n`` asserts. In
+``test_mode`` ``ring_rst_n`` clears that synchronizer in place of
+``rst_n``, so that its clear stays in the ``ring_clk`` domain.
+
 In the top, the ``clk`` reset reaches about 9,400 flops across 600 um, so
 each unit (each lane port, the ingress, each row-bus column, the merge, the
 egress and the configuration copy) takes its reset from its own register of
@@ -507,10 +534,12 @@ Lane input and staging
 
 A row on the lane's row port in cycle ``c`` is in the edge register at
 ``c+1`` and in the row buffer at ``c+2``. Its first staging write can be at
-``c+2``, and its credit is on ``row_credit`` at ``c+4``. A row's two writes
-take consecutive cycles, and the port goes to the row-buffer head whenever
-its destination's region has room for two words (62 staged words or fewer)
-and BIST is not running. A read happens only in a cycle with no write.
+``c+2``, and its credit is on ``row_credit`` in the cycle after its second
+write, at ``c+4`` to ``c+6``. The scheduler's read takes the port first,
+and the row-buffer head is written in the cycles without a read while BIST
+is not running. Its first write waits until its destination's region has
+room for two words (62 staged words or fewer). Because the scheduler reads
+at most every other cycle, the second write follows within two cycles.
 After the synchronized reset is released, the four credits are granted on
 the next four cycles. A returned credit that meets a grant is delayed, never
 lost.
@@ -542,10 +571,9 @@ A node ignores bits 5:4 of byte 0, and bytes of a valid run past the fourth
 pass unchanged. Range checks use the whole data byte. A ``BIST_CTRL`` write
 with bit 0 clear changes nothing and gets the status that a start would get
 at that moment. A write is refused while an earlier start is still crossing
-into ``clk``. The lane's node follows the ``rst_n`` pin through a reset
-synchronizer of its own in ``ring_clk``, which ``rst_n`` clears
-asynchronously, so a start is refused from the moment ``rst_n`` asserts. A
-start that was accepted but not yet taken in ``clk`` when ``rst_n`` asserts
+into ``clk``. A start is refused from the moment ``rst_n`` asserts,
+through the node's own synchronizer of ``rst_n`` (see `Clocks and
+resets`_). A start that was accepted but not yet taken in ``clk`` when ``rst_n`` asserts
 is dropped. ``rst_n`` during a run stops it. In both cases ``BIST_STATUS``
 reads 0 once ``rst_n`` is released, and while ``rst_n`` is held it can still
 show the last report.
@@ -579,7 +607,7 @@ once.
    * - Reload after ``rst_n`` release
      - 31 to 52 ns
    * - Reset values after ``ring_rst_n`` release
-     - about 43 ns
+     - 43 to 53 ns
 
 BIST engine
 ~~~~~~~~~~~
@@ -939,3 +967,33 @@ calls for it, in its commit and in the table below.
      - The same fault as the two rows above, found by a search of the top's
        gates: ``m_axis_tready`` reached three gate enables. No report line
        fails on them yet.
+   * - ``b95529a``
+     - ``scx_staging`` gives the port to the scheduler's read first and
+       writes a row's two words in the cycles between reads, and
+       ``scx_chunk_sched`` no longer waits for a write. ``scx_token_tx``
+       holds the picked word in a read stage until a credit is there,
+       spends a returning credit in the cycle it arrives, and frees the
+       queue entry as the word leaves.
+     - Lane throughput (design review T33): with its four destinations busy
+       a lane took 0.175 rows a cycle of compressible rows and sent 0.668
+       token words a cycle of random rows, against 0.25 and 0.82
+       (`Throughput`_). Tests ``lane_rate_compressible`` and
+       ``lane_rate_random`` fail on the earlier RTL.
+   * - ``d79e902``
+     - ``scx_lane_ring`` synchronizes the ``rst_n`` pin into ``ring_clk``
+       (cleared by ``rst_n``, by ``ring_rst_n`` in ``test_mode``) and
+       refuses a BIST start while it is asserted.
+     - BIST start during ``rst_n`` (design review T34): a ``BIST_CTRL``
+       write in the 2 to 3 ring cycles after ``rst_n`` asserted was done
+       (status 1) and never ran, where :doc:`interface` gives status 2.
+       Test ``bist_reset`` fails on the earlier RTL (status 1 in 12 of its
+       16 trials).
+   * - ``d79e902``
+     - The ``ring_clk`` registers of ``scx_config`` and the ``clk`` report
+       registers of ``scx_lane_ring`` take their reset from a register of
+       the synchronizer output and enter reset on one edge.
+     - Ring reset reaching the configuration registers on different edges
+       (design review T35): the toggle could take the reset one ring edge
+       before parts of the bucket map, and the ``clk`` copy held a mixed
+       map for the whole ring reset. ``scripts/config_reset.sh`` fails on
+       the earlier ``scx_config``.

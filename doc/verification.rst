@@ -100,7 +100,12 @@ start-up. The sign-off tool takes at most twelve runs, so in
 Results
 -------
 
-All figures are from ``signoff run`` on the RTL with ``NUM_LANES`` of 6.
+The table gives what each check of ``signoff run`` covers, with
+``NUM_LANES`` of 6. The figures come from the sign-off of both levels in
+run 48 (``2f2863e``, ``runs/make_signoff_48.rst``) unless a row names
+another run. Run 48 predates the ``lane_rate_compressible``,
+``lane_rate_random`` and ``bist_reset`` tests, and the next full sign-off
+gives every figure for the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +114,8 @@ All figures are from ``signoff run`` on the RTL with ``NUM_LANES`` of 6.
      - Top
      - Lane
    * - bench
-     - 12 of 12 runs pass, 4.3 s of simulation
-     - passes on each of the six lanes
+     - every run in the table above passes (at ``e1fa26e``)
+     - every run passes (at ``e1fa26e``)
    * - ``row_gbps`` (target 200)
      - 208.6
      -
@@ -193,6 +198,15 @@ Other runs
 values, through rows, ring frames and each reset alone, and fails if any
 control output is X or Z at a clock edge after reset has acted. It passed
 over 13,015 ``clk`` edges, and it fails with ``--skip-reset``.
+
+``scripts/config_reset.sh`` checks that a ring reset never hands the
+``clk`` side a mixed configuration. It synthesizes ``scx_config`` to
+generic gates, puts a random delay of 0 to 0.3 ns on every flop's D, and
+asserts ``ring_rst_n`` 300 times within that skew of a ring edge in Icarus
+Verilog. The ``clk`` copy must hold only the old configuration or the
+reset values. It passed 300 of 300 at ``e1fa26e``, and it fails at trial 26
+with the earlier ``scx_config`` in ``tests/cases/config_reset_bad``. CI
+runs both, and ``scripts/signoff_all.sh`` runs the bench.
 
 Gate-level runs of the bench on the lane's synthesized and final netlists
 (twelve runs each, from three random starts and from all ones) passed in the
