@@ -940,10 +940,14 @@ Timing closure
        ``clkbuf_delay_234`` was not traced. Runs 50 to 55 passed
        ``clocks`` with the same script on other placements.
      - medium
-     - Not mended. What is due: the chain's last buffer placed at the
-       centre of its group's pins, and a bound on the wire of each leaf
-       net that the tree script makes, checked at the tree stage. Listed
-       in ``signoff/pending`` as ``scx_top:clocks:slew/*/TT``.
+     - Mended in ``flow/cts_top.tcl`` (``7ef6e6c``): ``delay_group`` lays
+       a chain from the driver towards its group's clock pins, the last
+       buffer at their centroid, and after balancing every delay buffer
+       whose registers see more than ``CLOCK_LEAF_SLEW`` at the placement
+       estimate moves to its loads' centroid; the nets left over are
+       printed. Run 57's tree found no delay chain's leaf over the limit
+       (two ``ring_clk`` feeds to lane pins, from the tree builder, were
+       printed). Not yet confirmed by a sign-off of the routed top.
      - run 56, ``runs/make_signoff_56.rst``; the release run of the top
        failed on the same pin
    * - T33
@@ -1008,3 +1012,19 @@ Timing closure
        ring resets asserted within that skew of a ring edge. The earlier
        ``scx_config`` (``tests/cases/config_reset_bad``) held a mixed map
        at trial 26, the mended one passes 300 of 300
+   * - T36
+     - Run 57's lane, with reads-first staging and the token link's read
+       stage, left one scan hop 0.469 ps short of hold at FF in every mode
+       (``u_compressor.u_token_tx.tok_data[56]`` into the SI of a token
+       queue word). The global route's hold repair aims at a 5 ps margin
+       on estimated wires, and the extracted route read this hop 5.5 ps
+       worse. The lane had no timing ECO, so nothing mended it after
+       routing.
+     - medium
+     - ``flow/scx_lane/eco.mk`` gives the lane the top's ECO: hold in the
+       shift mode and with the test ports at 0, 3 ps margin, no slew
+       repair. Tried on a copy of run 57's route: 3 hold buffers, the ECO
+       route clean after six rounds, but the last round's check was killed
+       for memory beside the top's route, so the mended lane was not made.
+       Listed in ``signoff/pending`` as ``scx_lane:slack:hold/*/FF``.
+     - run 57, ``runs/make_signoff_57.rst``

@@ -6,12 +6,14 @@ that contains six copies of the hard macro ``scx_lane`` (161.136 x 95.04
 um). You place ``scx_top`` whole. This page gives what you need to place it,
 time it, feed it and test it. Each figure names the run and commit that
 made it. The runs are recorded in ``runs/``. A figure marked pending will
-come from the next full ``make signoff`` run. Run 56, the first ``make
-signoff`` in one piece (``50024bb``, ``runs/make_signoff_56.rst``), signed
-off the lane; the top passed 29 checks and failed ``clocks`` on one clock
-pin's slew (design review T32), so release 1.0 has not been made. Run 55
-(``ab925d1``, built in parts) had signed off the top. The release notes list
-what is open.
+come from the next full ``make signoff`` run. Run 57 (``e1fa26e``,
+``runs/make_signoff_57.rst``), the first after the lane's throughput and
+reset repairs, built the lane at 159.408 x 95.04 um (its outline follows
+its synthesized area at 54% utilization) and did not sign it off: one scan
+hop is 0.469 ps short of hold at FF (design review T36). Its top had not
+finished when these notes were written. The figures below that name run
+56 (``50024bb``) are of the design before those repairs, so release 1.0 has
+not been made. The release notes list what is open.
 
 Pins
 ----

@@ -48,9 +48,13 @@ described in :doc:`integration`.
 Sign-off state
 --------------
 
-Release 1.0 has not been made. Run 56 (``runs/make_signoff_56.rst``) was
-the first ``make signoff`` in one piece, from a clean checkout of
-``50024bb``: the lane is signed off, and the top fails one check.
+Release 1.0 has not been made. The RTL changed after run 56 for the lane's
+throughput and two reset faults (design review T33 to T35). Run 57
+(``runs/make_signoff_57.rst``, ``e1fa26e``) built the new lane, which
+passes every check but ``slack`` (one scan hop 0.469 ps short of hold at
+FF, T36) and ``record`` (its figures renewed after the run); its top had
+not finished. The tables below are run 56's, on the RTL before the
+repairs: the lane was signed off and the top failed one check.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +103,10 @@ and the checks above pass.
 Open items
 ----------
 
-``signoff/pending`` holds one row, ``scx_top:clocks:slew/*/TT`` (T32: a
-leaf group's delay chain placed at its leaf driver, 125 um from its one
-flop). Also open: ``make signoff`` within five hours (run 56: 5 h 21 min,
+``signoff/pending`` holds one row, ``scx_lane:slack:hold/*/FF`` (T36;
+the lane's timing ECO in ``flow/scx_lane/eco.mk`` is due to mend it).
+The top's clock slew miss of run 56 (T32) is mended in the tree script and
+waits for a sign-off of the routed top. Also open: ``make signoff`` within five hours (run 56: 5 h 21 min,
 on a machine that ran CI and both release runs beside it); the timing
 ECO's functional hold pass on the functional constraints themselves
 (design review T27); the ECO route's cost, six rounds that each route

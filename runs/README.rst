@@ -612,6 +612,36 @@ lanes' outlines included at the top.
      - 0; sign-off ``drc``, ``lvs``, ``routing`` pass
      - top 139,265
      - :doc:`make_signoff_56`
+   * - 57
+     - lane
+     - ``make signoff`` from a clean checkout of ``e1fa26e`` (three RTL repairs): route 2 h 07 min; ``SIGNOFF FAIL scx_lane``, 27 checks pass, ``slack`` fails on one scan hop at FF and ``record`` on the changed bench figures; own checks pass
+     - +27.6 (sign-off, SS)
+     - 0
+     - -0.5 (sign-off, FF; -0.469 ps)
+     - 0
+     - 2 (router); sign-off ``drc``, ``lvs``, ``routing`` pass
+     - lane 15,150
+     - :doc:`make_signoff_57`
+   * - 57
+     - lane
+     - ECO trial on a copy of the route (``flow/scx_lane/eco.mk``): 3 hold buffers, ECO route clean after 6 rounds, last check killed for memory
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router, round 6); not checked
+     - lane 15,150
+     - :doc:`make_signoff_57`
+   * - 57
+     - top
+     - same chain, on run 57's routed lane: global route, detailed route under way at the record
+     - -21.4 (global route)
+     - -87.4
+     - +10.1 (global route)
+     - 0
+     - not finished
+     - top 139,265
+     - :doc:`make_signoff_57`
 
 Run 56 (:doc:`make_signoff_56`) is the current state of both levels: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,

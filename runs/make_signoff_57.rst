@@ -1,0 +1,101 @@
+Run 57: ``make signoff`` after the three RTL repairs and the tree fix
+======================================================================
+
+A clone of ``e1fa26e`` (reads-first staging and the token link's read
+stage, the ring node's ``rst_n`` synchronizer and the registered reset
+copies, the delay chains laid towards their registers, the constraint
+files in every stage's inputs) into ``/work/ms57``, with ``build/`` linked
+to an empty folder under ``/var/cache``, started at 20:45:19 at the
+Makefile's thread counts (lane 8, top 7, sign-off 8). CI at ``e1fa26e``
+(4 threads, empty HOME) ran beside the lane's build. The top's synthesis
+was started by hand in the same build at 22:22, while the lane routed; its
+stamp is the one the chain makes, so the chain found it up to date.
+
+Lane
+----
+
+- Synthesis to the global route in 16 minutes (31,986 cells at
+  synthesis). The clock tree stage read setup +8.6 ps at SS; the global
+  route lost 22 ps on one path and its repair ended at::
+
+    worst slack max -13.8
+    tns max -23.6
+    worst slack min 2.2
+
+  The worst path ran from ``u_compressor.u_match.c10_match`` through a
+  36-load buffer into a token queue entry's clock-gate enable.
+- The detailed route took 2 h 07 min (21:01:30 to 23:08:32), against 61
+  minutes in run 56: 10,240 violations after the first pass, then 1,428,
+  923, and 2 from the 13th pass to the last; the router left 2 markers. CI
+  and then the lane's ECO trial (below) ran beside it.
+- The final stage, extracted: setup +27.6 ps at SS and hold -0.5 ps at
+  FF, on one scan hop::
+
+    u_compressor.u_token_tx.tok_data[56]$_SDFF_PP0_/QN
+      hold9257 (BUFx2), hold5573 (BUFx2)
+      u_compressor.u_token_queue.g_entry[22].word[34]$_DFF_P_/SI   -0.5 slack (VIOLATED)
+
+- Sign-off (``scripts/signoff_all.sh --part lane``)::
+
+    SIGNOFF FAIL scx_lane (not signed off): 27 passed; failed: slack, record
+
+  ``slack`` fails only on that hop, -0.000469 ns in the functional,
+  shift and capture modes at FF (1 of 16,892 endpoints); setup +27.6 ps
+  at SS. ``record`` fails because the bench figures changed with the RTL
+  (``bench_row_gbps`` 222 against 208.6 recorded, ``bench_mixed_gbps``
+  236.7 against 250.8, ``bench_rows_per_cycle`` 0.867 against 0.815) and
+  the constraints now except 98 endpoints (90 recorded). The own checks of
+  the lane's part pass: four-state, the ring reset skew bench (300
+  trials), scan shift, IR map, floorplan 13 of 13, SLVT 3.6% of 39,443
+  cells, clock report.
+
+The lane's timing ECO, tried
+----------------------------
+
+On a copy of the lane's build in a scratch checkout with
+``flow/scx_lane/eco.mk`` (``ECO = 1``, shift mode then the functional
+case, hold margin 3 ps, no slew repair), started at 23:13 beside the top:
+
+- The guard step swapped no cell (no endpoint below 2 ps of setup).
+- The hold step found no endpoint below the margin in the shift mode and
+  3 with ``test_mode`` and ``scan_en`` at 0; one buffer each
+  (``eco_hold_0`` to ``eco_hold_2``) mended them in one round.
+- The ECO route's rounds found 18, 8, 5, 2 and 2 new markers between two
+  nets; round 6 left 0 router violations, and its whole-database check was
+  then killed by the kernel for memory (37 GB resident, beside the top's
+  12 GB detailed route on the 47 GB machine)::
+
+    eco route: error: the check of .../5_2_eco.odb failed (status -9, ...)
+    Out of memory: Killed process 16751 (openroad.bin) total-vm:37998728kB
+
+So no mended lane was made. ``flow/scx_lane/eco.mk`` is committed after
+this run with those settings; in the chain the lane's ECO runs before the
+top starts, alone on the machine, which has not been tried.
+
+Top
+---
+
+Built on the routed lane's views of this run (the lane without the ECO).
+
+- The clock tree: 4,396 delay buffers (clk 4,231 and 67, ring_clk 76),
+  one leaf split. The new check after balancing::
+
+    leaf nets over 55 ps: 2, delay buffers moved to their loads: 0, left over: 2
+      leaf net12193: 62.3 ps at SS
+      leaf net12192: 114.1 ps at SS
+
+  Both nets are ``ring_clk`` feeds from the tree builder's wire buffers
+  (``wire12222``, ``wire12221``) to the ``ring_clk`` pins of two lanes;
+  no delay chain's leaf is over the limit. Run 56's top passed ``clocks``
+  on its lanes' ``ring_clk`` pins with the same kind of feed.
+- Global route end: setup -21.4 ps (TNS -87.4 ps), hold +10.1 ps; 53,790
+  cells. The detailed route started at 00:02:42.
+
+What was not run
+----------------
+
+When this record was written the top was in its detailed route; its ECO,
+final stage, views, sign-off and own checks had not run, and neither had
+the release runs. The lane's ``--record`` run on this build (with the
+pending row of its hold miss) renews ``runs/signoff.csv``; its verdict is
+in the run table.
