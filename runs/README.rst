@@ -634,7 +634,7 @@ lanes' outlines included at the top.
      - :doc:`make_signoff_57`
    * - 57
      - top
-     - same chain, on run 57's routed lane: global route, detailed route under way at the record
+     - same chain, on run 57's routed lane: global route; detailed route stopped after 29 minutes so that the lane's ECO could run alone
      - -21.4 (global route)
      - -87.4
      - +10.1 (global route)

@@ -49,6 +49,9 @@ Lane
   trials), scan shift, IR map, floorplan 13 of 13, SLVT 3.6% of 39,443
   cells, clock report.
 
+.. image:: scx_lane_routed_57.png
+   :alt: Run 57's routed lane from its GDS, M1 to M7 and the SRAM macros
+
 The lane's timing ECO, tried
 ----------------------------
 
@@ -89,13 +92,23 @@ Built on the routed lane's views of this run (the lane without the ECO).
   no delay chain's leaf is over the limit. Run 56's top passed ``clocks``
   on its lanes' ``ring_clk`` pins with the same kind of feed.
 - Global route end: setup -21.4 ps (TNS -87.4 ps), hold +10.1 ps; 53,790
-  cells. The detailed route started at 00:02:42.
+  cells. The detailed route started at 00:02:42 and was stopped (below).
+
+The chain stopped
+-----------------
+
+The chain was stopped at 00:31, 29 minutes into the top's detailed route
+(still in its first pass), so that the lane's ECO could run alone on the
+machine: the top could not have reached its sign-off within the session,
+and the lane's ECO had failed only for memory beside it. The same build
+was then brought to ``3b73068`` (``flow/scx_lane/eco.mk`` and documents
+only), where ``make LEVEL=scx_lane gds views`` reuses every lane stage up
+to the route and runs the ECO.
 
 What was not run
 ----------------
 
-When this record was written the top was in its detailed route; its ECO,
-final stage, views, sign-off and own checks had not run, and neither had
-the release runs. The lane's ``--record`` run on this build (with the
+The top's detailed route, ECO, final stage, views, sign-off and own
+checks, and the release runs. The lane's ``--record`` run on this build (with the
 pending row of its hold miss) renews ``runs/signoff.csv``; its verdict is
 in the run table.

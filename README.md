@@ -27,8 +27,9 @@ the registers that another clock domain samples enter reset on one edge.
 The top's clock-tree script now lays each leaf group's delay chain towards
 its registers (T32). `make signoff` from a clean checkout of `e1fa26e`
 (run 57, record [runs/make_signoff_57.rst](runs/make_signoff_57.rst)) has
-built and signed the lane; the top was still in its detailed route when
-this was written, so the design is not signed off and not released.
+built the lane and its sign-off; the top was stopped in its detailed
+route so that the lane's timing ECO could run alone, so the design is not
+signed off and not released.
 
 - Lane (run 57, `e1fa26e`): 28 of 29 checks pass; `slack` fails on one
   scan hop 0.469 ps short of hold at FF in each mode (setup +27.6 ps at
