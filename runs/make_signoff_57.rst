@@ -52,6 +52,16 @@ Lane
 .. image:: scx_lane_routed_57.png
    :alt: Run 57's routed lane from its GDS, M1 to M7 and the SRAM macros
 
+With the pending row of the hold miss, ``signoff run -j 6
+signoff/scx_lane.toml --record`` on the same build (00:24 to 00:58, beside
+the top's route and the lane's ECO) wrote the lane's 17 figures to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN scx_lane (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Mutants 26 of 30 (86.7%) and 18 of 20 control (90%); coverage 98.5% of
+lines and 97.9% of branches; the bench's 12 runs pass.
+
 The lane's timing ECO, tried
 ----------------------------
 
