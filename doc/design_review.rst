@@ -1021,10 +1021,16 @@ Timing closure
        worse. The lane had no timing ECO, so nothing mended it after
        routing.
      - medium
-     - ``flow/scx_lane/eco.mk`` gives the lane the top's ECO: hold in the
-       shift mode and with the test ports at 0, 3 ps margin, no slew
-       repair. Tried on a copy of run 57's route: 3 hold buffers, the ECO
-       route clean after six rounds, but the last round's check was killed
-       for memory beside the top's route, so the mended lane was not made.
+     - Not mended. ``flow/scx_lane/eco.mk`` holds the top's ECO settings
+       for the lane (hold in the shift mode and with the test ports at 0,
+       3 ps margin, no slew repair) with the ECO left out of the chain.
+       Run on run 57's route, twice: 3 hold buffers; the ECO route's
+       rounds found 18, 8, 5, 2, 2 and 3 new corner spacings between two
+       nets (the first run's last check was killed for memory beside the
+       top's route, the second ran alone and stopped on the three M3
+       corner spacings). What is left: a lane whose route keeps the hold
+       margin (the global route ended at +2.2 ps of hold on estimated
+       wires, below its 5 ps aim, beside a -13.8 ps setup path), or an
+       ECO route that converges on the lane.
        Listed in ``signoff/pending`` as ``scx_lane:slack:hold/*/FF``.
      - run 57, ``runs/make_signoff_57.rst``

@@ -104,7 +104,8 @@ Open items
 ----------
 
 ``signoff/pending`` holds one row, ``scx_lane:slack:hold/*/FF`` (T36;
-the lane's timing ECO in ``flow/scx_lane/eco.mk`` is due to mend it).
+the lane's timing ECO, tried on run 57's route, left 3 new corner spacings
+after six route rounds).
 The top's clock slew miss of run 56 (T32) is mended in the tree script and
 waits for a sign-off of the routed top. Also open: ``make signoff`` within five hours (run 56: 5 h 21 min,
 on a machine that ran CI and both release runs beside it); the timing

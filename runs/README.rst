@@ -624,12 +624,12 @@ lanes' outlines included at the top.
      - :doc:`make_signoff_57`
    * - 57
      - lane
-     - ECO trial on a copy of the route (``flow/scx_lane/eco.mk``): 3 hold buffers, ECO route clean after 6 rounds, last check killed for memory
+     - ECO trials on the route (``flow/scx_lane/eco.mk``): 3 hold buffers; beside the top, round 6's check killed for memory; alone at ``3b73068``, 3 new M3 corner spacings after round 6, the stage stops
      - not timed
      - not timed
      - not timed
      - 0
-     - 0 (router, round 6); not checked
+     - 3 new corner spacings (ECO route check, round 6)
      - lane 15,150
      - :doc:`make_signoff_57`
    * - 57

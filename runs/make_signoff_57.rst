@@ -81,9 +81,20 @@ case, hold margin 3 ps, no slew repair), started at 23:13 beside the top:
     eco route: error: the check of .../5_2_eco.odb failed (status -9, ...)
     Out of memory: Killed process 16751 (openroad.bin) total-vm:37998728kB
 
-So no mended lane was made. ``flow/scx_lane/eco.mk`` is committed after
-this run with those settings; in the chain the lane's ECO runs before the
-top starts, alone on the machine, which has not been tried.
+So no mended lane was made.
+
+After the chain was stopped (below), the same build was brought to
+``3b73068``, where ``flow/scx_lane/eco.mk`` put the ECO in the chain, and
+``make LEVEL=scx_lane gds views`` ran it alone on the machine (00:31 to
+01:36): the same guard and hold steps, and the same rounds, whose checks
+now all ran; round 6 ended::
+
+    eco route: round 6: 427 markers; not in the input: 3 between two signal nets (Corner Spacing M3 3), 0 on one signal net (none)
+    eco route: error: 3 markers between two signal nets that the input lacks after 6 rounds
+
+The ECO does not converge on this lane within six rounds, so
+``flow/scx_lane/eco.mk`` now leaves it out of the chain (``ECO = 0``) and
+keeps its settings; the hold miss stays in ``signoff/pending``.
 
 Top
 ---

@@ -35,10 +35,10 @@ signed off and not released.
   scan hop 0.469 ps short of hold at FF in each mode (setup +27.6 ps at
   SS), a row of [signoff/pending](signoff/pending). The lane's own checks
   pass (four-state, ring reset skew bench, scan shift, IR, floorplan,
-  SLVT 3.6%, clock report). The lane's timing ECO
-  (`flow/scx_lane/eco.mk`, added after the run) mended the hop with 3 hold
-  buffers on a copy of the route, but its last check ran out of memory
-  beside the top's route, so no mended lane exists yet.
+  SLVT 3.6%, clock report). The lane's timing ECO (`flow/scx_lane/eco.mk`,
+  left out of the chain) added 3 hold buffers on the same route, but its
+  route kept 3 new M3 corner spacings after six rounds (T36), so no
+  mended lane exists.
 - Top (run 57): synthesis to global route on the routed lane's views;
   the tree script's new check found two leaf nets over 55 ps at the
   placement estimate (62.3 and 114.1 ps at SS), both `ring_clk` feeds of
