@@ -1029,8 +1029,12 @@ Timing closure
        nets (the first run's last check was killed for memory beside the
        top's route, the second ran alone and stopped on the three M3
        corner spacings). What is left: a lane whose route keeps the hold
-       margin (the global route ended at +2.2 ps of hold on estimated
-       wires, below its 5 ps aim, beside a -13.8 ps setup path), or an
-       ECO route that converges on the lane.
+       margin, or an ECO route that converges on the lane. In the global
+       route stage the repairs reached +5.3 ps of hold and +1.0 ps of
+       setup; then the ``ring_clk`` hold repair (at 50 ps) added 135
+       buffers, the legalizer moved cells by up to 3.6 um (2% more
+       HPWL), and the stage's last timing read +2.2 ps of hold and
+       -13.8 ps of setup with no repair after it. A repair after that
+       legalization is the likely mend.
        Listed in ``signoff/pending`` as ``scx_lane:slack:hold/*/FF``.
      - run 57, ``runs/make_signoff_57.rst``
