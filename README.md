@@ -31,9 +31,10 @@ built the lane and its sign-off; the top was stopped in its detailed
 route so that the lane's timing ECO could run alone, so the design is not
 signed off and not released.
 
-- Lane (run 57, `e1fa26e`): 28 of 29 checks pass; `slack` fails on one
-  scan hop 0.469 ps short of hold at FF in each mode (setup +27.6 ps at
-  SS), a row of [signoff/pending](signoff/pending). The lane's own checks
+- Lane (run 57, `e1fa26e`): SIGNOFF OPEN, 27 checks pass and `slack` is
+  open on one scan hop 0.469 ps short of hold at FF in each mode (setup
+  +27.6 ps at SS), a row of [signoff/pending](signoff/pending); the
+  `--record` run on the same build renewed `runs/signoff.csv`. The lane's own checks
   pass (four-state, ring reset skew bench, scan shift, IR, floorplan,
   SLVT 3.6%, clock report). The lane's timing ECO (`flow/scx_lane/eco.mk`,
   left out of the chain) added 3 hold buffers on the same route, but its
@@ -43,12 +44,14 @@ signed off and not released.
   the tree script's new check found two leaf nets over 55 ps at the
   placement estimate (62.3 and 114.1 ps at SS), both `ring_clk` feeds of
   two lane pins driven by the tree builder's wire buffers, and no delay
-  chain among them. Global route end -21.4 ps setup (the ECO's Vt
-  swaps mend setup on the extracted route) and +10.1 ps hold.
+  chain among them. Global route end -21.4 ps setup and +10.1 ps
+  hold; the ECO, whose Vt swaps mend setup on the extracted route, was not
+  reached.
 - Lane rates (project tests `lane_rate_compressible` and
   `lane_rate_random`): 0.250 to 0.251 rows a cycle and 0.851 to 0.873
   token words a cycle with four destinations busy, against 0.25 and 0.82.
-- CI: 17 of 17 steps at `e1fa26e` (47 minutes at 4 threads, empty HOME).
+- CI: 17 of 17 steps at `e1fa26e` (47 minutes at 4 threads) and at
+  `ee0567d` (33 minutes at 8 threads), with an empty HOME.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
