@@ -10,8 +10,8 @@ come from the next full ``make signoff`` run. Run 57 (``e1fa26e``,
 ``runs/make_signoff_57.rst``), the first after the lane's throughput and
 reset repairs, built the lane at 159.408 x 95.04 um (its outline follows
 its synthesized area at 54% utilization) and did not sign it off: one scan
-hop is 0.469 ps short of hold at FF (design review T36). Its top had not
-finished when these notes were written. The figures below that name run
+hop is 0.469 ps short of hold at FF (design review T36). Its top was
+stopped in its detailed route. The figures below that name run
 56 (``50024bb``) are of the design before those repairs, so release 1.0 has
 not been made. The release notes list what is open.
 

@@ -52,8 +52,8 @@ Release 1.0 has not been made. The RTL changed after run 56 for the lane's
 throughput and two reset faults (design review T33 to T35). Run 57
 (``runs/make_signoff_57.rst``, ``e1fa26e``) built the new lane, which
 passes every check but ``slack`` (one scan hop 0.469 ps short of hold at
-FF, T36) and ``record`` (its figures renewed after the run); its top had
-not finished. The tables below are run 56's, on the RTL before the
+FF, T36) and ``record`` (its figures renewed after the run); its top was
+stopped in its detailed route. The tables below are run 56's, on the RTL before the
 repairs: the lane was signed off and the top failed one check.
 
 .. list-table::

@@ -133,3 +133,22 @@ The top's detailed route, ECO, final stage, views, sign-off and own
 checks, and the release runs. The lane's ``--record`` run on this build (with the
 pending row of its hold miss) renews ``runs/signoff.csv``; its verdict is
 in the run table.
+
+Other runs of the session
+-------------------------
+
+- The repair tests before and after the mends: :doc:`repair_tests`.
+- A scratch top built to its clock tree on the placed lane's views of
+  ``4bc26fc`` with the new tree script (19:33 to 20:07, 4 and 6 threads),
+  to see the script's new code run. It did run, but the result decided
+  nothing: a placed lane has no clock tree, so its view gave an insertion
+  delay of 1,333.2 ps at SS, the balance added 94,051 delay buffers, and
+  the run was stopped in the clock-tree stage.
+- The stamps of ``ac7fbce`` on a scratch lane build to its placed views:
+  with the old Makefile an edit of ``constraints/common/derates.sdc`` ran
+  nothing; with the new one the stamps from synthesis on reported
+  ``inputs changed`` naming that file, and ``make -n`` listed every stage
+  to the views.
+- CI: 17 passed at ``e1fa26e`` (4 threads, 47 minutes, beside the lane's
+  route) and at ``ee0567d`` (8 threads, 33 minutes), each with an empty
+  HOME.

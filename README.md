@@ -90,7 +90,7 @@ before routing use estimated wires.
 | --- | --- | --- | --- |
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 222 Gb/s (0.867 rows a cycle); 208.6 Gb/s before the lane repairs | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; e35d565, runs/bench_six_lanes.rst |
 | Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 236.7 Gb/s; 250.8 Gb/s before the lane repairs | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; e35d565, runs/bench_six_lanes.rst |
-| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 to 0.251 rows a cycle; 0.851 to 0.873 words a cycle, every lane index: pass (0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc) | e1fa26e, run 57 (lane and top sign-off `bench`), doc/verification.rst |
+| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 to 0.251 rows a cycle; 0.851 to 0.873 words a cycle, every lane index: pass (0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc) | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; before: 4bc26fc, runs/repair_tests.rst |
 | Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 57: setup +27.6 ps at SS; hold -0.469 ps at FF on one scan hop in each mode: fail, in signoff/pending (T36). Run 56 (before the RTL repairs): +29.7 ps and +1.6 ps, pass | e1fa26e, run 57, runs/make_signoff_57.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
@@ -113,7 +113,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | run 57 (e1fa26e, after the RTL repairs): lane SIGNOFF FAIL, 27 checks pass, `slack` fails on the hold hop (T36) and `record` on the changed bench figures; the top not finished. Run 56: lane SIGNOFF PASS and `--release` passes; top SIGNOFF FAIL on one clock pin (T32, since mended in the script). Run 55 (built in parts): top SIGNOFF PASS | e1fa26e, run 57, runs/make_signoff_57.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Sign-off | SIGNOFF PASS at every level | run 57 (e1fa26e, after the RTL repairs): lane SIGNOFF FAIL in the chain (27 checks pass, `slack` fails on the hold hop, T36, and `record` on the changed bench figures), then SIGNOFF OPEN with the hold row pending and the figures recorded; the top stopped in its detailed route. Run 56: lane SIGNOFF PASS and `--release` passes; top SIGNOFF FAIL on one clock pin (T32, since mended in the script). Run 55 (built in parts): top SIGNOFF PASS | e1fa26e, run 57, runs/make_signoff_57.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
