@@ -2,11 +2,9 @@
 #
 # The lane's ECO mends hold in the shift mode and then once more with
 # test_mode and scan_en at 0 (see the top's eco.mk for each setting). The
-# Makefile leaves it out of the chain (ECO_scx_lane): on run 57's route it
-# added 3 hold buffers for the one scan hop 0.469 ps short of hold at FF,
-# and its route still had 3 new corner spacings on M3 between two nets
-# after six rounds, so the stage stops there (design review T36). Run it
-# by hand with make LEVEL=scx_lane ECO=1 final.
+# Makefile leaves it out of the chain (ECO_scx_lane), since its route did
+# not converge on run 57's lane (design review T36). Run it by hand with
+# make LEVEL=scx_lane ECO=1 final.
 ECO_SDC := constraints/scx_lane/shift.sdc
 export ECO_SETUP_VT = 1
 export ECO_HOLD_MARGIN = 3
