@@ -667,8 +667,11 @@ if { abs($offset) >= 30.0 } {
 }
 puts "clock delay buffers added: $delay_count"
 
-# Move each delay buffer whose registers see more than CLOCK_LEAF_SLEW to
-# the centroid of its loads, so that no leaf net keeps a long wire
+# Move each buffer whose registers see more than CLOCK_LEAF_SLEW to the
+# centroid of its loads, so that no leaf net keeps a long wire. Delay
+# buffers and the tree builder's own buffers alike: in run 57 two wire
+# buffers of the tree builder fed lanes' ring_clk pins over 62 and 114 ps
+# at SS, where no delay chain was involved.
 proc slow_leaves { } {
   global leaf_slew
   set nets {}
@@ -686,7 +689,7 @@ set slow [slow_leaves]
 set moved_buffers 0
 dict for { net slew } $slow {
   set driver [$net getFirstOutput]
-  if { $driver == "NULL" || ![string match clkbuf_delay_* [[$driver getInst] getName]] } {
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
   set xs {}
@@ -706,7 +709,7 @@ dict for { net slew } $slow {
 }
 estimate_parasitics -placement
 set left [slow_leaves]
-puts [format "leaf nets over %s ps: %d, delay buffers moved to their loads: %d, left over: %d" \
+puts [format "leaf nets over %s ps: %d, buffers moved to their loads: %d, left over: %d" \
   $leaf_slew [dict size $slow] $moved_buffers [dict size $left]]
 dict for { net slew } $left {
   puts [format "  leaf %s: %.1f ps at SS" [$net getName] $slew]

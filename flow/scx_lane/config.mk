@@ -48,3 +48,11 @@ export MAX_ROUTING_LAYER = M6
 # are repaired with the global route's margin.
 export MACRO_HOLD_UNCERTAINTY = 25
 export TEST_HOLD_MARGIN = 5
+
+# Repair once more after the global route stage's last legalization (see
+# flow/global_route.tcl). In run 57 the ring_clk hold repair's 135 buffers
+# were legalized after the last repair, the stage ended at +2.2 ps of hold
+# and -13.8 ps of setup, and the extracted route missed hold at FF by
+# 0.469 ps on one scan hop (design review T36). A second round, hold only,
+# runs when the first leaves less than half the margin.
+export GRT_FINAL_ROUNDS = 2
