@@ -16,9 +16,9 @@ scx_lane,setup_slack_ns,0.027595
 scx_lane,synth_cells,31986
 scx_lane,timed_endpoints,50956
 scx_lane,wire_length_um,203551
-scx_top,bench_mixed_gbps,250.8
-scx_top,bench_row_gbps,208.6
-scx_top,bench_rows_per_cycle,0.815
+scx_top,bench_mixed_gbps,236.7
+scx_top,bench_row_gbps,222
+scx_top,bench_rows_per_cycle,0.867
 scx_top,bench_tokens_per_row,4.501
 scx_top,cell_area_um2,7405.02
 scx_top,core_area_um2,137437
