@@ -40,5 +40,8 @@ export ECO_FUNC_CASE = test_mode scan_en
 # beside each new marker between two nets are released into the next
 # (flow/eco_route.py). On run 55 the markers fell from 32 to 14 and 5 over
 # three rounds, each round's released nets meeting new held neighbours
-# (53, 11 and 3 nets to release), and a fourth round left none
-export ECO_ROUTE_ROUNDS = 6
+# (53, 11 and 3 nets to release), and a fourth round left none. Run 56's
+# needed all six rounds allowed then (28, 15, 7, 5, 2 and 0 new markers),
+# so two more are allowed: each costs about 12 minutes, and a stop after
+# the sixth costs the whole chain
+export ECO_ROUTE_ROUNDS = 8
