@@ -826,7 +826,7 @@ Timing closure
        nets that it names are released into the next round and routed
        again with the changed nets, so that the router can move either
        side. A marker between two signal nets left after the last round
-       (``ECO_ROUTE_ROUNDS``, 6 at the top) stops the stage. New markers
+       (``ECO_ROUTE_ROUNDS``, 8 at the top) stops the stage. New markers
        on one net alone are counted and left to sign-off, since the checker lists hundreds of them on a route that
        the router reports clean and sign-off passes (368 on run 54's
        routed lane). A trial on the flow's own small example design,
