@@ -78,6 +78,31 @@ if [ $lane -eq 0 ] && [ ! -f build/signoff/scx_lane/report.json ]; then
     exit 1
 fi
 
+# The top's own checks that read no sign-off result (scan shift, BIST on the
+# final netlists, flat timing) run beside the top's sign-off, in a subshell
+# that writes its verdicts to a file of its own; a missing file is a failure
+if [ $top -eq 1 ]; then
+    beside=$out/part_top_beside.txt
+    rm -f "$beside"
+    (
+        results=()
+        failed=0
+        # The top's lanes run as shift registers of the lengths walked in the
+        # final lane, whose own netlist was shifted in the lane's part; with
+        # six lane netlists the top took over an hour.
+        step scan_top bash scripts/scan_shift.sh --level top --db build/scx_top/6_final.odb \
+            --lane-db build/scx_lane/6_final.odb --lane-model chains --out build/own/scan_top
+
+        # BIST through the ring with every lane instance from the final lane netlist
+        step bist_top bash scripts/bist_netlist.sh --out build/own/bist
+
+        # Flat timing with each level's extracted parasitics
+        step flat_timing bash scripts/flat_timing.sh --stage 6_final --jobs 3 --out build/own/flat
+        printf '%s\n' "${results[@]}" > "$beside"
+    ) &
+    beside_pid=$!
+fi
+
 # Sign-off, lane first, since the top's levels check reads the lane's run
 if [ $skip_signoff -eq 0 ]; then
     [ $lane -eq 1 ] && step signoff_lane signoff run -j "$jobs" signoff/scx_lane.toml "${record[@]}" --out "$out/scx_lane"
@@ -91,18 +116,16 @@ if [ $lane -eq 1 ]; then
     step config_reset bash scripts/config_reset.sh --out build/own/config_reset
     step scan_lane bash scripts/scan_shift.sh --level lane --db build/scx_lane/6_final.odb --out build/own/scan_lane
 fi
-# The top's lanes run as shift registers of the lengths walked in the final
-# lane, whose own netlist was shifted above; with six lane netlists the top
-# took over an hour.
 if [ $top -eq 1 ]; then
-    step scan_top bash scripts/scan_shift.sh --level top --db build/scx_top/6_final.odb \
-        --lane-db build/scx_lane/6_final.odb --lane-model chains --out build/own/scan_top
-
-    # BIST through the ring with every lane instance from the final lane netlist
-    step bist_top bash scripts/bist_netlist.sh --out build/own/bist
-
-    # Flat timing with each level's extracted parasitics
-    step flat_timing bash scripts/flat_timing.sh --stage 6_final --jobs 3 --out build/own/flat
+    wait "$beside_pid"
+    if [ ! -s "$beside" ]; then
+        results+=("FAIL  top checks beside the sign-off: no results in $beside")
+        failed=$((failed + 1))
+    else
+        mapfile -t beside_results < "$beside"
+        results+=("${beside_results[@]}")
+        failed=$((failed + $(grep -c '^FAIL' "$beside")))
+    fi
 fi
 
 # Static IR drop at 1.25 times peak power, lane first. Each cell draws its
