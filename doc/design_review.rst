@@ -1016,25 +1016,23 @@ Timing closure
      - Run 57's lane, with reads-first staging and the token link's read
        stage, left one scan hop 0.469 ps short of hold at FF in every mode
        (``u_compressor.u_token_tx.tok_data[56]`` into the SI of a token
-       queue word). The global route's hold repair aims at a 5 ps margin
-       on estimated wires, and the extracted route read this hop 5.5 ps
-       worse. The lane had no timing ECO, so nothing mended it after
-       routing.
+       queue word). In the global route stage the repairs reached +5.3 ps
+       of hold and +1.0 ps of setup; then the ``ring_clk`` hold repair (at
+       50 ps) added 135 buffers, the legalizer moved cells by up to 3.6 um,
+       and the stage ended at +2.2 ps of hold and -13.8 ps of setup with no
+       repair after that legalization. The lane's timing ECO
+       (``flow/scx_lane/eco.mk``) on that route added 3 hold buffers, but
+       its route rounds found 18, 8, 5, 2, 2 and 3 new M3 corner spacings
+       and stopped.
      - medium
-     - Not mended. ``flow/scx_lane/eco.mk`` holds the top's ECO settings
-       for the lane (hold in the shift mode and with the test ports at 0,
-       3 ps margin, no slew repair) with the ECO left out of the chain.
-       Run on run 57's route, twice: 3 hold buffers; the ECO route's
-       rounds found 18, 8, 5, 2, 2 and 3 new corner spacings between two
-       nets (the first run's last check was killed for memory beside the
-       top's route, the second ran alone and stopped on the three M3
-       corner spacings). What is left: a lane whose route keeps the hold
-       margin, or an ECO route that converges on the lane. In the global
-       route stage the repairs reached +5.3 ps of hold and +1.0 ps of
-       setup; then the ``ring_clk`` hold repair (at 50 ps) added 135
-       buffers, the legalizer moved cells by up to 3.6 um (2% more
-       HPWL), and the stage's last timing read +2.2 ps of hold and
-       -13.8 ps of setup with no repair after it. A repair after that
-       legalization is the likely mend.
-       Listed in ``signoff/pending`` as ``scx_lane:slack:hold/*/FF``.
-     - run 57, ``runs/make_signoff_57.rst``
+     - The lane runs the global route stage's final rounds
+       (``GRT_FINAL_ROUNDS = 2`` in ``flow/scx_lane/config.mk``): slew and
+       setup on the global routes, then hold at 10 ps with each endpoint
+       calibrated by its placement estimate, then legalization
+       (``4d4cf0e``). Run 58's first round took the stage from -13.8 ps
+       setup and +2.2 ps hold to +4.7 ps and +9.5 ps (151 hold buffers),
+       so no second round ran. The lane's ECO stays out of the chain;
+       ``make LEVEL=scx_lane ECO=1 final`` runs it on a routed lane.
+     - run 58: lane sign-off ``slack`` passes, setup +37.6 ps at SS and
+       hold +4.5 ps at FF in every mode; ``runs/make_signoff_58.rst``.
+       Before: run 57, ``runs/make_signoff_57.rst``

@@ -642,8 +642,18 @@ lanes' outlines included at the top.
      - not finished
      - top 139,265
      - :doc:`make_signoff_57`
+   * - 58
+     - lane
+     - ``make signoff`` from a clean checkout of ``4d4cf0e`` (the global route repaired after its last legalization): route 59 min; ``SIGNOFF PASS scx_lane``, 29 checks; own checks pass
+     - +37.6 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 1 (router); sign-off ``drc``, ``lvs``, ``routing`` pass
+     - lane 15,150
+     - :doc:`make_signoff_58`
 
-Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Run 58 (:doc:`make_signoff_58`) is the chain after the global route fix of design review T36. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

@@ -1,0 +1,74 @@
+Run 58: ``make signoff`` with the lane's global route repaired after its last legalization
+==========================================================================================
+
+A clone of ``4d4cf0e`` into ``/work/ms58``, with ``build/`` linked to an
+empty folder under ``/var/cache``, started at 03:32:50 at the Makefile's
+thread counts (lane 8, top 7, sign-off 8). ``4d4cf0e`` holds the RTL
+repairs of ``e1fa26e`` (run 57) and two flow changes: the lane runs the
+global route stage's final repair rounds (``GRT_FINAL_ROUNDS = 2``,
+design review T36), and the top's tree moves any buffer, not only its
+delay buffers, to the loads of a leaf net over ``CLOCK_LEAF_SLEW`` (T32).
+The top's synthesis was started by hand in the same build at 03:33; its
+stamp is the one the chain makes, so the chain found it up to date. CI at
+``4d4cf0e`` (4 threads, empty HOME) ran beside the lane's build: 17 passed,
+0 failed, in 31 minutes.
+
+While the chain ran, the clone was brought forward with ``git pull`` to
+later commits, each before the first stage that reads a file it changes:
+
+- ``d25e142`` (``runs/signoff.csv``: the top's bench figures) and
+  ``8ad94d0``/``298a8a4`` (the top's ECO route allowed 8 rounds) at 03:56,
+  during the lane's route; no lane stage reads them.
+- ``6dfdfdb`` (``scripts/signoff_all.sh``: the top's scan shift, BIST and
+  flat timing beside the top's sign-off) at 04:37, before either part of
+  sign-off started.
+- ``2512edf`` (``signoff/pending`` emptied, since the lane's final stage
+  read hold +4.5 ps at FF) at 04:43, between the lane's final stage and its
+  views, before the lane's sign-off.
+
+The stamps compare the content of each stage's inputs, so every stage ran
+on the files of the commit in force when it started, and the stages before
+a pull read none of the files that the pull changed.
+
+Lane
+----
+
+- Synthesis to the global route in 10 minutes (03:32:50 to 03:43:14). The
+  global route stage read the same figures as run 57 up to its old end,
+  then its first final round::
+
+    final repair round 1: setup -13.8 ps, hold 2.2 ps before
+    final repair round 1: 152 endpoints below 10.0 ps on the routes, 141 clock pins calibrated, largest gap 9.6 ps
+    [INFO RSZ-0032] Inserted 151 hold buffers.
+    final repair round 1: setup 4.7 ps, hold 9.5 ps after legalization
+
+  Hold was above half the 10 ps margin, so no second round ran.
+- The detailed route took 59 minutes (03:43:14 to 04:42:27): 10,256
+  violations after the first pass, 1,574, 1,061, 30, 4, then 1 or 2 to
+  the last pass; one marker is left, a metal spacing (T20).
+- The final stage, extracted::
+
+    worst slack max 37.6
+    worst slack min 4.5
+
+  39,594 cells (SLVT 1,435). The GDS and the three views (a session a
+  corner) were written by 04:45:28: 73 minutes from the start.
+- Sign-off (``scripts/signoff_all.sh --part lane``, beside the top's
+  build)::
+
+    SIGNOFF PASS scx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  Figures: setup +37.6 ps at SS, hold +4.5 ps at FF (every mode), port
+  skew 25.5 ps, clock slew 33.3 ps, router violations 0, DRC 0, power
+  51.6 mW, IR 0.488%, mutants 86.7% and 90% of control, coverage 98.5%
+  of lines and 97.9% of branches, bench 222 Gb/s (0.867 rows a cycle) and
+  236.7 Gb/s mixed; ``record`` passes 19 of 19 against ``runs/signoff.csv``.
+- Own checks of the lane's part: ``SIGNOFF ALL PASS: 8 steps``
+  (four-state, ring reset skew bench, scan shift through the 4 chains, IR
+  map 0.322% VDD and 0.423% VSS at 1.25 times peak (estimate), floorplan
+  13 of 13, SLVT 3.6% of 39,594 cells, clock report).
+
+.. image:: scx_lane_routed_58.png
+   :alt: Run 58's routed lane from its GDS, M2 to M7 and the SRAM macros
+
+The IR map is ``scx_lane_ir.png`` (VSS).
