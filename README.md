@@ -92,20 +92,20 @@ before routing use estimated wires.
 | Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 236.7 Gb/s; 250.8 Gb/s before the lane repairs | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; e35d565, runs/bench_six_lanes.rst |
 | Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 to 0.251 rows a cycle; 0.851 to 0.873 words a cycle, every lane index: pass (0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc) | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; before: 4bc26fc, runs/repair_tests.rst |
 | Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 57: setup +27.6 ps at SS; hold -0.469 ps at FF on one scan hop in each mode: fail, in signoff/pending (T36). Run 56 (before the RTL repairs): +29.7 ps and +1.6 ps, pass | e1fa26e, run 57, runs/make_signoff_57.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | registers 286.4 ps mean at SS, port skew 22.6 ps against 50 ps: pass | 2f2863e, run 48, runs/make_signoff_48.rst |
-| Lane DRC, LVS, routing | clean | pass: router 0 violations, sign-off `drc`, `lvs`, `routing` | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 58: setup +37.6 ps at SS, hold +4.5 ps at FF, every mode: pass (the global route repaired after its last legalization, T36). Run 57: +27.6 ps and -0.469 ps at FF on one scan hop | 4d4cf0e, run 58, runs/make_signoff_58.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
+| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 58: port skew 25.5 ps against 50 ps, clock slew 33.3 ps, mean register arrival 252.4 ps at SS (sign-off); 24 of 24 items pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Lane DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; the router left one metal spacing marker (T20), which sign-off's deck does not flag | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 56 (50024bb): hold buffers 6,442 at the tree (3,314 on scan inputs, 984 on port paths, 336 at the lane edge, 1,808 others; 464 reach more than one class), 2 more in the capture mode; global route end +0.2 ps setup, +9.7 ps hold. Run 55 (6f40b0d): 7,115 at the tree (3,544, 943, 370, 2,258), -0.4 ps and +7.8 ps. Run 50: 7,035 hold buffers, +1.3 ps and +10.0 ps | 50024bb, run 56, runs/make_signoff_56.rst; 6f40b0d, run 55, runs/make_signoff_54.rst; 8146e23, run 50, runs/make_signoff_50.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 56: setup +12.4 ps at SS, hold +4.7 ps at FF, every mode and corner: pass (lane views with the parasitics read first, T31). Run 55: +26.6 ps and +5.4 ps; run 52: +20.2 ps and +1.3 ps; run 50 (no ECO): -9.1 ps and -7.0 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52; 8146e23, run 50 |
 | Top DRC, LVS, routing | clean | run 56: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 28, 15, 7, 5, 2 and 0 new markers between two nets. Run 55: pass, four rounds (the fourth by hand). Run 52: `drc` and `routing` failed on corner spacings between ECO-routed and kept nets (T28) | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52 |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 56: sign-off `clocks` fails, 21 of 24 items: port skew passes, and one clock pin reads 74.955 ps of slew at TT in each mode (T32, in signoff/pending). Run 55: pass, 24 of 24; run 50: port skew 54.8 ps against 50 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
-| Lane utilization at start | 54% | 52.9% at global placement (run 25); 59.7% once routed (run 48) | 9e13afc, run 25, runs/lane_signoff.rst; 2f2863e, run 48 |
-| Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against the 15,320 um2 goal) | 2f2863e, run 48, floorplan check and sign-off `goals`, runs/make_signoff_48.rst; derivation 38ce113, runs/lane_outline.rst |
+| Lane utilization at start | 54% | 53.5% at global placement, 60.5% once routed (run 58) | 4d4cf0e, run 58, floorplan check and sign-off `placement`, runs/make_signoff_58.rst |
+| Lane outline | about 1.6:1 | 1.68:1 (159.408 x 95.04 um, 15,150 um2; the width follows the synthesized area at 54% utilization) | 4d4cf0e, run 58, floorplan check and sign-off `goals`, runs/make_signoff_58.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
 | Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
 | SLVT share | at most 25% | lane 3.6% of 39,443 cells (run 57); top 8.0% of 50,555 cells (run 56), routed | e1fa26e, run 57, and 50024bb, run 56, `scripts/check_vt.tcl`, runs/make_signoff_57.rst, runs/make_signoff_56.rst |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.408% VDD, 0.389% VSS (estimate, typical-only SRAM views), as in runs 48, 49 and 54; sign-off `ir` passes | 50024bb, run 56, runs/make_signoff_56.rst |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.322% VDD, 0.423% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 56: 1.105% VDD, 0.941% VSS (estimate); with the lane 1.513% VDD and 1.330% VSS: pass; sign-off `ir` passes. Run 55: 0.903% and 0.934% | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | run 56: setup +12.4 ps at SS, hold +1.6 ps at FF (functional and capture), every mode, no pin over slew: FLAT TIMING PASS. Run 55: +26.6 ps and +1.6 ps; run 50: -9.1 and -7.2 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 50024bb, run 56, runs/make_signoff_56.rst |
