@@ -101,11 +101,10 @@ Results
 -------
 
 The table gives what each check of ``signoff run`` covers, with
-``NUM_LANES`` of 6. The figures come from the sign-off of both levels in
-run 48 (``2f2863e``, ``runs/make_signoff_48.rst``) unless a row names
-another run. Run 48 predates the ``lane_rate_compressible``,
-``lane_rate_random`` and ``bist_reset`` tests, and the next full sign-off
-gives every figure for the current RTL.
+``NUM_LANES`` of 6, on the RTL of ``4d4cf0e``. The lane's figures come
+from its sign-off in run 58 (``runs/make_signoff_58.rst``); the top's from
+``signoff run signoff/scx_top.toml --only lock,design,bench,coverage,mutants``
+on the same files (run 58's clone, 06:46 to 07:00).
 
 .. list-table::
    :header-rows: 1
@@ -114,74 +113,72 @@ gives every figure for the current RTL.
      - Top
      - Lane
    * - bench
-     - every run in the table above passes (at ``e1fa26e``)
-     - every run passes (at ``e1fa26e``)
+     - every run in the table above passes
+     - every run passes
    * - ``row_gbps`` (target 200)
-     - 208.6
-     -
+     - 222
+     - 222
    * - ``mixed_gbps``
-     - 250.8
-     -
+     - 236.7
+     - 236.7
    * - coverage (lines, branches)
-     - 98.9%, 98.7%
-     - 98.5%, 98.2%
+     - 98.9%, 98.5%
+     - 98.5%, 97.9%
    * - mutants, all drawn
      - 30 of 30
-     - 27 of 30
+     - 26 of 30, survivors below
    * - mutants, control
-     - 18 of 20 in the whole runs on the ``9601748`` and ``80f57f6`` tops
-       (19 of 20 in an earlier run), survivors below
-     - 17 of 20 in the whole runs at ``9e13afc``, ``767b8bd`` and
-       ``264498c`` (18 of 20 in an earlier run), survivors below
+     - 19 of 20, survivor below
+     - 18 of 20, survivors below
 
 Survivors and uncovered code
 ----------------------------
 
-Every survivor was given a test. Those that still survive are listed with
-the reason no test reaches them.
+Each survivor of the runs above is listed with the reason no test reaches
+it. The reasons are argued from the RTL, not proved. Lane 16 has no test
+that kills it yet; the others were given tests in earlier runs and still
+survive.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - top 108 in the runs on the ``9601748`` and ``80f57f6`` tops: ``!completes`` dropped
-       from the enable of assembly word 2's clock gate
-       (``scx_lane_port.v`` line 148)
-     - The gate then also opens when a trailer completes a beat at fill 2,
-       and writes the trailer into assembly word 2. The beat takes that
-       trailer from ``placed_word``, and every later beat that reads word 2
-       writes it first at fill 2, so the stray word is overwritten before
-       any read. This mutant was drawn for the first time in that run. The
-       argument is reasoned from the RTL, not proved.
-   * - top 103 (100 in the runs on the ``9601748`` and ``80f57f6`` tops): the lane's status
-       report reloaded every cycle
+   * - top 100 (control): the lane's status report reloaded every cycle
+       (``report_free`` stuck at 1, ``scx_lane_ring.v`` line 223)
      - The toggle handshake still takes one consistent snapshot, so a status
        change only reaches the ring sooner. The specification gives no
        minimum report latency that a test could hold it to. The real hazard,
        data changing while the ring side captures it, does not show in
        zero-delay simulation.
-   * - lane 14: write clock of history bank 1 inverted
+   * - lane 13: write clock of history bank 0 inverted at bank 1's macro
      - A read differs only when it samples the word being written in the same
        cycle, which happens only for the discarded second word of a compare
        at distance 8.
-   * - lane 16: one bit of the table index inverted
+   * - lane 15: one bit of the table index inverted (``c3_index[3]``)
      - Every user of the bit sees the same inversion, so only the order of
        the entries changes.
+   * - lane 16: ``upper_word`` stuck at 0 in the staging write enable
+       (``scx_staging.v`` line 38), so a row's second word also waits for
+       region room
+     - Room is counted in words and only a write takes it, so between a
+       row's two writes it changes only when the first write leaves a
+       region at 63 words. The second write then waits until the
+       scheduler next reads from that region, and the data and order of
+       everything sent stay the same. Only the timing of
+       a nearly full region changes, which no test measures. Open: a test
+       that holds a region at 62 words at a row's start and checks when the
+       row's second word is written.
    * - lane 20: bit 6 of the staged-word count less one stuck at 0
      - At most 64 words are ever staged, so the bit is always 0.
-   * - lane 93 (92 in the run at ``9e13afc``): ``active`` dropped from the
-       sender's busy term
-     - While a group is active its words still count as committed, so idle
-       is already low.
-   * - lane 98 in the run at ``9e13afc``: the encoder's reset of
-       ``match_distance`` removed (``scx_encoder.v`` line 147)
+   * - lane 99 (control): the encoder's reset of ``match_distance`` removed
+       (``scx_encoder.v`` line 147)
      - The first chunk after any reset is the first chunk of a block, and
        it writes ``match_distance`` of its destination before any command
        word can read it, so the value held over a reset never reaches an
-       output. This mutant was drawn for the first time in that run.
-   * - lane 101 (99 in the run at ``9e13afc``): a history read enable stuck
-       at 1
+       output.
+   * - lane 100 (control): a history read enable stuck at 1
+       (``bank_ren[3]``)
      - The extra read is never captured by the output register.
 
 Lines not covered: the encoder's release of a flush item's reservation,

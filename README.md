@@ -110,8 +110,8 @@ before routing use estimated wires.
 | Flat timing, top with six lanes, extracted | no negative slack | run 56: setup +12.4 ps at SS, hold +1.6 ps at FF (functional and capture), every mode, no pin over slew: FLAT TIMING PASS. Run 55: +26.6 ps and +1.6 ps; run 50: -9.1 and -7.2 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 50024bb, run 56, runs/make_signoff_56.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS (run 56; before it runs 48 and 50 to 55); sign-off `gatesim` passes at both levels | 50024bb, run 56, runs/make_signoff_56.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.2%, top 98.9% and 98.7%; in CI | 2f2863e, run 48 (both levels' sign-off `coverage`), runs/make_signoff_48.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 90% and 85% of control, top 100% and 95% of control; survivors listed with reasons | 2f2863e, run 48 (sign-off `mutants`); doc/verification.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 97.9%, top 98.9% and 98.5%; in CI | 4d4cf0e, run 58 (the lane's sign-off `coverage`; the top's `--only` run on the same files), runs/make_signoff_58.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 86.7% (26 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst, lane 16 without a killing test | 4d4cf0e, run 58 (sign-off `mutants`), runs/make_signoff_58.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
 | Sign-off | SIGNOFF PASS at every level | run 57 (e1fa26e, after the RTL repairs): lane SIGNOFF FAIL in the chain (27 checks pass, `slack` fails on the hold hop, T36, and `record` on the changed bench figures), then SIGNOFF OPEN with the hold row pending and the figures recorded; the top stopped in its detailed route. Run 56: lane SIGNOFF PASS and `--release` passes; top SIGNOFF FAIL on one clock pin (T32, since mended in the script). Run 55 (built in parts): top SIGNOFF PASS | e1fa26e, run 57, runs/make_signoff_57.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
