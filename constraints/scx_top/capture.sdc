@@ -5,3 +5,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common/test.sdc
+
+# rst_n against ring_clk. While test_mode is high, each lane's ring node
+# clears its ring_clk reset synchronizer from ring_rst_n (scx_lane_ring), so
+# rst_n reaches no ring_clk register. The lane's timing view is written in
+# the functional mode and still gives its rst_n pin a recovery check against
+# ring_clk, which the crossings' 1 ns bound would time from rst_n's 2.5 ns
+# test input delay (run 58: -2.76 ns at SS into each lane's rst_n pin).
+set_false_path -from [get_ports rst_n] -to [get_clocks ring_clk]
