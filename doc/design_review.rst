@@ -1036,3 +1036,40 @@ Timing closure
      - run 58: lane sign-off ``slack`` passes, setup +37.6 ps at SS and
        hold +4.5 ps at FF in every mode; ``runs/make_signoff_58.rst``.
        Before: run 57, ``runs/make_signoff_57.rst``
+   * - T37
+     - Run 58's top left two functional hold endpoints short at FF,
+       ``u_egress.skid1[25]`` and ``[26]`` into ``u_egress.out_beat[25]``
+       and ``[26]`` (the capture register clocked 97 ps after the launch
+       one at FF): -8.3 ps and -6.7 ps in the final stage and in flat
+       timing, in the functional and capture modes. The ECO saw both
+       (-5.7 ps and -4.9 ps on its parasitics) and left them, since its
+       setup guard puts no hold buffer on an endpoint with less than
+       ``ECO_SETUP_GUARD`` (30 ps) of setup slack, and these had 26.4 ps
+       and 29.8 ps. One delay cell of about 10 ps at SS would have fitted.
+     - medium
+     - Not mended. The likely mend is a guard that weighs the delay of the
+       buffer that the repair would add at SS against each endpoint's
+       setup slack, in place of a flat 30 ps, or a smaller guard in
+       ``flow/scx_top/eco.mk``; either needs the top's ECO run again
+       (about 1 h 45 min). Listed in ``signoff/pending`` as
+       ``scx_top:slack:hold/*/FF``.
+     - run 58, ``runs/make_signoff_58.rst``
+   * - T38
+     - Run 58's top sign-off failed setup in the shift and capture modes by
+       2.76 ns at SS (2.27 ns at FF) on ``rst_n`` into the ``rst_n`` pin of
+       each lane (6 endpoints). Since the ring node's reset synchronizer is
+       cleared by ``rst_n`` (T34, ``d79e902``), the lane's timing view,
+       written in the functional mode, gives that pin a recovery check
+       against ``ring_clk``; the crossings' 1 ns bound from ``clk`` to
+       ``ring_clk`` then timed it from ``rst_n``'s 2.5 ns test input delay.
+       The lane's own sign-off did not see it, since there ``test_mode``
+       at 1 selects ``ring_rst_n`` for that synchronizer.
+     - medium
+     - The top's shift and capture constraints set ``rst_n`` false to
+       ``ring_clk`` (``6921188``): with ``test_mode`` high, ``rst_n``
+       reaches no ``ring_clk`` register. Run 58's top was built with the
+       constraints before this exception; a whole ``make signoff`` with it
+       has not run.
+     - ``signoff run signoff/scx_top.toml --only
+       slack,sdc,exceptions,constrained,crossings`` on run 58's top at
+       ``6921188``; ``runs/make_signoff_58.rst``

@@ -72,3 +72,45 @@ Lane
    :alt: Run 58's routed lane from its GDS, M2 to M7 and the SRAM macros
 
 The IR map is ``scx_lane_ir.png`` (VSS).
+
+Top
+---
+
+Built on run 58's routed lane views from 04:45:30.
+
+- The clock tree (04:54:54 to 05:00:10): 3,623 delay buffers (3,489 and 64 on
+  ``clk`` leaves in two balance rounds, 48 on ``ring_clk`` leaves, the
+  rest ahead of the lanes), three leaf nets split, and
+  the check after balancing::
+
+    leaf nets over 55 ps: 2, buffers moved to their loads: 2, left over: 0
+
+  6,277 hold buffers; setup -34.4 ps and hold +5.8 ps at the stage's
+  end (placement estimates).
+- Global route end, after two final rounds: setup -23.6 ps (TNS -80.4 ps),
+  hold +10.0 ps.
+- The detailed route took 54 minutes (05:12:36 to 06:06:46): 11,790
+  violations after the first pass, 1,104, 510, 20, 3, then 2 to the last
+  pass but one, and 0 at the end.
+- The timing ECO (06:06:50 to 07:49:05): 4 cells swapped to SLVT by the
+  guard step; 10 port-leaf delay buffers (port registers' mean 667.9 ps,
+  farthest 27.7 ps from it), 3 slew repeaters and 117 hold buffers (the
+  shift mode: 18 endpoints below the margin, none after 3 rounds; the
+  functional case: 73, none after 5 rounds but two that the setup guard
+  left)::
+
+    eco left short (setup guard 26.4 ps): u_egress.out_beat[25]$_DFFE_PP_/D -5.7 ps at ff
+    eco left short (setup guard 29.8 ps): u_egress.out_beat[26]$_DFFE_PP_/D -4.9 ps at ff
+
+  The ECO route needed six of its eight rounds; the router's checker found
+  99, 45, 16, 4, 3 and 0 new markers between two nets, each round about 16
+  minutes (12 of them the scratch route).
+- The final stage, extracted::
+
+    worst slack max 9.3
+    worst slack min -8.3
+    tns min -15.0
+
+  the worst hold path ``u_egress.skid1[25]`` into ``u_egress.out_beat[25]``
+  (launch clock 351.1 ps, capture 448.5 ps at FF). 55,328 cells. GDS and
+  views by 07:53:58.

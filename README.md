@@ -8,7 +8,7 @@ lanes' framed blocks onto a 256-bit AXI4-Stream to the transport. It is built
 in ASAP7 as two hardened levels: the lane `scx_lane` (one 256x128 and five
 128x64 SRAM macros) placed six times, and the top `scx_top`.
 
-![Routed top of run 56 (make signoff from a clean checkout of 50024bb): six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
+![Routed top of run 58 (make signoff from a clean checkout of 4d4cf0e): six lanes in two mirrored rows about the spine, M2 to M7](runs/scx_top_routed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -24,34 +24,43 @@ T35): the lane's staging port now serves the scheduler's reads first and
 the token link spends a returning credit in the cycle it arrives, the
 lane's ring node refuses a BIST start from the moment `rst_n` asserts, and
 the registers that another clock domain samples enter reset on one edge.
-The top's clock-tree script now lays each leaf group's delay chain towards
-its registers (T32). `make signoff` from a clean checkout of `e1fa26e`
-(run 57, record [runs/make_signoff_57.rst](runs/make_signoff_57.rst)) has
-built the lane and its sign-off; the top was stopped in its detailed
-route so that the lane's timing ECO could run alone, so the design is not
-signed off and not released.
+`make signoff` from a clean checkout of `4d4cf0e` (run 58, record
+[runs/make_signoff_58.rst](runs/make_signoff_58.rst)) built both levels
+with these changes, the lane's global route repaired after its last
+legalization (T36) and the top's tree moving every buffer of a slow leaf
+to its loads (T32). The lane is signed off. The top is not: its sign-off failed `slack` on two
+egress hold endpoints up to 8.3 ps short at FF (T37, in
+[signoff/pending](signoff/pending)) and on `rst_n` into the lanes' `rst_n`
+pins in the test modes (T38, now a constraint exception), and `record` on
+the changed figures. Release 1.0 is not made.
 
-- Lane (run 57, `e1fa26e`): SIGNOFF OPEN, 27 checks pass and `slack` is
-  open on one scan hop 0.469 ps short of hold at FF in each mode (setup
-  +27.6 ps at SS), a row of [signoff/pending](signoff/pending); the
-  `--record` run on the same build renewed `runs/signoff.csv`. The lane's own checks
-  pass (four-state, ring reset skew bench, scan shift, IR, floorplan,
-  SLVT 3.6%, clock report). The lane's timing ECO (`flow/scx_lane/eco.mk`,
-  left out of the chain) added 3 hold buffers on the same route, but its
-  route kept 3 new M3 corner spacings after six rounds (T36), so no
-  mended lane exists.
-- Top (run 57): synthesis to global route on the routed lane's views;
-  the tree script's new check found two leaf nets over 55 ps at the
-  placement estimate (62.3 and 114.1 ps at SS), both `ring_clk` feeds of
-  two lane pins driven by the tree builder's wire buffers, and no delay
-  chain among them. Global route end -21.4 ps setup and +10.1 ps
-  hold; the ECO, whose Vt swaps mend setup on the extracted route, was not
-  reached.
+- Lane (run 58): SIGNOFF PASS, 29 checks; setup +37.6 ps at SS and hold
+  +4.5 ps at FF in every mode; `signoff run --release` passes on the same
+  build. Its own checks pass (four-state, ring reset skew bench, scan
+  shift, IR 0.322% VDD and 0.423% VSS (estimate), floorplan 13 of 13,
+  SLVT 3.6%, clock report). Route 59 minutes; lane to its views in 73.
+- Top (run 58): SIGNOFF FAIL, 28 checks pass: `clocks` 24 of 24 with
+  the tree fix (T32; no clock pin over 60 ps, port skew 34.1 ps), `drc`,
+  `lvs`, `routing`, `electrical`, `ir` (1.277%), `equiv`, `gatesim`,
+  `crossings`, `goals` and `levels` among them. `slack`: setup +9.3 ps at
+  SS in the functional mode; hold -8.3 ps at FF on `u_egress.skid1[25]`
+  into `u_egress.out_beat[25]` (2 endpoints, each mode), which the ECO's
+  setup guard left (T37); setup -2.76 ns at SS in the shift and capture
+  modes on `rst_n` into each lane's `rst_n` pin (T38). With T38's
+  exception (`6921188`), `signoff run --only slack,...` on the same build
+  leaves the hold pair alone. `record` failed on the cell area, power,
+  excepted endpoints and setup slack, which a `--record` run on the same
+  build renewed. Own checks: scan shift through 21 chains and BIST NETLIST
+  PASS; flat timing FAIL on the same hold pair (setup +14.6 ps at SS).
+  The ECO route needed six of its eight rounds (99, 45, 16, 4, 3 and 0 new
+  markers between two nets).
+- Chain time: CHAINTIME from the start to the top's last own check.
 - Lane rates (project tests `lane_rate_compressible` and
   `lane_rate_random`): 0.250 to 0.251 rows a cycle and 0.851 to 0.873
   token words a cycle with four destinations busy, against 0.25 and 0.82.
-- CI: 17 of 17 steps at `e1fa26e` (47 minutes at 4 threads) and at
-  `ee0567d` (33 minutes at 8 threads), with an empty HOME.
+- CI: 17 of 17 steps at `4d4cf0e` (31 minutes at 4 threads) and at
+  `63ab0f8` (32 minutes at 4 threads), each with an empty HOME beside run
+  58.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
@@ -59,23 +68,30 @@ swaps for setup that keep every wire, a delay buffer on each port leaf far
 ahead of the port registers' mean, slew repeaters, and hold buffers, with a
 lane-edge margin, mended in the shift mode and then once more with
 `test_mode` and `scan_en` at 0, where OpenSTA times the functional hold
-checks that the test modes hide (design review T27). Its changed nets are
-routed in a scratch copy in which every kept net is special, so that the
-router keeps those wires (design review T22); kept nets whose M1 or M2
-wires cross a new cell are routed again with them, and so are, round by
-round, the kept nets beside each marker between two nets that the router's
-checker finds in the result and not in the ECO's input (T28). The lane's
-TT and FF views carry each output's shortest clock-to-output path, which
-the top times hold with (T24); the SS view keeps the longest.
+checks that the test modes hide (design review T27). Hold buffers are not
+put on endpoints with less than `ECO_SETUP_GUARD` (30 ps) of setup slack.
+Its changed nets are routed in a scratch copy in which every kept net is
+special, so that the router keeps those wires (design review T22); kept
+nets whose M1 or M2 wires cross a new cell are routed again with them, and
+so are, round by round, the kept nets beside each marker between two nets
+that the router's checker finds in the result and not in the ECO's input
+(T28). The lane's TT and FF views carry each output's shortest
+clock-to-output path, which the top times hold with (T24); the SS view
+keeps the longest.
 
-[signoff/pending](signoff/pending) holds one row: the lane's hold miss
-above. What else stays open: the top's sign-off with the tree fix (T32);
-the five-hour goal for `make signoff` (run 56: 5 h 21 min; run 57's lane
-route alone took 2 h 07 min); the deeper form of design review T27 (the
-ECO's functional hold pass on the functional constraints themselves); the
-ECO route's cost (every round routes all released nets again, and both
-run 56's top and run 57's lane trial needed all six rounds); and the
-redesign of the top's clock tree that design review T2 leaves open.
+The lane's timing ECO (`flow/scx_lane/eco.mk`) is no longer needed and is
+left out of the chain (`ECO_scx_lane := 0` in the Makefile); it ran at
+`3b73068` on run 57's lane (`make LEVEL=scx_lane ECO=1 final`), where its
+route did not converge (T36).
+
+[signoff/pending](signoff/pending) holds one row: the top's hold pair
+(T37). What else stays open: a whole `make signoff` with T38's exception;
+the five-hour goal for `make signoff` (run 58: CHAINTIME); the deeper form
+of design review T27 (the ECO's functional hold pass on the functional
+constraints themselves); the ECO route's cost (each round routes all
+released nets again, about 16 minutes at the top); the redesign of the
+top's clock tree that design review T2 leaves open; and a test that kills
+lane mutant 16 ([doc/verification.rst](doc/verification.rst)).
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
@@ -91,29 +107,29 @@ before routing use estimated wires.
 | Sustained row payload (bench `workload`) | at least 200 Gb/s | 222 Gb/s (0.867 rows a cycle); 208.6 Gb/s before the lane repairs | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; e35d565, runs/bench_six_lanes.rst |
 | Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 236.7 Gb/s; 250.8 Gb/s before the lane repairs | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; e35d565, runs/bench_six_lanes.rst |
 | Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 to 0.251 rows a cycle; 0.851 to 0.873 words a cycle, every lane index: pass (0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc) | e1fa26e, run 57 (lane sign-off `bench`), runs/make_signoff_57.rst; before: 4bc26fc, runs/repair_tests.rst |
-| Cells, six lanes and the top | about 192,000 | 205,886 logic cells over both levels (6 x 29,376 + 29,630, sign-off); at synthesis lane 32,026 and top 32,138; placed and routed 284,415 with buffers (6 x 39,438 + 47,787, the top with 8,535 hold buffers) | 2f2863e, run 48, runs/make_signoff_48.rst |
+| Cells, six lanes and the top | about 192,000 | 205,951 logic cells over both levels (6 x 29,353 + 29,833, sign-off); at synthesis lane 31,986 and top 32,405; placed and routed 292,892 with buffers (6 x 39,594 + 55,328) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 58: setup +37.6 ps at SS, hold +4.5 ps at FF, every mode: pass (the global route repaired after its last legalization, T36). Run 57: +27.6 ps and -0.469 ps at FF on one scan hop | 4d4cf0e, run 58, runs/make_signoff_58.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 58: port skew 25.5 ps against 50 ps, clock slew 33.3 ps, mean register arrival 252.4 ps at SS (sign-off); 24 of 24 items pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Lane DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; the router left one metal spacing marker (T20), which sign-off's deck does not flag | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
-| Top after its clock tree and at global route | 0 ps | run 56 (50024bb): hold buffers 6,442 at the tree (3,314 on scan inputs, 984 on port paths, 336 at the lane edge, 1,808 others; 464 reach more than one class), 2 more in the capture mode; global route end +0.2 ps setup, +9.7 ps hold. Run 55 (6f40b0d): 7,115 at the tree (3,544, 943, 370, 2,258), -0.4 ps and +7.8 ps. Run 50: 7,035 hold buffers, +1.3 ps and +10.0 ps | 50024bb, run 56, runs/make_signoff_56.rst; 6f40b0d, run 55, runs/make_signoff_54.rst; 8146e23, run 50, runs/make_signoff_50.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 56: setup +12.4 ps at SS, hold +4.7 ps at FF, every mode and corner: pass (lane views with the parasitics read first, T31). Run 55: +26.6 ps and +5.4 ps; run 52: +20.2 ps and +1.3 ps; run 50 (no ECO): -9.1 ps and -7.0 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52; 8146e23, run 50 |
-| Top DRC, LVS, routing | clean | run 56: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 28, 15, 7, 5, 2 and 0 new markers between two nets. Run 55: pass, four rounds (the fourth by hand). Run 52: `drc` and `routing` failed on corner spacings between ECO-routed and kept nets (T28) | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; c121ddf, run 52 |
-| Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 56: sign-off `clocks` fails, 21 of 24 items: port skew passes, and one clock pin reads 74.955 ps of slew at TT in each mode (T32, in signoff/pending). Run 55: pass, 24 of 24; run 50: port skew 54.8 ps against 50 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
+| Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail, in signoff/pending (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the exception of 6921188. Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
+| Top DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 99, 45, 16, 4, 3 and 0 new markers between two nets | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 53.5% at global placement, 60.5% once routed (run 58) | 4d4cf0e, run 58, floorplan check and sign-off `placement`, runs/make_signoff_58.rst |
 | Lane outline | about 1.6:1 | 1.68:1 (159.408 x 95.04 um, 15,150 um2; the width follows the synthesized area at 54% utilization) | 4d4cf0e, run 58, floorplan check and sign-off `goals`, runs/make_signoff_58.rst; derivation 38ce113, runs/lane_outline.rst |
-| Top outline | about 3:1 | 2.81:1 (625.968 x 222.48 um, 139,265 um2 against the 139,300 um2 goal), derived in the specification | 2f2863e, run 48, floorplan check (13 of 13 pass) and sign-off `goals`, runs/make_signoff_48.rst |
+| Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's) | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals` |
 | Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
 | SLVT share | at most 25% | lane 3.6% of 39,443 cells (run 57); top 8.0% of 50,555 cells (run 56), routed | e1fa26e, run 57, and 50024bb, run 56, `scripts/check_vt.tcl`, runs/make_signoff_57.rst, runs/make_signoff_56.rst |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.322% VDD, 0.423% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 56: 1.105% VDD, 0.941% VSS (estimate); with the lane 1.513% VDD and 1.330% VSS: pass; sign-off `ir` passes. Run 55: 0.903% and 0.934% | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
-| Flat timing, top with six lanes, extracted | no negative slack | run 56: setup +12.4 ps at SS, hold +1.6 ps at FF (functional and capture), every mode, no pin over slew: FLAT TIMING PASS. Run 55: +26.6 ps and +1.6 ps; run 50: -9.1 and -7.2 ps | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst; 8146e23, run 50 |
-| Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 50024bb, run 56, runs/make_signoff_56.rst |
-| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS (run 56; before it runs 48 and 50 to 55); sign-off `gatesim` passes at both levels | 50024bb, run 56, runs/make_signoff_56.rst |
+| Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 97.9%, top 98.9% and 98.5%; in CI | 4d4cf0e, run 58 (the lane's sign-off `coverage`; the top's `--only` run on the same files), runs/make_signoff_58.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 86.7% (26 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst, lane 16 without a killing test | 4d4cf0e, run 58 (sign-off `mutants`), runs/make_signoff_58.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | run 57 (e1fa26e, after the RTL repairs): lane SIGNOFF FAIL in the chain (27 checks pass, `slack` fails on the hold hop, T36, and `record` on the changed bench figures), then SIGNOFF OPEN with the hold row pending and the figures recorded; the top stopped in its detailed route. Run 56: lane SIGNOFF PASS and `--release` passes; top SIGNOFF FAIL on one clock pin (T32, since mended in the script). Run 55 (built in parts): top SIGNOFF PASS | e1fa26e, run 57, runs/make_signoff_57.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Sign-off | SIGNOFF PASS at every level | run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
