@@ -12,4 +12,6 @@ source constraints/common/test.sdc
 # the functional mode and still gives its rst_n pin a recovery check against
 # ring_clk, which the crossings' 1 ns bound would time from rst_n's 2.5 ns
 # test input delay (run 58: -2.76 ns at SS into each lane's rst_n pin).
-set_false_path -from [get_ports rst_n] -to [get_clocks ring_clk]
+# Every clk to ring_clk crossing keeps a bound, so this one gets half the
+# test period, the budget of the other test inputs.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
