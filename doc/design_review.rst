@@ -1065,11 +1065,12 @@ Timing closure
        The lane's own sign-off did not see it, since there ``test_mode``
        at 1 selects ``ring_rst_n`` for that synchronizer.
      - medium
-     - The top's shift and capture constraints set ``rst_n`` false to
-       ``ring_clk`` (``6921188``): with ``test_mode`` high, ``rst_n``
-       reaches no ``ring_clk`` register. Run 58's top was built with the
-       constraints before this exception; a whole ``make signoff`` with it
-       has not run.
-     - ``signoff run signoff/scx_top.toml --only
-       slack,sdc,exceptions,constrained,crossings`` on run 58's top at
-       ``6921188``; ``runs/make_signoff_58.rst``
+     - The top's shift and capture constraints bound ``rst_n`` to
+       ``ring_clk`` at 5 ns, half the test period (``ca45636``): with
+       ``test_mode`` high, ``rst_n`` reaches no ``ring_clk`` register. A
+       false path (``6921188``) left the crossing without a bound, which
+       sign-off's ``constrained`` check fails. Run 58's top was built with
+       the constraints before this exception; a whole ``make signoff`` with
+       it has not run.
+     - ``signoff run signoff/scx_top.toml --only ...`` on run 58's top at
+       ``6921188`` and ``ca45636``; ``runs/make_signoff_58.rst``

@@ -1,19 +1,19 @@
 Integration notes
 =================
 
-Brucite-SCX is delivered as one hard macro, ``scx_top``, 625.97 x 222.48 um,
-that contains six copies of the hard macro ``scx_lane`` (161.136 x 95.04
-um). You place ``scx_top`` whole. This page gives what you need to place it,
-time it, feed it and test it. Each figure names the run and commit that
-made it. The runs are recorded in ``runs/``. A figure marked pending will
-come from the next full ``make signoff`` run. Run 57 (``e1fa26e``,
-``runs/make_signoff_57.rst``), the first after the lane's throughput and
-reset repairs, built the lane at 159.408 x 95.04 um (its outline follows
-its synthesized area at 54% utilization) and did not sign it off: one scan
-hop is 0.469 ps short of hold at FF (design review T36). Its top was
-stopped in its detailed route. The figures below that name run
-56 (``50024bb``) are of the design before those repairs, so release 1.0 has
-not been made. The release notes list what is open.
+Brucite-SCX is delivered as one hard macro, ``scx_top``, 620.784 x 222.48
+um, that contains six copies of the hard macro ``scx_lane`` (159.408 x
+95.04 um). You place ``scx_top`` whole. This page gives what you need to
+place it, time it, feed it and test it. Each figure names the run and
+commit that made it. The runs are recorded in ``runs/``. Run 58
+(``4d4cf0e``, ``runs/make_signoff_58.rst``), the first ``make signoff``
+after the lane's throughput and reset repairs, signed off the lane; the
+top failed sign-off on two egress hold endpoints (design review T37) and
+on a test-mode reset bound since mended in the constraints (T38), so
+release 1.0 has not been made. Figures that name an earlier run (56 and
+before, ``50024bb`` and before) are of the design before those repairs,
+where the lane was 161.136 um wide and the top 625.968 um. The release
+notes list what is open.
 
 Pins
 ----
@@ -271,18 +271,18 @@ must budget it yourself.
      - Run and commit
    * - ``scx_lane``
      - 0.63
-     - 0.408
-     - 0.389
-     - run 56 (``50024bb``), own checks
+     - 0.322
+     - 0.423
+     - run 58 (``4d4cf0e``), own checks
    * - ``scx_top``
      - 2.38
-     - 1.105
-     - 0.941
-     - run 56 (``50024bb``), own checks
+     - 1.195
+     - 1.096
+     - run 58 (``4d4cf0e``), own checks
    * - both
      - 3.0
-     - 1.513
-     - 1.330
+     - 1.517
+     - 1.519
      - sum of the two rows
 
 Both maps are estimates: the SRAMs have typical views only, and their
@@ -290,8 +290,7 @@ power is taken at 1.5 mW per 128x64 and 2.5 mW per 256x128 macro.
 The worst pins of the two levels lie in different places, so the sum
 bounds the block's drop from above. The block's own figure has not been
 computed. The sign-off's own IR check, at its own power and limits, passes
-at both levels (run 48: lane 0.488%, top 1.254%; run 56: ``ir`` passes at
-both levels, its figures not copied here).
+at both levels (run 58: lane 0.488%, top 1.277%).
 
 Test access
 -----------

@@ -49,66 +49,66 @@ Sign-off state
 --------------
 
 Release 1.0 has not been made. The RTL changed after run 56 for the lane's
-throughput and two reset faults (design review T33 to T35). Run 57
-(``runs/make_signoff_57.rst``, ``e1fa26e``) built the new lane, which
-passes every check but ``slack`` (one scan hop 0.469 ps short of hold at
-FF, T36) and ``record`` (its figures renewed after the run); its top was
-stopped in its detailed route. The tables below are run 56's, on the RTL before the
-repairs: the lane was signed off and the top failed one check.
+throughput and two reset faults (design review T33 to T35). Run 58
+(``runs/make_signoff_58.rst``, ``make signoff`` from a clean checkout of
+``4d4cf0e``) built both levels with those changes.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run 56's sign-off
+     - Run 58's sign-off
    * - ``scx_lane``
-     - SIGNOFF PASS: 29 checks pass, setup +29.7 ps at SS, hold +1.6 ps
+     - SIGNOFF PASS: 29 checks pass, setup +37.6 ps at SS, hold +4.5 ps
        at FF; ``signoff run --release`` passes on the same build
    * - ``scx_top``
-     - SIGNOFF FAIL: 29 checks pass (setup +12.4 ps at SS, hold +4.7 ps
-       at FF, ``drc``, ``lvs``, ``routing``, ``electrical``, ``ir``,
-       ``equiv``, ``rtl``, ``gatesim`` and ``goals`` among them) and
-       ``clocks`` fails: one clock pin at 74.955 ps of slew at TT against
-       60 ps (design review T32); ``signoff run --release`` fails the same
-       way
+     - SIGNOFF FAIL: 28 checks pass (``clocks`` 24 of 24, ``drc``,
+       ``lvs``, ``routing``, ``electrical``, ``ir``, ``equiv``,
+       ``gatesim``, ``crossings``, ``goals`` and ``levels`` among them);
+       ``slack`` fails on two egress hold endpoints 8.3 ps short at FF
+       (T37) and on ``rst_n`` into the lanes' ``rst_n`` pins in the test
+       modes (T38, since bounded in the constraints), and ``record`` on
+       changed figures
 
-.. list-table:: The project's own checks, run 56
+.. list-table:: The project's own checks, run 58
    :header-rows: 1
 
    * - Check
      - Result
    * - Four-state run
-     - pass, 13,018 ``clk`` edges
+     - pass, 13,005 ``clk`` and 1,298 ``ring_clk`` edges checked
+   * - Ring reset skew bench
+     - pass (CONFIG RESET PASS)
    * - Scan shift, final netlists
      - pass: lane 4 chains, top 21 chains (lanes as chain models)
    * - BIST through the ring, final netlists
      - pass (BIST NETLIST PASS)
    * - Flat timing, extracted
-     - pass: setup +12.4 ps at SS, hold +1.6 ps at FF, every mode, no pin
-       over slew
+     - fail: setup +14.6 ps at SS, hold -8.3 ps at FF on the egress pair
+       of T37, no pin over slew
    * - IR drop at 1.25 times peak, lane (0.63%)
-     - pass: 0.408% VDD, 0.389% VSS (estimate)
+     - pass: 0.322% VDD, 0.423% VSS (estimate)
    * - IR drop at 1.25 times peak, top (2.38%)
-     - pass: 1.105% VDD, 0.941% VSS (estimate)
+     - pass: 1.195% VDD, 1.096% VSS (estimate); with the lane 1.517% and
+       1.519%, against 3%
    * - Floorplan and Vt
-     - pass at both levels (SLVT 3.4% in the lane, 8.0% in the top)
+     - pass at both levels (SLVT 3.6% in the lane, 8.3% in the top)
    * - Hand-off views
      - HANDOFF PASS: both levels gathered by ``make handoff``
 
-Added, the two levels' worst drops come to 0.408% + 1.105% = 1.513% on
-VDD and 0.389% + 0.941% = 1.330% on VSS, against the 3% limit. The design
-is released only when one release run gives SIGNOFF PASS at both levels
-and the checks above pass.
+The design is released only when one release run gives SIGNOFF PASS at
+both levels and the checks above pass.
 
 Open items
 ----------
 
-``signoff/pending`` holds one row, ``scx_lane:slack:hold/*/FF`` (T36;
-the lane's timing ECO, tried on run 57's route, left 3 new corner spacings
-after six route rounds).
-The top's clock slew miss of run 56 (T32) is mended in the tree script and
-waits for a sign-off of the routed top. Also open: ``make signoff`` within five hours (run 56: 5 h 21 min,
-on a machine that ran CI and both release runs beside it); the timing
-ECO's functional hold pass on the functional constraints themselves
-(design review T27); the ECO route's cost, six rounds that each route
-every released net again; the top's clock-tree redesign (T2).
+``signoff/pending`` holds one row, ``scx_top:slack:hold/*/FF`` (design
+review T37): two egress hold endpoints up to 8.3 ps short at FF, which the
+top's ECO left because its setup guard (30 ps) refused their hold buffers.
+The top's test-mode setup miss on ``rst_n`` (T38) is settled by a
+constraint exception that a whole ``make signoff`` has not yet run with.
+Also open: ``make signoff`` within five hours (run 58: 5 h 06 min); the
+timing ECO's functional hold pass on the functional constraints themselves
+(design review T27); the ECO route's cost (six rounds of about 16 minutes
+in run 58); the top's clock-tree redesign (T2); a test that kills lane
+mutant 16 (:doc:`verification`).

@@ -652,8 +652,18 @@ lanes' outlines included at the top.
      - 1 (router); sign-off ``drc``, ``lvs``, ``routing`` pass
      - lane 15,150
      - :doc:`make_signoff_58`
+   * - 58
+     - top
+     - same chain, on run 58's routed lane: ECO in six route rounds; ``SIGNOFF FAIL scx_top``, 28 checks pass (``clocks`` among them), ``slack`` fails on two egress hold endpoints (T37) and on ``rst_n`` in the test modes (T38), ``record`` on changed figures; chain 5 h 06 min
+     - +9.3 (sign-off, SS)
+     - 0
+     - -8.3 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off ``drc``, ``lvs``, ``routing`` pass
+     - top 138,112
+     - :doc:`make_signoff_58`
 
-Run 58 (:doc:`make_signoff_58`) is the chain after the global route fix of design review T36. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

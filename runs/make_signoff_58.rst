@@ -114,3 +114,56 @@ Built on run 58's routed lane views from 04:45:30.
   the worst hold path ``u_egress.skid1[25]`` into ``u_egress.out_beat[25]``
   (launch clock 351.1 ps, capture 448.5 ps at FF). 55,328 cells. GDS and
   views by 07:53:58.
+- Sign-off (``scripts/signoff_all.sh --part top``, from about 07:55, 39
+  minutes)::
+
+    SIGNOFF FAIL scx_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+  ``clocks`` passes 24 of 24 (port skew 34.1 ps, worst clock slew
+  29.4 ps, mean arrival 635.7 ps at SS); ``drc``, ``lvs``, ``routing``,
+  ``electrical``, ``ir`` (1.277%), ``equiv``, ``gatesim``, ``crossings``,
+  ``constrained``, ``goals`` and ``levels`` pass. ``slack`` fails 9 of 60
+  items::
+
+    fail hold/func/FF: -0.008284 ns (at least 0), u_egress.skid1[25]$_DFF_P_/QN to u_egress.out_beat[25]$_DFFE_PP_/D; 2 of 20345 endpoints miss, by 0.01498 ns in all
+    fail setup/shift/SS: -2.7623 ns (at least 0), rst_n to gen_lane[2].u_lane/rst_n; 6 of 20361 endpoints miss, by 15.58 ns in all
+
+  the hold pair in every mode (T37) and the ``rst_n`` paths in the shift
+  and capture modes at every corner (T38); setup +9.3 ps at SS in the
+  functional mode. ``record`` fails on four figures: cell area 7,884 um2
+  (7,405 recorded), power 344.8 mW (337.3), excepted endpoints 2,034
+  (2,010) and setup slack.
+- The top's checks beside the sign-off: scan shift through 21 chains
+  (327 s) and BIST NETLIST PASS (151 s) pass; flat timing fails on the
+  same hold pair::
+
+    mode     corner   setup_ps    hold_ps    cross_setup     cross_hold    slews
+    func     ss        14.6       21.5           14.6           52.8        0
+    func     ff       151.5       -8.3          342.6            5.9        0
+    capture  ff       879.6       -8.3         1680.1            5.9        0
+
+- After the sign-off: IR map 1.195% VDD at ``clkbuf_delay_1923`` (80.2,
+  113.1 um) and 1.096% VSS at 1.25 times peak, against 2.38% (estimate;
+  with the lane's, 1.517% and 1.519% against 3%); floorplan 13 of 13
+  (channels 10.03 um); SLVT 8.3% of 55,328 cells; clock report. The chain
+  ended at 08:39:15, 5 h 06 min after its start::
+
+    SIGNOFF ALL FAIL: 2 of 16 steps failed
+
+  the top's sign-off and flat timing. The top's IR map is
+  ``scx_top_ir.png`` (VDD).
+
+.. image:: scx_top_routed.png
+   :alt: Run 58's routed top from its GDS, M2 to M7
+
+After the chain
+---------------
+
+On run 58's build, in a clone at later commits (``build/`` linked to the
+same folder, each run with its own ``--out``):
+
+- At ``6921188`` (T38 as a false path), ``--only
+  slack,sdc,exceptions,constrained,crossings``: ``slack`` then failed only
+  on the hold pair (57 of 60), but ``constrained`` failed, since the false
+  path left the ``clk`` to ``ring_clk`` crossing into the lanes' ``rst_n``
+  pins without a bound.

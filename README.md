@@ -54,7 +54,11 @@ the changed figures. Release 1.0 is not made.
   PASS; flat timing FAIL on the same hold pair (setup +14.6 ps at SS).
   The ECO route needed six of its eight rounds (99, 45, 16, 4, 3 and 0 new
   markers between two nets).
-- Chain time: CHAINTIME from the start to the top's last own check.
+- Chain time: 5 h 06 min (03:32:50 to 08:39:15) from the start to the
+  top's last own check, against the 5 h goal; `SIGNOFF ALL FAIL: 2 of 16
+  steps failed` (the top's sign-off and flat timing). Own checks of the
+  top: IR 1.195% VDD and 1.096% VSS (estimate), floorplan 13 of 13, SLVT
+  8.3% of 55,328 cells, clock report.
 - Lane rates (project tests `lane_rate_compressible` and
   `lane_rate_random`): 0.250 to 0.251 rows a cycle and 0.851 to 0.873
   token words a cycle with four destinations busy, against 0.25 and 0.82.
@@ -86,7 +90,7 @@ route did not converge (T36).
 
 [signoff/pending](signoff/pending) holds one row: the top's hold pair
 (T37). What else stays open: a whole `make signoff` with T38's exception;
-the five-hour goal for `make signoff` (run 58: CHAINTIME); the deeper form
+the five-hour goal for `make signoff` (run 58: 5 h 06 min); the deeper form
 of design review T27 (the ECO's functional hold pass on the functional
 constraints themselves); the ECO route's cost (each round routes all
 released nets again, about 16 minutes at the top); the redesign of the
@@ -119,10 +123,10 @@ before routing use estimated wires.
 | Lane utilization at start | 54% | 53.5% at global placement, 60.5% once routed (run 58) | 4d4cf0e, run 58, floorplan check and sign-off `placement`, runs/make_signoff_58.rst |
 | Lane outline | about 1.6:1 | 1.68:1 (159.408 x 95.04 um, 15,150 um2; the width follows the synthesized area at 54% utilization) | 4d4cf0e, run 58, floorplan check and sign-off `goals`, runs/make_signoff_58.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's) | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals` |
-| Top channels | at most 12 um | 10.03 um | 2f2863e, run 48, floorplan check, runs/make_signoff_48.rst |
-| SLVT share | at most 25% | lane 3.6% of 39,443 cells (run 57); top 8.0% of 50,555 cells (run 56), routed | e1fa26e, run 57, and 50024bb, run 56, `scripts/check_vt.tcl`, runs/make_signoff_57.rst, runs/make_signoff_56.rst |
+| Top channels | at most 12 um | 10.03 um | 4d4cf0e, run 58, runs/make_signoff_58.rst, floorplan check |
+| SLVT share | at most 25% | lane 3.6% of 39,594 cells; top 8.3% of 55,328 cells, routed | 4d4cf0e, run 58, runs/make_signoff_58.rst, `scripts/check_vt.tcl` |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.322% VDD, 0.423% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 56: 1.105% VDD, 0.941% VSS (estimate); with the lane 1.513% VDD and 1.330% VSS: pass; sign-off `ir` passes. Run 55: 0.903% and 0.934% | 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 58: 1.195% VDD, 1.096% VSS (estimate); with the lane 1.517% VDD and 1.519% VSS: pass; sign-off `ir` passes (1.277%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
