@@ -167,3 +167,23 @@ same folder, each run with its own ``--out``):
   on the hold pair (57 of 60), but ``constrained`` failed, since the false
   path left the ``clk`` to ``ring_clk`` crossing into the lanes' ``rst_n``
   pins without a bound.
+- At ``ca45636`` (T38 as a 5 ns bound), ``signoff run -j 8
+  signoff/scx_top.toml --only
+  placement,size,power,slack,exceptions,constrained,sdc,record --record``
+  (08:38 to 08:54)::
+
+    SIGNOFF PARTIAL scx_top (not signed off): 6 passed; open: slack; not applicable: record; ...
+
+  ``slack`` is open on the hold pair alone (57 of 60, the pending row of
+  T37); the test modes' setup passes; ``constrained`` passes 26 of 26.
+  It wrote the top's 12 layout figures to ``runs/signoff.csv``: cell
+  area 7,884 um2, power 344.8 mW, setup +9.3 ps, hold -8.3 ps, 14
+  exceptions over 2,046 endpoints, 32,405 cells at synthesis.
+
+What was not run
+----------------
+
+A whole ``make signoff`` with T38's bound (its layout stages read the
+test constraints for their hold repairs, so the top would be rebuilt), a
+mend of T37, and the top's ``--release`` run, which cannot pass while
+``slack`` is open.

@@ -20,16 +20,16 @@ scx_top,bench_mixed_gbps,236.7
 scx_top,bench_row_gbps,222
 scx_top,bench_rows_per_cycle,0.867
 scx_top,bench_tokens_per_row,4.501
-scx_top,cell_area_um2,7405.02
-scx_top,core_area_um2,137437
-scx_top,die_area_um2,139265
-scx_top,excepted_endpoints,2010
-scx_top,exceptions,12
-scx_top,hold_slack_ns,0.005365
-scx_top,max_delays_ns,1
+scx_top,cell_area_um2,7883.99
+scx_top,core_area_um2,136295
+scx_top,die_area_um2,138112
+scx_top,excepted_endpoints,2046
+scx_top,exceptions,14
+scx_top,hold_slack_ns,-0.008284
+scx_top,max_delays_ns,6
 scx_top,period_ns,1
-scx_top,power_mw,337.323
-scx_top,setup_slack_ns,0.026649
-scx_top,synth_cells,32138
-scx_top,timed_endpoints,62069
+scx_top,power_mw,344.839
+scx_top,setup_slack_ns,0.009284
+scx_top,synth_cells,32405
+scx_top,timed_endpoints,62075
 scx_top,wire_length_um,584386

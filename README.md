@@ -46,11 +46,13 @@ the changed figures. Release 1.0 is not made.
   SS in the functional mode; hold -8.3 ps at FF on `u_egress.skid1[25]`
   into `u_egress.out_beat[25]` (2 endpoints, each mode), which the ECO's
   setup guard left (T37); setup -2.76 ns at SS in the shift and capture
-  modes on `rst_n` into each lane's `rst_n` pin (T38). With T38's
-  exception (`6921188`), `signoff run --only slack,...` on the same build
-  leaves the hold pair alone. `record` failed on the cell area, power,
-  excepted endpoints and setup slack, which a `--record` run on the same
-  build renewed. Own checks: scan shift through 21 chains and BIST NETLIST
+  modes on `rst_n` into each lane's `rst_n` pin (T38). With T38's bound
+  in the test constraints (`ca45636`), `signoff run --only
+  placement,size,power,slack,exceptions,constrained,sdc,record --record`
+  on the same build passes all but `slack`, which is open on the hold
+  pair alone, and renewed the top's figures in `runs/signoff.csv`
+  (`record` had failed on the cell area, power, excepted endpoints and
+  setup slack). Own checks: scan shift through 21 chains and BIST NETLIST
   PASS; flat timing FAIL on the same hold pair (setup +14.6 ps at SS).
   The ECO route needed six of its eight rounds (99, 45, 16, 4, 3 and 0 new
   markers between two nets).
@@ -117,7 +119,7 @@ before routing use estimated wires.
 | Lane DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; the router left one metal spacing marker (T20), which sign-off's deck does not flag | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail, in signoff/pending (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the exception of 6921188. Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail, in signoff/pending (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the bound of ca45636 (sign-off `--only` run). Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Top DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 99, 45, 16, 4, 3 and 0 new markers between two nets | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 53.5% at global placement, 60.5% once routed (run 58) | 4d4cf0e, run 58, floorplan check and sign-off `placement`, runs/make_signoff_58.rst |
@@ -143,7 +145,7 @@ step's log in `build/ci/`, and closes with `N passed, N failed`. It took
 31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
 routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
 and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
-top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build; 17 passed, with the ring reset bench and its bad case, at e1fa26e in 47 minutes at 4 threads with an empty HOME beside run 57's lane build); set `THREADS` to use another count.
+top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build; 17 passed, with the ring reset bench and its bad case, at e1fa26e in 47 minutes at 4 threads with an empty HOME beside run 57's lane build; 17 passed at 4d4cf0e in 31 minutes and at 63ab0f8 in 32 minutes, at 4 threads with an empty HOME beside run 58); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
