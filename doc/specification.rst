@@ -717,7 +717,11 @@ that scan neighbours share their clock path and need no hold buffer.
 
 Hold is repaired in the functional mode and then in the capture and shift
 modes, at both levels, before routing. Only the test modes time the reset
-inputs into their bypassed synchronizers. The repairs see the lane's SRAM
+inputs into their bypassed synchronizers. In the top's test modes ``rst_n``
+is bounded at 5 ns against ``ring_clk``: the lane's view, written in the
+functional mode, gives the lane's ``rst_n`` pin a recovery check against
+``ring_clk``, which no register has while ``test_mode`` is high (design
+review T38). The repairs see the lane's SRAM
 clock pins with 25 ps of hold uncertainty, because extraction moved the
 SRAM data-in hold checks further than the repairs' margins on estimated
 wires.
