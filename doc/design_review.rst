@@ -1040,12 +1040,13 @@ Timing closure
      - Run 58's top left two functional hold endpoints short at FF,
        ``u_egress.skid1[25]`` and ``[26]`` into ``u_egress.out_beat[25]``
        and ``[26]`` (the capture register clocked 97 ps after the launch
-       one at FF): -8.3 ps and -6.7 ps in the final stage and in flat
-       timing, in the functional and capture modes. The ECO saw both
-       (-5.7 ps and -4.9 ps on its parasitics) and left them, since its
-       setup guard puts no hold buffer on an endpoint with less than
-       ``ECO_SETUP_GUARD`` (30 ps) of setup slack, and these had 26.4 ps
-       and 29.8 ps. One delay cell of about 10 ps at SS would have fitted.
+       one at FF): -8.3 ps and -6.7 ps in the final stage, in flat timing
+       (functional and capture modes) and at sign-off (every mode). The
+       ECO saw both (-5.7 ps and -4.9 ps on its parasitics) and left
+       them, since its setup guard puts no hold buffer on an endpoint with
+       less than ``ECO_SETUP_GUARD`` (30 ps) of setup slack, and these had
+       26.4 ps and 29.8 ps. Whether one hold buffer would fit in that
+       setup slack at SS was not measured.
      - medium
      - Not mended. The likely mend is a guard that weighs the delay of the
        buffer that the repair would add at SS against each endpoint's

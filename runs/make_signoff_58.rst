@@ -180,6 +180,30 @@ same folder, each run with its own ``--out``):
   area 7,884 um2, power 344.8 mW, setup +9.3 ps, hold -8.3 ps, 14
   exceptions over 2,046 endpoints, 32,405 cells at synthesis.
 
+Other runs of the session
+-------------------------
+
+- The top's bench figures, before the chain's top sign-off:
+  ``signoff run -j 2 signoff/scx_top.toml --only bench --record`` at
+  ``4d4cf0e`` (03:36 to 03:43) wrote 222 Gb/s, 236.7 Gb/s mixed and 0.867
+  rows a cycle to ``runs/signoff.csv`` (``d25e142``).
+- The lane's release run on run 58's build at ``2512edf``, ``signoff run
+  -j 4 signoff/scx_lane.toml --release`` (05:01 to about 05:30, beside the
+  top's build): ``SIGNOFF PASS scx_lane: 29 passed``, ``report.json``
+  release true.
+- The top's RTL checks, ``signoff run -j 6 signoff/scx_top.toml --only
+  lock,design,bench,coverage,mutants`` at ``298a8a4`` (06:46 to 07:00,
+  beside the top's ECO): 5 passed; coverage 98.9% of lines and 98.5% of
+  branches, mutants 30 of 30 and 19 of 20 control (the survivor is listed
+  in ``doc/verification.rst``).
+- ``scripts/signoff_all.sh`` of ``6dfdfdb`` tried on a stub tree in
+  ``/tmp`` (stub ``signoff``, ``openroad`` and check scripts): the three
+  top checks ran beside the stub sign-off, and a failing flat timing stub
+  was counted (``SIGNOFF ALL FAIL: 1 of 9 steps failed``).
+- CI with an empty HOME at 4 threads: ``4d4cf0e`` 17 passed in 31
+  minutes (03:34 to 04:04), ``63ab0f8`` 17 passed in 32 minutes (05:57 to
+  06:29), ``500cc47`` 17 passed in 32 minutes (08:42 to 09:13).
+
 What was not run
 ----------------
 
