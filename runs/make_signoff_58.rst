@@ -192,7 +192,7 @@ Other runs of the session
   top's build): ``SIGNOFF PASS scx_lane: 29 passed``, ``report.json``
   release true.
 - The top's RTL checks, ``signoff run -j 6 signoff/scx_top.toml --only
-  lock,design,bench,coverage,mutants`` at ``298a8a4`` (06:46 to 07:00,
+  lock,design,bench,coverage,mutants`` at ``2512edf`` (06:46 to 07:00,
   beside the top's ECO): 5 passed; coverage 98.9% of lines and 98.5% of
   branches, mutants 30 of 30 and 19 of 20 control (the survivor is listed
   in ``doc/verification.rst``).
