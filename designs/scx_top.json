@@ -56,7 +56,8 @@
       "+test=ring_reset",
       "+test=config",
       "+test=bist",
-      "+test=bist_fault +sram_stuck_rf=4133"
+      "+test=bist_fault +sram_stuck_rf=4133",
+      "+test=dispatch_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -216,8 +216,8 @@ The target is 200 Gb/s of row payload on evenly hashed random-byte rows,
    * - Row input
      - 1.00 rows per cycle
    * - Dispatch, four credits per lane
-     - 0.92 rows per cycle on compressible rows with the reset map
-       (scratch bench at ``e1fa26e``; credit loops of 5 to 11 cycles)
+     - at least 0.97 rows per cycle on compressible rows with the reset map
+       and 6 lanes, and 0.98 with 8 lanes
    * - Compressors, 6 lanes at one chunk per cycle
      - 1.50 rows per cycle (2.00 with 8 lanes)
    * - Output, 4 words a beat
@@ -234,8 +234,12 @@ A lane with every bucket mapped to its four destinations takes at least
 zero), where neither its token link nor the output binds, and sends at
 least 0.82 token words a cycle of random rows. The testbench's
 ``lane_rate_compressible`` and ``lane_rate_random`` runs hold every lane
-index to these minimums. At ``e1fa26e`` they measured 0.250 to 0.251 rows
-and 0.851 to 0.873 words a cycle.
+index to these minimums.
+
+The testbench's ``dispatch_rate`` run offers a new compressible row in every
+cycle with the reset map, ``KEY_OFFSET`` 0 and ``m_axis_tready`` held high,
+and counts the rows taken at ``s_axis`` over 20,000 cycles after 4,000 of
+warm-up. It fails below 0.97 rows a cycle.
 
 The testbench prints ``FIGURE row_gbps N`` from its sustained run.
 
@@ -533,13 +537,22 @@ Lane input and staging
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A row on the lane's row port in cycle ``c`` is in the edge register at
-``c+1`` and in the row buffer at ``c+2``. Its first staging write can be at
-``c+2``, and its credit is on ``row_credit`` in the cycle after its second
-write, at ``c+4`` to ``c+6``. The scheduler's read takes the port first,
-and the row-buffer head is written in the cycles without a read while BIST
-is not running. Its first write waits until its destination's region has
-room for two words (62 staged words or fewer). Because the scheduler reads
-at most every other cycle, the second write follows within two cycles.
+``c+1`` and in the row buffer at ``c+2``. The oldest row is written to
+staging while BIST is not running, its lower word first. A row that finds
+the row buffer empty takes that first write from the edge register at
+``c+1``, and its second write from its entry. The first write waits until
+the destination's region has room for two words (62 staged words or
+fewer). The credit is on ``row_credit`` in the cycle after the second
+write.
+
+While fewer than 32 words are staged over all four regions, a write takes
+the port ahead of the scheduler's read, so a row's two writes fall in
+consecutive cycles. A row that finds the buffer empty then returns its
+credit at ``c+3``, and rows leave the buffer at the dispatch rate. With 32
+or more staged, the compressor binds, and the scheduler's read takes the
+port first. The head is then written in the cycles without a read, and
+because the scheduler reads at most every other cycle, the second write
+follows within two cycles.
 After the synchronized reset is released, the four credits are granted on
 the next four cycles. A returned credit that meets a grant is delayed, never
 lost.

@@ -893,6 +893,43 @@ module scx_top_tb;
         expect_lanes_idle(what);
     endtask
 
+    // Dispatch rate with the reset map
+    localparam int DISPATCH_WARM_CYCLES = 4000;
+    localparam int DISPATCH_WINDOW_CYCLES = 20000;
+
+    task automatic run_dispatch_rate();
+        longint unsigned first_rows;
+        real rows;
+        real rate;
+        start_up();
+        row_mode = 4;
+
+        // Measure with a new row offered in every cycle
+        traffic_stop = 1'b0;
+        fork
+            traffic();
+        join_none
+        cycles(DISPATCH_WARM_CYCLES);
+        first_rows = scoreboard.accepted_rows;
+        cycles(DISPATCH_WINDOW_CYCLES);
+        rows = real'(scoreboard.accepted_rows - first_rows);
+        rate = rows / DISPATCH_WINDOW_CYCLES;
+        $display("dispatch rate: %0.0f rows in %0d cycles, %0.3f rows a cycle", rows, DISPATCH_WINDOW_CYCLES, rate);
+        $display("FIGURE dispatch_rows_per_cycle %0.3f", rate);
+
+        // Close the batch and check the output
+        stop_traffic();
+        end_batch_and_drain("dispatch rate");
+        row_mode = 0;
+        if (rate < 0.97)
+            bench_fail($sformatf("dispatch rate: %0.3f rows a cycle is below 0.97", rate));
+
+        // Wait out the 10 ring cycles a lane's idle state may take to reach the ring.
+        // Lane 0 is read first, and right after the last beat it can still read busy.
+        cycles(10 + int'(10.0 * RING_PERIOD / period));
+        expect_lanes_idle("dispatch rate");
+    endtask
+
     // Write the bucket map without a read back
     task automatic write_map(input logic [4:0] map [BUCKETS], input string what);
         int unsigned first;
@@ -1051,6 +1088,7 @@ module scx_top_tb;
             "lane_rate_compressible": run_lane_rate(1'b1);
             "lane_rate_random": run_lane_rate(1'b0);
             "bist_reset": run_bist_reset();
+            "dispatch_rate": run_dispatch_rate();
             default: bench_fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -5,6 +5,7 @@ module scx_chunk_sched (
     input rst_n,
     input hold,
 
+    input write_request,
     input write_active,
     input [1:0] write_dest,
     output [3:0] region_room,
@@ -63,9 +64,15 @@ module scx_chunk_sched (
     wire [1:0] grant = last_grant + 2'd1 + offset;
     wire grant_flush = flush_pending[grant];
 
+    // Count the staged words of every destination
+    reg [8:0] staged_total;
+    wire write_first = (staged_total < 9'd32);
+
     // Issue at most every other cycle, so a word's two chunks never meet the next item.
-    // The staging port serves this read ahead of any write.
-    wire take = (rotated != 4'd0) && !issued && !hold;
+    // While fewer than 32 words are staged, a row write takes the staging port first,
+    // so rows leave the row buffer at the dispatch rate. With more staged, the
+    // compressor binds, and this read takes the port ahead of any write.
+    wire take = (rotated != 4'd0) && !issued && !hold && (grant_flush || !(write_first && write_request));
     wire take_word = take && !grant_flush;
     wire take_flush = take && grant_flush;
 
@@ -87,10 +94,17 @@ module scx_chunk_sched (
         if (!rst_n) begin
             last_grant <= 2'd3;
             issued <= 1'b0;
+            staged_total <= 9'd0;
         end else begin
             issued <= take;
             if (take)
                 last_grant <= grant;
+
+            // A write and a read never share a cycle
+            if (write_active)
+                staged_total <= staged_total + 9'd1;
+            else if (take_word)
+                staged_total <= staged_total - 9'd1;
         end
     end
 

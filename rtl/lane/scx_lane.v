@@ -87,6 +87,7 @@ module scx_lane (
     // Staging buffer
     wire bist_running;
     wire [3:0] region_room;
+    wire write_request;
     wire write_active;
     wire read_valid;
     wire [1:0] read_dest;
@@ -111,6 +112,7 @@ module scx_lane (
         .head_close(head_close),
         .region_room(region_room),
         .row_written(row_written),
+        .write_request(write_request),
         .write_active(write_active),
         .read_valid(read_valid),
         .read_dest(read_dest),
@@ -143,6 +145,7 @@ module scx_lane (
         .clk(clk),
         .rst_n(clk_rst_n),
         .hold(bist_running),
+        .write_request(write_request),
         .write_active(write_active),
         .write_dest(head_dest),
         .region_room(region_room),

@@ -57,7 +57,10 @@ module scx_lane_input (
     reg [1:0] read_ptr;
     reg [2:0] used;
 
-    assign head_valid = (used != 3'd0);
+    // Offer a row from the edge register while the buffer is empty
+    wire head_from_edge = (used == 3'd0);
+
+    assign head_valid = !head_from_edge || edge_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -171,9 +174,11 @@ module scx_lane_input (
         end
     endgenerate
 
-    // Offer the oldest row to staging
-    assign head_data = entry_data[read_ptr];
-    assign head_dest = entry_dest[read_ptr];
+    // Offer the oldest row to staging.
+    // A row in the edge register can take its first write there, so its
+    // credit returns a cycle sooner. Its second write comes from its entry.
+    assign head_data = head_from_edge ? edge_data : entry_data[read_ptr];
+    assign head_dest = head_from_edge ? edge_dest : entry_dest[read_ptr];
 
     // Pass a mark made in the cycle of the second write straight to staging,
     // because the entry is freed at the end of that cycle.

@@ -12,6 +12,7 @@ module scx_staging (
     input head_close,
     input [3:0] region_room,
     output row_written,
+    output write_request,
     output write_active,
 
     input read_valid,
@@ -31,11 +32,13 @@ module scx_staging (
 );
 
     // Write the head row's two words in cycles without a read
-    // The scheduler reads at most every other cycle, so the writes always get
-    // the cycles between its reads.
+    // The scheduler holds its read back while few words are staged, so a row
+    // then leaves the row buffer in two consecutive cycles. Otherwise it reads
+    // at most every other cycle, and the writes get the cycles between.
     reg upper_word;
 
-    assign write_active = head_valid && !hold && !read_valid && (upper_word || region_room[head_dest]);
+    assign write_request = head_valid && !hold && (upper_word || region_room[head_dest]);
+    assign write_active = write_request && !read_valid;
     assign row_written = write_active && upper_word;
 
     always @(posedge clk) begin
