@@ -8,8 +8,8 @@
 #   route, mends setup by Vt swaps that keep every wire where ECO_SETUP_VT
 #   is 1 (see below), lists the swaps, which flow/eco_vt_apply.py applies
 #   to the route's database as 5_2_eco_vt.odb, and lists the endpoints with
-#   little setup slack left, which get no buffer. With the Makefile's
-#   ECO = vt the stage ends there.
+#   little setup slack left, whose hold buffers must fit that slack. With
+#   the Makefile's ECO = vt the stage ends there.
 # - It times the extracted route in the mode of ECO_SDC (the scan capture
 #   mode by default). There the reset synchronizers are bypassed, so the
 #   resets' removal checks are timed. With ECO_FUNC_CASE, hold is then
@@ -121,9 +121,13 @@ foreach port { clk ring_clk } {
 # The first step (ECO_STEP = guard, in the functional mode) extracts the
 # routed wires (above) and lists the endpoints whose setup slack at any loaded
 # corner is below ECO_SETUP_GUARD (ps, 30 by default: about two buffers at
-# SS). The second step (in the mode of ECO_SDC) reads those wires back and
-# puts no buffer in front of a listed pin, since the buffer would take the
-# path's setup margin; such a pin stays short and is reported.
+# SS). The second step (in the mode of ECO_SDC) reads those wires back. A
+# listed pin that is short of hold gets a buffer of its own, which must fit
+# the pin's setup slack less ECO_SETUP_KEEP (ps, 5 by default): the buffer's
+# Vt twins are tried from the slowest to the fastest, each weighed by the
+# rise in the pin's late arrival at the first loaded corner (SS), and the
+# first that fits stays. Where none fits, the buffer is taken out again and
+# the pin stays short and is reported.
 set guard_file $build/reports/eco_setup_guard.txt
 set setup_guard 30
 if { [info exists ::env(ECO_SETUP_GUARD)] } {
@@ -298,6 +302,18 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco setup guard: [dict size $guarded] endpoints read from $guard_file"
 
+# What each listed pin's hold buffers may still add to its late arrival
+set setup_keep 5
+if { [info exists ::env(ECO_SETUP_KEEP)] } {
+  set setup_keep $::env(ECO_SETUP_KEEP)
+}
+set setup_budget [dict create]
+dict for { name slack } $guarded {
+  dict set setup_budget $name [expr { $slack - $setup_keep }]
+}
+# Listed pins that no buffer fits: no further round tries them
+set guard_spent [dict create]
+
 # Endpoints below the margin at any loaded corner: a dict from the net that
 # drives each such pin to its pins, and each pin's worst slack
 # An endpoint whose worst hold path starts in a hardened level below is
@@ -319,7 +335,7 @@ proc starts_in_level { path_end } {
   return [[$inst getMaster] isBlock]
 }
 proc short_endpoints { margin } {
-  global corners guarded level_margin
+  global corners guard_spent level_margin
   set short [dict create]
   foreach corner $corners {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner \
@@ -328,7 +344,7 @@ proc short_endpoints { margin } {
       set pin [get_property $path_end endpoint]
       set slack [get_property $path_end slack]
       set name [get_full_name $pin]
-      if { [dict exists $guarded $name] } {
+      if { [dict exists $guard_spent $name] } {
         continue
       }
       if { $slack >= $margin && ![starts_in_level $path_end] } {
@@ -564,23 +580,115 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# The buffer's Vt twins, slowest first, for pins with little setup slack
+set fit_cells {}
+set buffer_base [regsub {_(R|L|SL)$} $buffer_cell {}]
+foreach flavour { R L SL } {
+  if { [[ord::get_db] findMaster ${buffer_base}_$flavour] != "NULL" } {
+    lappend fit_cells ${buffer_base}_$flavour
+  }
+}
+if { [llength $fit_cells] == 0 } {
+  utl::error FLW 43 "eco: no Vt twin of $buffer_cell found"
+}
+
+# The late arrival of a pin at the first loaded corner, rise or fall
+proc late_arrival { pin } {
+  set arrival [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+  if { abs($arrival) > 1.0e6 } {
+    return ""
+  }
+  return $arrival
+}
+
+# The cell that drives a pin's net
+proc driver_cell { pin } {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if { [get_property $other direction] == "output" } {
+      return [get_full_name [get_cells -of_objects $other]]
+    }
+  }
+  return ""
+}
+
+# Take an inserted buffer out, its loads back on its input net
+proc remove_inserted_buffer { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Fit the buffer in front of a listed pin to its setup budget: the slowest
+# twin whose added late arrival stays within the budget. Returns the cost in
+# ps, or "" where none fits and the buffer is gone again.
+proc fit_guarded_buffer { buffer pin before budget } {
+  global fit_cells
+  foreach cell $fit_cells {
+    [[ord::get_db_block] findInst $buffer] swapMaster [[ord::get_db] findMaster $cell]
+    set after [late_arrival $pin]
+    if { $after == "" } {
+      break
+    }
+    set cost [expr { $after - $before }]
+    if { $cost <= $budget } {
+      puts [format "eco setup fit: %s as %s adds %.1f ps of %.1f ps left on %s" \
+        $buffer $cell $cost $budget [get_full_name $pin]]
+      return $cost
+    }
+  }
+  remove_inserted_buffer $buffer
+  puts [format "eco setup fit: no buffer fits %.1f ps on %s, %s taken out" $budget [get_full_name $pin] $buffer]
+  return ""
+}
+
 # Hold buffers, in rounds, in the mode that the constraints read set
 proc hold_rounds { mode } {
-  global margin max_rounds buffer_cell added corners guarded
+  global margin max_rounds buffer_cell added corners guarded setup_budget guard_spent
   set short [short_endpoints $margin]
   puts "$mode: endpoints below the margin before these rounds: [dict size $short]"
   report_short $short
   set round 0
   while { [dict size $short] > 0 && $round < $max_rounds } {
     incr round
-    # Group the pins by the net that drives them
+    # Group the pins by the net that drives them. A pin with little setup
+    # slack gets a buffer of its own, fitted to that slack.
     set groups [dict create]
+    set fitted_groups {}
     dict for { name entry } $short {
       set pin [lindex $entry 0]
       set net [get_nets -of_objects $pin]
-      dict lappend groups [get_full_name $net] $pin
+      if { [dict exists $guarded $name] } {
+        lappend fitted_groups [list [get_full_name $net] $name $pin]
+      } else {
+        dict lappend groups [get_full_name $net] $pin
+      }
     }
+    set group_list {}
     dict for { net_name pins } $groups {
+      lappend group_list [list $net_name "" $pins]
+    }
+    foreach group $fitted_groups {
+      lassign $group net_name name pin
+      lappend group_list [list $net_name $name [list $pin]]
+    }
+    foreach group $group_list {
+      lassign $group net_name fitted pins
+      if { $fitted != "" } {
+        set before [late_arrival [lindex $pins 0]]
+        if { $before == "" } {
+          puts "eco setup fit: no late arrival at $fitted, left short"
+          dict set guard_spent $fitted 1
+          continue
+        }
+      }
       set x 0
       set y 0
       set loads {}
@@ -602,6 +710,15 @@ proc hold_rounds { mode } {
       insert_buffer -buffer_cell $buffer_cell {*}$net_args \
         -load_pins [get_pins $loads] -location [list $x $y] \
         -buffer_name $name -net_name ${name}_net
+      if { $fitted != "" } {
+        set buffer [driver_cell [lindex $pins 0]]
+        set cost [fit_guarded_buffer $buffer [lindex $pins 0] $before [dict get $setup_budget $fitted]]
+        if { $cost == "" } {
+          dict set guard_spent $fitted 1
+          continue
+        }
+        dict set setup_budget $fitted [expr { [dict get $setup_budget $fitted] - $cost }]
+      }
       incr added
       puts [format "%s round %d: %s in front of %d pins of %s at (%.2f, %.2f)" \
         $mode $round $name [llength $pins] $net_name $x $y]
@@ -612,15 +729,15 @@ proc hold_rounds { mode } {
   }
   puts "$mode: eco hold buffers so far: $added"
 
-  # Hold and removal endpoints left short because a buffer would take their
-  # setup margin
+  # Hold and removal endpoints left short because no buffer fits their
+  # setup slack
   set left 0
   foreach corner $corners {
     foreach path_end [find_timing_paths -path_delay min -scenes $corner \
                         -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
       set name [get_full_name [get_property $path_end endpoint]]
-      if { [dict exists $guarded $name] } {
-        puts [format "eco left short (setup guard %.1f ps): %s %.1f ps at %s" \
+      if { [dict exists $guard_spent $name] } {
+        puts [format "eco left short (setup slack %.1f ps): %s %.1f ps at %s" \
           [dict get $guarded $name] $name [get_property $path_end slack] $corner]
         incr left
       }
