@@ -1048,13 +1048,16 @@ Timing closure
        26.4 ps and 29.8 ps. Whether one hold buffer would fit in that
        setup slack at SS was not measured.
      - medium
-     - Not mended. The likely mend is a guard that weighs the delay of the
-       buffer that the repair would add at SS against each endpoint's
-       setup slack, in place of a flat 30 ps, or a smaller guard in
-       ``flow/scx_top/eco.mk``; either needs the top's ECO run again
-       (about 1 h 45 min). Listed in ``signoff/pending`` as
-       ``scx_top:slack:hold/*/FF``.
-     - run 58, ``runs/make_signoff_58.rst``
+     - A listed endpoint that is short of hold now gets a buffer of its own,
+       fitted to its setup slack (``1b3cca7``). The buffer's Vt twins are
+       tried slowest first, each weighed by the rise in the pin's late
+       arrival at SS, and the first that leaves ``ECO_SETUP_KEEP`` (5 ps)
+       of the listed slack stays. Where none fits, the buffer is taken out
+       again and the pin is reported, as before.
+     - The ECO's edit step alone on run 58's routed top: both endpoints got
+       ``BUFx2_ASAP7_75t_L`` (19.5 and 19.4 ps at SS of 21.4 and 24.8 ps
+       allowed), and their hold read +3.1 and +3.9 ps at FF on the ECO's
+       parasitics. Before: run 58, ``runs/make_signoff_58.rst``
    * - T38
      - Run 58's top sign-off failed setup in the shift and capture modes by
        2.76 ns at SS (2.27 ns at FF) on ``rst_n`` into the ``rst_n`` pin of
@@ -1075,3 +1078,29 @@ Timing closure
        it has not run.
      - ``signoff run signoff/scx_top.toml --only ...`` on run 58's top at
        ``6921188`` and ``ca45636``; ``runs/make_signoff_58.rst``
+   * - T39
+     - With 6 lanes, the reset map and a compressible row offered in every
+       cycle, the design took 0.909 to 0.920 rows a cycle (0.961 to 0.965
+       with 8 lanes), where the Throughput table had given 0.97 before
+       T33's repair and the RTL of ``4bc26fc`` took 0.970 to 0.979. Since
+       that repair the staging port wrote a row only between the
+       scheduler's reads, and the credit returned after the second write,
+       so a busy lane moved a row out of its row buffer every 4 cycles at
+       best, and a row's credit came back 4 to 6 cycles after it reached
+       the lane. The ingress dispatches in order, so a lane out of credits
+       stopped every lane.
+     - high
+     - While fewer than 32 words are staged in a lane, a pending row write
+       takes the port ahead of the scheduler's read, and a row that finds
+       the row buffer empty takes its first write from the edge register,
+       so its credit returns at ``c+3`` (``0bb95c7``). With 32 or more
+       staged the compressor binds and the read goes first, so a saturated
+       lane keeps one chunk a cycle. Always giving the write the port (as
+       before T33) measured the same as ``4bc26fc``, 0.970 to 0.979 over
+       seeds 1 to 8, and a threshold of 32 without the edge write 0.968 to
+       0.976.
+     - ``dispatch_rate`` (at least 0.97 rows a cycle, 20,000 cycles after
+       4,000 of warm-up), seeds 1 to 4: 0.911 to 0.918 on the earlier RTL,
+       0.980 to 0.985 at ``0bb95c7`` (0.991 to 0.993 with 8 lanes, scratch
+       build). ``lane_rate_compressible`` and ``lane_rate_random`` still
+       pass (lowest lane 0.250 rows and 0.839 words a cycle)

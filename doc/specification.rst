@@ -1014,3 +1014,15 @@ calls for it, in its commit and in the table below.
        before parts of the bucket map, and the ``clk`` copy held a mixed
        map for the whole ring reset. ``scripts/config_reset.sh`` fails on
        the earlier ``scx_config``.
+   * - ``0bb95c7``
+     - ``scx_chunk_sched`` counts the staged words of all four regions and,
+       while fewer than 32 are staged, holds its read back for a pending
+       row write. ``scx_staging`` reports that write request.
+       ``scx_lane_input`` offers the row in the edge register as the head
+       while its row buffer is empty.
+     - Dispatch rate (design review T39): with 6 lanes and the reset map the
+       design took 0.909 to 0.920 rows a cycle of compressible rows, against
+       the 0.97 of `Throughput`_, since ``b95529a`` left a busy lane
+       writing a row only between the scheduler's reads. Test
+       ``dispatch_rate`` fails on the earlier RTL (0.911 to 0.918 over seeds
+       1 to 4).
