@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=burst",
-      "+test=lane,lane_rate_compressible,lane_rate_random",
+      "+test=lane,lane_rate_compressible,lane_rate_random,dispatch_rate",
       "+test=records",
       "+test=batch",
       "+test=backpressure",
@@ -56,8 +56,7 @@
       "+test=ring_reset",
       "+test=config",
       "+test=bist",
-      "+test=bist_fault +sram_stuck_rf=4133",
-      "+test=dispatch_rate"
+      "+test=bist_fault +sram_stuck_rf=4133"
     ]
   },
   "spec": "doc/specification.rst",
