@@ -1,7 +1,8 @@
 name,figure,value
-scx_lane,bench_mixed_gbps,236.7
-scx_lane,bench_row_gbps,222
-scx_lane,bench_rows_per_cycle,0.867
+scx_lane,bench_dispatch_rows_per_cycle,0.984
+scx_lane,bench_mixed_gbps,250.6
+scx_lane,bench_row_gbps,219.3
+scx_lane,bench_rows_per_cycle,0.857
 scx_lane,bench_tokens_per_row,4.501
 scx_lane,cell_area_um2,5949.86
 scx_lane,core_area_um2,14605.2
@@ -16,9 +17,10 @@ scx_lane,setup_slack_ns,0.027595
 scx_lane,synth_cells,31986
 scx_lane,timed_endpoints,50956
 scx_lane,wire_length_um,203551
-scx_top,bench_mixed_gbps,236.7
-scx_top,bench_row_gbps,222
-scx_top,bench_rows_per_cycle,0.867
+scx_top,bench_dispatch_rows_per_cycle,0.984
+scx_top,bench_mixed_gbps,250.6
+scx_top,bench_row_gbps,219.3
+scx_top,bench_rows_per_cycle,0.857
 scx_top,bench_tokens_per_row,4.501
 scx_top,cell_area_um2,7883.99
 scx_top,core_area_um2,136295
