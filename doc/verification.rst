@@ -30,8 +30,8 @@ Runs
 The tests are chosen by ``+test=NAME``. A run can name several tests,
 separated by commas, and they then run one after the other, each from its own
 start-up. The sign-off tool takes at most twelve runs, so in
-``designs/scx_top.json`` the two lane-rate tests follow ``lane`` and
-``bist_reset`` follows ``reset``. The sign-off tool adds ``+period_ns=1``, and
+``designs/scx_top.json`` the two lane-rate tests and ``dispatch_rate``
+follow ``lane``, and ``bist_reset`` follows ``reset``. The sign-off tool adds ``+period_ns=1``, and
 ``ring_clk`` runs at 10 ns with an odd phase.
 
 .. list-table::
@@ -89,6 +89,12 @@ start-up. The sign-off tool takes at most twelve runs, so in
        token words a cycle (the words of the ``m_axis`` beats less headers
        and trailers) over 20,000 cycles after 3,000 cycles of warm-up, with
        one beat allowed for the ends of the window
+   * - ``dispatch_rate``
+     - the reset bucket map, ``KEY_OFFSET`` 0, a new row offered in every
+       cycle with bytes 0 to 7 random and the rest zero, and
+       ``m_axis_tready`` high; fails below 0.97 rows a cycle taken at
+       ``s_axis`` over 20,000 cycles after 4,000 cycles of warm-up
+       (``FIGURE dispatch_rows_per_cycle``)
    * - ``bist_reset``
      - 16 BIST starts on lanes 0 to 5 in turn, each with ``rst_n`` asserted
        1 to 25 ns before the ``ring_clk`` edge at which the lane's node takes
@@ -101,10 +107,10 @@ Results
 -------
 
 The table gives what each check of ``signoff run`` covers, with
-``NUM_LANES`` of 6, on the RTL of ``4d4cf0e``. The lane's figures come
-from its sign-off in run 58 (``runs/make_signoff_58.rst``); the top's from
-``signoff run signoff/scx_top.toml --only lock,design,bench,coverage,mutants``
-on the same files (run 58's clone, 06:46 to 07:00).
+``NUM_LANES`` of 6, on the RTL of ``a1a4dc5``. The figures come from
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+--record`` at each level, run side by side on 2026-12-25 from 10:40 to
+10:50.
 
 .. list-table::
    :header-rows: 1
@@ -116,17 +122,20 @@ on the same files (run 58's clone, 06:46 to 07:00).
      - every run in the table above passes
      - every run passes
    * - ``row_gbps`` (target 200)
-     - 222
-     - 222
+     - 219.3
+     - 219.3
    * - ``mixed_gbps``
-     - 236.7
-     - 236.7
+     - 250.6
+     - 250.6
+   * - ``dispatch_rows_per_cycle`` (at least 0.97)
+     - 0.984
+     - 0.984
    * - coverage (lines, branches)
      - 98.9%, 98.5%
-     - 98.5%, 97.9%
+     - 98.5%, 98.0%
    * - mutants, all drawn
      - 30 of 30
-     - 26 of 30, survivors below
+     - 27 of 30, survivors below
    * - mutants, control
      - 19 of 20, survivor below
      - 18 of 20, survivors below
@@ -135,9 +144,8 @@ Survivors and uncovered code
 ----------------------------
 
 Each survivor of the runs above is listed with the reason no test reaches
-it. The reasons are argued from the RTL, not proved. Lane 16 has no test
-that kills it yet; the others were given tests in earlier runs and still
-survive.
+it. The reasons are argued from the RTL, not proved. Each was given tests
+in earlier runs and still survives.
 
 .. list-table::
    :header-rows: 1
@@ -158,26 +166,15 @@ survive.
    * - lane 15: one bit of the table index inverted (``c3_index[3]``)
      - Every user of the bit sees the same inversion, so only the order of
        the entries changes.
-   * - lane 16: ``upper_word`` stuck at 0 in the staging write enable
-       (``scx_staging.v`` line 38), so a row's second word also waits for
-       region room
-     - Room is counted in words and only a write takes it, so between a
-       row's two writes it changes only when the first write leaves a
-       region at 63 words. The second write then waits until the
-       scheduler next reads from that region, and the data and order of
-       everything sent stay the same. Only the timing of
-       a nearly full region changes, which no test measures. Open: a test
-       that holds a region at 62 words at a row's start and checks when the
-       row's second word is written.
    * - lane 20: bit 6 of the staged-word count less one stuck at 0
      - At most 64 words are ever staged, so the bit is always 0.
-   * - lane 99 (control): the encoder's reset of ``match_distance`` removed
+   * - lane 100 (control): the encoder's reset of ``match_distance`` removed
        (``scx_encoder.v`` line 147)
      - The first chunk after any reset is the first chunk of a block, and
        it writes ``match_distance`` of its destination before any command
        word can read it, so the value held over a reset never reaches an
        output.
-   * - lane 100 (control): a history read enable stuck at 1
+   * - lane 101 (control): a history read enable stuck at 1
        (``bank_ren[3]``)
      - The extra read is never captured by the output register.
 

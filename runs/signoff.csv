@@ -14,7 +14,7 @@ scx_lane,max_delays_ns,1
 scx_lane,period_ns,1
 scx_lane,power_mw,51.5579
 scx_lane,setup_slack_ns,0.027595
-scx_lane,synth_cells,31986
+scx_lane,synth_cells,33022
 scx_lane,timed_endpoints,50956
 scx_lane,wire_length_um,203551
 scx_top,bench_dispatch_rows_per_cycle,0.984
