@@ -75,8 +75,11 @@ swaps for setup that keep every wire, a delay buffer on each port leaf far
 ahead of the port registers' mean, slew repeaters, and hold buffers, with a
 lane-edge margin, mended in the shift mode and then once more with
 `test_mode` and `scan_en` at 0, where OpenSTA times the functional hold
-checks that the test modes hide (design review T27). Hold buffers are not
-put on endpoints with less than `ECO_SETUP_GUARD` (30 ps) of setup slack.
+checks that the test modes hide (design review T27). An endpoint with less
+than `ECO_SETUP_GUARD` (30 ps) of setup slack gets a hold buffer of its own,
+fitted to that slack: the slowest of the buffer's Vt twins that leaves
+`ECO_SETUP_KEEP` (5 ps) of it at SS stays, and where none does, the
+endpoint is left and reported (T37).
 Its changed nets are routed in a scratch copy in which every kept net is
 special, so that the router keeps those wires (design review T22); kept
 nets whose M1 or M2 wires cross a new cell are routed again with them, and
