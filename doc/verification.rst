@@ -140,6 +140,40 @@ The table gives what each check of ``signoff run`` covers, with
      - 19 of 20, survivor below
      - 18 of 20, survivors below
 
+The rate runs were also run at other seeds in a Verilator build of the
+bench on the RTL of ``0bb95c7`` (``+seed=N``, not a ``signoff`` run;
+2026-12-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seeds
+     - Lowest and highest figure
+     - RTL before ``0bb95c7``
+   * - ``dispatch_rate``
+     - 1 to 8
+     - 0.980 to 0.985 rows a cycle, every seed passes
+     - 0.911 to 0.918 at seeds 1 to 4, fails
+   * - ``lane_rate_compressible``
+     - 1 to 8
+     - 0.250 rows a cycle at the lowest lane of every seed, passes
+     - not run at these seeds
+   * - ``lane_rate_random``
+     - 1 to 8
+     - lowest lane 0.820 (seed 2) to 0.851 (seed 4) token words a cycle,
+       every seed passes
+     - lowest lane 0.857, 0.842, 0.855 and 0.840 at seeds 1, 2, 3 and 6
+
+Weakness: ``0bb95c7`` lowered the token-word rate of a lane with four busy
+destinations at some seeds. At seed 2, lane 5 sent 16,397 words in 20,000
+cycles (0.8199 a cycle), against 17,112 (0.856) before; it passes only
+within the run's allowance of one beat for the ends of the window. While
+fewer than 32 words are staged, a row write now takes the staging port ahead
+of the scheduler's read, and a read that waits leaves the compressor without
+a chunk in that cycle. The cause was argued from the change, not traced
+cycle by cycle, and the RTL was not changed again after ``0bb95c7``.
+
 Survivors and uncovered code
 ----------------------------
 

@@ -114,10 +114,10 @@ before routing use estimated wires.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained row payload (bench `workload`) | at least 200 Gb/s | 219.3 Gb/s (0.857 rows a cycle); 208.6 Gb/s before the lane repairs | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_59.rst; e35d565, runs/bench_six_lanes.rst |
-| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 250.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_59.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
-| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 to 0.251 rows a cycle; 0.839 to 0.872 words a cycle, every lane index: pass (0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc) | 0bb95c7, Verilator runs of the bench, seed 1, in the commit message and runs/make_signoff_59.rst; before: 4bc26fc, runs/repair_tests.rst |
-| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 4 (0.911 to 0.918 on the RTL before 0bb95c7); 0.991 to 0.993 with 8 lanes (scratch build) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_59.rst; 0bb95c7, design review T39 |
+| Sustained row payload (bench `workload`) | at least 200 Gb/s | 219.3 Gb/s (0.857 rows a cycle); 208.6 Gb/s before the lane repairs | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; e35d565, runs/bench_six_lanes.rst |
+| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 250.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
+| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane; lowest lane 0.820 to 0.851 token words a cycle over seeds 1 to 8: pass, but at seed 2 only within the run's one-beat allowance (0.8199 raw; 0.842 there before 0bb95c7), a weakness listed in doc/verification.rst. 0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc | 0bb95c7, Verilator runs of the bench at seeds 1 to 8, doc/verification.rst and runs/make_signoff_60.rst; before: 4bc26fc, runs/repair_tests.rst |
+| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.991 to 0.993 with 8 lanes (scratch build) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; 0bb95c7, design review T39 |
 | Cells, six lanes and the top | about 192,000 | 205,951 logic cells over both levels (6 x 29,353 + 29,833, sign-off); at synthesis lane 31,986 and top 32,405; placed and routed 292,892 with buffers (6 x 39,594 + 55,328) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 58: setup +37.6 ps at SS, hold +4.5 ps at FF, every mode: pass (the global route repaired after its last legalization, T36). Run 57: +27.6 ps and -0.469 ps at FF on one scan hop | 4d4cf0e, run 58, runs/make_signoff_58.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 58: port skew 25.5 ps against 50 ps, clock slew 33.3 ps, mean register arrival 252.4 ps at SS (sign-off); 24 of 24 items pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
@@ -137,8 +137,8 @@ before routing use estimated wires.
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_59.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_59.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
 | Sign-off | SIGNOFF PASS at every level | run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
