@@ -1100,7 +1100,10 @@ Timing closure
        seeds 1 to 8, and a threshold of 32 without the edge write 0.968 to
        0.976.
      - ``dispatch_rate`` (at least 0.97 rows a cycle, 20,000 cycles after
-       4,000 of warm-up), seeds 1 to 4: 0.911 to 0.918 on the earlier RTL,
-       0.980 to 0.985 at ``0bb95c7`` (0.991 to 0.993 with 8 lanes, scratch
-       build). ``lane_rate_compressible`` and ``lane_rate_random`` still
-       pass (lowest lane 0.250 rows and 0.839 words a cycle)
+       4,000 of warm-up): 0.911 to 0.918 on the earlier RTL at seeds 1 to 4,
+       0.980 to 0.985 at ``0bb95c7`` over seeds 1 to 8 (0.991 to 0.993 with
+       8 lanes, scratch build). ``lane_rate_compressible`` and
+       ``lane_rate_random`` still pass at seeds 1 to 8 (lowest lane 0.250
+       rows a cycle, and 0.820 to 0.851 words a cycle). At seed 2 the
+       lowest lane fell from 0.842 to 0.8199 words a cycle, within the run's
+       one-beat allowance: the weakness is listed in :doc:`verification`
