@@ -118,6 +118,15 @@ has raised ``tvalid`` holds it and its data until the transfer.
 ``s_axis_tready`` may be low for any number of cycles. ``m_axis_tvalid`` does
 not wait for ``m_axis_tready``.
 
+With ``m_axis_tready`` held high, the reset bucket map and ``KEY_OFFSET``
+0, the block takes at least 0.97 rows a cycle of compressible rows (bytes 0
+to 7 random and the rest zero) at ``s_axis`` with six lanes; the
+testbench's ``dispatch_rate`` run measured 0.980 to 0.985 over eight seeds
+on the RTL of ``0bb95c7``. A lane with four busy destinations takes at
+least 0.25 rows a cycle of such rows and sends at least 0.82 token words a
+cycle of random rows. The specification's Throughput section gives the
+other rates.
+
 Lane ports
 ----------
 
@@ -150,7 +159,10 @@ registered inside the lane.
    * - ``row_credit``
      - out
      - 1
-     - one row-buffer slot freed (one cycle a credit)
+     - one row-buffer slot freed (one cycle a credit). A row on
+       ``row_valid`` in cycle ``c`` that finds the lane's row buffer empty
+       returns its credit at ``c+3`` while fewer than 32 words are staged;
+       otherwise in the cycle after its second staging write
    * - ``tok_data``
      - out
      - 64
