@@ -35,10 +35,13 @@ foreach inst [[block] getInsts] {
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
 
-# Size the core: fixed height, width from the target utilization
+# Size the core: fixed height, width from the target utilization, taken to
+# the nearest 1.728 um step. Rounding up cost a whole step whenever the width
+# lay just above one: the RTL of 0bb95c7 needed 159.000 um, got 160.704, and
+# the die's 15,479 um2 broke its 15,320 um2 limit.
 set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
 set core_height $::env(CORE_HEIGHT)
-set core_width [snap [expr { ($cell_area + $macro_area) / $utilization / $core_height }] 1.728]
+set core_width [expr { round(($cell_area + $macro_area) / $utilization / $core_height / 1.728) * 1.728 }]
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
