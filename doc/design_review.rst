@@ -1107,3 +1107,22 @@ Timing closure
        rows a cycle, and 0.820 to 0.851 words a cycle). At seed 2 the
        lowest lane fell from 0.842 to 0.8199 words a cycle, within the run's
        one-beat allowance: the weakness is listed in :doc:`verification`
+   * - T40
+     - Run 60's lane (RTL ``0bb95c7``) failed sign-off ``goals``: its die
+       was 162.864 x 95.04 um, 15,479 um2, against the specification's
+       limit of 15,320 um2. The floorplan rounded the core's width up to
+       the next 1.728 um step, and the synthesized area (5,166 um2 of cells,
+       3.2% more than before ``0bb95c7``, and 2,809 um2 of macros) needed
+       159.000 um at 54%, so the width took a whole step more (160.704 um,
+       53.4%). The top, sized from the lane, grew to 631.152 x 222.48 um,
+       140,419 um2, over its 139,300 um2 limit.
+     - high
+     - The core's width is the 1.728 um step nearest the width at 54%
+       (``dfb8b82``): 158.976 um, a die of 161.136 x 95.04 um
+       (15,314 um2) at 54.0%, and a top of 625.968 x 222.48 um
+       (139,265 um2).
+     - Run 61, the lane alone at ``dfb8b82``: ``goals`` passes at 15,314
+       um2 and the lane's sign-off gives SIGNOFF PASS (28 checks, with
+       ``--record``). Before: run 60's lane sign-off, ``goals`` failed at
+       15,479 um2. ``runs/make_signoff_60.rst``. The top has not been built
+       on the narrower lane

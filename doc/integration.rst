@@ -1,19 +1,23 @@
 Integration notes
 =================
 
-Brucite-SCX is delivered as one hard macro, ``scx_top``, 620.784 x 222.48
-um, that contains six copies of the hard macro ``scx_lane`` (159.408 x
+Brucite-SCX is delivered as one hard macro, ``scx_top``, 625.968 x 222.48
+um, that contains six copies of the hard macro ``scx_lane`` (161.136 x
 95.04 um). You place ``scx_top`` whole. This page gives what you need to
 place it, time it, feed it and test it. Each figure names the run and
-commit that made it. The runs are recorded in ``runs/``. Run 58
-(``4d4cf0e``, ``runs/make_signoff_58.rst``), the first ``make signoff``
-after the lane's throughput and reset repairs, signed off the lane; the
-top failed sign-off on two egress hold endpoints (design review T37) and
-on a test-mode reset bound since mended in the constraints (T38), so
-release 1.0 has not been made. Figures that name an earlier run (56 and
-before, ``50024bb`` and before) are of the design before those repairs,
-where the lane was 161.136 um wide and the top 625.968 um. The release
-notes list what is open.
+commit that made it. The runs are recorded in ``runs/``.
+
+The design is not signed off, and release 1.0 has not been made. The lane
+of the current commit, ``dfb8b82`` and later (run 61,
+``runs/make_signoff_60.rst``), signs off alone. The top has not been built
+on it: its sizes above follow from the lane's by the top's floorplan
+script, and its figures below are of run 58 (``4d4cf0e``,
+``runs/make_signoff_58.rst``), a top built on the lane before the
+dispatch-rate repair of design review T39, whose sign-off failed on two
+egress hold endpoints (T37, since mended in the ECO) and on a test-mode
+reset bound (T38, since mended in the constraints). Figures that name run
+56 or earlier (``50024bb`` and before) are of the design before the lane's
+throughput and reset repairs. The release notes list what is open.
 
 Pins
 ----
@@ -271,9 +275,9 @@ must budget it yourself.
      - Run and commit
    * - ``scx_lane``
      - 0.63
-     - 0.322
-     - 0.423
-     - run 58 (``4d4cf0e``), own checks
+     - 0.347
+     - 0.420
+     - run 61 (``dfb8b82``), own checks
    * - ``scx_top``
      - 2.38
      - 1.195
@@ -281,16 +285,16 @@ must budget it yourself.
      - run 58 (``4d4cf0e``), own checks
    * - both
      - 3.0
-     - 1.517
-     - 1.519
-     - sum of the two rows
+     - 1.542
+     - 1.516
+     - sum of the two rows (of two runs)
 
 Both maps are estimates: the SRAMs have typical views only, and their
 power is taken at 1.5 mW per 128x64 and 2.5 mW per 256x128 macro.
 The worst pins of the two levels lie in different places, so the sum
 bounds the block's drop from above. The block's own figure has not been
 computed. The sign-off's own IR check, at its own power and limits, passes
-at both levels (run 58: lane 0.488%, top 1.277%).
+at both levels (lane 0.488% in run 61, top 1.277% in run 58).
 
 Test access
 -----------

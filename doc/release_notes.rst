@@ -48,67 +48,71 @@ described in :doc:`integration`.
 Sign-off state
 --------------
 
-Release 1.0 has not been made. The RTL changed after run 56 for the lane's
-throughput and two reset faults (design review T33 to T35). Run 58
-(``runs/make_signoff_58.rst``, ``make signoff`` from a clean checkout of
-``4d4cf0e``) built both levels with those changes.
+Release 1.0 has not been made, and the design is not signed off: no ``make
+signoff`` of one commit has yet given SIGNOFF PASS at both levels with the
+current design. The RTL changed after run 56 for the lane's throughput and
+two reset faults (design review T33 to T35), and after run 58 for the
+dispatch rate (T39). Run 60 (``runs/make_signoff_60.rst``, ``make
+signoff`` from a clean clone of ``55a9b1e``) built both levels with those
+changes; its lane's die broke the specification's limit (T40), and run 61
+built the lane alone at ``dfb8b82`` with that mended.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run 58's sign-off
+     - Latest sign-off
    * - ``scx_lane``
-     - SIGNOFF PASS: 29 checks pass, setup +37.6 ps at SS, hold +4.5 ps
-       at FF; ``signoff run --release`` passes on the same build
+     - run 61 (``dfb8b82``): SIGNOFF PASS, 28 checks (``record`` not
+       applicable while ``--record`` renewed the figures), setup +16.9 ps
+       at SS, hold +5.5 ps at FF, die 15,314 um2. Run 60 (``55a9b1e``):
+       SIGNOFF FAIL on ``goals`` (die 15,479 um2 against 15,320) and
+       ``record``, 27 checks pass
    * - ``scx_top``
-     - SIGNOFF FAIL: 28 checks pass (``clocks`` 24 of 24, ``drc``,
-       ``lvs``, ``routing``, ``electrical``, ``ir``, ``equiv``,
-       ``gatesim``, ``crossings``, ``goals`` and ``levels`` among them);
-       ``slack`` fails on two egress hold endpoints 8.3 ps short at FF
-       (T37) and on ``rst_n`` into the lanes' ``rst_n`` pins in the test
-       modes (T38, since bounded in the constraints), and ``record`` on
-       changed figures
+     - not built on run 61's lane. Run 60's top, on the wider lane: in its timing ECO's route when this was written, not signed off.
+       Run 58 (``4d4cf0e``): SIGNOFF FAIL, 28 checks pass; ``slack`` failed
+       on two egress hold endpoints 8.3 ps short at FF (T37, mended in the
+       ECO by ``1b3cca7``) and on ``rst_n`` in the test modes (T38, mended
+       in the constraints)
 
-.. list-table:: The project's own checks, run 58
+.. list-table:: The project's own checks, lane of run 61
    :header-rows: 1
 
    * - Check
      - Result
    * - Four-state run
-     - pass, 13,005 ``clk`` and 1,298 ``ring_clk`` edges checked
+     - pass
    * - Ring reset skew bench
      - pass (CONFIG RESET PASS)
-   * - Scan shift, final netlists
-     - pass: lane 4 chains, top 21 chains (lanes as chain models)
-   * - BIST through the ring, final netlists
-     - pass (BIST NETLIST PASS)
-   * - Flat timing, extracted
-     - fail: setup +14.6 ps at SS, hold -8.3 ps at FF on the egress pair
-       of T37, no pin over slew
+   * - Scan shift, final netlist
+     - pass: lane 4 chains
    * - IR drop at 1.25 times peak, lane (0.63%)
-     - pass: 0.322% VDD, 0.423% VSS (estimate)
-   * - IR drop at 1.25 times peak, top (2.38%)
-     - pass: 1.195% VDD, 1.096% VSS (estimate); with the lane 1.517% and
-       1.519%, against 3%
+     - pass: 0.347% VDD, 0.420% VSS (estimate)
    * - Floorplan and Vt
-     - pass at both levels (SLVT 3.6% in the lane, 8.3% in the top)
-   * - Hand-off views
-     - HANDOFF PASS: both levels gathered by ``make handoff``
+     - pass (SLVT 3.7% of 40,536 cells)
+
+The top's own checks (scan shift through 21 chains, BIST on the final
+netlists, flat timing, the top's IR map, floorplan and Vt) have not run on
+the current design; run 58's are in its record.
 
 The design is released only when one release run gives SIGNOFF PASS at
-both levels and the checks above pass.
+both levels and the checks above pass at both levels.
 
 Open items
 ----------
 
-``signoff/pending`` holds one row, ``scx_top:slack:hold/*/FF`` (design
-review T37): two egress hold endpoints up to 8.3 ps short at FF, which the
-top's ECO left because its setup guard (30 ps) refused their hold buffers.
-The top's test-mode setup miss on ``rst_n`` (T38) is settled by a
-constraint exception that a whole ``make signoff`` has not yet run with.
-Also open: ``make signoff`` within five hours (run 58: 5 h 06 min); the
-timing ECO's functional hold pass on the functional constraints themselves
-(design review T27); the ECO route's cost (six rounds of about 16 minutes
-in run 58); the top's clock-tree redesign (T2); a test that kills lane
-mutant 16 (:doc:`verification`).
+``signoff/pending`` is empty. Open:
+
+- One ``make signoff`` from a clean checkout of ``dfb8b82`` or later that
+  gives SIGNOFF PASS at both levels, with the top's own checks, the
+  top's ``--release`` run and ``make handoff``.
+- The fitted hold buffer of T37 was tested by the ECO's edit step on run
+  58's top; run 60's top did not need it, so no routed and signed-off top
+  has one yet.
+- ``lane_rate_random`` passes at seed 2 only within its one-beat
+  allowance (0.8199 token words a cycle on lane 5, 0.856 before
+  ``0bb95c7``): a weakness listed in :doc:`verification`.
+- ``make signoff`` within five hours (run 58: 5 h 06 min); the timing
+  ECO's functional hold pass on the functional constraints themselves
+  (design review T27); the ECO route's cost (about 16 to 20 minutes a
+  round at the top); the top's clock-tree redesign (T2).

@@ -783,7 +783,8 @@ The staging macro cannot be turned, because its pins are M4 stubs on one
 side, so the core is at least the macro (84.0 um) and its halos high. The
 core width follows from 54% utilization, counted as synthesized
 standard-cell area (scan flops in) plus the 2,809 um2 of macros, over the
-core area. The derivation is in `Outline derivation`_.
+core area, and is taken to the nearest 1.728 um step (design review T40).
+The derivation is in `Outline derivation`_.
 
 Top
 ~~~
@@ -914,13 +915,15 @@ Outline derivation
 ~~~~~~~~~~~~~~~~~~
 
 The lane's core area at 54% utilization is
-(5,061 + 2,809) / 0.54 = 14,570 um2. At the staging macro's height (a core of
-86.4 um) the lane would be 169 um wide and 1.94:1. The core is therefore
+(5,166 + 2,809) / 0.54 = 14,768 um2 on the RTL of ``0bb95c7`` (5,166 um2 of
+standard cells as synthesized, scan flops counted). At the staging macro's
+height (a core of 86.4 um) the lane would be 171 um wide and 1.96:1. The core is therefore
 raised to 344 rows (92.88 um), with the extra rows at the spine edge under
 the staging macro, where the row-input registers sit. The regfiles stand in pairs
 that face 16 um pin channels, and every SRAM is placed on the routing tracks
 (its M4 pins between tracks stopped detailed routing five times). The die is
-then 161.1 x 95.04 um, 1.70:1, at 53.5% utilization.
+then 161.136 x 95.04 um (a core 158.976 um wide, the 1.728 um step nearest
+159.0 um), 1.70:1, at 54.0% utilization.
 
 The top has the lanes in two rows of three. With 10 um channels, a 30.24 um
 spine and west and east zones of 60 um, it is about

@@ -662,8 +662,38 @@ lanes' outlines included at the top.
      - 0 (router); sign-off ``drc``, ``lvs``, ``routing`` pass
      - top 138,112
      - :doc:`make_signoff_58`
+   * - 60
+     - lane
+     - ``make signoff`` from a clean clone of ``55a9b1e`` (RTL ``0bb95c7``, T39; the ECO's fitted hold buffer, T37): route 67 min; ``SIGNOFF FAIL scx_lane``, 27 checks pass, ``goals`` fails on the die (15,479 um2 against 15,320, T40) and ``record`` on the changed figures
+     - +53.9 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 2 to the router's last pass; sign-off ``drc``, ``lvs``, ``routing`` pass
+     - lane 15,479
+     - :doc:`make_signoff_60`
+   * - 60
+     - top
+     - same chain, on run 60's lane: route 68 min, 0 violations; ECO 57 hold buffers, none left by the setup guard; in the ECO's route when this was written, not signed off
+     - -14.5 (global route)
+     - -14.5 (global route)
+     - +5.5 (global route)
+     - 0
+     - 0 (router)
+     - top 140,419
+     - :doc:`make_signoff_60`
+   * - 61
+     - lane
+     - the lane alone from a clean clone of ``dfb8b82`` (the core's width at the nearest step, T40), beside run 60's top; ``scripts/signoff_all.sh --part lane --record``: ``SIGNOFF PASS scx_lane``, 28 checks (``record`` not applicable while recording); own checks pass
+     - +16.9 (sign-off, SS)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 1 to the router's last pass; sign-off ``drc``, ``lvs``, ``routing`` pass
+     - lane 15,314
+     - :doc:`make_signoff_60`
 
-Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Run 60 (:doc:`make_signoff_60`) built both levels with the dispatch-rate repair (T39) and the ECO's fitted hold buffer (T37); its lane's die broke its limit (T40), and run 61 built the lane alone with the floorplan's rounding mended, which signs off; the top has not been built on it. Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

@@ -62,6 +62,110 @@ Verilator runs of the bench at ``0bb95c7`` (scratch builds, not recorded by
 - ``mixed``: 250.6 Gb/s with 6 lanes, 254.5 Gb/s with 8.
 - All 12 bench runs pass at seed 1.
 
+Lane
+----
+
+- Synthesis to the global route in 12 minutes (12:42:55 to 12:54:36);
+  the global route ended at setup +19.1 ps and hold +6.0 ps. Run 59 had
+  read the same figures.
+- The detailed route took 67 minutes (12:54:36 to 14:01:59): 9,740
+  violations after the first pass, 1,319, 867, 20, then 2 and fewer to
+  the last pass.
+- The final stage, extracted::
+
+    worst slack max 53.9
+    worst slack min 5.9
+
+  40,228 cells (SLVT 1,481, 3.7%). The GDS and the three views (a
+  session a corner) were written by 14:06:16: 83 minutes from the start.
+- Sign-off (``scripts/signoff_all.sh --part lane``, beside the top's
+  build, 20 minutes)::
+
+    SIGNOFF FAIL scx_lane (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail die_area_um2: 15479 (at most 15320)
+
+  ``record`` failed on core area 14,926 um2 (14,605 recorded), die area
+  15,479 um2 (15,150), setup slack 53.9 ps (27.6 ps, more than 20 ps
+  better) and wire length 207,670 um (203,550). ``slack`` passed 69 of 69
+  (setup +53.9 ps at SS, hold +5.9 ps at FF, every mode); ``drc``,
+  ``lvs``, ``routing``, ``clocks`` (port skew 17.2 ps), ``ir`` (0.488%),
+  ``bench``, ``coverage`` and ``mutants`` passed. The floorplan had
+  rounded the core's width up to the next 1.728 um step: the synthesized
+  area needed 159.000 um at 54% and got 160.704 um (53.4%), so the die
+  grew by a whole step over the limit (design review T40).
+- Own checks of the lane's part: ``SIGNOFF ALL FAIL: 1 of 8 steps failed``
+  (the sign-off); four-state, ring reset skew bench, scan shift through
+  the 4 chains (392 s), IR map 0.359% VDD and 0.370% VSS at 1.25 times
+  peak (estimate), floorplan 13 of 13, SLVT 3.7% of 40,228 cells and the
+  clock report passed.
+
+Top
+---
+
+Built on run 60's routed lane views from 14:06:19. Its floorplan read the
+lane's 162.864 um width, so the die is 631.152 x 222.48 um (140,419 um2),
+over the specification's 139,300 um2, and its sign-off cannot pass
+``goals`` (design review T40).
+
+- The clock tree (to 14:24:03): 1,233 clock delay buffers, no leaf net
+  over 55 ps after balancing; 6,048 hold buffers; setup -5.9 ps and hold
+  +8.2 ps at the stage's end (placement estimates).
+- Global route end (14:33:04), after one final round: setup -14.5 ps,
+  hold +5.5 ps.
+- The detailed route took 68 minutes (14:33:04 to 15:40:51): 11,008
+  violations after the first pass, 1,025, 499, 17, then 2 to the last
+  pass but one, and 0 at the end.
+- The timing ECO from 15:40:51: the guard step listed 44 endpoints below
+  30 ps of setup slack and swapped no cell; the edit step added 57 hold
+  buffers (the shift mode, then the functional case in four rounds), and
+  no endpoint was left short by the setup guard, so this layout did not
+  need the fitted buffer of T37. Its route: round 1 found 34 new markers
+  between two nets, round 2 found 22. The run was in its third round when this was written.
+
+Run 61: the lane with the floorplan's nearest step
+--------------------------------------------------
+
+A clone of ``dfb8b82`` (``55a9b1e`` and the floorplan's rounding, T40)
+into ``/work/lane61``, with its own empty build, ``make LEVEL=scx_lane gds
+views`` from 14:27:54 at 8 threads, beside run 60's top.
+
+- Floorplan: core 158.976 x 92.88 um, die 161.136 x 95.04 um (15,314
+  um2), 54.0% utilization.
+- The global route (to 14:42:47): setup +3.4 ps and hold +2.2 ps after
+  two final rounds (111 and 1 hold buffers).
+- The detailed route: 10,173 violations after the first pass, 1,314,
+  928, 15, then 2 and 1 to the last pass, in 83 minutes (14:42:47 to
+  16:05:27, beside the top's route); views by 16:09:45, 102 minutes from
+  the start.
+- The final stage, extracted::
+
+    worst slack max 16.9
+    worst slack min 5.5
+
+  40,536 cells (SLVT 1,503, 3.7%).
+- ``scripts/signoff_all.sh --part lane --jobs 8 --record`` (16:10 to
+  16:45)::
+
+    SIGNOFF PASS scx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF ALL PASS: 8 steps
+
+  ``goals`` passes on the 15,314 um2 die; ``slack`` 69 of 69 (setup
+  +16.9 ps at SS, hold +5.5 ps at FF, every mode); ``clocks`` 24 of 24
+  (port skew 25.3 ps, clock slew 35.4 ps, mean arrival 256.6 ps at SS);
+  ``drc``, ``lvs``, ``routing`` pass; power 51.6 mW, IR 0.488%. It wrote
+  the lane's figures to ``runs/signoff.csv`` (cell area 6,030.8 um2,
+  die 15,314.4 um2, setup 16.9 ps, hold 5.5 ps, wire length 205,551 um).
+  Own checks: four-state, ring reset skew bench, scan shift through the 4
+  chains (480 s), IR map 0.347% VDD and 0.420% VSS at 1.25 times peak
+  (estimate), floorplan 13 of 13, SLVT 3.7% of 40,536 cells, clock
+  report. A second sign-off run without ``--record``, to judge ``record``
+  against the renewed figures, was started at 16:45 (``-j 4``).LANE61_CHECK
+
+.. image:: scx_lane_routed_61.png
+   :alt: Run 61's routed lane from its GDS, M2 to M7 and the SRAM macros
+
+The lane's IR map ``scx_lane_ir.png`` (VSS) is run 61's.
+
 Run 59 (stopped by the machine's shutdown)
 ------------------------------------------
 
@@ -73,3 +177,12 @@ and was in its fourth guides iteration at 12:06 (9,740, 1,319, 867 and 20
 violations after the first iterations) when the machine was shut down.
 Its build was lost with the machine's ``/var/cache``; nothing of it is
 signed off, and run 60 repeats it from an empty build.
+
+What was not run
+----------------
+
+A ``make signoff`` of ``dfb8b82`` or later: the top has not been built on
+run 61's lane, so neither level's sign-off of one commit gives SIGNOFF
+PASS, and the top's ``--release`` run and release 1.0 have not been made.
+The fitted hold buffer of T37 was tested on run 58's top (the ECO's edit
+step); run 60's top did not need it.

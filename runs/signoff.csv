@@ -4,19 +4,19 @@ scx_lane,bench_mixed_gbps,250.6
 scx_lane,bench_row_gbps,219.3
 scx_lane,bench_rows_per_cycle,0.857
 scx_lane,bench_tokens_per_row,4.501
-scx_lane,cell_area_um2,5949.86
-scx_lane,core_area_um2,14605.2
-scx_lane,die_area_um2,15150.1
+scx_lane,cell_area_um2,6030.8
+scx_lane,core_area_um2,14765.7
+scx_lane,die_area_um2,15314.4
 scx_lane,excepted_endpoints,98
 scx_lane,exceptions,12
-scx_lane,hold_slack_ns,-0.000469
+scx_lane,hold_slack_ns,0.00554
 scx_lane,max_delays_ns,1
 scx_lane,period_ns,1
-scx_lane,power_mw,51.5579
-scx_lane,setup_slack_ns,0.027595
+scx_lane,power_mw,51.6279
+scx_lane,setup_slack_ns,0.016865
 scx_lane,synth_cells,33022
-scx_lane,timed_endpoints,50956
-scx_lane,wire_length_um,203551
+scx_lane,timed_endpoints,51010
+scx_lane,wire_length_um,205551
 scx_top,bench_dispatch_rows_per_cycle,0.984
 scx_top,bench_mixed_gbps,250.6
 scx_top,bench_row_gbps,219.3

@@ -19,55 +19,55 @@ the notes for release 1.0, not yet made, in
 
 ## Status
 
-The RTL changed after its freeze for three faults (design review T33 to
-T35): the lane's staging port now serves the scheduler's reads first and
-the token link spends a returning credit in the cycle it arrives, the
-lane's ring node refuses a BIST start from the moment `rst_n` asserts, and
-the registers that another clock domain samples enter reset on one edge.
-`make signoff` from a clean checkout of `4d4cf0e` (run 58, record
-[runs/make_signoff_58.rst](runs/make_signoff_58.rst)) built both levels
-with these changes, the lane's global route repaired after its last
-legalization (T36) and the top's tree moving every buffer of a slow leaf
-to its loads (T32). The lane is signed off. The top is not: its sign-off failed `slack` on two
-egress hold endpoints up to 8.3 ps short at FF (T37, in
-[signoff/pending](signoff/pending)) and on `rst_n` into the lanes' `rst_n`
-pins in the test modes (T38, now a constraint exception), and `record` on
-the changed figures. Release 1.0 is not made.
+The design is not signed off, and release 1.0 is not made: no `make
+signoff` of the current commit has run to its end.
 
-- Lane (run 58): SIGNOFF PASS, 29 checks; setup +37.6 ps at SS and hold
-  +4.5 ps at FF in every mode; `signoff run --release` passes on the same
-  build. Its own checks pass (four-state, ring reset skew bench, scan
-  shift, IR 0.322% VDD and 0.423% VSS (estimate), floorplan 13 of 13,
-  SLVT 3.6%, clock report). Route 59 minutes; lane to its views in 73.
-- Top (run 58): SIGNOFF FAIL, 28 checks pass: `clocks` 24 of 24 with
-  the tree fix (T32; no clock pin over 60 ps, port skew 34.1 ps), `drc`,
-  `lvs`, `routing`, `electrical`, `ir` (1.277%), `equiv`, `gatesim`,
-  `crossings`, `goals` and `levels` among them. `slack`: setup +9.3 ps at
-  SS in the functional mode; hold -8.3 ps at FF on `u_egress.skid1[25]`
-  into `u_egress.out_beat[25]` (2 endpoints, each mode), which the ECO's
-  setup guard left (T37); setup -2.76 ns at SS in the shift and capture
-  modes on `rst_n` into each lane's `rst_n` pin (T38). With T38's bound
-  in the test constraints (`ca45636`), `signoff run --only
-  placement,size,power,slack,exceptions,constrained,sdc,record --record`
-  on the same build passes all but `slack`, which is open on the hold
-  pair alone, and renewed the top's figures in `runs/signoff.csv`
-  (`record` had failed on the cell area, power, excepted endpoints and
-  setup slack). Own checks: scan shift through 21 chains and BIST NETLIST
-  PASS; flat timing FAIL on the same hold pair (setup +14.6 ps at SS).
-  The ECO route needed six of its eight rounds (99, 45, 16, 4, 3 and 0 new
-  markers between two nets).
-- Chain time: 5 h 06 min (03:32:50 to 08:39:15) from the start to the
-  top's last own check, against the 5 h goal; `SIGNOFF ALL FAIL: 2 of 16
-  steps failed` (the top's sign-off and flat timing). Own checks of the
-  top: IR 1.195% VDD and 1.096% VSS (estimate), floorplan 13 of 13, SLVT
-  8.3% of 55,328 cells, clock report.
-- Lane rates (project tests `lane_rate_compressible` and
-  `lane_rate_random`): 0.250 to 0.251 rows a cycle and 0.851 to 0.873
-  token words a cycle with four destinations busy, against 0.25 and 0.82.
-- CI: 17 of 17 steps at `4d4cf0e` (31 minutes), at `63ab0f8` (32
-  minutes) and at `500cc47` (32 minutes, with T38's bound), each at 4
-  threads with an empty HOME; the commits after `500cc47` change documents
-  and `runs/signoff.csv` only.
+The RTL changed after its freeze for four faults (design review T33 to T35
+and T39): the lane's staging port serves the scheduler's reads first while
+32 or more words are staged and a row write first while fewer are, a row
+that finds the row buffer empty takes its first write from the edge
+register, the token link spends a returning credit in the cycle it
+arrives, the lane's ring node refuses a BIST start from the moment `rst_n`
+asserts, and the registers that another clock domain samples enter reset
+on one edge. The top's timing ECO fits a hold buffer to an endpoint whose
+setup slack is below its guard (T37), and the top's test-mode constraints
+bound `rst_n` against `ring_clk` (T38).
+
+- Run 60 (record [runs/make_signoff_60.rst](runs/make_signoff_60.rst)):
+  `make signoff` from a clean clone of `55a9b1e`, with every change above.
+  The lane's sign-off: SIGNOFF FAIL, 27 checks pass, `slack` among them
+  (setup +53.9 ps at SS, hold +5.9 ps at FF, every mode); `goals` fails,
+  since the floorplan rounded the core's width up a whole 1.728 um step
+  and the die was 15,479 um2 against 15,320 (T40), and `record` on the
+  changed figures. The top was built on that lane, so its die is 140,419
+  um2 against 139,300, and its sign-off cannot pass `goals`. It was in its timing ECO's route when this was written (two rounds done, 34 and 22 new markers between two nets; 57 hold buffers, none left by the setup guard); its sign-off has not run.
+- Run 61 (same record): the lane alone from a clean clone of `dfb8b82`,
+  whose floorplan takes the nearest step: die 161.136 x 95.04 um (15,314
+  um2). `signoff run signoff/scx_lane.toml --record` (through
+  `scripts/signoff_all.sh --part lane --record`): SIGNOFF PASS, 28 checks,
+  `record` not applicable while recording; setup +16.9 ps at SS, hold +5.5
+  ps at FF in every mode, port skew 25.3 ps, clock slew 35.4 ps, IR 0.488%,
+  DRC 0. The lane's own checks: `SIGNOFF ALL PASS: 8 steps` (four-state,
+  ring reset skew bench, scan shift through the 4 chains, IR 0.347% VDD
+  and 0.420% VSS at 1.25 times peak (estimate), floorplan 13 of 13, SLVT
+  3.7% of 40,536 cells, clock report). The top has not been built on this
+  lane.
+- Still to run: one `make signoff` from a clean checkout of one commit
+  that gives SIGNOFF PASS at both levels, the top's `--release` run, and
+  release 1.0. The last top that passed sign-off is run 55's (built in
+  parts, before the RTL repairs); run 58's top failed on the hold pair that
+  T37 mends.
+- Dispatch and lane rates (test `dispatch_rate`, `lane_rate_compressible`,
+  `lane_rate_random`, RTL `0bb95c7`): 0.980 to 0.985 rows a cycle over
+  seeds 1 to 8 with six lanes, against at least 0.97 (0.911 to 0.918
+  before); 0.250 compressible rows a cycle at the lowest lane; 0.820 to
+  0.851 token words a cycle at the lowest lane, where 0.820 at seed 2
+  passes only within the run's one-beat allowance (a weakness listed in
+  [doc/verification.rst](doc/verification.rst)).
+- CI: 17 of 17 steps at `591cb35` (35 minutes) and at `55a9b1e` (36
+  minutes), each at 4 threads with an empty HOME; the commits after
+  `55a9b1e` change documents, `runs/` and the lane's floorplan rounding
+  (`dfb8b82`), which CI's placement step reads, and CI at `dfb8b82` is running beside the top's build.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
@@ -94,14 +94,16 @@ left out of the chain (`ECO_scx_lane := 0` in the Makefile); it ran at
 `3b73068` on run 57's lane (`make LEVEL=scx_lane ECO=1 final`), where its
 route did not converge (T36).
 
-[signoff/pending](signoff/pending) holds one row: the top's hold pair
-(T37). What else stays open: a whole `make signoff` with T38's exception;
-the five-hour goal for `make signoff` (run 58: 5 h 06 min); the deeper form
-of design review T27 (the ECO's functional hold pass on the functional
+[signoff/pending](signoff/pending) is empty. What stays open: one `make
+signoff` of `dfb8b82` or later that gives SIGNOFF PASS at both levels,
+with the top built on run 61's lane; a routed top with a fitted hold
+buffer (T37's mend was run on run 58's top by the ECO's edit step; run
+60's top needed none); the seed-2 margin of `lane_rate_random`; the
+five-hour goal for `make signoff` (run 58: 5 h 06 min); the deeper form of
+design review T27 (the ECO's functional hold pass on the functional
 constraints themselves); the ECO route's cost (each round routes all
-released nets again, about 16 minutes at the top); the redesign of the
-top's clock tree that design review T2 leaves open; and a test that kills
-lane mutant 16 ([doc/verification.rst](doc/verification.rst)).
+released nets again, 16 to 20 minutes at the top); and the redesign of the
+top's clock tree that design review T2 leaves open.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
@@ -118,21 +120,21 @@ before routing use estimated wires.
 | Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 250.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
 | Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane; lowest lane 0.820 to 0.851 token words a cycle over seeds 1 to 8: pass, but at seed 2 only within the run's one-beat allowance (0.8199 raw; 0.842 there before 0bb95c7), a weakness listed in doc/verification.rst. 0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc | 0bb95c7, Verilator runs of the bench at seeds 1 to 8, doc/verification.rst and runs/make_signoff_60.rst; before: 4bc26fc, runs/repair_tests.rst |
 | Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.991 to 0.993 with 8 lanes (scratch build) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; 0bb95c7, design review T39 |
-| Cells, six lanes and the top | about 192,000 | 205,951 logic cells over both levels (6 x 29,353 + 29,833, sign-off); at synthesis lane 31,986 and top 32,405; placed and routed 292,892 with buffers (6 x 39,594 + 55,328) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 58: setup +37.6 ps at SS, hold +4.5 ps at FF, every mode: pass (the global route repaired after its last legalization, T36). Run 57: +27.6 ps and -0.469 ps at FF on one scan hop | 4d4cf0e, run 58, runs/make_signoff_58.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
-| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 58: port skew 25.5 ps against 50 ps, clock slew 33.3 ps, mean register arrival 252.4 ps at SS (sign-off); 24 of 24 items pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Lane DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; the router left one metal spacing marker (T20), which sign-off's deck does not flag | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Cells, six lanes and the top | about 192,000 | 211,627 logic cells over both levels (6 x 30,299 lane, run 61, + 29,833 top, run 58, whose netlist run 60 synthesized again unchanged; sign-off `size`); at synthesis lane 33,022 and top 32,405; placed and routed lane 40,536 (run 61) and top 55,328 (run 58) with buffers | dfb8b82, run 61, and 4d4cf0e, run 58, runs/make_signoff_60.rst and runs/make_signoff_58.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 61: setup +16.9 ps at SS, hold +5.5 ps at FF, every mode: pass. Run 60 (die over its limit, T40): +53.9 ps and +5.9 ps. Run 58 (before 0bb95c7): +37.6 ps and +4.5 ps | dfb8b82, run 61; 55a9b1e, run 60; runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 61: port skew 25.3 ps against 50 ps, clock slew 35.4 ps, mean register arrival 256.6 ps at SS (sign-off); 24 of 24 items pass | dfb8b82, run 61, runs/make_signoff_60.rst |
+| Lane DRC, LVS, routing | clean | run 61: sign-off `drc`, `lvs` and `routing` pass; the router left one marker to its last pass (T20), which sign-off's deck does not flag | dfb8b82, run 61, runs/make_signoff_60.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail, in signoff/pending (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the bound of ca45636 (sign-off `--only` run). Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Top DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 99, 45, 16, 4, 3 and 0 new markers between two nets | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Lane utilization at start | 54% | 53.5% at global placement, 60.5% once routed (run 58) | 4d4cf0e, run 58, floorplan check and sign-off `placement`, runs/make_signoff_58.rst |
-| Lane outline | about 1.6:1 | 1.68:1 (159.408 x 95.04 um, 15,150 um2; the width follows the synthesized area at 54% utilization) | 4d4cf0e, run 58, floorplan check and sign-off `goals`, runs/make_signoff_58.rst; derivation 38ce113, runs/lane_outline.rst |
+| Lane utilization at start | 54% | 54.0% at the floorplan, 60.3% once routed (run 61) | dfb8b82, run 61, floorplan check and sign-off `placement`, runs/make_signoff_60.rst |
+| Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against at most 15,320; the width is the 1.728 um step nearest the synthesized area at 54% utilization, T40). Run 60: 162.864 um wide, 15,479 um2, sign-off `goals` fails | dfb8b82, run 61; 55a9b1e, run 60; floorplan check and sign-off `goals`, runs/make_signoff_60.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's) | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals` |
 | Top channels | at most 12 um | 10.03 um | 4d4cf0e, run 58, runs/make_signoff_58.rst, floorplan check |
-| SLVT share | at most 25% | lane 3.6% of 39,594 cells; top 8.3% of 55,328 cells, routed | 4d4cf0e, run 58, runs/make_signoff_58.rst, `scripts/check_vt.tcl` |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.322% VDD, 0.423% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| SLVT share | at most 25% | lane 3.7% of 40,536 cells (run 61); top 8.3% of 55,328 cells (run 58), routed | dfb8b82, run 61, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; `scripts/check_vt.tcl` |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.347% VDD, 0.420% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | dfb8b82, run 61, runs/make_signoff_60.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 58: 1.195% VDD, 1.096% VSS (estimate); with the lane 1.517% VDD and 1.519% VSS: pass; sign-off `ir` passes (1.277%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
@@ -140,7 +142,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 28 checks with `--record`. Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top not signed off (stopped in its ECO route). Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
