@@ -1057,7 +1057,10 @@ Timing closure
      - The ECO's edit step alone on run 58's routed top: both endpoints got
        ``BUFx2_ASAP7_75t_L`` (19.5 and 19.4 ps at SS of 21.4 and 24.8 ps
        allowed), and their hold read +3.1 and +3.9 ps at FF on the ECO's
-       parasitics. Before: run 58, ``runs/make_signoff_58.rst``
+       parasitics. Before: run 58, ``runs/make_signoff_58.rst``. Run 60's
+       top (``runs/make_signoff_60.rst``): the guard listed 44 endpoints
+       and the hold repair left none of them short, so no fitted buffer
+       was placed; no routed and signed-off top has one yet
    * - T38
      - Run 58's top sign-off failed setup in the shift and capture modes by
        2.76 ns at SS (2.27 ns at FF) on ``rst_n`` into the ``rst_n`` pin of
@@ -1122,7 +1125,7 @@ Timing closure
        (15,314 um2) at 54.0%, and a top of 625.968 x 222.48 um
        (139,265 um2).
      - Run 61, the lane alone at ``dfb8b82``: ``goals`` passes at 15,314
-       um2 and the lane's sign-off gives SIGNOFF PASS (28 checks, with
-       ``--record``). Before: run 60's lane sign-off, ``goals`` failed at
+       um2 and the lane's sign-off gives SIGNOFF PASS (29 checks; 28 in a
+       first run with ``--record``). Before: run 60's lane sign-off, ``goals`` failed at
        15,479 um2. ``runs/make_signoff_60.rst``. The top has not been built
        on the narrower lane

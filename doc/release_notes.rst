@@ -63,8 +63,8 @@ built the lane alone at ``dfb8b82`` with that mended.
    * - Level
      - Latest sign-off
    * - ``scx_lane``
-     - run 61 (``dfb8b82``): SIGNOFF PASS, 28 checks (``record`` not
-       applicable while ``--record`` renewed the figures), setup +16.9 ps
+     - run 61 (``dfb8b82``): SIGNOFF PASS, 29 checks (a first run with
+       ``--record`` renewed the figures), setup +16.9 ps
        at SS, hold +5.5 ps at FF, die 15,314 um2. Run 60 (``55a9b1e``):
        SIGNOFF FAIL on ``goals`` (die 15,479 um2 against 15,320) and
        ``record``, 27 checks pass

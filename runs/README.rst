@@ -684,7 +684,7 @@ lanes' outlines included at the top.
      - :doc:`make_signoff_60`
    * - 61
      - lane
-     - the lane alone from a clean clone of ``dfb8b82`` (the core's width at the nearest step, T40), beside run 60's top; ``scripts/signoff_all.sh --part lane --record``: ``SIGNOFF PASS scx_lane``, 28 checks (``record`` not applicable while recording); own checks pass
+     - the lane alone from a clean clone of ``dfb8b82`` (the core's width at the nearest step, T40), beside run 60's top; ``scripts/signoff_all.sh --part lane --record``: ``SIGNOFF PASS scx_lane``, 28 checks (``record`` not applicable while recording); own checks pass; a second sign-off without ``--record``: ``SIGNOFF PASS scx_lane``, 29 checks
      - +16.9 (sign-off, SS)
      - 0
      - +5.5 (sign-off, FF)

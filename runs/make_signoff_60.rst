@@ -158,8 +158,15 @@ views`` from 14:27:54 at 8 threads, beside run 60's top.
   Own checks: four-state, ring reset skew bench, scan shift through the 4
   chains (480 s), IR map 0.347% VDD and 0.420% VSS at 1.25 times peak
   (estimate), floorplan 13 of 13, SLVT 3.7% of 40,536 cells, clock
-  report. A second sign-off run without ``--record``, to judge ``record``
-  against the renewed figures, was started at 16:45 (``-j 4``).LANE61_CHECK
+  report.
+- A second sign-off of the same build without ``--record``, ``signoff run
+  -j 4 signoff/scx_lane.toml`` with its own ``--out`` (16:45 to 17:31),
+  judged ``record`` against the renewed figures::
+
+    SIGNOFF PASS scx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI at ``dfb8b82`` (4 threads, empty HOME), beside run 60's top and run
+61's sign-off: 17 passed, 0 failed, in 47 minutes (16:38 to 17:25).
 
 .. image:: scx_lane_routed_61.png
    :alt: Run 61's routed lane from its GDS, M2 to M7 and the SRAM macros

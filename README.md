@@ -51,7 +51,8 @@ bound `rst_n` against `ring_clk` (T38).
   ring reset skew bench, scan shift through the 4 chains, IR 0.347% VDD
   and 0.420% VSS at 1.25 times peak (estimate), floorplan 13 of 13, SLVT
   3.7% of 40,536 cells, clock report). The top has not been built on this
-  lane.
+  lane. A second sign-off of the same build without `--record` (16:45 to
+  17:31) gave SIGNOFF PASS, 29 checks, `record` among them.
 - Still to run: one `make signoff` from a clean checkout of one commit
   that gives SIGNOFF PASS at both levels, the top's `--release` run, and
   release 1.0. The last top that passed sign-off is run 55's (built in
@@ -67,7 +68,7 @@ bound `rst_n` against `ring_clk` (T38).
 - CI: 17 of 17 steps at `591cb35` (35 minutes) and at `55a9b1e` (36
   minutes), each at 4 threads with an empty HOME; the commits after
   `55a9b1e` change documents, `runs/` and the lane's floorplan rounding
-  (`dfb8b82`), which CI's placement step reads, and CI at `dfb8b82` is running beside the top's build.
+  (`dfb8b82`), which CI's placement step reads: 17 of 17 steps at `dfb8b82` in 47 minutes at 4 threads with an empty HOME, beside run 60's top.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
@@ -142,7 +143,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 28 checks with `--record`. Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top not signed off (stopped in its ECO route). Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 29 checks (and 28 with `--record`, which renewed the figures). Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top not signed off (stopped in its ECO route). Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
