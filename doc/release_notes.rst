@@ -69,7 +69,7 @@ built the lane alone at ``dfb8b82`` with that mended.
        SIGNOFF FAIL on ``goals`` (die 15,479 um2 against 15,320) and
        ``record``, 27 checks pass
    * - ``scx_top``
-     - not built on run 61's lane. Run 60's top, on the wider lane: in its timing ECO's route when this was written, not signed off.
+     - not built on run 61's lane. Run 60's top, on the wider lane: stopped in round 7 of its ECO route, not signed off.
        Run 58 (``4d4cf0e``): SIGNOFF FAIL, 28 checks pass; ``slack`` failed
        on two egress hold endpoints 8.3 ps short at FF (T37, mended in the
        ECO by ``1b3cca7``) and on ``rst_n`` in the test modes (T38, mended

@@ -674,7 +674,7 @@ lanes' outlines included at the top.
      - :doc:`make_signoff_60`
    * - 60
      - top
-     - same chain, on run 60's lane: route 68 min, 0 violations; ECO 57 hold buffers, none left by the setup guard; in the ECO's route when this was written, not signed off
+     - same chain, on run 60's lane: route 68 min, 0 violations; ECO 57 hold buffers, none left by the setup guard; the ECO route's rounds found 34, 22, 16, 6, 3 and 2 new markers, and the run was stopped in round 7 at the session's end, not signed off
      - -14.5 (global route)
      - -14.5 (global route)
      - +5.5 (global route)

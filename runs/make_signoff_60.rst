@@ -120,7 +120,11 @@ over the specification's 139,300 um2, and its sign-off cannot pass
   buffers (the shift mode, then the functional case in four rounds), and
   no endpoint was left short by the setup guard, so this layout did not
   need the fitted buffer of T37. Its route: round 1 found 34 new markers
-  between two nets, round 2 found 22. The run was in its third round when this was written.
+  between two nets, and rounds 2 to 6 found 22, 16, 6, 3 and 2 (about 20
+  to 25 minutes a round beside run 61's lane). At 18:21 the run was in
+  round 7 of 8, and it was stopped there at the session's end: the top's
+  final stage, views and sign-off did not run, and the top's own checks
+  neither. No chain time is given.
 
 Run 61: the lane with the floorplan's nearest step
 --------------------------------------------------

@@ -40,7 +40,7 @@ bound `rst_n` against `ring_clk` (T38).
   since the floorplan rounded the core's width up a whole 1.728 um step
   and the die was 15,479 um2 against 15,320 (T40), and `record` on the
   changed figures. The top was built on that lane, so its die is 140,419
-  um2 against 139,300, and its sign-off cannot pass `goals`. It was in its timing ECO's route when this was written (two rounds done, 34 and 22 new markers between two nets; 57 hold buffers, none left by the setup guard); its sign-off has not run.
+  um2 against 139,300, and its sign-off cannot pass `goals`. It was stopped in round 7 of its timing ECO's route at the session's end (rounds 1 to 6 found 34, 22, 16, 6, 3 and 2 new markers between two nets; 57 hold buffers, none left by the setup guard); its final stage and sign-off did not run.
 - Run 61 (same record): the lane alone from a clean clone of `dfb8b82`,
   whose floorplan takes the nearest step: die 161.136 x 95.04 um (15,314
   um2). `signoff run signoff/scx_lane.toml --record` (through
@@ -143,7 +143,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 29 checks (and 28 with `--record`, which renewed the figures). Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top not signed off (stopped in its ECO route). Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 29 checks (and 28 with `--record`, which renewed the figures). Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top stopped in its ECO route, not signed off. Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
