@@ -114,5 +114,5 @@ Open items
   ``0bb95c7``): a weakness listed in :doc:`verification`.
 - ``make signoff`` within five hours (run 58: 5 h 06 min); the timing
   ECO's functional hold pass on the functional constraints themselves
-  (design review T27); the ECO route's cost (about 16 to 20 minutes a
+  (design review T27); the ECO route's cost (about 16 to 25 minutes a
   round at the top); the top's clock-tree redesign (T2).

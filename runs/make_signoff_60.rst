@@ -57,7 +57,9 @@ Verilator runs of the bench at ``0bb95c7`` (scratch builds, not recorded by
   words a cycle 0.840, 0.820, 0.848, 0.851, 0.841, 0.838, 0.845 and 0.840.
   At seed 2, lane 5 sent 16,397 words in 20,000 cycles (0.8199), which
   passes only within the run's one-beat allowance; the RTL before
-  ``0bb95c7`` gave 0.842 as that seed's lowest lane (0.856 on lane 5). This
+  ``0bb95c7`` (a Verilator build of ``10962da``) gave 0.842 as that seed's
+  lowest lane (0.856 on lane 5), and 0.857, 0.855 and 0.840 at seeds 1, 3
+  and 6. This
   weakness is listed in ``doc/verification.rst``.
 - ``mixed``: 250.6 Gb/s with 6 lanes, 254.5 Gb/s with 8.
 - All 12 bench runs pass at seed 1.

@@ -40,7 +40,10 @@ bound `rst_n` against `ring_clk` (T38).
   since the floorplan rounded the core's width up a whole 1.728 um step
   and the die was 15,479 um2 against 15,320 (T40), and `record` on the
   changed figures. The top was built on that lane, so its die is 140,419
-  um2 against 139,300, and its sign-off cannot pass `goals`. It was stopped in round 7 of its timing ECO's route at the session's end (rounds 1 to 6 found 34, 22, 16, 6, 3 and 2 new markers between two nets; 57 hold buffers, none left by the setup guard); its final stage and sign-off did not run.
+  um2 against 139,300, and its sign-off cannot pass `goals`. It was
+  stopped in round 7 of its timing ECO's route (rounds 1 to 6 found 34,
+  22, 16, 6, 3 and 2 new markers between two nets; 57 hold buffers, none
+  left by the setup guard); its final stage and sign-off did not run.
 - Run 61 (same record): the lane alone from a clean clone of `dfb8b82`,
   whose floorplan takes the nearest step: die 161.136 x 95.04 um (15,314
   um2). `signoff run signoff/scx_lane.toml --record` (through
@@ -53,22 +56,11 @@ bound `rst_n` against `ring_clk` (T38).
   3.7% of 40,536 cells, clock report). The top has not been built on this
   lane. A second sign-off of the same build without `--record` (16:45 to
   17:31) gave SIGNOFF PASS, 29 checks, `record` among them.
-- Still to run: one `make signoff` from a clean checkout of one commit
-  that gives SIGNOFF PASS at both levels, the top's `--release` run, and
-  release 1.0. The last top that passed sign-off is run 55's (built in
-  parts, before the RTL repairs); run 58's top failed on the hold pair that
-  T37 mends.
-- Dispatch and lane rates (test `dispatch_rate`, `lane_rate_compressible`,
-  `lane_rate_random`, RTL `0bb95c7`): 0.980 to 0.985 rows a cycle over
-  seeds 1 to 8 with six lanes, against at least 0.97 (0.911 to 0.918
-  before); 0.250 compressible rows a cycle at the lowest lane; 0.820 to
-  0.851 token words a cycle at the lowest lane, where 0.820 at seed 2
-  passes only within the run's one-beat allowance (a weakness listed in
-  [doc/verification.rst](doc/verification.rst)).
-- CI: 17 of 17 steps at `591cb35` (35 minutes) and at `55a9b1e` (36
-  minutes), each at 4 threads with an empty HOME; the commits after
-  `55a9b1e` change documents, `runs/` and the lane's floorplan rounding
-  (`dfb8b82`), which CI's placement step reads: 17 of 17 steps at `dfb8b82` in 47 minutes at 4 threads with an empty HOME, beside run 60's top.
+- CI: 17 of 17 steps at `dfb8b82` in 47 minutes at 4 threads with an
+  empty HOME; the commits after it change documents and `runs/` only.
+
+The dispatch and lane rates are in the table below; what stays open is
+listed after the ECO paragraphs.
 
 The timing ECO on the routed top (`flow/eco.tcl`, `flow/eco_route.py`,
 settings in `flow/scx_top/eco.mk`) is in the chain whole (`ECO = 1`): Vt
@@ -103,7 +95,7 @@ buffer (T37's mend was run on run 58's top by the ECO's edit step; run
 five-hour goal for `make signoff` (run 58: 5 h 06 min); the deeper form of
 design review T27 (the ECO's functional hold pass on the functional
 constraints themselves); the ECO route's cost (each round routes all
-released nets again, 16 to 20 minutes at the top); and the redesign of the
+released nets again, 16 to 25 minutes a round at the top); and the redesign of the
 top's clock tree that design review T2 leaves open.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
@@ -117,10 +109,10 @@ before routing use estimated wires.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained row payload (bench `workload`) | at least 200 Gb/s | 219.3 Gb/s (0.857 rows a cycle); 208.6 Gb/s before the lane repairs | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; e35d565, runs/bench_six_lanes.rst |
-| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 250.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
-| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane; lowest lane 0.820 to 0.851 token words a cycle over seeds 1 to 8: pass, but at seed 2 only within the run's one-beat allowance (0.8199 raw; 0.842 there before 0bb95c7), a weakness listed in doc/verification.rst. 0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc | 0bb95c7, Verilator runs of the bench at seeds 1 to 8, doc/verification.rst and runs/make_signoff_60.rst; before: 4bc26fc, runs/repair_tests.rst |
-| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.991 to 0.993 with 8 lanes (scratch build) | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst; 0bb95c7, design review T39 |
+| Sustained row payload (bench `workload`) | at least 200 Gb/s | 219.3 Gb/s (0.857 rows a cycle); 208.6 Gb/s before the lane repairs | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst; e35d565, runs/bench_six_lanes.rst |
+| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 250.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
+| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane; lowest lane 0.820 to 0.851 token words a cycle over seeds 1 to 8: pass, but at seed 2 only within the run's one-beat allowance (0.8199 raw; 0.842 there before 0bb95c7), a weakness listed in doc/verification.rst. 0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc | 0bb95c7, scratch Verilator runs of the bench at seeds 1 to 8 (not `signoff` runs), doc/verification.rst and runs/make_signoff_60.rst; before: 4bc26fc, runs/repair_tests.rst |
+| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.991 to 0.993 with 8 lanes (scratch build) | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst; 0bb95c7, design review T39 |
 | Cells, six lanes and the top | about 192,000 | 211,627 logic cells over both levels (6 x 30,299 lane, run 61, + 29,833 top, run 58, whose netlist run 60 synthesized again unchanged; sign-off `size`); at synthesis lane 33,022 and top 32,405; placed and routed lane 40,536 (run 61) and top 55,328 (run 58) with buffers | dfb8b82, run 61, and 4d4cf0e, run 58, runs/make_signoff_60.rst and runs/make_signoff_58.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 61: setup +16.9 ps at SS, hold +5.5 ps at FF, every mode: pass. Run 60 (die over its limit, T40): +53.9 ps and +5.9 ps. Run 58 (before 0bb95c7): +37.6 ps and +4.5 ps | dfb8b82, run 61; 55a9b1e, run 60; runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 61: port skew 25.3 ps against 50 ps, clock slew 35.4 ps, mean register arrival 256.6 ps at SS (sign-off); 24 of 24 items pass | dfb8b82, run 61, runs/make_signoff_60.rst |
@@ -132,7 +124,7 @@ before routing use estimated wires.
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 54.0% at the floorplan, 60.3% once routed (run 61) | dfb8b82, run 61, floorplan check and sign-off `placement`, runs/make_signoff_60.rst |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against at most 15,320; the width is the 1.728 um step nearest the synthesized area at 54% utilization, T40). Run 60: 162.864 um wide, 15,479 um2, sign-off `goals` fails | dfb8b82, run 61; 55a9b1e, run 60; floorplan check and sign-off `goals`, runs/make_signoff_60.rst; derivation 38ce113, runs/lane_outline.rst |
-| Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's) | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals` |
+| Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's). Run 60's top on its wider lane: 631.152 um, 140,419 um2, over the 139,300 limit. On run 61's lane the floorplan script gives 625.968 um (139,265 um2), not yet built | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals`; 55a9b1e, run 60, runs/make_signoff_60.rst (floorplan log) |
 | Top channels | at most 12 um | 10.03 um | 4d4cf0e, run 58, runs/make_signoff_58.rst, floorplan check |
 | SLVT share | at most 25% | lane 3.7% of 40,536 cells (run 61); top 8.3% of 55,328 cells (run 58), routed | dfb8b82, run 61, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; `scripts/check_vt.tcl` |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.347% VDD, 0.420% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | dfb8b82, run 61, runs/make_signoff_60.rst |
@@ -140,9 +132,9 @@ before routing use estimated wires.
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, `signoff run --only lock,design,bench,coverage,mutants --record` at both levels, runs/make_signoff_60.rst |
-| Four-state run | no unknown control output after reset | passes, 13,018 clk edges, in CI and in the own checks | 2f2863e, run 48, runs/make_signoff_48.rst; `scripts/fourstate.sh`, doc/verification.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst |
+| Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of runs 60 and 61 and in CI at dfb8b82 | 2f2863e, run 48, runs/make_signoff_48.rst; runs 60 and 61, runs/make_signoff_60.rst; `scripts/fourstate.sh`, doc/verification.rst |
 | Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 29 checks (and 28 with `--record`, which renewed the figures). Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top stopped in its ECO route, not signed off. Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
