@@ -244,6 +244,7 @@ module scx_compressor (
     .c10_valid (stage_valid[10]),
     .c10_flush (stage_flush[10]),
     .c10_close (stage_close[10]),
+    .c10_half (stage_word[10][0]),
     .c10_dest (stage_dest[10]),
     .c10_match (c10_match),
     .c10_distance (c10_distance),

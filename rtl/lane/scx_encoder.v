@@ -7,6 +7,7 @@ module scx_encoder (
   input c10_valid,
   input c10_flush,
   input c10_close,
+  input c10_half,
   input [1:0] c10_dest,
   input c10_match,
   input [9:0] c10_distance,
@@ -176,22 +177,34 @@ module scx_encoder (
     issue2_dest <= issue1_dest;
   end
 
-  // Count the words held and reserved in each queue
-  // An issue reserves 4 words and each chunk returns 2 when it is encoded. A
-  // flush item that came with an issue returns all 4 in C2, since it writes no word.
+  // Count the words held and reserved in each queue.
+  // A word's two chunks add at most 3 words, since a literal run opened by
+  // one of them holds a single literal. An issue reserves 3, the first chunk
+  // returns 2 when it opened a literal run and 1 otherwise, and the second
+  // returns the rest, so the count never rises between issues. A flush item
+  // that came with an issue returns all 3 in C2, since it writes no word.
   // Room is judged on the count before this cycle's releases, so it lags them by
   // a cycle but always includes an issue of this cycle.
+  reg first_returned_two;
+  wire [1:0] returned = c10_half ? (first_returned_two ? 2'd1 : 2'd2) : ((appended == 2'd2) ? 2'd2 : 2'd1);
   reg [4:0] delta [0:3];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      first_returned_two <= 1'b0;
+    else if (chunk)
+      first_returned_two <= !c10_half && (appended == 2'd2);
+  end
 
   always @(*) begin
     for (dest = 0; dest < 4; dest = dest + 1) begin
       delta[dest] = 5'd0;
       if (issue_valid && (issue_dest == dest[1:0]))
-        delta[dest] = delta[dest] + 5'd4;
+        delta[dest] = delta[dest] + 5'd3;
       if (c2_valid && c2_flush && issue2_valid && (issue2_dest == dest[1:0]))
-        delta[dest] = delta[dest] - 5'd4;
+        delta[dest] = delta[dest] - 5'd3;
       if (chunk && (c10_dest == dest[1:0]))
-        delta[dest] = delta[dest] + {3'd0, appended} - 5'd2;
+        delta[dest] = delta[dest] + {3'd0, appended} - {3'd0, returned};
       if (send_valid && (send_dest == dest[1:0]))
         delta[dest] = delta[dest] - 5'd1;
     end
@@ -206,9 +219,9 @@ module scx_encoder (
       for (dest = 0; dest < 4; dest = dest + 1) begin
         committed[dest] <= committed[dest] + delta[dest];
         if (issue_valid && (issue_dest == dest[1:0]))
-          queue_room[dest] <= (committed[dest] <= 5'd8);
+          queue_room[dest] <= (committed[dest] <= 5'd10);
         else
-          queue_room[dest] <= (committed[dest] <= 5'd12);
+          queue_room[dest] <= (committed[dest] <= 5'd13);
       end
     end
   end
