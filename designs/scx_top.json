@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=burst",
-      "+test=lane,lane_rate_compressible,lane_rate_random,dispatch_rate",
+      "+test=lane,lane_rate_compressible,lane_rate_random,dispatch_rate,lane_rate_starts +stream_seed=28",
       "+test=records",
       "+test=batch",
       "+test=backpressure",

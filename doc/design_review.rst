@@ -6,9 +6,9 @@ and who were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults they could show. A second reading of
 the plan and the requirements added the cases numbered S1 to S4, and writing
 the specification added those numbered P1 to P5. The top's timing sign-off
-added T1, which changed the RTL after its freeze. T33 to T35 are faults of
-the function against the requirements that were found after the freeze,
-and each changed the RTL. Each row gives the failing
+added T1, which changed the RTL after its freeze. T33 to T35, T39 and T41
+are faults of the function against the requirements that were found after
+the freeze, and each changed the RTL. Each row gives the failing
 case, its severity, the fix that the specification now carries (or the
 reason for none), and the testbench run or flow run that covers it.
 
@@ -196,8 +196,9 @@ Specification
        scheduler and the encoder, so a room check on the queue alone
        overfills it.
      - high
-     - The scheduler reserves 4 words for each staged word it issues, and
-       the room counts reserved words.
+     - The scheduler reserves 3 words for each staged word it issues (a
+       word's two chunks add at most 3, T41), and the room counts reserved
+       words.
      - ``lane``, ``backpressure``
    * - P4
      - A compare start on a word boundary needs only one history word, and
@@ -255,8 +256,9 @@ Specification
    * - P10
      - A stream that hashes to one destination gets about 0.25 words a
        cycle (0.252 at ``e1fa26e``, scratch run with every bucket on one
-       destination), because each staged word keeps four queue words reserved
-       through the ten-stage pipeline.
+       destination, not run again since ``a890453``), because each staged
+       word keeps queue words reserved through the ten-stage pipeline (four
+       until ``a890453``, three since, T41).
      - low
      - None: the target is evenly hashed traffic, where a lane's four
        destinations share the queue room. Written down as a limit in
@@ -1129,3 +1131,27 @@ Timing closure
        first run with ``--record``). Before: run 60's lane sign-off, ``goals`` failed at
        15,479 um2. ``runs/make_signoff_60.rst``. The top has not been built
        on the narrower lane
+   * - T41
+     - With every bucket on one lane and a random row offered in every
+       cycle, some streams sent under the 0.82 token words a cycle of the
+       Throughput section: 0.798 and 0.817 at ``lane_rate_random`` seeds
+       13 and 16 on the RTL of ``0bb95c7``. In the slowest stretches one
+       destination's staging region stays full, its next row holds the
+       other three destinations' rows at the head of the in-order row
+       buffer, and that destination's queue paces the lane. Its issue
+       reserved 4 queue words for each word, the queue holds back up to 12
+       words for the open run and the partial group, so it issued about one
+       word per pipeline latency.
+     - high
+     - A word's two chunks add at most 3 queue words, because a literal
+       run that one of them opens holds a single literal. The issue
+       reserves 3, the first chunk returns 2 when it opened a literal run
+       and 1 otherwise, and the room is ``committed <= 13`` (``<= 10`` in a
+       cycle that issues) (``a890453``). A row buffer that lets rows of
+       other destinations pass a blocked row was tried first: it left the
+       lowest stream at 0.805, because four entries fill with the blocked
+       destination's rows, and was not kept.
+     - ``lane_rate_starts`` (random-row streams after plain, gapped and
+       backpressured starts; fails before ``a890453``); ``lane_rate_random``,
+       seeds 1 to 16: lowest lane 0.952 to 0.967 words a cycle at
+       ``a890453``, against 0.798 to 0.854 before (scratch Verilator runs)

@@ -124,8 +124,8 @@ to 7 random and the rest zero) at ``s_axis`` with six lanes; the
 testbench's ``dispatch_rate`` run measured 0.980 to 0.985 over eight seeds
 on the RTL of ``0bb95c7``. A lane with four busy destinations takes at
 least 0.25 rows a cycle of such rows and sends at least 0.82 token words a
-cycle of random rows. The specification's Throughput section gives the
-other rates.
+cycle of random rows, whatever traffic came before. The specification's
+Throughput section gives the other rates.
 
 Lane ports
 ----------
@@ -392,8 +392,10 @@ Where requests meet
      - The read returns the old entry; the chunk in C4 of the cycle before
        is bypassed, so the lookup sees that write.
    * - Staging writes and reads in one cycle
-     - The scheduler's read goes first. A row's two writes take the cycles
-       between reads.
+     - While fewer than 32 words are staged in the lane, a pending row
+       write goes first and a row's two writes take consecutive cycles.
+       Otherwise the scheduler's read goes first and the writes take the
+       cycles between reads.
    * - Beats of two lanes ready in one cycle
      - The merge takes them one after the other in round-robin order; the
        order between destinations is free.

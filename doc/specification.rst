@@ -232,9 +232,11 @@ The target is 200 Gb/s of row payload on evenly hashed random-byte rows,
 A lane with every bucket mapped to its four destinations takes at least
 0.25 rows a cycle of compressible rows (bytes 0 to 7 random and the rest
 zero), where neither its token link nor the output binds, and sends at
-least 0.82 token words a cycle of random rows. The testbench's
-``lane_rate_compressible`` and ``lane_rate_random`` runs hold every lane
-index to these minimums.
+least 0.82 token words a cycle of random rows, whatever traffic came
+before. The testbench's ``lane_rate_compressible`` and ``lane_rate_random``
+runs hold every lane index to these minimums, and ``lane_rate_starts``
+holds random-row streams on random lanes to 0.82 after plain starts,
+starts with gaps and starts with output backpressure.
 
 The testbench's ``dispatch_rate`` run offers a new compressible row in every
 cycle with the reset map, ``KEY_OFFSET`` 0 and ``m_axis_tready`` held high,
@@ -343,10 +345,15 @@ Token queues and the link
 
 Each destination has a 16-word token queue. The scheduler issues a staged
 word (two chunks) of a destination only while the queue's free room, less
-the words already reserved by chunks in flight, is at least 4, since each
-chunk adds at most 2 words. At any time at most 12 words of a queue are held
-back: up to 3 that do not yet fill a group and up to 9 of the open run. So
-the queue never blocks its own release.
+the words already reserved by chunks in flight, is at least 3. A chunk adds
+at most 2 words, but a word's two chunks add at most 3, because a literal
+run that one of them opens holds a single literal, which the other chunk
+then continues (1 word) or ends with a match (no word). The first chunk
+returns 2 of the 3 reserved words when it opened a literal run and 1
+otherwise, and the second returns the rest, so the count never rises
+between issues. At any time at most 12 words of a queue are held back: up
+to 3 that do not yet fill a group and up to 9 of the open run. So the queue
+never blocks its own release.
 
 ``scx_token_tx`` sends words in groups, all of one destination. A group is
 released only when all of its words are in the queue and its open run's
@@ -357,8 +364,8 @@ groups. So each group fills exactly one output beat at the lane port.
 
 The queue room of a destination is registered. With ``committed`` the words
 occupied plus reserved at the start of a cycle, the room is
-``committed <= 8`` when the destination issues in that cycle and
-``committed <= 12`` otherwise, so a release shows one cycle late. The
+``committed <= 10`` when the destination issues in that cycle and
+``committed <= 13`` otherwise, so a release shows one cycle late. The
 sender picks a word into a read stage, which holds it until a credit is
 there. A word stops counting as occupied when it leaves the read stage, and
 ``tok_*`` follows it one cycle later, so two cycles after the pick at the
@@ -373,11 +380,14 @@ The command word of a run is written when the run opens and rewritten on
 every chunk that changes it. A close or flush with no open run does nothing.
 
 One destination alone reaches at least 0.25 words a cycle on incompressible
-data, because each staged word keeps four words reserved through the
+data, because each staged word keeps three words reserved through the
 pipeline and the 16-word queue also holds the open run. Evenly hashed
 traffic spreads each lane's load over its four destinations (0.82 words a
 cycle with all four busy), so this limits only a stream that hashes to one
-destination.
+destination. A lane whose staging region of one destination is full holds
+the rows of the other three behind that destination's next row, so the
+lane then runs at about four times that destination's rate, which the
+three-word reservation keeps above 0.82 words a cycle.
 
 Row buffer and batch end
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1029,3 +1039,14 @@ calls for it, in its commit and in the table below.
        writing a row only between the scheduler's reads. Test
        ``dispatch_rate`` fails on the earlier RTL (0.911 to 0.918 over seeds
        1 to 4).
+   * - ``a890453``
+     - ``scx_encoder`` reserves 3 queue words for each issued word in place
+       of 4. The first chunk returns 2 when it opened a literal run and 1
+       otherwise, the second returns the rest, and the room is
+       ``committed <= 13`` (``<= 10`` in a cycle that issues).
+     - Lane rate on random rows: some streams settled with one
+       destination's staging region full and that destination's queue
+       limiting it to about one word per pipeline latency, and the lane
+       sent 0.798 and 0.817 token words a cycle, against the 0.82 of
+       `Throughput`_ (``lane_rate_random`` at seeds 13 and 16). Test
+       ``lane_rate_starts`` fails on the earlier RTL.

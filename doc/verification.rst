@@ -30,7 +30,7 @@ Runs
 The tests are chosen by ``+test=NAME``. A run can name several tests,
 separated by commas, and they then run one after the other, each from its own
 start-up. The sign-off tool takes at most twelve runs, so in
-``designs/scx_top.json`` the two lane-rate tests and ``dispatch_rate``
+``designs/scx_top.json`` the three lane-rate tests and ``dispatch_rate``
 follow ``lane``, and ``bist_reset`` follows ``reset``. The sign-off tool adds ``+period_ns=1``, and
 ``ring_clk`` runs at 10 ns with an odd phase.
 
@@ -95,6 +95,19 @@ follow ``lane``, and ``bist_reset`` follows ``reset``. The sign-off tool adds ``
        ``m_axis_tready`` high; fails below 0.97 rows a cycle taken at
        ``s_axis`` over 20,000 cycles after 4,000 cycles of warm-up
        (``FIGURE dispatch_rows_per_cycle``)
+   * - ``lane_rate_starts``
+     - eight streams of random rows, each on a lane drawn at random with
+       every bucket ``b`` mapped to ``4*L + b mod 4``, and each after a
+       start drawn at random: none, 1,500 to 3,000 cycles of rows with
+       random gaps, or as many cycles of rows with ``m_axis_tready`` low.
+       Then a new row is offered in every cycle with ``m_axis_tready``
+       high, and a stream fails below 0.82 token words a cycle over 20,000
+       cycles after 3,000 cycles of warm-up, with one beat allowed for the
+       ends of the window. ``+stream_seed=N`` restarts the random numbers
+       at the test, so its streams do not depend on the tests before it
+       (28 in ``designs/scx_top.json``). On the RTL of ``9ae85f2``, before
+       ``a890453``, the run fails at stream seeds 28, 31 and 38 of 1 to 40,
+       with one stream each at 0.808 to 0.817.
    * - ``bist_reset``
      - 16 BIST starts on lanes 0 to 5 in turn, each with ``rst_n`` asserted
        1 to 25 ns before the ``ring_clk`` edge at which the lane's node takes
@@ -141,7 +154,7 @@ The table gives what each check of ``signoff run`` covers, with
      - 18 of 20, survivors below
 
 The rate runs were also run at other seeds in a Verilator build of the
-bench on the RTL of ``0bb95c7`` (``+seed=N``, not a ``signoff`` run;
+bench on the RTL of ``a890453`` (``+seed=N``, not a ``signoff`` run;
 2026-12-25):
 
 .. list-table::
@@ -150,29 +163,31 @@ bench on the RTL of ``0bb95c7`` (``+seed=N``, not a ``signoff`` run;
    * - Run
      - Seeds
      - Lowest and highest figure
-     - RTL before ``0bb95c7``
+     - RTL of ``0bb95c7``, before ``a890453``
    * - ``dispatch_rate``
      - 1 to 8
-     - 0.980 to 0.985 rows a cycle, every seed passes
-     - 0.911 to 0.918 at seeds 1 to 4, fails
+     - 0.980 to 0.985 rows a cycle, every seed passes; 0.992 and 0.993 at
+       seeds 1 and 2 with 8 lanes (scratch build)
+     - 0.980 to 0.985 at seeds 1 to 8
    * - ``lane_rate_compressible``
      - 1 to 8
      - 0.250 rows a cycle at the lowest lane of every seed, passes
-     - not run at these seeds
+     - 0.250 at seeds 1 to 8
    * - ``lane_rate_random``
-     - 1 to 8
-     - lowest lane 0.820 (seed 2) to 0.851 (seed 4) token words a cycle,
-       every seed passes
-     - lowest lane 0.857, 0.842, 0.855 and 0.840 at seeds 1, 2, 3 and 6
-
-Weakness: ``0bb95c7`` lowered the token-word rate of a lane with four busy
-destinations at some seeds. At seed 2, lane 5 sent 16,397 words in 20,000
-cycles (0.8199 a cycle), against 17,112 (0.856) before; it passes only
-within the run's allowance of one beat for the ends of the window. While
-fewer than 32 words are staged, a row write now takes the staging port ahead
-of the scheduler's read, and a read that waits leaves the compressor without
-a chunk in that cycle. The cause was argued from the change, not traced
-cycle by cycle, and the RTL was not changed again after ``0bb95c7``.
+     - 1 to 16
+     - lowest lane 0.952 (seeds 2, 13 and 16) to 0.967 (seed 3) token
+       words a cycle, every seed passes; 0.952 over 28 lanes at seeds 1 to
+       4 with 8 lanes (scratch build, whose watchdog stopped each run in
+       its eighth lane)
+     - lowest lane 0.798 (seed 13) to 0.854; seeds 13 (0.798) and 16
+       (0.817) fail, and seed 2 (0.8199) passes only within the one-beat
+       allowance
+   * - ``lane_rate_starts``
+     - stream seeds 1 to 40, 8 streams each
+     - lowest stream 0.945, mean 0.967, every seed passes; with 60
+       streams a seed (scratch build): lowest 0.936 of 2,400
+     - lowest 0.808, mean 0.859, seeds 28, 31 and 38 fail; with 60 streams
+       a seed: 10 of 2,400 streams under 0.82, lowest 0.805
 
 Survivors and uncovered code
 ----------------------------

@@ -930,6 +930,90 @@ module scx_top_tb;
         expect_lanes_idle("dispatch rate");
     endtask
 
+    // Lane rate from varied starts
+    localparam int START_STREAMS = 8;
+    localparam int LEAD_MIN_CYCLES = 1500;
+    localparam int LEAD_MAX_CYCLES = 3000;
+
+    function automatic string start_name(input int kind);
+        case (kind)
+            0: return "plain";
+            1: return "gaps";
+            default: return "tready low";
+        endcase
+    endfunction
+
+    task automatic run_lane_rate_starts();
+        string what;
+        logic [4:0] map [BUCKETS];
+        longint unsigned first_words;
+        real words;
+        real rate;
+        real least;
+        string slow;
+        longint unsigned stream_seed;
+        what = "lane rate, varied starts";
+        least = 1.0e9;
+        slow = "";
+
+        // Restart the random numbers from +stream_seed when it is given, so that
+        // the streams do not depend on the tests that ran before in the same run
+        if ($value$plusargs("stream_seed=%d", stream_seed)) begin
+            seed = stream_seed == 0 ? 64'd1 : stream_seed;
+            $display("%s: random numbers restarted from seed %0d", what, seed);
+        end
+        start_up();
+        for (int stream = 0; stream < START_STREAMS; stream++) begin
+            int lane;
+            int kind;
+            int lead;
+            string name;
+            lane = int'(next_random() % NUM_LANES);
+            kind = int'(next_random() % 3);
+            lead = LEAD_MIN_CYCLES + int'(next_random() % (LEAD_MAX_CYCLES - LEAD_MIN_CYCLES + 1));
+            name = $sformatf("%s: stream %0d, lane %0d", what, stream, lane);
+            for (int bucket = 0; bucket < BUCKETS; bucket++)
+                map[bucket] = 5'(4 * lane + bucket % 4);
+            write_map(map, name);
+
+            // Lead in with gaps or with the output held
+            traffic_stop = 1'b0;
+            traffic_gaps = kind == 1;
+            m_axis_tready = kind != 2;
+            fork
+                traffic();
+            join_none
+            if (kind != 0)
+                cycles(lead);
+
+            // Measure with a new row offered in every cycle
+            traffic_gaps = 1'b0;
+            m_axis_tready = 1'b1;
+            cycles(WORDS_WARM_CYCLES);
+            first_words = scoreboard.beat_token_words;
+            cycles(WORDS_WINDOW_CYCLES);
+            words = real'(scoreboard.beat_token_words - first_words);
+            stop_traffic();
+            end_batch_and_drain(name);
+            rate = words / WORDS_WINDOW_CYCLES;
+            $display("%s, %s start: %0.0f token words in %0d cycles, %0.3f a cycle",
+                     name, start_name(kind), words, WORDS_WINDOW_CYCLES, rate);
+
+            // Allow one beat for the window's ends
+            if (words + 4.0 < 0.82 * WORDS_WINDOW_CYCLES)
+                slow = {slow, $sformatf(" stream %0d (lane %0d, %s) at %0.3f", stream, lane, start_name(kind), rate)};
+            if (rate < least)
+                least = rate;
+        end
+        $display("%s: lowest stream %0.3f token words a cycle", what, least);
+        if (slow != "")
+            bench_fail($sformatf("%s: below 0.82 token words a cycle:%s", what, slow));
+
+        // Wait out the 10 ring cycles a lane's idle state may take to reach the ring
+        cycles(10 + int'(10.0 * RING_PERIOD / period));
+        expect_lanes_idle(what);
+    endtask
+
     // Write the bucket map without a read back
     task automatic write_map(input logic [4:0] map [BUCKETS], input string what);
         int unsigned first;
@@ -1051,6 +1135,9 @@ module scx_top_tb;
                 name = {name, test.substr(index, index)};
             end
         limit_ns = 200000.0 * tests.size();
+        foreach (tests[number])
+            if (tests[number] == "lane_rate_starts")
+                limit_ns += 40000.0 * START_STREAMS;
         fork
             begin
                 #(limit_ns);
@@ -1089,6 +1176,7 @@ module scx_top_tb;
             "lane_rate_random": run_lane_rate(1'b0);
             "bist_reset": run_bist_reset();
             "dispatch_rate": run_dispatch_rate();
+            "lane_rate_starts": run_lane_rate_starts();
             default: bench_fail($sformatf("unknown test %s", name));
         endcase
     endtask
