@@ -120,10 +120,10 @@ Results
 -------
 
 The table gives what each check of ``signoff run`` covers, with
-``NUM_LANES`` of 6, on the RTL of ``a1a4dc5``. The figures come from
-``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
---record`` at each level, run side by side on 2026-12-25 from 10:40 to
-10:50.
+``NUM_LANES`` of 6, on the RTL and bench of ``3eb5d7b``. The figures come
+from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` at each level, run side by side on
+2026-12-25 from 21:05 to 21:25.
 
 .. list-table::
    :header-rows: 1
@@ -135,16 +135,16 @@ The table gives what each check of ``signoff run`` covers, with
      - every run in the table above passes
      - every run passes
    * - ``row_gbps`` (target 200)
-     - 219.3
-     - 219.3
+     - 221.2
+     - 221.2
    * - ``mixed_gbps``
-     - 250.6
-     - 250.6
+     - 251.6
+     - 251.6
    * - ``dispatch_rows_per_cycle`` (at least 0.97)
      - 0.984
      - 0.984
    * - coverage (lines, branches)
-     - 98.9%, 98.5%
+     - 98.9%, 98.6%
      - 98.5%, 98.0%
    * - mutants, all drawn
      - 30 of 30
@@ -218,7 +218,7 @@ in earlier runs and still survives.
    * - lane 20: bit 6 of the staged-word count less one stuck at 0
      - At most 64 words are ever staged, so the bit is always 0.
    * - lane 100 (control): the encoder's reset of ``match_distance`` removed
-       (``scx_encoder.v`` line 147)
+       (``scx_encoder.v`` line 148)
      - The first chunk after any reset is the first chunk of a block, and
        it writes ``match_distance`` of its destination before any command
        word can read it, so the value held over a reset never reaches an

@@ -91,7 +91,7 @@ route did not converge (T36).
 signoff` of `dfb8b82` or later that gives SIGNOFF PASS at both levels,
 with the top built on run 61's lane; a routed top with a fitted hold
 buffer (T37's mend was run on run 58's top by the ECO's edit step; run
-60's top needed none); the seed-2 margin of `lane_rate_random`; the
+60's top needed none); the
 five-hour goal for `make signoff` (run 58: 5 h 06 min); the deeper form of
 design review T27 (the ECO's functional hold pass on the functional
 constraints themselves); the ECO route's cost (each round routes all
@@ -109,10 +109,10 @@ before routing use estimated wires.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained row payload (bench `workload`) | at least 200 Gb/s | 219.3 Gb/s (0.857 rows a cycle); 208.6 Gb/s before the lane repairs | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst; e35d565, runs/bench_six_lanes.rst |
-| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 250.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
-| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane; lowest lane 0.820 to 0.851 token words a cycle over seeds 1 to 8: pass, but at seed 2 only within the run's one-beat allowance (0.8199 raw; 0.842 there before 0bb95c7), a weakness listed in doc/verification.rst. 0.168 to 0.178 and 0.670 to 0.686 on the RTL of 4bc26fc | 0bb95c7, scratch Verilator runs of the bench at seeds 1 to 8 (not `signoff` runs), doc/verification.rst and runs/make_signoff_60.rst; before: 4bc26fc, runs/repair_tests.rst |
-| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.991 to 0.993 with 8 lanes (scratch build) | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst; 0bb95c7, design review T39 |
+| Sustained row payload (bench `workload`) | at least 200 Gb/s | 221.2 Gb/s (0.864 rows a cycle); 208.6 Gb/s before the lane repairs | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; e35d565, runs/bench_six_lanes.rst |
+| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 251.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
+| Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`, `lane_rate_starts`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane (seeds 1 to 8); lowest lane 0.952 to 0.967 token words a cycle over seeds 1 to 16, and lowest stream 0.945 over `lane_rate_starts` stream seeds 1 to 40 (8 streams each). On the RTL before a890453: 0.798 and 0.817 at `lane_rate_random` seeds 13 and 16, and `lane_rate_starts` fails at stream seeds 28, 31 and 38 (T41) | a890453 and 3eb5d7b, scratch Verilator runs of the bench (not `signoff` runs), doc/verification.rst and runs/make_signoff_62.rst |
+| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.992 and 0.993 at seeds 1 and 2 with 8 lanes (scratch build) | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; a890453, scratch runs, doc/verification.rst; 0bb95c7, design review T39 |
 | Cells, six lanes and the top | about 192,000 | 211,627 logic cells over both levels (6 x 30,299 lane, run 61, + 29,833 top, run 58, whose netlist run 60 synthesized again unchanged; sign-off `size`); at synthesis lane 33,022 and top 32,405; placed and routed lane 40,536 (run 61) and top 55,328 (run 58) with buffers | dfb8b82, run 61, and 4d4cf0e, run 58, runs/make_signoff_60.rst and runs/make_signoff_58.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 61: setup +16.9 ps at SS, hold +5.5 ps at FF, every mode: pass. Run 60 (die over its limit, T40): +53.9 ps and +5.9 ps. Run 58 (before 0bb95c7): +37.6 ps and +4.5 ps | dfb8b82, run 61; 55a9b1e, run 60; runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 61: port skew 25.3 ps against 50 ps, clock slew 35.4 ps, mean register arrival 256.6 ps at SS (sign-off); 24 of 24 items pass | dfb8b82, run 61, runs/make_signoff_60.rst |
@@ -132,8 +132,8 @@ before routing use estimated wires.
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.5%; in CI | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | a1a4dc5, the RTL-check runs before run 60 (`signoff run --only lock,design,bench,coverage,mutants --record` at both levels), runs/make_signoff_60.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.6%; in CI | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of runs 60 and 61 and in CI at dfb8b82 | 2f2863e, run 48, runs/make_signoff_48.rst; runs 60 and 61, runs/make_signoff_60.rst; `scripts/fourstate.sh`, doc/verification.rst |
 | Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 29 checks (and 28 with `--record`, which renewed the figures). Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top stopped in its ECO route, not signed off. Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
