@@ -8,16 +8,10 @@ place it, time it, feed it and test it. Each figure names the run and
 commit that made it. The runs are recorded in ``runs/``.
 
 The design is not signed off, and release 1.0 has not been made. The lane
-of the current commit, ``dfb8b82`` and later (run 61,
-``runs/make_signoff_60.rst``), signs off alone. The top has not been built
-on it: its sizes above follow from the lane's by the top's floorplan
-script, and its figures below are of run 58 (``4d4cf0e``,
-``runs/make_signoff_58.rst``), a top built on the lane before the
-dispatch-rate repair of design review T39, whose sign-off failed on two
-egress hold endpoints (T37, since mended in the ECO) and on a test-mode
-reset bound (T38, since mended in the constraints). Figures that name run
-56 or earlier (``50024bb`` and before) are of the design before the lane's
-throughput and reset repairs. The release notes list what is open.
+of the current RTL (``a890453``, run 62, ``runs/make_signoff_62.rst``)
+signs off in a ``make signoff`` from a clean checkout. TOP_INTEGRATION
+Figures that name run 56 or earlier (``50024bb`` and before) are of the
+design before the lane's throughput and reset repairs. The release notes list what is open.
 
 Pins
 ----
@@ -275,9 +269,9 @@ must budget it yourself.
      - Run and commit
    * - ``scx_lane``
      - 0.63
-     - 0.347
-     - 0.420
-     - run 61 (``dfb8b82``), own checks
+     - 0.322
+     - 0.345
+     - run 62 (``a890453``), own checks
    * - ``scx_top``
      - 2.38
      - 1.195
@@ -285,8 +279,8 @@ must budget it yourself.
      - run 58 (``4d4cf0e``), own checks
    * - both
      - 3.0
-     - 1.542
-     - 1.516
+     - 1.517
+     - 1.441
      - sum of the two rows (of two runs)
 
 Both maps are estimates: the SRAMs have typical views only, and their
@@ -294,7 +288,7 @@ power is taken at 1.5 mW per 128x64 and 2.5 mW per 256x128 macro.
 The worst pins of the two levels lie in different places, so the sum
 bounds the block's drop from above. The block's own figure has not been
 computed. The sign-off's own IR check, at its own power and limits, passes
-at both levels (lane 0.488% in run 61, top 1.277% in run 58).
+at both levels (lane 0.488% in run 62, top 1.277% in run 58).
 
 Test access
 -----------

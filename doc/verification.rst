@@ -185,9 +185,11 @@ bench on the RTL of ``a890453`` (``+seed=N``, not a ``signoff`` run;
    * - ``lane_rate_starts``
      - stream seeds 1 to 40, 8 streams each
      - lowest stream 0.945, mean 0.967, every seed passes; with 60
-       streams a seed (scratch build): lowest 0.936 of 2,400
+       streams a seed (scratch build): lowest 0.936 of 2,400; with 8
+       lanes (scratch build): lowest 0.940 of 320, mean 0.967
      - lowest 0.808, mean 0.859, seeds 28, 31 and 38 fail; with 60 streams
-       a seed: 10 of 2,400 streams under 0.82, lowest 0.805
+       a seed: 10 of 2,400 streams under 0.82, lowest 0.805; with 8 lanes:
+       1 of 320 under 0.82 (0.814, stream seed 1 to 40)
 
 Survivors and uncovered code
 ----------------------------

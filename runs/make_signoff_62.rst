@@ -53,7 +53,11 @@ destination's rows; the queue reservation did.
 ``lane_rate_starts`` (``3eb5d7b``), eight streams a stream seed: on
 ``9ae85f2`` seeds 28, 31 and 38 of 1 to 40 fail (one stream each at 0.808
 to 0.817, mean 0.859); on ``a890453`` every seed passes (lowest 0.945, mean
-0.967). ``lane_rate_compressible`` gives 0.250 rows a cycle at the lowest
+0.967). With 8 lanes (``NUM_LANES`` and the bench's lane count set to 8
+in scratch copies of ``3eb5d7b``, and of ``9ae85f2``'s RTL), stream seeds
+1 to 40: 320 streams, none under 0.82, lowest 0.940, mean 0.967, against
+1 under (0.814, a plain start) and a mean of 0.859 before.
+``lane_rate_compressible`` gives 0.250 rows a cycle at the lowest
 lane at seeds 1 to 8. Every other bench run passes.
 
 The RTL checks of ``3eb5d7b`` at both levels, side by side from 21:05 to

@@ -20,44 +20,28 @@ the notes for release 1.0, not yet made, in
 ## Status
 
 The design is not signed off, and release 1.0 is not made: no `make
-signoff` of the current commit has run to its end.
+signoff` of the current design has run to its end at the top.
 
-The RTL changed after its freeze for four faults (design review T33 to T35
-and T39): the lane's staging port serves the scheduler's reads first while
-32 or more words are staged and a row write first while fewer are, a row
-that finds the row buffer empty takes its first write from the edge
-register, the token link spends a returning credit in the cycle it
-arrives, the lane's ring node refuses a BIST start from the moment `rst_n`
-asserts, and the registers that another clock domain samples enter reset
-on one edge. The top's timing ECO fits a hold buffer to an endpoint whose
-setup slack is below its guard (T37), and the top's test-mode constraints
-bound `rst_n` against `ring_clk` (T38).
+The RTL changed after its freeze for five faults (design review T33 to
+T35, T39 and T41): the lane's staging port serves the scheduler's reads
+first while 32 or more words are staged and a row write first while fewer
+are, a row that finds the row buffer empty takes its first write from the
+edge register, the token link spends a returning credit in the cycle it
+arrives, the encoder reserves 3 token-queue words for each issued word
+(a word's two chunks add at most 3), the lane's ring node refuses a BIST
+start from the moment `rst_n` asserts, and the registers that another
+clock domain samples enter reset on one edge. The top's timing ECO fits a
+hold buffer to an endpoint whose setup slack is below its guard (T37), and
+the top's test-mode constraints bound `rst_n` against `ring_clk` (T38).
 
-- Run 60 (record [runs/make_signoff_60.rst](runs/make_signoff_60.rst)):
-  `make signoff` from a clean clone of `55a9b1e`, with every change above.
-  The lane's sign-off: SIGNOFF FAIL, 27 checks pass, `slack` among them
-  (setup +53.9 ps at SS, hold +5.9 ps at FF, every mode); `goals` fails,
-  since the floorplan rounded the core's width up a whole 1.728 um step
-  and the die was 15,479 um2 against 15,320 (T40), and `record` on the
-  changed figures. The top was built on that lane, so its die is 140,419
-  um2 against 139,300, and its sign-off cannot pass `goals`. It was
-  stopped in round 7 of its timing ECO's route (rounds 1 to 6 found 34,
-  22, 16, 6, 3 and 2 new markers between two nets; 57 hold buffers, none
-  left by the setup guard); its final stage and sign-off did not run.
-- Run 61 (same record): the lane alone from a clean clone of `dfb8b82`,
-  whose floorplan takes the nearest step: die 161.136 x 95.04 um (15,314
-  um2). `signoff run signoff/scx_lane.toml --record` (through
-  `scripts/signoff_all.sh --part lane --record`): SIGNOFF PASS, 28 checks,
-  `record` not applicable while recording; setup +16.9 ps at SS, hold +5.5
-  ps at FF in every mode, port skew 25.3 ps, clock slew 35.4 ps, IR 0.488%,
-  DRC 0. The lane's own checks: `SIGNOFF ALL PASS: 8 steps` (four-state,
-  ring reset skew bench, scan shift through the 4 chains, IR 0.347% VDD
-  and 0.420% VSS at 1.25 times peak (estimate), floorplan 13 of 13, SLVT
-  3.7% of 40,536 cells, clock report). The top has not been built on this
-  lane. A second sign-off of the same build without `--record` (16:45 to
-  17:31) gave SIGNOFF PASS, 29 checks, `record` among them.
-- CI: 17 of 17 steps at `dfb8b82` in 47 minutes at 4 threads with an
-  empty HOME; the commits after it change documents and `runs/` only.
+- Run 62 (record [runs/make_signoff_62.rst](runs/make_signoff_62.rst)):
+  `make signoff` from a clean clone of `a890453`, with every change above;
+  `3eb5d7b` after it adds the bench's `lane_rate_starts` and documents
+  only. The lane: SIGNOFF PASS, 29 checks, `record` among them (setup
+  +17.3 ps at SS, hold +5.4 ps at FF, every mode; die 161.136 x 95.04 um),
+  and `SIGNOFF ALL PASS: 8 steps` in its own checks. TOP_STATUS
+- CI: 17 of 17 steps at `3eb5d7b` in 42 minutes at 4 threads with an
+  empty HOME, beside run 62.
 
 The dispatch and lane rates are in the table below; what stays open is
 listed after the ECO paragraphs.
@@ -113,21 +97,21 @@ before routing use estimated wires.
 | Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 251.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
 | Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`, `lane_rate_starts`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane (seeds 1 to 8); lowest lane 0.952 to 0.967 token words a cycle over seeds 1 to 16, and lowest stream 0.945 over `lane_rate_starts` stream seeds 1 to 40 (8 streams each). On the RTL before a890453: 0.798 and 0.817 at `lane_rate_random` seeds 13 and 16, and `lane_rate_starts` fails at stream seeds 28, 31 and 38 (T41) | a890453 and 3eb5d7b, scratch Verilator runs of the bench (not `signoff` runs), doc/verification.rst and runs/make_signoff_62.rst |
 | Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.992 and 0.993 at seeds 1 and 2 with 8 lanes (scratch build) | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; a890453, scratch runs, doc/verification.rst; 0bb95c7, design review T39 |
-| Cells, six lanes and the top | about 192,000 | 211,627 logic cells over both levels (6 x 30,299 lane, run 61, + 29,833 top, run 58, whose netlist run 60 synthesized again unchanged; sign-off `size`); at synthesis lane 33,022 and top 32,405; placed and routed lane 40,536 (run 61) and top 55,328 (run 58) with buffers | dfb8b82, run 61, and 4d4cf0e, run 58, runs/make_signoff_60.rst and runs/make_signoff_58.rst |
-| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 61: setup +16.9 ps at SS, hold +5.5 ps at FF, every mode: pass. Run 60 (die over its limit, T40): +53.9 ps and +5.9 ps. Run 58 (before 0bb95c7): +37.6 ps and +4.5 ps | dfb8b82, run 61; 55a9b1e, run 60; runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 61: port skew 25.3 ps against 50 ps, clock slew 35.4 ps, mean register arrival 256.6 ps at SS (sign-off); 24 of 24 items pass | dfb8b82, run 61, runs/make_signoff_60.rst |
-| Lane DRC, LVS, routing | clean | run 61: sign-off `drc`, `lvs` and `routing` pass; the router left one marker to its last pass (T20), which sign-off's deck does not flag | dfb8b82, run 61, runs/make_signoff_60.rst |
+| Cells, six lanes and the top | about 192,000 | 212,047 logic cells over both levels (6 x 30,369 lane, run 62, + 29,833 top, run 58; sign-off `size`); at synthesis lane 33,021 and top 32,405; placed and routed lane 40,429 (run 62) and top 55,328 (run 58) with buffers | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 62: setup +17.3 ps at SS, hold +5.4 ps at FF, every mode: pass. Run 61 (before a890453): +16.9 ps and +5.5 ps | a890453, run 62, runs/make_signoff_62.rst; dfb8b82, run 61, runs/make_signoff_60.rst |
+| Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 62: port skew 24.0 ps against 50 ps, clock slew 31.4 ps, mean register arrival 257.9 ps at SS (sign-off); passes | a890453, run 62, runs/make_signoff_62.rst |
+| Lane DRC, LVS, routing | clean | run 62: sign-off `drc`, `lvs` and `routing` pass; the router left one marker to its last pass (T20), which sign-off's deck does not flag | a890453, run 62, runs/make_signoff_62.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail, in signoff/pending (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the bound of ca45636 (sign-off `--only` run). Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Top DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 99, 45, 16, 4, 3 and 0 new markers between two nets | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Lane utilization at start | 54% | 54.0% at the floorplan, 60.3% once routed (run 61) | dfb8b82, run 61, floorplan check and sign-off `placement`, runs/make_signoff_60.rst |
-| Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against at most 15,320; the width is the 1.728 um step nearest the synthesized area at 54% utilization, T40). Run 60: 162.864 um wide, 15,479 um2, sign-off `goals` fails | dfb8b82, run 61; 55a9b1e, run 60; floorplan check and sign-off `goals`, runs/make_signoff_60.rst; derivation 38ce113, runs/lane_outline.rst |
+| Lane utilization at start | 54% | 54.0% at the floorplan, 60.2% once routed (run 62) | a890453, run 62, runs/make_signoff_62.rst, floorplan check and sign-off `placement` |
+| Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against at most 15,320; the width is the 1.728 um step nearest the synthesized area at 54% utilization, T40). Run 60: 162.864 um wide, 15,479 um2, sign-off `goals` fails | a890453, run 62, runs/make_signoff_62.rst, sign-off `goals`; 55a9b1e, run 60, runs/make_signoff_60.rst; derivation 38ce113, runs/lane_outline.rst |
 | Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's). Run 60's top on its wider lane: 631.152 um, 140,419 um2, over the 139,300 limit. On run 61's lane the floorplan script gives 625.968 um (139,265 um2), not yet built | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals`; 55a9b1e, run 60, runs/make_signoff_60.rst (floorplan log) |
 | Top channels | at most 12 um | 10.03 um | 4d4cf0e, run 58, runs/make_signoff_58.rst, floorplan check |
-| SLVT share | at most 25% | lane 3.7% of 40,536 cells (run 61); top 8.3% of 55,328 cells (run 58), routed | dfb8b82, run 61, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; `scripts/check_vt.tcl` |
-| Static IR drop at 1.25 x peak, lane | 0.63% | 0.347% VDD, 0.420% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | dfb8b82, run 61, runs/make_signoff_60.rst |
+| SLVT share | at most 25% | lane 4.0% of 40,429 cells (run 62); top 8.3% of 55,328 cells (run 58), routed | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; `scripts/check_vt.tcl` |
+| Static IR drop at 1.25 x peak, lane | 0.63% | 0.322% VDD, 0.345% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | a890453, run 62, runs/make_signoff_62.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 58: 1.195% VDD, 1.096% VSS (estimate); with the lane 1.517% VDD and 1.519% VSS: pass; sign-off `ir` passes (1.277%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
