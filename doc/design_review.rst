@@ -1155,3 +1155,17 @@ Timing closure
        backpressured starts; fails before ``a890453``); ``lane_rate_random``,
        seeds 1 to 16: lowest lane 0.952 to 0.967 words a cycle at
        ``a890453``, against 0.798 to 0.854 before (scratch Verilator runs)
+   * - T42
+     - Run 62's top (``a890453``): the timing ECO's route left one new
+       corner-spacing marker on M2 between two signal nets after the
+       eighth and last round (new markers by round: 38, 15, 21, 10, 6, 3,
+       2, 1), so the ECO stage failed and ``make signoff`` stopped before
+       the top's final stage. Each round's scratch route reports no
+       violation, because the kept nets are special wires there, and the
+       nets it releases make a few new spacing markers against their
+       neighbours.
+     - high
+     - Open. The cause is T28's: the scratch route cannot see spacing to
+       the kept nets' wires. Runs 58 and 60 converged or nearly did in six
+       rounds; this one did not in eight.
+     - Run 62, ``runs/make_signoff_62.rst``

@@ -51,11 +51,10 @@ Sign-off state
 Release 1.0 has not been made, and the design is not signed off: no ``make
 signoff`` of one commit has yet given SIGNOFF PASS at both levels with the
 current design. The RTL changed after run 56 for the lane's throughput and
-two reset faults (design review T33 to T35), and after run 58 for the
-dispatch rate (T39). Run 60 (``runs/make_signoff_60.rst``, ``make
-signoff`` from a clean clone of ``55a9b1e``) built both levels with those
-changes; its lane's die broke the specification's limit (T40), and run 61
-built the lane alone at ``dfb8b82`` with that mended.
+two reset faults (design review T33 to T35), after run 58 for the dispatch
+rate (T39), and after run 61 for the lane's token-word rate (T41). Run 62
+(``runs/make_signoff_62.rst``, ``make signoff`` from a clean clone of
+``a890453``) builds both levels with every change.
 
 .. list-table::
    :header-rows: 1
@@ -63,19 +62,17 @@ built the lane alone at ``dfb8b82`` with that mended.
    * - Level
      - Latest sign-off
    * - ``scx_lane``
-     - run 61 (``dfb8b82``): SIGNOFF PASS, 29 checks (a first run with
-       ``--record`` renewed the figures), setup +16.9 ps
-       at SS, hold +5.5 ps at FF, die 15,314 um2. Run 60 (``55a9b1e``):
-       SIGNOFF FAIL on ``goals`` (die 15,479 um2 against 15,320) and
-       ``record``, 27 checks pass
+     - run 62 (``a890453``): SIGNOFF PASS, 29 checks, ``record`` among
+       them; setup +17.3 ps at SS, hold +5.4 ps at FF, die 15,314 um2
    * - ``scx_top``
-     - not built on run 61's lane. Run 60's top, on the wider lane: stopped in round 7 of its ECO route, not signed off.
-       Run 58 (``4d4cf0e``): SIGNOFF FAIL, 28 checks pass; ``slack`` failed
-       on two egress hold endpoints 8.3 ps short at FF (T37, mended in the
-       ECO by ``1b3cca7``) and on ``rst_n`` in the test modes (T38, mended
-       in the constraints)
+     - run 62: stopped in its timing ECO's route, one new marker between two
+       nets left after the eighth round; not signed off. Run 58
+       (``4d4cf0e``): SIGNOFF FAIL, 28 checks pass; ``slack`` failed on two
+       egress hold endpoints 8.3 ps short at FF (T37, mended in the ECO by
+       ``1b3cca7``) and on ``rst_n`` in the test modes (T38, mended in the
+       constraints)
 
-.. list-table:: The project's own checks, lane of run 61
+.. list-table:: The project's own checks, lane of run 62
    :header-rows: 1
 
    * - Check
@@ -87,9 +84,9 @@ built the lane alone at ``dfb8b82`` with that mended.
    * - Scan shift, final netlist
      - pass: lane 4 chains
    * - IR drop at 1.25 times peak, lane (0.63%)
-     - pass: 0.347% VDD, 0.420% VSS (estimate)
+     - pass: 0.322% VDD, 0.345% VSS (estimate)
    * - Floorplan and Vt
-     - pass (SLVT 3.7% of 40,536 cells)
+     - pass (SLVT 4.0% of 40,429 cells)
 
 The top's own checks (scan shift through 21 chains, BIST on the final
 netlists, flat timing, the top's IR map, floorplan and Vt) have not run on
@@ -103,15 +100,14 @@ Open items
 
 ``signoff/pending`` is empty. Open:
 
-- One ``make signoff`` from a clean checkout of ``dfb8b82`` or later that
-  gives SIGNOFF PASS at both levels, with the top's own checks, the
-  top's ``--release`` run and ``make handoff``.
+- One ``make signoff`` from a clean checkout of one commit that gives
+  SIGNOFF PASS at both levels with the current design, with the top's own
+  checks, the top's ``--release`` run and ``make handoff``. Run 62's top
+  stopped in its ECO route (design review T42), and the top's figures in
+  ``runs/signoff.csv`` are still run 58's.
 - The fitted hold buffer of T37 was tested by the ECO's edit step on run
-  58's top; run 60's top did not need it, so no routed and signed-off top
-  has one yet.
-- ``lane_rate_random`` passes at seed 2 only within its one-beat
-  allowance (0.8199 token words a cycle on lane 5, 0.856 before
-  ``0bb95c7``): a weakness listed in :doc:`verification`.
+  58's top; the tops of runs 60 and 62 did not need it, so no routed and
+  signed-off top has one yet.
 - ``make signoff`` within five hours (run 58: 5 h 06 min); the timing
   ECO's functional hold pass on the functional constraints themselves
   (design review T27); the ECO route's cost (about 16 to 25 minutes a

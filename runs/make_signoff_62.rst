@@ -110,3 +110,47 @@ Lane
    :alt: Run 62's routed lane from its GDS, M2 to M7 and the SRAM macros
 
 The lane's IR map (VSS) is ``scx_lane_ir_62.png``.
+
+Top
+---
+
+Built on run 62's routed lane views from 21:47:14. Its floorplan read the
+lane's 161.136 um width: die 625.968 x 222.48 um (139,265 um2, within the
+specification's 139,300), aspect 2.81.
+
+- The clock tree (to 22:03:49): 1,607 clock delay buffers, 5,591 hold
+  buffers; setup -7.4 ps and hold +8.5 ps at the stage's end (placement
+  estimates).
+- Global route end (22:12:19): setup -12.4 ps, hold +8.8 ps.
+- The detailed route took 52 minutes (22:12:19 to 23:04:32): 10,792
+  violations after the first pass, 1,034, 460, 9, 2, then 0 at the end;
+  setup +17.7 ps and hold -2.1 ps before the ECO.
+- The timing ECO from 23:04:36: the guard step listed 43 endpoints below
+  30 ps of setup slack and swapped no cell; the edit step added 6 port-leaf
+  delay buffers (port registers' mean 542.1 ps, farthest 35.4 ps from it),
+  2 slew repeaters and 62 hold buffers (the shift mode, 24 endpoints below
+  the margin and none after 4 rounds; the functional case, 30 and none
+  after 3 rounds). No endpoint was left short by the setup guard, so this
+  layout did not need the fitted buffer of T37 either.
+- The ECO route from 23:07:14, about 16 to 19 minutes a round. New markers
+  between two signal nets that the ECO's input lacks, by round: 38, 15,
+  21, 10, 6, 3, 2 and 1. After round 8, the last that
+  ``ECO_ROUTE_ROUNDS`` allows, one marker was left, and the stage failed
+  at 01:31::
+
+    eco route: round 8: 500 markers; not in the input: 1 between two signal nets (Corner Spacing M2 1), 8 on one signal net (Lef58EolKeepOut M2 3, Lef58EolKeepOut M3 3, Metal Spacing M2 1, Metal Spacing M3 1)
+    eco route: error: 1 markers between two signal nets that the input lacks after 8 rounds (see /work/ms62/build/scx_top/reports/eco_check_8.rpt)
+    make: *** [Makefile:77: signoff] Error 2
+
+  The marker is a corner spacing on M2 between ``_20895_`` and
+  ``net10466`` at (43.025, 76.878) um. Round 8 routed 430 nets (127
+  changed, 187 kept nets over the 71 changed cells, 116 released by
+  earlier rounds) with 50,549 kept nets held as special wires, and its
+  scratch route itself reported 0 violations. As in runs 58 and 60, each
+  round's released nets make a few new spacing markers against their
+  neighbours, which the scratch route does not see (design review T28).
+
+The chain stopped there, 5 h 14 min after its start. The top's final
+stage, GDS, views, sign-off and own checks, ``make handoff`` and the
+``--release`` run did not run, and no top figure of this run is recorded.
+The build is kept in ``/var/cache/ms62`` (not in the repository).

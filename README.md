@@ -39,7 +39,13 @@ the top's test-mode constraints bound `rst_n` against `ring_clk` (T38).
   `3eb5d7b` after it adds the bench's `lane_rate_starts` and documents
   only. The lane: SIGNOFF PASS, 29 checks, `record` among them (setup
   +17.3 ps at SS, hold +5.4 ps at FF, every mode; die 161.136 x 95.04 um),
-  and `SIGNOFF ALL PASS: 8 steps` in its own checks. TOP_STATUS
+  and `SIGNOFF ALL PASS: 8 steps` in its own checks. The top (die 625.968
+  x 222.48 um, 139,265 um2) routed with 0 violations, and its timing ECO
+  added 62 hold buffers, none left by the setup guard; the ECO's route
+  found 38, 15, 21, 10, 6, 3, 2 and 1 new markers between two nets in its
+  eight rounds and failed with one left (an M2 corner spacing), which
+  stopped the chain at 01:31. The top's final stage, sign-off and own
+  checks did not run.
 - CI: 17 of 17 steps at `3eb5d7b` in 42 minutes at 4 threads with an
   empty HOME, beside run 62.
 
@@ -71,16 +77,19 @@ left out of the chain (`ECO_scx_lane := 0` in the Makefile); it ran at
 `3b73068` on run 57's lane (`make LEVEL=scx_lane ECO=1 final`), where its
 route did not converge (T36).
 
-[signoff/pending](signoff/pending) is empty. What stays open: one `make
-signoff` of `dfb8b82` or later that gives SIGNOFF PASS at both levels,
-with the top built on run 61's lane; a routed top with a fitted hold
-buffer (T37's mend was run on run 58's top by the ECO's edit step; run
-60's top needed none); the
-five-hour goal for `make signoff` (run 58: 5 h 06 min); the deeper form of
-design review T27 (the ECO's functional hold pass on the functional
-constraints themselves); the ECO route's cost (each round routes all
-released nets again, 16 to 25 minutes a round at the top); and the redesign of the
-top's clock tree that design review T2 leaves open.
+[signoff/pending](signoff/pending) is empty. What stays open: the top's
+part of run 62 (its sign-off, own checks and `--release` run, `make
+handoff`, and the top's figures in `runs/signoff.csv`, which are still
+run 58's), and with it one `make signoff` of one commit that gives SIGNOFF
+PASS at both levels; a routed top with a fitted hold buffer (T37's mend
+was run on run 58's top by the ECO's edit step; the tops of runs 60 and
+62 needed none); the five-hour goal for `make signoff` (run 58: 5 h 06
+min; run 62's lane took 90 minutes and its top's route and ECO another
+four hours); the deeper form of design review T27 (the ECO's functional
+hold pass on the functional constraints themselves); the ECO route's cost
+(each round routes all released nets again, 16 to 25 minutes a round at
+the top); and the redesign of the top's clock tree that design review T2
+leaves open.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
@@ -108,18 +117,18 @@ before routing use estimated wires.
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 54.0% at the floorplan, 60.2% once routed (run 62) | a890453, run 62, runs/make_signoff_62.rst, floorplan check and sign-off `placement` |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against at most 15,320; the width is the 1.728 um step nearest the synthesized area at 54% utilization, T40). Run 60: 162.864 um wide, 15,479 um2, sign-off `goals` fails | a890453, run 62, runs/make_signoff_62.rst, sign-off `goals`; 55a9b1e, run 60, runs/make_signoff_60.rst; derivation 38ce113, runs/lane_outline.rst |
-| Top outline | about 3:1 | 2.79:1 (620.784 x 222.48 um, 138,112 um2; the width follows the lane's). Run 60's top on its wider lane: 631.152 um, 140,419 um2, over the 139,300 limit. On run 61's lane the floorplan script gives 625.968 um (139,265 um2), not yet built | 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals`; 55a9b1e, run 60, runs/make_signoff_60.rst (floorplan log) |
+| Top outline | about 3:1 | 2.81:1 at run 62's floorplan (625.968 x 222.48 um, 139,265 um2 against at most 139,300; the width follows the lane's); run 62's top was not signed off. Run 58 (signed-off outline check): 2.79:1, 620.784 x 222.48 um, 138,112 um2 | a890453, run 62, runs/make_signoff_62.rst (floorplan log); 4d4cf0e, run 58, runs/make_signoff_58.rst, sign-off `goals` |
 | Top channels | at most 12 um | 10.03 um | 4d4cf0e, run 58, runs/make_signoff_58.rst, floorplan check |
 | SLVT share | at most 25% | lane 4.0% of 40,429 cells (run 62); top 8.3% of 55,328 cells (run 58), routed | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; `scripts/check_vt.tcl` |
 | Static IR drop at 1.25 x peak, lane | 0.63% | 0.322% VDD, 0.345% VSS (estimate, typical-only SRAM views); sign-off `ir` passes (0.488%) | a890453, run 62, runs/make_signoff_62.rst |
 | Static IR drop at 1.25 x peak, top | 2.38%, and the two levels under 3% per rail | run 58: 1.195% VDD, 1.096% VSS (estimate); with the lane 1.517% VDD and 1.519% VSS: pass; sign-off `ir` passes (1.277%) | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Scan chains, final netlists | every chain shifts | lane 4 chains and top 21 chains (the top with chain models for the lanes) pass | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Scan chains, final netlists | every chain shifts | lane 4 chains (run 62, 322 s) and top 21 chains (run 58, the top with chain models for the lanes) pass | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.6%; in CI | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst |
-| Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of runs 60 and 61 and in CI at dfb8b82 | 2f2863e, run 48, runs/make_signoff_48.rst; runs 60 and 61, runs/make_signoff_60.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 61 (dfb8b82, the lane alone): lane SIGNOFF PASS, 29 checks (and 28 with `--record`, which renewed the figures). Run 60 (55a9b1e, `make signoff`): lane SIGNOFF FAIL on `goals` (die 15,479 um2, T40) and `record`, 27 checks pass; top stopped in its ECO route, not signed off. Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 56: lane PASS, top FAIL on one clock pin (T32). Run 55 (built in parts): top SIGNOFF PASS | dfb8b82, run 61, and 55a9b1e, run 60, runs/make_signoff_60.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of run 62's lane and in CI at 3eb5d7b | 2f2863e, run 48, runs/make_signoff_48.rst; a890453, run 62, runs/make_signoff_62.rst; `scripts/fourstate.sh`, doc/verification.rst |
+| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 62 (a890453, `make signoff`): lane SIGNOFF PASS, 29 checks, `record` among them; the top stopped in its timing ECO's route with one new marker between two nets after eight rounds (design review T42), so its sign-off did not run. Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 55 (built in parts): top SIGNOFF PASS | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
@@ -129,7 +138,7 @@ step's log in `build/ci/`, and closes with `N passed, N failed`. It took
 31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
 routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
 and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
-top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build; 17 passed, with the ring reset bench and its bad case, at e1fa26e in 47 minutes at 4 threads with an empty HOME beside run 57's lane build; 17 passed at 4d4cf0e in 31 minutes, at 63ab0f8 in 32 minutes and at 500cc47 in 32 minutes, at 4 threads with an empty HOME beside run 58; 17 passed at 591cb35 in 35 minutes, at 55a9b1e in 36 minutes and at dfb8b82 in 47 minutes, at 4 threads with an empty HOME beside runs 59 to 61); set `THREADS` to use another count.
+top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build; 17 passed, with the ring reset bench and its bad case, at e1fa26e in 47 minutes at 4 threads with an empty HOME beside run 57's lane build; 17 passed at 4d4cf0e in 31 minutes, at 63ab0f8 in 32 minutes and at 500cc47 in 32 minutes, at 4 threads with an empty HOME beside run 58; 17 passed at 591cb35 in 35 minutes, at 55a9b1e in 36 minutes and at dfb8b82 in 47 minutes, at 4 threads with an empty HOME beside runs 59 to 61; 17 passed at 3eb5d7b in 42 minutes at 4 threads with an empty HOME beside run 62); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
