@@ -1166,6 +1166,7 @@ Timing closure
        neighbours.
      - high
      - Open. The cause is T28's: the scratch route cannot see spacing to
-       the kept nets' wires. Runs 58 and 60 converged or nearly did in six
-       rounds; this one did not in eight.
+       the kept nets' wires. Run 58's route converged in six rounds; run
+       60's still had 2 new markers after six and was stopped in the
+       seventh; this one did not converge in eight.
      - Run 62, ``runs/make_signoff_62.rst``

@@ -15,9 +15,9 @@ run 58 (``4d4cf0e``, ``runs/make_signoff_58.rst``), a top built on the lane
 before design review T39 and T41, whose sign-off failed on two egress
 hold endpoints (T37, since mended in the ECO) and on a test-mode reset
 bound (T38, since mended in the constraints). The top's sizes above are
-run 62's floorplan.
-Figures that name run 56 or earlier (``50024bb`` and before) are of the
-design before the lane's throughput and reset repairs. The release notes list what is open.
+run 62's floorplan. Figures that name run 56 or earlier (``50024bb`` and
+before) are of the design before the lane's throughput and reset repairs.
+The release notes list what is open.
 
 Pins
 ----

@@ -54,7 +54,8 @@ current design. The RTL changed after run 56 for the lane's throughput and
 two reset faults (design review T33 to T35), after run 58 for the dispatch
 rate (T39), and after run 61 for the lane's token-word rate (T41). Run 62
 (``runs/make_signoff_62.rst``, ``make signoff`` from a clean clone of
-``a890453``) builds both levels with every change.
+``a890453``, with every change) signed off the lane and stopped in the
+top's timing ECO.
 
 .. list-table::
    :header-rows: 1

@@ -692,8 +692,28 @@ lanes' outlines included at the top.
      - 1 to the router's last pass; sign-off ``drc``, ``lvs``, ``routing`` pass
      - lane 15,314
      - :doc:`make_signoff_60`
+   * - 62
+     - lane
+     - ``make signoff`` from a clean clone of ``a890453`` (RTL: the three-word queue reservation, T41): route 75 min; ``SIGNOFF PASS scx_lane``, 29 checks, ``record`` among them; own checks pass
+     - +17.3 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 1 to the router's last pass; sign-off ``drc``, ``lvs``, ``routing`` pass
+     - lane 15,314
+     - :doc:`make_signoff_62`
+   * - 62
+     - top
+     - same chain, on run 62's lane: route 52 min, 0 violations; ECO 62 hold buffers, none left by the setup guard; the ECO route's eight rounds found 38, 15, 21, 10, 6, 3, 2 and 1 new markers, and the stage failed with one left (T42), which stopped the chain after 5 h 14 min; not signed off
+     - +17.7 (detailed route, before the ECO)
+     - 0
+     - -2.1 (detailed route, before the ECO)
+     - 0
+     - 0 (router); 1 new marker left by the ECO route
+     - top 139,265
+     - :doc:`make_signoff_62`
 
-Run 60 (:doc:`make_signoff_60`) built both levels with the dispatch-rate repair (T39) and the ECO's fitted hold buffer (T37); its lane's die broke its limit (T40), and run 61 built the lane alone with the floorplan's rounding mended, which signs off; the top has not been built on it. Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Run 62 (:doc:`make_signoff_62`) built both levels with the lane's token-queue reservation (T41): the lane signs off, and the top stopped in its timing ECO's route (T42). Run 60 (:doc:`make_signoff_60`) built both levels with the dispatch-rate repair (T39) and the ECO's fitted hold buffer (T37); its lane's die broke its limit (T40), and run 61 built the lane alone with the floorplan's rounding mended, which signs off; the top has not been built on it. Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

@@ -96,23 +96,24 @@ from a report, a review or a failing test (see the specification's RTL
 freeze section).
 
 Figures below name the commit that produced them and the run or record
-under `runs/` that holds the report lines. The SRAMs have a typical timing
+under `runs/` that holds the report lines. The RTL-check runs are `signoff
+run --only lock,design,bench,coverage,mutants` at both levels. The SRAMs have a typical timing
 view only, so every figure that touches them is an estimate, and figures
 before routing use estimated wires.
 
 | Target | Limit | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Sustained row payload (bench `workload`) | at least 200 Gb/s | 221.2 Gb/s (0.864 rows a cycle); 208.6 Gb/s before the lane repairs | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; e35d565, runs/bench_six_lanes.rst |
-| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 251.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
+| Sustained row payload (bench `workload`) | at least 200 Gb/s | 221.2 Gb/s (0.864 rows a cycle); 208.6 Gb/s before the lane repairs | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst; e35d565, runs/bench_six_lanes.rst |
+| Mixed literal and match rows (bench `mixed`, rows whose chunks 0 and 2 are random bytes and whose chunks 1 and 3 hold two fixed 8-byte values) | at least 200 Gb/s | 251.6 Gb/s (236.7 Gb/s at e1fa26e, before T39's repair) | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst; e1fa26e, run 57, runs/make_signoff_57.rst |
 | Lane rate, four destinations busy (tests `lane_rate_compressible`, `lane_rate_random`, `lane_rate_starts`) | 0.25 rows a cycle; 0.82 token words a cycle | 0.250 rows a cycle at the lowest lane (seeds 1 to 8); lowest lane 0.952 to 0.967 token words a cycle over seeds 1 to 16, and lowest stream 0.945 over `lane_rate_starts` stream seeds 1 to 40 (8 streams each). On the RTL before a890453: 0.798 and 0.817 at `lane_rate_random` seeds 13 and 16, and `lane_rate_starts` fails at stream seeds 28, 31 and 38 (T41) | a890453 and 3eb5d7b, scratch Verilator runs of the bench (not `signoff` runs), doc/verification.rst and runs/make_signoff_62.rst |
-| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.992 and 0.993 at seeds 1 and 2 with 8 lanes (scratch build) | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst; a890453, scratch runs, doc/verification.rst; 0bb95c7, design review T39 |
+| Dispatch rate, compressible rows, reset map (test `dispatch_rate`) | at least 0.97 rows a cycle with 6 lanes | 0.984 rows a cycle in the bench run; 0.980 to 0.985 over seeds 1 to 8 (0.911 to 0.918 at seeds 1 to 4 on the RTL before 0bb95c7); 0.992 and 0.993 at seeds 1 and 2 with 8 lanes (scratch build) | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst; a890453, scratch runs, doc/verification.rst; 0bb95c7, design review T39 |
 | Cells, six lanes and the top | about 192,000 | 212,047 logic cells over both levels (6 x 30,369 lane, run 62, + 29,833 top, run 58; sign-off `size`); at synthesis lane 33,021 and top 32,405; placed and routed lane 40,429 (run 62) and top 55,328 (run 58) with buffers | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Lane setup and hold, routed and extracted, sign-off | 0 ps at SS and FF | run 62: setup +17.3 ps at SS, hold +5.4 ps at FF, every mode: pass. Run 61 (before a890453): +16.9 ps and +5.5 ps | a890453, run 62, runs/make_signoff_62.rst; dfb8b82, run 61, runs/make_signoff_60.rst |
 | Lane clock tree (sign-off `clocks`) | port registers near their mean arrival | run 62: port skew 24.0 ps against 50 ps, clock slew 31.4 ps, mean register arrival 257.9 ps at SS (sign-off); passes | a890453, run 62, runs/make_signoff_62.rst |
 | Lane DRC, LVS, routing | clean | run 62: sign-off `drc`, `lvs` and `routing` pass; the router left one marker to its last pass (T20), which sign-off's deck does not flag | a890453, run 62, runs/make_signoff_62.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail, in signoff/pending (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the bound of ca45636 (sign-off `--only` run). Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the bound of ca45636 (sign-off `--only` run). Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Top DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 99, 45, 16, 4, 3 and 0 new markers between two nets | 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 54.0% at the floorplan, 60.2% once routed (run 62) | a890453, run 62, runs/make_signoff_62.rst, floorplan check and sign-off `placement` |
@@ -125,10 +126,10 @@ before routing use estimated wires.
 | Flat timing, top with six lanes, extracted | no negative slack | run 58: setup +14.6 ps at SS; hold -8.3 ps at FF in the functional and capture modes on the same egress pair (T37), no pin over slew: FLAT TIMING FAIL. Run 56: +12.4 ps and +1.6 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Scan chains, final netlists | every chain shifts | lane 4 chains (run 62, 322 s) and top 21 chains (run 58, the top with chain models for the lanes) pass | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Memory BIST on the final netlist | passes | `scripts/bist_netlist.sh` on the top's final netlist with the lane's final netlist in all six places: BIST NETLIST PASS; sign-off `gatesim` passes at both levels | 4d4cf0e, run 58, runs/make_signoff_58.rst |
-| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.6%; in CI | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst |
-| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | 3eb5d7b, the RTL-check runs of this commit (`signoff run --only lock,design,bench,coverage,mutants` at both levels, 21:05 to 21:25 on 2026-12-25), runs/make_signoff_62.rst |
-| Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of run 62's lane and in CI at 3eb5d7b | 2f2863e, run 48, runs/make_signoff_48.rst; a890453, run 62, runs/make_signoff_62.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 62 (a890453, `make signoff`): lane SIGNOFF PASS, 29 checks, `record` among them; the top stopped in its timing ECO's route with one new marker between two nets after eight rounds (design review T42), so its sign-off did not run. Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 55 (built in parts): top SIGNOFF PASS | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.6%; in CI | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst |
+| Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst |
+| Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of run 62's lane and in CI at 3eb5d7b | 2f2863e, run 48, runs/make_signoff_48.rst; a890453, run 62, and 3eb5d7b, CI, runs/make_signoff_62.rst; `scripts/fourstate.sh`, doc/verification.rst |
+| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 62 (a890453, `make signoff`): lane SIGNOFF PASS, 29 checks, `record` among them; the top's sign-off did not run (the chain stopped in its ECO route, T42). Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 55 (built in parts): top SIGNOFF PASS | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; ab925d1, run 55, runs/make_signoff_54.rst |
 
 ## Tests
 
