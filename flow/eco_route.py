@@ -5,25 +5,32 @@
 # global routes as guides, as 5_2_eco_edit.odb, and their names, one a line,
 # as eco_reroute.txt.
 #
-# The detailed router, given a routed database, works over the kept nets'
-# wires too: on the top's run 50 route, 22 changed nets counted about
-# 200,000 violations in its first pass, with and without the kept nets'
-# guides, and it moves neighbours' wires. So the route is made in a scratch
-# copy of the database, in which every kept net is special, its wires turned
-# into special wires of the same shapes: the router keeps those as they are
-# and routes only the changed nets, which keep their guides. The scratch
-# copy is written as DEF with a guide file and routed by a session of its
-# own (see below). The changed nets' wires are then copied, opcode by
-# opcode, into the edited database, which is written as 5_2_eco.odb. Kept
-# nets keep their wiring, but for those whose M1 or M2 wires pass over a
-# new or resized cell, which are routed again with the changed nets.
+# The detailed router, given a routed database whose wires are ROUTED,
+# works over the kept nets' wires too: on the top's run 50 route, 22 changed
+# nets counted about 200,000 violations in its first pass, with and without
+# the kept nets' guides, and it moves neighbours' wires; on run 62's ECO it
+# still counted 438 after two passes of 16 minutes each. So the route is
+# made in a scratch copy of the database in which no kept net can move:
+# the kept nets near the nets to route keep their wires as FIXED wires, and
+# every other kept net is special, its wires turned into special wires of
+# the same shapes (see route_round). The router keeps both as they are and
+# routes only the changed nets, which keep their guides. The scratch copy is
+# written as DEF with a guide file and routed by a session of its own (see
+# below). The routed nets' wires are then copied, opcode by opcode, into
+# the database that the round started from, which is written as
+# 5_2_eco.odb. Kept nets keep their wiring, but for those whose M1 or M2
+# wires pass over a new or resized cell, which are routed again with the
+# changed nets.
 #
-# The result is then checked whole by the detailed router's checker and
-# routed again, with the kept nets beside each new marker released, until
-# the check finds no marker that the ECO's input lacks (see driver below).
-# Each round runs this file again as a session of its own (ECO_ROUTE_ROUND).
+# The result is then checked whole by the detailed router's checker. Each
+# later round starts from the round before it and routes again only the
+# nets that a new marker names, on both sides of it, around every other
+# wire, until the check finds no marker that the ECO's input lacks (see
+# driver below). Each round runs this file again as a session of its own
+# (ECO_ROUTE_ROUND, and ECO_ROUTE_START for the database it starts from).
 #
-# Environment: BUILD_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, THREADS, ECO_ROUTE_ROUNDS; ECO_ROUTE_SELFTEST
+# Environment: BUILD_DIR, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, THREADS, ECO_ROUTE_ROUNDS,
+# ECO_ROUTE_NEAR, ECO_RELEASE_HALO; ECO_ROUTE_SELFTEST
 # (a count n) copies the first n routed nets of 5_route.odb into a copy with
 # their wires destroyed, compares the shapes and stops, as a check of the copy;
 # ECO_ROUTE_COMPARE (two reports of the checker) prints the markers of the
@@ -103,8 +110,9 @@ def hold_as_special(net, shapes):
     return len(shapes)
 
 
-def copy_wire(src_net, dst_net):
-    """Copy src_net's wire into dst_net (another database), opcode by opcode."""
+def copy_wire(src_net, dst_net, wire_type=None):
+    """Copy src_net's wire into dst_net (another database), opcode by opcode;
+    with wire_type, every path of the copy takes that type."""
     dst_block = dst_net.getBlock()
     dst_tech = dst_block.getDb().getTech()
     if dst_net.getWire() is not None:
@@ -163,7 +171,7 @@ def copy_wire(src_net, dst_net):
             head = [jct()] if from_junction else []
             if on_layer:
                 head.append(layer(decoder.getLayer()))
-            head.append(decoder.getWireType())
+            head.append(decoder.getWireType() if wire_type is None else wire_type)
             rule = rule_after()
             start(*head, *([rule] if rule is not None else []))
         elif op == odb.dbWireDecoder.POINT:
@@ -285,20 +293,27 @@ ROUND = os.environ.get("ECO_ROUTE_ROUND", "")
 
 
 def route_round(extra):
-    """Route the changed nets, the kept nets over changed cells and the
-    nets of extra, around every other kept wire, into 5_2_eco.odb."""
+    """Round 1 routes the changed nets and the kept nets over changed cells
+    around every other kept wire, from the edited database. A later round
+    starts from the result of the round before it (ECO_ROUTE_START) and
+    routes again only the nets of extra, those that a new marker of that
+    round's check names, around every other wire. Either writes 5_2_eco.odb."""
+    first = not os.environ.get("ECO_ROUTE_START")
     edit_odb = os.path.join(build, "5_2_eco_edit.odb")
+    start_odb = edit_odb if first else os.environ["ECO_ROUTE_START"]
     names = [line.strip() for line in open(os.path.join(build, "eco_reroute.txt")) if line.strip()]
+    if not first:
+        names = []
     reroute = set(names)
-    print(f"eco route: {len(reroute)} nets to route", flush=True)
-    if not names:
+    print(f"eco route: {len(reroute)} changed nets to route, from {os.path.basename(start_odb)}", flush=True)
+    if first and not names:
         shutil.copyfile(edit_odb, os.path.join(build, "5_2_eco.odb"))
         print("eco route: nothing to route, 5_2_eco.odb is the edited database", flush=True)
         finish()
 
     tech = openroad.Tech()
     design = openroad.Design(tech)
-    design.readDb(edit_odb)
+    design.readDb(start_odb)
     block = design.getBlock()
 
     # A kept wire on M1 or M2 over a new or resized cell can cover every access
@@ -310,6 +325,9 @@ def route_round(extra):
     # with the changed nets. ECO_RELEASE_HALO (um, 0.1 by default) widens each
     # cell's outline for the test.
     cell_names = [line.strip() for line in open(os.path.join(build, "eco_cells.txt")) if line.strip()]
+    if not first:
+        # The nets over the changed cells were routed in round 1
+        cell_names = []
     halo = int(float(os.environ.get("ECO_RELEASE_HALO", "0.1")) * block.getDbUnitsPerMicron())
     cell_boxes = []
     for name in cell_names:
@@ -339,8 +357,7 @@ def route_round(extra):
 
     released = []
     beside = []
-    held = 0
-    held_shapes = 0
+    kept = []
     for net in block.getNets():
         if net.isSpecial():
             continue
@@ -351,25 +368,63 @@ def route_round(extra):
         if net.getWire() is None:
             net.clearGuides()
             continue
-        shapes = wire_shapes(net.getWire())
         if net.getName() in extra:
             if len(net.getGuides()) == 0:
                 fail(f"net {net.getName()} named by the check has no guides to route on")
             odb.dbWire_destroy(net.getWire())
             beside.append(net.getName())
             continue
-        if cell_boxes and over_cells(shapes):
+        if cell_boxes and over_cells(wire_shapes(net.getWire())):
             if len(net.getGuides()) == 0:
                 fail(f"net {net.getName()} over a changed cell has no guides to route on")
             odb.dbWire_destroy(net.getWire())
             released.append(net.getName())
             continue
+        kept.append(net)
+
+    # Kept nets within ECO_ROUTE_NEAR (um, 1 by default) of a guide of a net
+    # to route are held as ordinary nets whose wires are FIXED: the router
+    # never moves a fixed net, and checks every rule against its wires, the
+    # corner spacing among them, which it does not against special wires
+    # (design review T28, T42). Every other kept net is held as special
+    # wires of the same shapes, which costs the router far less time on a
+    # die that it walks whole.
+    near = int(float(os.environ.get("ECO_ROUTE_NEAR", "1")) * block.getDbUnitsPerMicron())
+    bucket = 10 * block.getDbUnitsPerMicron()
+    corridor = {}
+    for name in names + released + beside:
+        for guide in block.findNet(name).getGuides():
+            box = guide.getBox()
+            grown = (box.xMin() - near, box.yMin() - near, box.xMax() + near, box.yMax() + near)
+            for bx in range(grown[0] // bucket, grown[2] // bucket + 1):
+                for by in range(grown[1] // bucket, grown[3] // bucket + 1):
+                    corridor.setdefault((bx, by), []).append(grown)
+
+    def in_corridor(box):
+        for bx in range(box.xMin() // bucket, box.xMax() // bucket + 1):
+            for by in range(box.yMin() // bucket, box.yMax() // bucket + 1):
+                for g in corridor.get((bx, by), ()):
+                    if box.xMin() <= g[2] and box.xMax() >= g[0] and box.yMin() <= g[3] and box.yMax() >= g[1]:
+                        return True
+        return False
+
+    source = odb.dbDatabase.create()
+    odb.read_db(source, start_odb)
+    source_block = source.getChip().getBlock()
+    held_fixed = 0
+    held_special = 0
+    for net in kept:
+        shapes = wire_shapes(net.getWire())
         net.clearGuides()
-        held_shapes += hold_as_special(net, shapes)
-        held += 1
+        if any(in_corridor(entry[4] if entry[0] == "via" else entry[2]) for entry in shapes):
+            copy_wire(source_block.findNet(net.getName()), net, "FIXED")
+            held_fixed += 1
+        else:
+            hold_as_special(net, shapes)
+            held_special += 1
     print(f"eco route: {len(released)} kept nets over the {len(cell_names)} changed cells released: "
           f"{' '.join(sorted(released))}", flush=True)
-    print(f"eco route: {len(beside)} kept nets named by the check of an earlier round released: "
+    print(f"eco route: {len(beside)} nets named by the check of the round before released: "
           f"{' '.join(sorted(beside))}", flush=True)
     missing = extra - set(beside) - reroute - set(released)
     if missing:
@@ -378,7 +433,8 @@ def route_round(extra):
     for name in names:
         if block.findNet(name) is None:
             fail(f"net {name} to route is not in the database")
-    print(f"eco route: {held} kept nets held as special wires ({held_shapes} shapes)", flush=True)
+    print(f"eco route: kept nets held: {held_fixed} with fixed wires within {near / block.getDbUnitsPerMicron()} um "
+          f"of the guides of the nets to route, {held_special} as special wires", flush=True)
 
     # The scratch copy is routed in a session of its own, read from DEF: routed
     # in the session that made the special wires, the router finished clean and
@@ -445,7 +501,7 @@ def route_round(extra):
     odb.read_db(routed, scratch_odb)
     routed_block = routed.getChip().getBlock()
     result = odb.dbDatabase.create()
-    odb.read_db(result, edit_odb)
+    odb.read_db(result, start_odb)
     result_block = result.getChip().getBlock()
     opcodes = 0
     for name in names:
@@ -464,21 +520,26 @@ def route_round(extra):
 
 # The route is judged by the detailed router's own checker run on the whole
 # result, in which every net is an ordinary routed net again: the scratch
-# route holds kept nets as special wires, and the router does not count
-# every spacing against those (run 52: 0 violations in the scratch route,
-# and sign-off's routing check then found 65 corner spacings on M2 and M3
-# and one spacing cluster on M4, each between an ECO-routed net and a kept
-# net; design review T28). The checker is run once on the ECO's input, the
+# route holds distant kept nets as special wires, and the router does not
+# count corner spacing against those (run 52: 0 violations in the scratch
+# route, and sign-off's routing check then found 65 corner spacings on M2
+# and M3 and one spacing cluster on M4, each between an ECO-routed net and
+# a kept net; design review T28). The checker is run once on the ECO's input, the
 # Vt-swap step's database with every wire as routed, and each round's
 # result is compared with it by marker (type, layer and box): a marker
 # that the input had too is not the ECO's. A new marker between two signal
 # nets is the ECO's to mend; new markers on one signal net alone are
-# counted, printed and left to sign-off (see new_markers). The kept nets
-# that a new marker between two nets names are released in the next round
-# and routed again with the changed nets, so that the router moves either
-# side of the spacing. ECO_ROUTE_ROUNDS (3) rounds at most; a new marker
-# between two signal nets after the last, one that names no kept net to
-# release, or a report line that is not understood stops the stage.
+# counted, printed and left to sign-off (see new_markers). The next round
+# starts from this round's result and routes again the nets that a new
+# marker between two nets names, both of them, so that the router sees
+# both sides of the spacing and moves either; every other net, the changed
+# nets routed clean before among them, is held as it is. Routing every
+# changed net again in every round around special wires alone, as this
+# route did up to run 62, gave each round a few new markers against held
+# neighbours (run 62: 38, 15, 21, 10, 6, 3, 2 and 1 by round, and 1 in a
+# ninth round tried on its database; design review T42). ECO_ROUTE_ROUNDS (3) rounds at most; a new
+# marker between two signal nets after the last, one that names no net to
+# route, or a report line that is not understood stops the stage.
 MARKER_TYPE = re.compile(r"^violation type: (.+)$")
 MARKER_SRCS = re.compile(r"^\s+srcs:(.*)$")
 MARKER_BOX = re.compile(r"^\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
@@ -566,12 +627,18 @@ def driver():
     base_keys = set(marker_key(m) for m in base)
     extra = set()
     extra_file = os.path.join(build, "eco_release_checked.txt")
+    previous_odb = os.path.join(build, "5_2_eco_previous.odb")
+    start = ""
     for number in range(1, rounds + 1):
         with open(extra_file, "w") as channel:
             channel.write("".join(f"{name}\n" for name in sorted(extra)))
-        if os.path.exists(result_odb):
+        if number > 1:
+            # A later round starts from the round before it
+            shutil.move(result_odb, previous_odb)
+            start = previous_odb
+        elif os.path.exists(result_odb):
             os.remove(result_odb)
-        env = dict(os.environ, ECO_ROUTE_ROUND=str(number), ECO_ROUTE_EXTRA=extra_file)
+        env = dict(os.environ, ECO_ROUTE_ROUND=str(number), ECO_ROUTE_EXTRA=extra_file, ECO_ROUTE_START=start)
         log = os.path.join(reports, f"eco_route_round_{number}.log")
         threads = int(os.environ.get("THREADS", "1"))
         with open(log, "w") as channel:
@@ -603,17 +670,15 @@ def driver():
         for marker in new:
             for name in marker_nets(marker):
                 if is_signal(name):
-                    net_name = find_net(block, name).getName()
-                    if net_name not in extra and net_name not in names:
-                        add.add(net_name)
-        print(f"eco route: round {number}: {len(add)} kept nets beside the markers to release: "
+                    add.add(find_net(block, name).getName())
+        print(f"eco route: round {number}: {len(add)} nets named by the new markers to route again: "
               f"{' '.join(sorted(add))}", flush=True)
         if number == rounds:
             fail(f"{len(new)} markers between two signal nets that the input lacks after {rounds} rounds "
                  f"(see {reports}/eco_check_{number}.rpt)")
         if not add:
-            fail(f"round {number}: the {len(new)} new markers name no kept net to release")
-        extra |= add
+            fail(f"round {number}: the {len(new)} new markers name no net to route again")
+        extra = add
 
 
 def new_markers(base_keys, markers, is_signal):
@@ -625,7 +690,7 @@ def new_markers(base_keys, markers, is_signal):
     that the router itself reports clean and that sign-off's routing check
     passes (368 on run 54's routed lane, whose router left one), so they
     are counted and printed, and left to sign-off. The scratch route's
-    blind spot is the spacing between a net it routes and a kept net held
+    blind spot was the spacing between a net it routes and a kept net held
     as special wires, and both of those are signal nets in the result."""
     new = []
     single = []

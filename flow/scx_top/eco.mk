@@ -36,12 +36,14 @@ export ECO_LEVEL_HOLD_MARGIN = 10
 # tok_data into lane port 4's FIFO words at -5.6 ps at FF in the functional
 # mode
 export ECO_FUNC_CASE = test_mode scan_en
-# The ECO's route is checked whole after each round, and the kept nets
-# beside each new marker between two nets are released into the next
-# (flow/eco_route.py). On run 55 the markers fell from 32 to 14 and 5 over
-# three rounds, each round's released nets meeting new held neighbours
-# (53, 11 and 3 nets to release), and a fourth round left none. Run 56's
-# needed all six rounds allowed then (28, 15, 7, 5, 2 and 0 new markers),
-# so two more are allowed: each costs about 12 minutes, and a stop after
-# the sixth costs the whole chain
-export ECO_ROUTE_ROUNDS = 8
+# The ECO's route is checked whole after each round, and the next round
+# routes again the nets on both sides of each new marker between two nets,
+# from the round before (flow/eco_route.py). Kept nets within 1 um of a
+# guide of a net to route are held with fixed wires, whose corner spacing
+# the router checks, and the rest as special wires. Up to run 62 every
+# kept net was special, the router did not see corner spacing against
+# them, and every round routed all the changed nets again: run 56 needed
+# six rounds (28, 15, 7, 5, 2 and 0 new markers), and run 62 still had one
+# new marker after eight (design review T42)
+export ECO_ROUTE_NEAR = 1
+export ECO_ROUTE_ROUNDS = 10
