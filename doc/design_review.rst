@@ -1160,13 +1160,28 @@ Timing closure
        corner-spacing marker on M2 between two signal nets after the
        eighth and last round (new markers by round: 38, 15, 21, 10, 6, 3,
        2, 1), so the ECO stage failed and ``make signoff`` stopped before
-       the top's final stage. Each round's scratch route reports no
-       violation, because the kept nets are special wires there, and the
-       nets it releases make a few new spacing markers against their
-       neighbours.
+       the top's final stage. Each round's scratch route reported no
+       violation. A ninth round tried on run 62's database left one more
+       (M3, ``net24466`` against ``net8611``); routing those two nets again
+       alone around special wires left 8 (corner spacing, 4 on M2 and 4 on
+       M3, against 4 held neighbours).
      - high
-     - Open. The cause is T28's: the scratch route cannot see spacing to
-       the kept nets' wires. Run 58's route converged in six rounds; run
-       60's still had 2 new markers after six and was stopped in the
-       seventh; this one did not converge in eight.
-     - Run 62, ``runs/make_signoff_62.rst``
+     - The cause is T28's: the router does not count corner spacing
+       against special wires, so the scratch route never saw one against a
+       kept net (the two nets above: 0 violations in the route, 8 markers
+       in the checker). The scratch copy now holds the kept nets within
+       ``ECO_ROUTE_NEAR`` (1 um) of a guide of a net to route as ordinary
+       nets whose wires are FIXED, which the router checks in full and
+       never moves, and the rest as special wires; a later round starts
+       from the round before and routes again only the nets on both sides
+       of each new marker (``2142023``). On run 62's database, the two
+       nets above routed again this way: the router counted 72 violations
+       after its first pass and 0 after its second, and the checker found
+       no new marker between two nets (every kept net FIXED
+       gives the same in 38 minutes of routing against about 5). A route
+       of the whole database with the kept wires left ROUTED was tried
+       first: the router counted 590 violations after its first pass and
+       438 after its second, 16 minutes each at 8 threads, and was
+       stopped.
+     - Run 62, ``runs/make_signoff_62.rst``; the trials on its database,
+       ``runs/make_signoff_64.rst``

@@ -1,0 +1,80 @@
+Run 64: ``make signoff`` with the ECO route's fixed neighbours
+===============================================================
+
+A clone of ``2142023`` into ``/work/ms64``, with ``build/`` linked to an
+empty folder under ``/var/cache``, started at 03:27:20 on 2026-12-26 at the
+Makefile's thread counts (lane 8, top 7, sign-off 8). The clone was not
+brought forward while it ran. ``2142023`` holds one change to the layout
+flow since run 62 (``a890453``); the commits between them change the
+bench, ``designs/scx_top.json`` and documents only:
+
+- ``flow/eco_route.py`` and ``flow/scx_top/eco.mk`` (design review T42):
+  the ECO's scratch route holds the kept nets within 1 um of a guide of a
+  net to route as ordinary nets with FIXED wires and the rest as special
+  wires, and a later round starts from the round before and routes again
+  only the nets on both sides of each new marker between two nets
+  (``ECO_ROUTE_ROUNDS`` 10, ``ECO_ROUTE_NEAR`` 1 um).
+
+No stage of the lane reads these files, and the top's stages before its
+ECO read none of them, so up to the ECO's route this run repeats run 62's
+inputs.
+
+Before the run: trials on run 62's database
+-------------------------------------------
+
+Run 62's build (``/var/cache/ms62``) kept the ECO's input
+(``5_2_eco_vt.odb``), the edited database (``5_2_eco_edit.odb``) and the
+result of its eighth round (``5_2_eco.odb``). Each trial below ran the
+route's round by hand in a scratch build folder, with run 62's files
+linked in and the round's nets named by ``ECO_ROUTE_EXTRA``, at 7 threads,
+and the router's checker (``drt::check_drc``) on the whole result,
+compared with the check of the ECO's input (507 markers) by
+``ECO_ROUTE_COMPARE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Router
+     - New markers between two nets (checker)
+   * - Round 9 as ``a890453`` routes it: every changed net, the 186 kept
+       nets over changed cells and the 118 nets named by rounds 1 to 8
+       (``_20895_`` and ``net10466`` among them), around special wires
+     - 0 violations; about 13 minutes, 4 more for the check
+     - 1 (corner spacing on M3, ``net24466`` against ``net8611``); 8 on one
+       net
+   * - From round 9's result, ``net24466`` and ``net8611`` alone, around
+       special wires
+     - 0 violations (32 after the first pass); about 1 minute
+     - 8 (corner spacing, 4 on M2 and 4 on M3, against ``net8822``,
+       ``net8495``, ``_19230_`` and ``_14990_``)
+   * - The same two nets, every kept net held with FIXED wires
+     - 72 violations after the first pass, 0 after the second; 38
+       minutes
+     - 0; 9 on one net
+   * - The same two nets, the 1,921 kept nets within 1 um of their guides
+       FIXED and 49,056 special (``2142023``)
+     - 72 violations after the first pass, 0 after the second; about 5
+       minutes
+     - 0; 9 on one net (the same 9)
+
+A route of the whole edited database by the detailed router, with the kept
+wires left ROUTED, was tried too (8 threads): it counted 590 violations
+after its first pass and 438 after its second, 16 minutes each, and was
+stopped.
+
+The whole ECO route of ``2142023`` (``flow/eco_route.py`` as the chain
+runs it, 7 threads) was then run on run 62's ECO input and edited
+database in a scratch build folder, from 03:28, beside run 64's lane
+build. Its input check found the 507 markers of run 62's. Round 1 routed
+the 127 changed nets and the 211 kept nets over the 71 changed cells with
+24,561 kept nets held FIXED and 26,080 special: the router counted 989
+violations after its first pass, 24 after its second (about 17 minutes
+each), 1 and then 0; the checker found 3 new markers between two nets
+(corner spacing, 2 on M2 and 1 on M4), each between a net routed in the
+round and a kept one. Round 2 routed those 6 nets again from round 1's
+result (2,788 kept nets FIXED): 0 violations, and no new marker between
+two nets. New markers on one net: 10 (``Lef58EolKeepOut`` 3 on M2 and 3
+on M3, ``Lef58SpacingEndOfLine`` 1 on M3, ``Metal Spacing`` 1 on M2 and 1
+on M3, ``Min Width`` 1 on M3), left to sign-off. The route ended at
+04:31, 63 minutes after it started.

@@ -184,7 +184,7 @@ The project needs the installed tools below and no others:
 | `make gds-lane views-lane`, `make gds-top views-top` | one level to GDS and its LEF and Liberty views (each corner in a session of its own); the top is built on the routed lane's views, so its floorplan onwards waits for the lane's GDS and views |
 | `bash scripts/bist_netlist.sh` | the top bench's BIST runs through the ring on the top's final netlist with every lane from the lane's final netlist |
 | `make LEVEL=scx_lane eco`, then `make gds-lane views-lane ECO=1` | the timing ECO on the routed lane (hold and removal buffers, then an incremental route), and the final stage from its database; not part of `make signoff` for the lane |
-| `make LEVEL=scx_top eco` | the top's timing ECO on its routed database: the Vt-swap step (`5_2_eco_vt.odb`, also `make LEVEL=scx_top eco-vt`), the edits (`5_2_eco_edit.odb`) and the route of the changed nets around the kept wires (`flow/eco_route.py`, `5_2_eco.odb`), each round judged by the router's checker on the whole result against the ECO's input, with the kept nets beside a new marker between two nets routed again in the next round (up to `ECO_ROUTE_ROUNDS`, 8 at the top); part of `make signoff` through `flow/scx_top/eco.mk` (`ECO = 1`), with the final stage started from its database |
+| `make LEVEL=scx_top eco` | the top's timing ECO on its routed database: the Vt-swap step (`5_2_eco_vt.odb`, also `make LEVEL=scx_top eco-vt`), the edits (`5_2_eco_edit.odb`) and the route of the changed nets around the kept wires, those within `ECO_ROUTE_NEAR` (1 um) of the nets' guides held as fixed wires and the rest as special wires (`flow/eco_route.py`, `5_2_eco.odb`), each round judged by the router's checker on the whole result against the ECO's input, with the nets on both sides of a new marker between two nets routed again from that round's result in the next (up to `ECO_ROUTE_ROUNDS`, 10 at the top); part of `make signoff` through `flow/scx_top/eco.mk` (`ECO = 1`), with the final stage started from its database |
 | `BUILD_DIR=build/scx_top ECO_ROUTE_SELFTEST=100000 openroad -python flow/eco_route.py` | the ECO route's wire copy, checked on every net of a routed database: shapes and encodings equal, and unequal for two different nets and for a copy without a RECT patch |
 | `make place` | both levels from synthesis to placement, in `build/` |
 | `make place-lane`, `make place-top` | one level |
