@@ -1185,3 +1185,20 @@ Timing closure
        stopped.
      - Run 62, ``runs/make_signoff_62.rst``; the trials on its database,
        ``runs/make_signoff_64.rst``
+   * - T43
+     - The top's sign-off on run 62's route with the ECO of ``2142023``
+       (a trial that repeats run 64's inputs) fails ``electrical`` on one
+       pin in every mode at SS and TT: lane 4's ``scan_in[2]`` reads
+       200 ps against its 150 ps limit. The route left 154 ps there (a
+       BUFx24 driving 130 um); the ECO's ``repair_design``, which runs on
+       the routed database with no estimate of the wires, put a
+       ``BUFx2_ASAP7_75t_L`` 10 um from the driver, and the net it made
+       has no parasitics in the ECO, so the ECO's own slew repeaters,
+       which ran after it, read the pin as mended.
+     - high
+     - The ECO's slew repeaters now run first, on the extracted wires,
+       and ``repair_design`` after them for what they leave. On run 62's
+       ECO input the lane pin's net gets one ``BUFx12f_ASAP7_75t_R``
+       halfway along it, and ``repair_design`` then finds nothing to
+       mend.
+     - Trial on run 62's ECO input, ``runs/make_signoff_64.rst``

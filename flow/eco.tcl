@@ -16,10 +16,10 @@
 #   mended once more with the test ports at 0, as in the functional mode.
 # - Port registers' leaves that the route left far ahead of the port
 #   registers' mean clock arrival get a delay buffer (ECO_PORT_EARLY).
-# - repair_design mends slew, capacitance and fanout on the extracted wires,
-#   and a load still over its slew limit gets repeaters along its wire
-#   (ECO_REPAIR_DESIGN = 0 leaves both out; design review T25 for what
-#   this leaves and what was tried).
+# - A load near or over its slew limit on the extracted wires gets
+#   repeaters along its wire, and repair_design then mends the slew,
+#   capacitance and fanout left (ECO_REPAIR_DESIGN = 0 leaves both out;
+#   design review T25 and T43 for what this leaves and what was tried).
 # - Every endpoint whose hold or removal slack is below ECO_HOLD_MARGIN (ps,
 #   1 by default) at a loaded corner gets a buffer in front of it. On run
 #   45's extracted route, with the constraints read as below, the stage's
@@ -485,16 +485,19 @@ if { [info exists ::env(ECO_PORT_EARLY)] } {
 # (ECO_REPAIR_DESIGN, 1 by default)
 if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  repair_design
-  # repair_design buffers a net by its placement (the extracted wires are
-  # not its estimate), so a long wire that the router laid on a thin layer
-  # keeps its slew: on run 50 a 166 um net on M2 along the die's lower edge
-  # read 432 ps at a repeater's input after it. Each load whose slew is
-  # above ECO_SLEW_FRACTION of its limit (0.9 by default), on a net with no
-  # other load, gets repeaters
-  # (ECO_REPEATER_CELL) evenly along the line from its driver, one piece of
-  # wire for every 60% of the limit that its slew reaches: on run 51's first
-  # ECO one repeater halfway along that net still left 330 ps at its input.
+  # Repeaters first, on the extracted wires: each load whose slew is above
+  # ECO_SLEW_FRACTION of its limit (0.9 by default), on a net with no other
+  # load, gets repeaters (ECO_REPEATER_CELL) evenly along the line from its
+  # driver, one piece of wire for every 60% of the limit that its slew
+  # reaches: on run 51's first ECO one repeater halfway along a 166 um net
+  # still left 330 ps at its input. repair_design comes after them, for the
+  # loads they leave: it buffers a net by its placement, with no estimate
+  # of the wires here, so a long wire keeps its slew (run 50: 432 ps at a
+  # repeater's input after it), and the new net that it makes has no
+  # parasitics here for the repeaters' report to see. Run 62's ECO ran it
+  # first: it put a BUFx2_ASAP7_75t_L 10 um from the driver of a 130 um
+  # net into lane 4's scan_in[2] (154 ps against the pin's 150 ps limit),
+  # and sign-off read 200 ps there (design review T43).
   set slew_fraction 0.9
   if { [info exists ::env(ECO_SLEW_FRACTION)] } {
     set slew_fraction $::env(ECO_SLEW_FRACTION)
@@ -577,6 +580,7 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
     }
   }
   puts "eco slew repeaters: $repeaters"
+  repair_design
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
