@@ -78,3 +78,59 @@ two nets. New markers on one net: 10 (``Lef58EolKeepOut`` 3 on M2 and 3
 on M3, ``Lef58SpacingEndOfLine`` 1 on M3, ``Metal Spacing`` 1 on M2 and 1
 on M3, ``Min Width`` 1 on M3), left to sign-off. The route ended at
 04:31, 63 minutes after it started.
+
+The run
+-------
+
+- The lane, 03:27:20 to 05:00: synthesis, floorplan, placement, clock
+  tree; detailed route 03:41:29 to 04:55:15 (74 minutes, about 4 more than
+  run 62's beside the trials); its wire length (206,911 um) and via count
+  (383,251) equal run 62's, and so do its sign-off figures below.
+- The lane's sign-off and own checks (``scripts/signoff_all.sh --part
+  lane``, beside the top's build)::
+
+    SIGNOFF PASS scx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  in 1,386 s: setup +17.3 ps at SS, hold +5.4 ps at FF (every mode), 33,021
+  synthesized cells, power 51.8 mW. Own checks: four-state run, ring
+  reset, scan shift through the 4 chains (345 s), IR map, floorplan 13 of
+  13, SLVT 4.0% of 40,429 cells, clock report: all pass.
+- The top from 05:01: floorplan to global route by 05:28:42; detailed
+  route from 05:28:42, 10,690 violations after its first pass.
+- Stopped by hand at 06:07, in the top's detailed route. By then the trial
+  below had signed off the top that this run would build (same inputs up
+  to the ECO's route, same route code) and found it failing
+  ``electrical`` (design review T43), so the rest of the run could not
+  sign off the top. The OOM killer had twice stopped the ECO check of the
+  T43 trial (``drt::check_drc`` at 7 threads held 24.7 GB beside this
+  run's detailed route and the trial's sign-off), and the run's own ECO
+  check would have needed as much beside that trial.
+
+The top's ECO of ``2142023`` on run 62's route: trial sign-off
+--------------------------------------------------------------
+
+The ECO route above (``/var/cache/v64``) was copied into run 62's build as
+``5_2_eco.odb``, run 62's clone was checked out at ``2142023``, the ECO's
+stamp renewed (``make LEVEL=scx_top build/scx_top/stamps/eco``: the two
+changed files only) and its outputs touched after it, and ``make
+LEVEL=scx_top final gds views`` made the top's final stage (04:31 to
+04:34), GDS and views. That is the top that run 64 would have built.
+The final stage read setup +17.8 ps and hold +6.0 ps. ``signoff run -j 4
+signoff/scx_top.toml`` on it, from 04:39, beside run 64:
+
+::
+
+    SIGNOFF FAIL scx_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+in about 2 h 10 min at 4 jobs beside run 64 and the trials (``drc`` alone
+ran 7,339 s). Passed: ``drc`` (0 violations), ``lvs``, ``routing`` (the
+ECO route's 10 new markers on one net among them), ``slack`` 60 of 60
+(setup +19.1 ps at SS, hold +6.0 ps at FF), ``clocks`` 24 of 24 (worst
+clock slew 25.9 ps), ``ir`` (1.265%), ``equiv``, ``gatesim``, ``bench``,
+``coverage``, ``mutants``, ``crossings``, ``power`` (341.2 mW, 310.9 mW of
+it in the lanes), ``levels``, ``goals`` and the rest. Failed:
+
+- ``electrical``, 6 of 19 items: lane 4's ``scan_in[2]``, 0.2 ns at SS
+  and 0.1517 ns at TT against 0.15 ns, in each mode (design review T43).
+- ``record``: cell area 7,392.5 um2 against the 7,884 recorded from run 58
+  (outside 2%); the other 19 figures are within it.

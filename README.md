@@ -31,21 +31,29 @@ arrives, the encoder reserves 3 token-queue words for each issued word
 (a word's two chunks add at most 3), the lane's ring node refuses a BIST
 start from the moment `rst_n` asserts, and the registers that another
 clock domain samples enter reset on one edge. The top's timing ECO fits a
-hold buffer to an endpoint whose setup slack is below its guard (T37), and
-the top's test-mode constraints bound `rst_n` against `ring_clk` (T38).
+hold buffer to an endpoint whose setup slack is below its guard (T37), the
+top's test-mode constraints bound `rst_n` against `ring_clk` (T38), the
+ECO's route holds the kept nets beside the nets it routes as fixed wires,
+whose corner spacing the router sees (T42), and the ECO's slew repeaters
+run before `repair_design` (T43).
 
-- Run 62 (record [runs/make_signoff_62.rst](runs/make_signoff_62.rst)):
-  `make signoff` from a clean clone of `a890453`, with every change above;
-  `3eb5d7b` after it adds the bench's `lane_rate_starts` and documents
-  only. The lane: SIGNOFF PASS, 29 checks, `record` among them (setup
-  +17.3 ps at SS, hold +5.4 ps at FF, every mode; die 161.136 x 95.04 um),
-  and `SIGNOFF ALL PASS: 8 steps` in its own checks. The top (die 625.968
-  x 222.48 um, 139,265 um2) routed with 0 violations, and its timing ECO
-  added 62 hold buffers, none left by the setup guard; the ECO's route
-  found 38, 15, 21, 10, 6, 3, 2 and 1 new markers between two nets in its
-  eight rounds and failed with one left (an M2 corner spacing), which
-  stopped the chain at 01:31. The top's final stage, sign-off and own
-  checks did not run.
+- Run 64 (record [runs/make_signoff_64.rst](runs/make_signoff_64.rst)):
+  `make signoff` from a clean clone of `2142023`, which holds the ECO
+  route's mend of design review T42. The lane signs off as in run 62
+  (SIGNOFF PASS, 29 checks; setup +17.3 ps at SS, hold +5.4 ps at FF;
+  own checks pass). The run was stopped by hand during the top's detailed
+  route, once a trial had shown that its top would fail sign-off's
+  `electrical` (T43).
+- The trials on run 62's database (same inputs as run 64 up to the ECO's
+  route; record in run 64's): the ECO route of `2142023` converged in two
+  rounds (3 and then 0 new markers between two nets) in 63 minutes, where
+  run 62's took eight rounds and failed. The top built from it, signed
+  off with `signoff run` from a checkout of `2142023`: `routing`, `lvs`,
+  `slack` (60 of 60), `clocks`, `ir`, `equiv`, `gatesim`, `mutants` and
+  the rest that finished pass; `electrical` fails on lane 4's
+  `scan_in[2]` (200 ps against 150 ps), where the ECO's `repair_design`
+  had put a BUFx2 on a 130 um net. `1c130a3` runs the ECO's slew
+  repeaters first, on the extracted wires (T43).
 - CI: 17 of 17 steps at `3eb5d7b` in 42 minutes at 4 threads with an
   empty HOME, beside run 62.
 
@@ -63,12 +71,15 @@ than `ECO_SETUP_GUARD` (30 ps) of setup slack gets a hold buffer of its own,
 fitted to that slack: the slowest of the buffer's Vt twins that leaves
 `ECO_SETUP_KEEP` (5 ps) of it at SS stays, and where none does, the
 endpoint is left and reported (T37).
-Its changed nets are routed in a scratch copy in which every kept net is
-special, so that the router keeps those wires (design review T22); kept
-nets whose M1 or M2 wires cross a new cell are routed again with them, and
-so are, round by round, the kept nets beside each marker between two nets
-that the router's checker finds in the result and not in the ECO's input
-(T28). The lane's TT and FF views carry each output's shortest
+Its changed nets are routed in a scratch copy in which no kept net can
+move (design review T22): the kept nets within 1 um of the guides of the
+nets to route keep their wires as FIXED wires, which the router checks in
+full, and the rest become special wires, against which it does not count
+corner spacing (T28, T42). Kept nets whose M1 or M2 wires cross a new cell
+are routed again with the changed nets, and each later round routes again,
+from the round before, the nets on both sides of each marker between two
+nets that the router's checker finds in the result and not in the ECO's
+input. The lane's TT and FF views carry each output's shortest
 clock-to-output path, which the top times hold with (T24); the SS view
 keeps the longest.
 
