@@ -1200,5 +1200,7 @@ Timing closure
        and ``repair_design`` after them for what they leave. On run 62's
        ECO input the lane pin's net gets one ``BUFx12f_ASAP7_75t_R``
        halfway along it, and ``repair_design`` then finds nothing to
-       mend.
-     - Trial on run 62's ECO input, ``runs/make_signoff_64.rst``
+       mend (``1c130a3``). The top built from that ECO on run 62's route
+       (a trial, not a ``make signoff``) passes sign-off's ``electrical``
+       19 of 19 and ``slack`` 60 of 60.
+     - Trials on run 62's ECO input, ``runs/make_signoff_64.rst``

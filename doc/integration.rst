@@ -8,9 +8,11 @@ place it, time it, feed it and test it. Each figure names the run and
 commit that made it. The runs are recorded in ``runs/``.
 
 The design is not signed off, and release 1.0 has not been made. The lane
-of the current RTL (``a890453``, run 62, ``runs/make_signoff_62.rst``)
-signs off in a ``make signoff`` from a clean checkout. The top of that
-run stopped in its timing ECO's route, so the top's figures below are of
+of the current RTL (``a890453``, runs 62 and 64, ``runs/make_signoff_62.rst``
+and ``runs/make_signoff_64.rst``) signs off in a ``make signoff`` from a
+clean checkout. The top of run 62 stopped in its timing ECO's route, and
+run 64 was stopped before the top's sign-off; trial sign-offs of the top
+on run 62's route are in run 64's record. The top's figures below are of
 run 58 (``4d4cf0e``, ``runs/make_signoff_58.rst``), a top built on the lane
 before design review T39 and T41, whose sign-off failed on two egress
 hold endpoints (T37, since mended in the ECO) and on a test-mode reset

@@ -55,7 +55,11 @@ two reset faults (design review T33 to T35), after run 58 for the dispatch
 rate (T39), and after run 61 for the lane's token-word rate (T41). Run 62
 (``runs/make_signoff_62.rst``, ``make signoff`` from a clean clone of
 ``a890453``, with every change) signed off the lane and stopped in the
-top's timing ECO.
+top's timing ECO (T42). Run 64 (``runs/make_signoff_64.rst``, ``make
+signoff`` of ``2142023``, with T42's mend) signed off the lane again and
+was stopped in the top's detailed route, once a trial sign-off of the top
+that it would build had failed ``electrical`` (T43, mended by
+``1c130a3``).
 
 .. list-table::
    :header-rows: 1
@@ -63,17 +67,21 @@ top's timing ECO.
    * - Level
      - Latest sign-off
    * - ``scx_lane``
-     - run 62 (``a890453``): SIGNOFF PASS, 29 checks, ``record`` among
-       them; setup +17.3 ps at SS, hold +5.4 ps at FF, die 15,314 um2
+     - run 64 (``2142023``) and run 62 (``a890453``), the same lane:
+       SIGNOFF PASS, 29 checks, ``record`` among them; setup +17.3 ps at
+       SS, hold +5.4 ps at FF, die 15,314 um2
    * - ``scx_top``
-     - run 62: stopped in its timing ECO's route, one new marker between two
-       nets left after the eighth round; not signed off. Run 58
+     - not signed off. Run 64 was stopped before the top's sign-off. Trials
+       on run 62's route (not ``make signoff`` runs): with ``2142023``'s
+       ECO, SIGNOFF FAIL, 28 checks pass, ``electrical`` (T43) and
+       ``record`` fail; with ``1c130a3``'s ECO, ``electrical`` and ``slack``
+       pass. Run 62: stopped in its timing ECO's route (T42). Run 58
        (``4d4cf0e``): SIGNOFF FAIL, 28 checks pass; ``slack`` failed on two
        egress hold endpoints 8.3 ps short at FF (T37, mended in the ECO by
        ``1b3cca7``) and on ``rst_n`` in the test modes (T38, mended in the
        constraints)
 
-.. list-table:: The project's own checks, lane of run 62
+.. list-table:: The project's own checks, lane of run 64 (as run 62)
    :header-rows: 1
 
    * - Check
@@ -104,8 +112,9 @@ Open items
 - One ``make signoff`` from a clean checkout of one commit that gives
   SIGNOFF PASS at both levels with the current design, with the top's own
   checks, the top's ``--release`` run and ``make handoff``. Run 62's top
-  stopped in its ECO route (design review T42), and the top's figures in
-  ``runs/signoff.csv`` are still run 58's.
+  stopped in its ECO route (design review T42, mended by ``2142023``), and
+  run 64 was stopped before the top's sign-off (T43, mended by
+  ``1c130a3``).
 - The fitted hold buffer of T37 was tested by the ECO's edit step on run
   58's top; the tops of runs 60 and 62 did not need it, so no routed and
   signed-off top has one yet.

@@ -712,8 +712,28 @@ lanes' outlines included at the top.
      - 0 (router); 1 new marker left by the ECO route
      - top 139,265
      - :doc:`make_signoff_62`
+   * - 64
+     - lane
+     - ``make signoff`` from a clean clone of ``2142023`` (the ECO route's fixed neighbours, T42): route 74 min, the same wire length and vias as run 62; ``SIGNOFF PASS scx_lane``, 29 checks, ``record`` among them; own checks pass; the run was stopped by hand in the top's detailed route
+     - +17.3 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 1 to the router's last pass; sign-off ``drc``, ``lvs``, ``routing`` pass
+     - lane 15,314
+     - :doc:`make_signoff_64`
+   * - 64 (trial)
+     - top
+     - run 62's route with the ECO of ``2142023`` (trial, not a ``make signoff``): ECO route in two rounds (3, then 0 new markers between two nets), 63 min; ``SIGNOFF FAIL``, 28 checks pass, ``electrical`` (lane 4's ``scan_in[2]``, 200 ps against 150 ps, T43) and ``record`` (cell area) fail. With the ECO of ``1c130a3``: ``electrical`` 19 of 19 and ``slack`` 60 of 60 pass
+     - +19.1 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - sign-off ``drc`` (0), ``lvs``, ``routing`` pass
+     - top 139,265
+     - :doc:`make_signoff_64`
 
-Run 62 (:doc:`make_signoff_62`) built both levels with the lane's token-queue reservation (T41): the lane signs off, and the top stopped in its timing ECO's route (T42). Run 60 (:doc:`make_signoff_60`) built both levels with the dispatch-rate repair (T39) and the ECO's fitted hold buffer (T37); its lane's die broke its limit (T40), and run 61 built the lane alone with the floorplan's rounding mended, which signs off; the top has not been built on it. Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
+Run 64 (:doc:`make_signoff_64`) signed off the same lane again with the ECO route's mend (T42) and was stopped in the top's route; trials of its top on run 62's route found T43 and tried its mend. Run 62 (:doc:`make_signoff_62`) built both levels with the lane's token-queue reservation (T41): the lane signs off, and the top stopped in its timing ECO's route (T42). Run 60 (:doc:`make_signoff_60`) built both levels with the dispatch-rate repair (T39) and the ECO's fitted hold buffer (T37); its lane's die broke its limit (T40), and run 61 built the lane alone with the floorplan's rounding mended, which signs off; the top has not been built on it. Run 58 (:doc:`make_signoff_58`) built both levels after the RTL repairs and the global route fix of design review T36: the lane is signed off, the top is not. Run 57 (:doc:`make_signoff_57`) built the lane after the RTL repairs, whose tests are in :doc:`repair_tests`; its top was stopped before sign-off. Run 56 (:doc:`make_signoff_56`) was the state of both levels before those repairs: the first ``make signoff`` in one piece. Runs 54 (the lane, SIGNOFF PASS) and 55 (the top, SIGNOFF PASS) were the state of both levels before it, each from its own build. Pictures are written into the build (the place picture into ``build/LEVEL/reports``, the IR maps into ``build/own/ir``) and copied here from the run that they are named after. Runs 40 and 41
 judged the top's fixes at global route and did not route it. Runs 35 and 36,
 the lane's timing ECO, did not route clean, so the flow leaves the ECO out.
 Bench runs that decided the lane

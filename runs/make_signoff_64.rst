@@ -134,3 +134,25 @@ it in the lanes), ``levels``, ``goals`` and the rest. Failed:
   and 0.1517 ns at TT against 0.15 ns, in each mode (design review T43).
 - ``record``: cell area 7,392.5 um2 against the 7,884 recorded from run 58
   (outside 2%); the other 19 figures are within it.
+
+The ECO of ``1c130a3`` on run 62's route: trial
+------------------------------------------------
+
+The ECO's edit step of ``1c130a3`` (slew repeaters before
+``repair_design``, design review T43) ran on run 62's ECO input in a
+scratch build folder (``/var/cache/e43``; 2 minutes): the 6 port-leaf
+delay buffers and 62 hold buffers as before, and 3 slew repeaters, one of
+them a ``BUFx12f_ASAP7_75t_R`` halfway along the 130 um net into lane 4's
+``scan_in[2]`` (153.8 ps there before); ``repair_design`` then found
+nothing to mend. Its ECO route (``flow/eco_route.py`` of ``2142023``,
+7 threads, 06:07 to 07:14, 67 minutes; two earlier starts, at 05:32 and
+05:54, were stopped by the OOM killer in their input check while run 64's
+detailed route and the first trial's sign-off ran beside them):
+round 1 routed 127 changed nets and 208 kept nets over changed cells with
+24,459 kept nets FIXED, 905 violations after the router's first pass and
+0 at its end, 3 new markers between two nets (the same 3 as in the trial
+of ``2142023``); round 2 routed those 6 nets again, 0 new markers between
+two nets; 11 on one net. A clone of ``1c130a3`` (``/work/t43``) with a copy
+of run 62's build then took the ECO's outputs, renewed the ECO's stamp
+(``flow/eco.tcl`` alone changed) and made the top's final stage (07:15 to
+07:18: setup +17.8 ps, hold +6.0 ps), GDS and views.

@@ -88,19 +88,19 @@ left out of the chain (`ECO_scx_lane := 0` in the Makefile); it ran at
 `3b73068` on run 57's lane (`make LEVEL=scx_lane ECO=1 final`), where its
 route did not converge (T36).
 
-[signoff/pending](signoff/pending) is empty. What stays open: the top's
-part of run 62 (its sign-off, own checks and `--release` run, `make
-handoff`, and the top's figures in `runs/signoff.csv`, which are still
-run 58's), and with it one `make signoff` of one commit that gives SIGNOFF
-PASS at both levels; a routed top with a fitted hold buffer (T37's mend
-was run on run 58's top by the ECO's edit step; the tops of runs 60 and
-62 needed none); the five-hour goal for `make signoff` (run 58: 5 h 06
-min; run 62's lane took 90 minutes and its top's route and ECO another
-four hours); the deeper form of design review T27 (the ECO's functional
-hold pass on the functional constraints themselves); the ECO route's cost
-(each round routes all released nets again, 16 to 25 minutes a round at
-the top); and the redesign of the top's clock tree that design review T2
-leaves open.
+[signoff/pending](signoff/pending) is empty. What stays open: one `make
+signoff` of one commit that gives SIGNOFF PASS at both levels, with the
+top's own checks, `--release` run and `make handoff` (run 64 was stopped
+before the top's sign-off; the top's trials on run 62's route, with
+`2142023`'s ECO and then `1c130a3`'s, are not such a run); a routed top
+with a fitted hold buffer (T37's mend was run on run 58's top by the ECO's
+edit step; the tops of runs 60 and 62 and the trials needed none); the
+five-hour goal for `make signoff` (run 58: 5 h 06 min; run 64's lane took
+93 minutes and its top reached its detailed route 2 hours in; the ECO's
+route now takes about an hour in two rounds, where run 62's took 2 h 24
+min in eight); the deeper form of design review T27 (the ECO's functional
+hold pass on the functional constraints themselves); and the redesign of
+the top's clock tree that design review T2 leaves open.
 
 The RTL is frozen as of commit `c5064fc`; a later RTL change needs a reason
 from a report, a review or a failing test (see the specification's RTL
@@ -124,8 +124,8 @@ before routing use estimated wires.
 | Lane DRC, LVS, routing | clean | run 62: sign-off `drc`, `lvs` and `routing` pass; the router left one marker to its last pass (T20), which sign-off's deck does not flag | a890453, run 62, runs/make_signoff_62.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | run 58: setup +9.3 ps at SS in the functional mode; hold -8.3 ps at FF on two egress endpoints in every mode, which the ECO's setup guard left: fail (T37); setup -2.76 ns in the shift and capture modes on `rst_n` into the lanes' `rst_n` pins (T38), passing on the same build with the bound of ca45636 (sign-off `--only` run). Run 56: +12.4 ps and +4.7 ps, pass | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Top DRC, LVS, routing | clean | run 58: sign-off `drc`, `lvs` and `routing` pass; detailed route 0 violations; the ECO route in six rounds, the router's checker finding 99, 45, 16, 4, 3 and 0 new markers between two nets | 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | trial on run 62's route with the ECO of 1c130a3 (not a `make signoff`): setup +19.1 ps at SS and hold +6.0 ps at FF as sign-off read them with 2142023's ECO, and `slack` 60 of 60 with 1c130a3's: pass. Run 58: setup +9.3 ps at SS; hold -8.3 ps at FF on two egress endpoints that the ECO's setup guard left (T37), and setup -2.76 ns in the test modes on `rst_n` (T38): fail | 2142023 and 1c130a3, trials, runs/make_signoff_64.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Top DRC, LVS, routing | clean | trial on run 62's route with the ECO of 2142023: sign-off `drc` (0 violations), `lvs` and `routing` pass; the ECO route in two rounds, the router's checker finding 3 and then 0 new markers between two nets, where run 62's found 38, 15, 21, 10, 6, 3, 2 and 1 in eight and failed (T42). Run 58: `drc`, `lvs` and `routing` pass | 2142023, trial, runs/make_signoff_64.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 54.0% at the floorplan, 60.2% once routed (run 62) | a890453, run 62, runs/make_signoff_62.rst, floorplan check and sign-off `placement` |
 | Lane outline | about 1.6:1 | 1.70:1 (161.136 x 95.04 um, 15,314 um2 against at most 15,320; the width is the 1.728 um step nearest the synthesized area at 54% utilization, T40). Run 60: 162.864 um wide, 15,479 um2, sign-off `goals` fails | a890453, run 62, runs/make_signoff_62.rst, sign-off `goals`; 55a9b1e, run 60, runs/make_signoff_60.rst; derivation 38ce113, runs/lane_outline.rst |
@@ -140,7 +140,7 @@ before routing use estimated wires.
 | Coverage | 90% of lines and branches | lane 98.5% and 98.0%, top 98.9% and 98.6%; in CI | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst |
 | Mutants | 85% of 30, 70% of 20 control | lane 90% (27 of 30) and 90% of control, top 100% and 95% of control; survivors listed with reasons in doc/verification.rst | 3eb5d7b, RTL-check runs, runs/make_signoff_62.rst |
 | Four-state run | no unknown control output after reset | passes, 13,018 clk edges (run 48); passes in the own checks of run 62's lane and in CI at 3eb5d7b | 2f2863e, run 48, runs/make_signoff_48.rst; a890453, run 62, and 3eb5d7b, CI, runs/make_signoff_62.rst; `scripts/fourstate.sh`, doc/verification.rst |
-| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 62 (a890453, `make signoff`): lane SIGNOFF PASS, 29 checks, `record` among them; the top's sign-off did not run (the chain stopped in its ECO route, T42). Run 58: lane SIGNOFF PASS (29 checks) and `--release` passes; top SIGNOFF FAIL, 28 checks pass, `slack` fails (T37, T38) and `record` on the changed figures. Run 55 (built in parts): top SIGNOFF PASS | a890453, run 62, runs/make_signoff_62.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst; ab925d1, run 55, runs/make_signoff_54.rst |
+| Sign-off | SIGNOFF PASS at every level | not met: no `make signoff` of one commit has passed at both levels with the current design. Run 64 (2142023, `make signoff`): lane SIGNOFF PASS, 29 checks, `record` among them; stopped by hand in the top's detailed route. The top on run 62's route, trials: with 2142023's ECO, SIGNOFF FAIL, 28 checks pass, `electrical` (T43) and `record` (cell area against run 58's) fail; with 1c130a3's ECO, `electrical` 19 of 19 and `slack` 60 of 60 pass (checks run listed in the record). Run 58: lane SIGNOFF PASS and `--release` passes; top SIGNOFF FAIL (T37, T38) | 2142023, run 64 and trial, 1c130a3, trial, runs/make_signoff_64.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 
 ## Tests
 
