@@ -156,3 +156,13 @@ two nets; 11 on one net. A clone of ``1c130a3`` (``/work/t43``) with a copy
 of run 62's build then took the ECO's outputs, renewed the ECO's stamp
 (``flow/eco.tcl`` alone changed) and made the top's final stage (07:15 to
 07:18: setup +17.8 ps, hold +6.0 ps), GDS and views.
+
+.. image:: scx_top_routed_64_trial.png
+   :alt: The T43 trial's routed top from its GDS (run 62's route with the ECO of 1c130a3), M2 to M7
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``1c130a3`` with an empty HOME at 4
+threads (06:08 to 06:53, beside the T43 trial's ECO route): 17 passed, 0
+failed, in 44 min 39 s.

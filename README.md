@@ -54,8 +54,8 @@ run before `repair_design` (T43).
   `scan_in[2]` (200 ps against 150 ps), where the ECO's `repair_design`
   had put a BUFx2 on a 130 um net. `1c130a3` runs the ECO's slew
   repeaters first, on the extracted wires (T43).
-- CI: 17 of 17 steps at `3eb5d7b` in 42 minutes at 4 threads with an
-  empty HOME, beside run 62.
+- CI: 17 of 17 steps at `1c130a3` in 45 minutes at 4 threads with an
+  empty HOME, beside the trials of run 64's record.
 
 The dispatch and lane rates are in the table below; what stays open is
 listed after the ECO paragraphs.
@@ -150,7 +150,7 @@ step's log in `build/ci/`, and closes with `N passed, N failed`. It took
 31 to 43 minutes at 6 and 8 threads on a 15-core 2.0 GHz machine beside
 routing and sign-off runs (14 passed at c3a0276, 33d710b, eb51392, 076301f
 and 908ba3a, and at a7270f6 in 38 minutes of steps at 8 threads beside the
-top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build; 17 passed, with the ring reset bench and its bad case, at e1fa26e in 47 minutes at 4 threads with an empty HOME beside run 57's lane build; 17 passed at 4d4cf0e in 31 minutes, at 63ab0f8 in 32 minutes and at 500cc47 in 32 minutes, at 4 threads with an empty HOME beside run 58; 17 passed at 591cb35 in 35 minutes, at 55a9b1e in 36 minutes and at dfb8b82 in 47 minutes, at 4 threads with an empty HOME beside runs 59 to 61; 17 passed at 3eb5d7b in 42 minutes at 4 threads with an empty HOME beside run 62); set `THREADS` to use another count.
+top's detailed route; 14 passed at 115a650 in 31 minutes and at 01f5d9c in 30 minutes, at 6 threads with an empty HOME beside the top's build, and at 6c56350 in 28 minutes at 8 threads; 14 passed with an empty HOME at 60c039c in 32 minutes at 8 threads and at edba171 in 33 minutes at 6 threads beside sign-off runs; 14 passed with an empty HOME at c9f37fc in about 55 minutes at 3 threads beside run 51's sign-off, and the commits after it change the Makefile only in the ECO's rules, whose parse `make -n` checked; 14 passed with an empty HOME at 48dae27 in about 40 minutes and at f9ea0d3 in about 38 minutes, at 3 threads beside runs 52 and 53; 15 passed, with the ECO route check's step, with an empty HOME at 487aef3 in 23 minutes at 3 threads on a faster 15-core machine beside run 55's ECO, and at 213c329 in 17 minutes at 6 threads; 15 passed at 65bb47b in 19 minutes at 6 threads with an empty HOME beside run 56's lane build; 17 passed, with the ring reset bench and its bad case, at e1fa26e in 47 minutes at 4 threads with an empty HOME beside run 57's lane build; 17 passed at 4d4cf0e in 31 minutes, at 63ab0f8 in 32 minutes and at 500cc47 in 32 minutes, at 4 threads with an empty HOME beside run 58; 17 passed at 591cb35 in 35 minutes, at 55a9b1e in 36 minutes and at dfb8b82 in 47 minutes, at 4 threads with an empty HOME beside runs 59 to 61; 17 passed at 3eb5d7b in 42 minutes at 4 threads with an empty HOME beside run 62; 17 passed at 1c130a3 in 45 minutes at 4 threads with an empty HOME beside the trials of run 64); set `THREADS` to use another count.
 
 | Command | What it checks |
 | --- | --- |
