@@ -1178,7 +1178,7 @@ Timing closure
        nets above routed again this way: the router counted 72 violations
        after its first pass and 0 after its second, and the checker found
        no new marker between two nets (every kept net FIXED
-       gives the same in 38 minutes of routing against about 5). A route
+       gives the same in 38 minutes of routing against about 9). A route
        of the whole database with the kept wires left ROUTED was tried
        first: the router counted 590 violations after its first pass and
        438 after its second, 16 minutes each at 8 threads, and was

@@ -54,7 +54,7 @@ compared with the check of the ECO's input (507 markers) by
      - 0; 9 on one net
    * - The same two nets, the 1,921 kept nets within 1 um of their guides
        FIXED and 49,056 special (``2142023``)
-     - 72 violations after the first pass, 0 after the second; about 5
+     - 72 violations after the first pass, 0 after the second; 9
        minutes
      - 0; 9 on one net (the same 9)
 
@@ -97,11 +97,11 @@ The run
   13, SLVT 4.0% of 40,429 cells, clock report: all pass.
 - The top from 05:01: floorplan to global route by 05:28:42; detailed
   route from 05:28:42, 10,690 violations after its first pass.
-- Stopped by hand at 06:07, in the top's detailed route. By then the trial
-  below had signed off the top that this run would build (same inputs up
-  to the ECO's route, same route code) and found it failing
-  ``electrical`` (design review T43), so the rest of the run could not
-  sign off the top. The OOM killer had twice stopped the ECO check of the
+- Stopped by hand at 06:07, in the top's detailed route. By then the
+  trial sign-off below, of the top that this run would build (same inputs
+  up to the ECO's route, same route code), had found ``electrical``
+  failing (design review T43), so the rest of the run could not sign off
+  the top. The OOM killer had twice stopped the ECO check of the
   T43 trial (``drt::check_drc`` at 7 threads held 24.7 GB beside this
   run's detailed route and the trial's sign-off), and the run's own ECO
   check would have needed as much beside that trial.
