@@ -1177,8 +1177,12 @@ Timing closure
        of each new marker (``2142023``). On run 62's database, the two
        nets above routed again this way: the router counted 72 violations
        after its first pass and 0 after its second, and the checker found
-       no new marker between two nets (every kept net FIXED
-       gives the same in 38 minutes of routing against about 9). A route
+       no new marker between two nets (every kept net FIXED gives the
+       same in 38 minutes of routing against about 9). The whole ECO
+       route of ``2142023`` on run 62's input converged in two rounds (3,
+       then 0 new markers between two nets) in 63 minutes, and sign-off's
+       ``drc`` and ``routing`` pass on the top built from it (a trial,
+       not a ``make signoff``). A route
        of the whole database with the kept wires left ROUTED was tried
        first: the router counted 590 violations after its first pass and
        438 after its second, 16 minutes each at 8 threads, and was
