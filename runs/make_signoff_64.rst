@@ -166,3 +166,22 @@ CI
 ``.ci/run`` on a clean clone of ``1c130a3`` with an empty HOME at 4
 threads (06:08 to 06:53, beside the T43 trial's ECO route): 17 passed, 0
 failed, in 44 min 39 s.
+
+``signoff run -j 8 signoff/scx_top.toml --only
+size,design,bench,placement,power,slack,electrical,exceptions,constrained,sdc,routing,record
+--record`` from the clone of ``1c130a3`` (07:54 to 08:26; the lane's
+sign-off report of run 62, whose lane is run 64's, in the build beside
+it, as the top's ``power`` reads the lanes' power from it)::
+
+    SIGNOFF PARTIAL scx_top (not signed off): 11 passed; not applicable: record; not run: lock, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, rebuilt, levels, goals, faults
+
+``electrical`` 19 of 19 (no pin over its slew limit), ``slack`` 60 of 60
+(setup +19.1 ps at SS, hold +6.0 ps at FF), ``routing`` 6 of 6, power
+341.2 mW, cell area 7,392.7 um2, wire length 579,137 um. Its 18 figures
+are the top's rows of ``runs/signoff.csv`` now, in place of run 58's, so
+that the ``record`` check of a ``make signoff`` that builds this top
+compares with them. A first try of the same run without the lane's
+report in the build read the top's power as 30.3 mW (the lanes left
+out); its figures were not kept. The checks that this run left out
+(``drc``, ``lvs``, ``clocks``, ``ir``, ``gatesim``, ``equiv`` and the
+rest) were not run on the T43 trial's top.
