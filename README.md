@@ -53,7 +53,11 @@ run before `repair_design` (T43).
   the rest that finished pass; `electrical` fails on lane 4's
   `scan_in[2]` (200 ps against 150 ps), where the ECO's `repair_design`
   had put a BUFx2 on a 130 um net. `1c130a3` runs the ECO's slew
-  repeaters first, on the extracted wires (T43).
+  repeaters first, on the extracted wires (T43). The top built with
+  `1c130a3`'s ECO on the same route passes `electrical` 19 of 19, `slack`
+  60 of 60 (setup +19.1 ps at SS, hold +6.0 ps at FF) and `routing`; the
+  other checks were not run on it. Its figures are the top's rows of
+  `runs/signoff.csv`, in place of run 58's.
 - CI: 17 of 17 steps at `1c130a3` in 45 minutes at 4 threads with an
   empty HOME, beside the trials of run 64's record.
 
