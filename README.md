@@ -128,7 +128,7 @@ before routing use estimated wires.
 | Lane DRC, LVS, routing | clean | run 62: sign-off `drc`, `lvs` and `routing` pass; the router left one marker to its last pass (T20), which sign-off's deck does not flag | a890453, run 62, runs/make_signoff_62.rst |
 | Top setup and hold, placed with the lanes' routed views | within 5% of 1.0 ns | -14.7 ps setup (ideal clocks) | 9601748, run 27, runs/top_route.rst |
 | Top after its clock tree and at global route | 0 ps | run 58: 6,277 hold buffers at the tree, setup -34.4 ps and hold +5.8 ps at the tree stage's end; global route end -23.6 ps setup, +10.0 ps hold. Run 56 (50024bb): 6,442 hold buffers, +0.2 ps and +9.7 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
-| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | trial on run 62's route with the ECO of 1c130a3 (not a `make signoff`): setup +19.1 ps at SS and hold +6.0 ps at FF as sign-off read them with 2142023's ECO, and `slack` 60 of 60 with 1c130a3's: pass. Run 58: setup +9.3 ps at SS; hold -8.3 ps at FF on two egress endpoints that the ECO's setup guard left (T37), and setup -2.76 ns in the test modes on `rst_n` (T38): fail | 2142023 and 1c130a3, trials, runs/make_signoff_64.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
+| Top setup and hold, routed and extracted, sign-off `slack` | 0 ps at SS and FF | trial on run 62's route with the ECO of 1c130a3 (not a `make signoff`): setup +19.1 ps at SS, hold +6.0 ps at FF, `slack` 60 of 60: pass (the same with 2142023's ECO). Run 58: setup +9.3 ps at SS; hold -8.3 ps at FF on two egress endpoints that the ECO's setup guard left (T37), and setup -2.76 ns in the test modes on `rst_n` (T38): fail | 1c130a3 and 2142023, trials, runs/make_signoff_64.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top DRC, LVS, routing | clean | trial on run 62's route with the ECO of 2142023: sign-off `drc` (0 violations), `lvs` and `routing` pass; the ECO route in two rounds, the router's checker finding 3 and then 0 new markers between two nets, where run 62's found 38, 15, 21, 10, 6, 3, 2 and 1 in eight and failed (T42). Run 58: `drc`, `lvs` and `routing` pass | 2142023, trial, runs/make_signoff_64.rst; 4d4cf0e, run 58, runs/make_signoff_58.rst |
 | Top clock tree | port registers near their mean arrival, clock slew at most 60 ps | run 58: sign-off `clocks` passes, 24 of 24 items: port skew 34.1 ps against 50 ps, worst clock slew 29.4 ps, mean arrival 635.7 ps at SS (the tree moves every buffer of a leaf over 55 ps to its loads, T32). Run 56: 21 of 24, one clock pin at 74.955 ps | 4d4cf0e, run 58, runs/make_signoff_58.rst; 50024bb, run 56, runs/make_signoff_56.rst |
 | Lane utilization at start | 54% | 54.0% at the floorplan, 60.2% once routed (run 62) | a890453, run 62, runs/make_signoff_62.rst, floorplan check and sign-off `placement` |
