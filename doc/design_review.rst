@@ -828,7 +828,8 @@ Timing closure
        nets that it names are released into the next round and routed
        again with the changed nets, so that the router can move either
        side. A marker between two signal nets left after the last round
-       (``ECO_ROUTE_ROUNDS``, 8 at the top) stops the stage. New markers
+       (``ECO_ROUTE_ROUNDS``, now 10 at the top) stops the stage; T42
+       changed the scratch copy and what a later round routes. New markers
        on one net alone are counted and left to sign-off, since the checker lists hundreds of them on a route that
        the router reports clean and sign-off passes (368 on run 54's
        routed lane). A trial on the flow's own small example design,
@@ -1206,5 +1207,10 @@ Timing closure
        halfway along it, and ``repair_design`` then finds nothing to
        mend (``1c130a3``). The top built from that ECO on run 62's route
        (a trial, not a ``make signoff``) passes sign-off's ``electrical``
-       19 of 19 and ``slack`` 60 of 60.
+       19 of 19 and ``slack`` 60 of 60. Left as it is: ``repair_design``
+       still has no estimate of the wires for the multi-load nets that
+       it mends, and no net that the ECO makes (its repeaters', hold
+       buffers' and ``repair_design``'s) has parasitics in the ECO's own
+       reports, so only sign-off's ``electrical`` and ``slack`` judge
+       them.
      - Trials on run 62's ECO input, ``runs/make_signoff_64.rst``

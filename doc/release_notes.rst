@@ -118,7 +118,7 @@ Open items
 - The fitted hold buffer of T37 was tested by the ECO's edit step on run
   58's top; the tops of runs 60 and 62 did not need it, so no routed and
   signed-off top has one yet.
-- ``make signoff`` within five hours (run 58: 5 h 06 min); the timing
+- ``make signoff`` within five hours (run 58: 5 h 06 min; the ECO route
+  now takes about an hour in two rounds on run 62's input); the timing
   ECO's functional hold pass on the functional constraints themselves
-  (design review T27); the ECO route's cost (about 16 to 25 minutes a
-  round at the top); the top's clock-tree redesign (T2).
+  (design review T27); the top's clock-tree redesign (T2).

@@ -494,10 +494,7 @@ if { ![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN) } {
   # loads they leave: it buffers a net by its placement, with no estimate
   # of the wires here, so a long wire keeps its slew (run 50: 432 ps at a
   # repeater's input after it), and the new net that it makes has no
-  # parasitics here for the repeaters' report to see. Run 62's ECO ran it
-  # first: it put a BUFx2_ASAP7_75t_L 10 um from the driver of a 130 um
-  # net into lane 4's scan_in[2] (154 ps against the pin's 150 ps limit),
-  # and sign-off read 200 ps there (design review T43).
+  # parasitics here for the repeaters' report to see (design review T43).
   set slew_fraction 0.9
   if { [info exists ::env(ECO_SLEW_FRACTION)] } {
     set slew_fraction $::env(ECO_SLEW_FRACTION)

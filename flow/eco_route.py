@@ -533,11 +533,8 @@ def route_round(extra):
 # starts from this round's result and routes again the nets that a new
 # marker between two nets names, both of them, so that the router sees
 # both sides of the spacing and moves either; every other net, the changed
-# nets routed clean before among them, is held as it is. Routing every
-# changed net again in every round around special wires alone, as this
-# route did up to run 62, gave each round a few new markers against held
-# neighbours (run 62: 38, 15, 21, 10, 6, 3, 2 and 1 by round, and 1 in a
-# ninth round tried on its database; design review T42). ECO_ROUTE_ROUNDS (3) rounds at most; a new
+# nets routed clean before among them, is held as it is (design review
+# T42). ECO_ROUTE_ROUNDS (3) rounds at most; a new
 # marker between two signal nets after the last, one that names no net to
 # route, or a report line that is not understood stops the stage.
 MARKER_TYPE = re.compile(r"^violation type: (.+)$")
